@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each finding
+below was shown with a concrete failing case, and the plan was changed as stated. A second review of
+the specification found three more cases, listed after the first table. Bench runs are named as
+``test=<run>`` of the top-level testbench. The model tests are in ``model/test_model.py`` and the
+directed cases in ``tests/cases``. Where the covering test or run does not exist yet, it is marked as
+planned.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Window does not follow the link. After a core reset alone at crossing 150, R = H = 0 and every
+       cluster falls outside the window until the IDs wrap (about 430 clusters). After an idle close,
+       H - R wraps and R runs round the ring.
+     - serious
+     - Empty state after reset and when R passes H, in which the next commit places the window. H is
+       held as an offset from R, and the closed flag is cleared with the fill counter.
+     - test=resets (core reset alone at crossing 150) and test=window (pause past the idle limit,
+       resumed 100 crossings later), both with no drop allowed, planned. Model test of a core reset.
+   * - R2
+     - Shares use the neighbouring peaks. Strips 10, 80, 40, 60, 50, 150, 10 at depth 15 give a left
+       part of 22 instead of 13, and every field of both records is wrong.
+     - serious
+     - Each fragment's peak is its maximum between counted valleys, one stage after the depth test.
+     - ``tests/cases/r2_shares.txt`` in the model tests and in test=directed (planned).
+   * - R3
+     - The output port bounds throughput at 0.344 records per link word. Single-strip clusters four to
+       a crossing need 0.417, wide four-fragment clusters 0.425, and wide three-fragment clusters two
+       to a crossing 0.35, so all of them overrun the window.
+     - serious for the specification and bench
+     - The bound and the no-drop condition are specified. The workload uses four clusters per crossing,
+       other full-rate runs are paced below the bound, and the reader fetches the next count while the
+       last record is sent.
+     - test=workload with no drops and its link rate figure, and test=overload, where every cluster
+       sent is accepted or counted as dropped and every record sent matches the model (both planned).
+   * - R4
+     - A read can be blocked twice in a row when a four-fragment cluster takes two cycles with
+       NUM_LANES = 3 and the next commit hits the same bank.
+     - minor
+     - The bound is two blocked cycles with three lanes and one otherwise.
+     - Assertion on the read retry count in every bench run, planned.
+   * - R5
+     - Scanned reset bits and spi_cs_n reset registers in shift and capture. Shifting 0011 through a
+       group 0 chain sets CORE_RESET and clears the datapath mid-shift.
+     - serious
+     - In test mode every internal reset comes from rst_n alone. Reset bits and spi_cs_n are gated off,
+       synchronizers bypassed, and rst_n is held high while shifting.
+     - test=scan chain flush with random data and the reset crossing entries of the test modes,
+       planned.
+   * - R6
+     - A link reset alone leaves the assembler inside a cluster. The next cluster completes the old one
+       and a data entry is then taken as a header, with no way to re-frame.
+     - serious
+     - Emptying the FIFO returns the assembler to the start of a cluster and counts the partial one.
+       The receiver discards words until the next link_start.
+     - test=resets: link reset after a header and one data entry are read, and core reset with the
+       receiver inside a cluster, planned.
+   * - R7
+     - A lockup latch cannot hold a chain that crosses into a later-pulsed group. A latch on
+       shift_clk0 is closed only from 0 to 3.64 ns, so a group 1 register takes the new bit at 7.27 ns
+       and the chain shifts one short.
+     - serious
+     - Phase counter held at 0 while scan_en is low. Chains cross only from a later-pulsed group to an
+       earlier one, through a latch enabled while the launching clock is low, and the chain script
+       checks each direction.
+     - test=scan chain flush across every group boundary used, planned.
+   * - R8
+     - A two-flop release of the SPI frame reset on spi_clk frees the logic after the second edge, so
+       bits 31 and 30 of every frame are lost and no register can be written.
+     - serious
+     - The frame logic is released directly by the falling edge of spi_cs_n, timed as recovery.
+     - test=spi, with a write in the first frame after reset, planned.
+   * - R9
+     - By the unit estimates the shift groups hold 27%, 52% and 21% of the cells, so one shift clock
+       would drive four chains and clock half the registers.
+     - serious
+     - Units, lanes and splitter stages are assigned to groups from the first synthesis's register
+       counts, a third each.
+     - Chain script report of registers per group and chain lengths, planned.
+   * - R10
+     - Scan pads timed against core_clk: scan_in arrives at 10.3 ns and is needed by 8.51 ns, a slack
+       of -1.8 ns, and scan_out misses by about 9 ns.
+     - serious
+     - Scan ports are timed against their group's shift clock (21.8 ns step) and scan_en in the shift
+       mode.
+     - Shift-mode timing at the slow and fast corners, planned.
+   * - R11
+     - 80 um bank channels with 20 um halos leave 10 rows, which the port and read registers, hold
+       cells and ties fill to 66 to 75% under 372 pin escapes.
+     - serious for routability
+     - 100 um channels, 10 um halos on pin edges, 30 um between pairs, column from 40 um above the
+       south edge, about 40% density.
+     - Placement density and global route overflow in the channels, planned.
+   * - R12
+     - The bank column ends 5.8 um below the keep-out of a 1750 um core and runs into it for a core 3%
+       smaller.
+     - minor
+     - The placement script derives the column from the core height and checks it. Below about 1730
+       um the channels are 80 um and the gaps 20 um.
+     - Floorplan target script, planned.
+   * - R13
+     - The 19 link pads take 1520 um of 1880 um of sites, more than two thirds of the west side.
+     - minor
+     - The link group takes about 80% of the side, centred on link_clk, with the supply pads at its
+       south end.
+     - Floorplan target script (pin sides), planned.
+   * - R14
+     - The 10 pF board load exceeds the 2.10 pF max_capacitance of sg13g2_IOPadOut16mA, so the
+       electrical check fails on all 25 outputs.
+     - minor
+     - The pads' outside pins are listed as macro pins with the board load as the reason. Their
+       tables reach 15 pF.
+     - Electrical check in every mode, planned.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Sparse traffic is lost if an empty crossing does not move H. With L = 4, a cluster for crossing 0
+       and then one for crossing 70 leave H at 0, and crossing 70 falls 73 crossings past R = 253 and
+       is dropped.
+     - serious
+     - The link sends a marker for every empty crossing, and a marker commits like a cluster without
+       fragments: it raises H, closes the crossings behind it and restarts the idle count.
+     - ``tests/cases/markers.txt`` (markers for crossings 1 to 69) and
+       ``tests/cases/markers_missing.txt`` in the model tests and test=directed (planned).
+   * - S2
+     - scan_en arrives up to 9 ns after a core_clk edge, more than a core period, while the phase
+       counter and group gates act on every core cycle. The change meets an uncertain edge, and the
+       first shift pulse can go to the wrong group.
+     - serious
+     - The tester holds core_clk low for at least two core periods around each scan_en change, and
+       scan_en is timed over two core periods on that basis.
+     - test=scan applying the tester rule, and shift-mode timing of scan_en, planned.
+   * - S3
+     - A restart after an empty buffer can repeat or reverse crossings or drop permitted late
+       clusters. With L = 4 and crossing 20 sent, a late cluster of 20 restarts the window and sends
+       20 again, one of 18 sends 18 after 20, and a window placed at 22 drops a late cluster of 21.
+     - serious
+     - Restart guard: crossings last - 63 to last are stale and dropped, R is placed L - 1 crossings
+       below the new crossing but never at or below last, and the guard is forgotten after IDLE_LIMIT
+       cycles of an empty buffer.
+     - ``tests/cases/restart.txt`` in the model tests and test=directed (planned), and the ordered
+       buffer's Murphi models (make model).

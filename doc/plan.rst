@@ -1,0 +1,876 @@
+==========
+rockjumper
+==========
+
+rockjumper splits overlapping clusters of a fibre-tracker module. Clusters of up to 16 strips arrive
+from the front-end digitizers on a 16-bit link at 100 MHz. Each cluster is cut at up to three valleys
+into at most four fragments, and every fragment leaves as a 32-bit record with its position to 1/16
+strip, its charge and its width. Records are grouped by bunch crossing and sent in crossing order on a
+16-bit output port clocked at 68.75 MHz. The core runs at 137.5 MHz. The chip is built in IHP SG13G2
+with its own pad ring and is signed off flat as the level ``rockjumper``.
+
+The ports, the link and output protocols, the SPI frame and the registers are specified in the
+interface document. This document gives the function, the clocking, the resets, the test modes and
+the floorplan.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 10 16
+
+   * - unit
+     - function
+     - group
+     - cells (estimate)
+   * - link_receiver
+     - input registers, framing and repairs, packing, FIFO write side (link_clk)
+     - 0
+     - 900
+   * - cluster_fifo
+     - two-port SRAM wrapper, Gray pointers, space and empty
+     - 0
+     - 500
+   * - cluster_assembler
+     - reads FIFO entries, clips at channel 1023, builds the 16-strip window and header
+     - 0
+     - 1,500
+   * - valley_scan
+     - valley candidates, neighbouring peaks, depth test, first three valleys
+     - 0
+     - 2,500
+   * - charge_splitter
+     - prefix sums of q and i*q, fragment peaks, valley shares, fragment sums per lane
+     - 1
+     - 7,500
+   * - centroid_lane (NUM_LANES)
+     - pipelined divider, position to 1/16 strip, charge and width
+     - 1
+     - 4 x 2,000
+   * - fragment_commit
+     - fill counters, window, closing and drops
+     - 2
+     - 2,500
+   * - bank_crossbar
+     - lane-to-bank routing and bank port registers
+     - 2
+     - 2,500
+   * - crossing_reader
+     - reads closed crossings in order and builds records
+     - 2
+     - 1,000
+   * - output_serializer
+     - record to two words on half_clk
+     - 2
+     - 300
+   * - spi_slave, control_registers
+     - SPI frames, settings, counters, test-mode register
+     - 0
+     - 2,500
+   * - clock_control
+     - core/2 divider, phase counter, group clock gates, test clock muxes, reset synchronizers
+     - none
+     - 200
+
+The link receiver packs two link words into each 32-bit entry of the cluster FIFO, which carries the
+clusters from link_clk to core_clk. The assembler reads one entry per core cycle and offers at most
+one cluster every two cycles. valley_scan and charge_splitter accept one cluster per core cycle while
+its fragment count is at most NUM_LANES (planned 4, 3 to 6 accepted). With NUM_LANES = 3 a
+four-fragment cluster is issued as two slices in consecutive cycles and the assembler is stalled for
+one cycle. Each centroid lane computes one fragment record. fragment_commit places the records of a
+cluster in the ordered buffer, eight single-port banks that hold 64 crossings of 32 slots, and
+crossing_reader sends closed crossings in order to the output serializer.
+
+The reference model in ``model/rockjumper_model.py`` implements the rules of this document from
+link words to records and counters, bit for bit.
+
+Link and FIFO entries
+=====================
+
+A cluster is sent as two header words followed by ceil(w/2) data words, where w is its width. A
+word counts only while link_valid is high, and link_start is high with header word 0 only. A crossing
+that has no strips is sent as an empty-crossing marker, which is the two header words with width 0.
+The link must send a cluster or a marker for every crossing, because a marker is what moves the
+ordered buffer on through crossings without data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - word
+     - bits
+     - content
+   * - header 0
+     - [7:0]
+     - crossing ID
+   * -
+     - [12:8]
+     - width w, 0 to 16 (0 is a marker)
+   * -
+     - [15:13]
+     - ignored
+   * - header 1
+     - [9:0]
+     - start channel s
+   * -
+     - [15:10]
+     - ignored
+   * - data word k
+     - [7:0]
+     - strip 2k
+   * -
+     - [15:8]
+     - strip 2k+1 (ignored in the last word of an odd width)
+
+The receiver writes 1 + ceil(w/4) entries per cluster. Entry 0 is {header 1, header 0}, and data
+entry k is {data word 2k+1, data word 2k}, the first word always in bits [15:0] and a missing odd word
+written as 0. A marker is one entry.
+
+The receiver repairs bad framing before the FIFO and counts each repair once in LINK_REPAIRS:
+
+* A header with a width above 16 discards that cluster and every word up to the next link_start.
+* A link_start that arrives before the current cluster is complete discards the partial cluster. The
+  write pointer returns to its last published value and the new cluster is taken.
+* Valid words that arrive with no cluster open are discarded. Such a run counts once and ends at the
+  next link_start.
+
+At header word 0 the receiver checks, by its synchronized copy of the read pointer, that the whole
+cluster fits in the FIFO. A cluster that does not fit is discarded whole and counted in FIFO_DROPS.
+The write pointer is passed to the read side (Gray coded) only when a cluster is complete, so the
+read side only ever sees whole clusters. After any reset that reaches the receiver, words are
+discarded without being counted until the first link_start after both FIFO sides are out of reset.
+
+Records
+=======
+
+Every record is 32 bits. Bit 31 tells the two kinds apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - record
+     - bits
+     - field
+   * - fragment
+     - [31]
+     - 0
+   * -
+     - [30:17]
+     - position in 1/16 strip (10 integer and 4 fractional bits)
+   * -
+     - [16:5]
+     - charge Q, 0 to 4080
+   * -
+     - [4:0]
+     - width, 1 to 16 strips
+   * - crossing
+     - [31]
+     - 1
+   * -
+     - [30]
+     - overflow, set when a fragment of this crossing was dropped beyond the 32nd
+   * -
+     - [29:14]
+     - 0
+   * -
+     - [13:8]
+     - fragment count, 1 to 32
+   * -
+     - [7:0]
+     - crossing ID
+
+A crossing that holds fragments is sent as its crossing record followed by its fragment records in
+slot order. A crossing without fragments sends nothing. The low half of every record is nonzero,
+because a fragment's width and a crossing's count are never 0.
+
+Splitting a cluster
+===================
+
+Clipping
+--------
+
+A cluster of crossing c, start channel s, width w and strips a[0] to a[w-1] (8 bits each) is first
+clipped to the detector. If s + w - 1 exceeds 1023, w becomes 1024 - s and the cluster counts once in
+CLIPPED. The strips beyond the new width take no part in anything that follows, so the valley rule
+never sees a peak beyond channel 1023. A marker is never clipped and has no fragments.
+
+Valley candidates
+-----------------
+
+Strip i is a valley candidate when 1 <= i <= w-2, a[i] < a[i-1] and a[i] <= a[i+1]. The strict test on
+the left and the loose test on the right give these results on flat runs:
+
+* A flat valley gives one candidate, its leftmost strip.
+* A flat top gives no candidate.
+* A flat step on a falling edge (80, 50, 50, 30) gives a candidate at the first strip of the step.
+  It counts only if the largest strip to its right, up to the next candidate, is at least the depth
+  above it, so in this example it counts at depth 0 only.
+
+No two candidates are adjacent, so there is at least one strip between any two valleys.
+
+Depth test and the first three valleys
+--------------------------------------
+
+The neighbouring peaks of candidate v are taken between candidates. The left peak is the largest
+strip between the previous candidate (or the cluster's first strip) and v, and the right peak is the
+largest strip between v and the next candidate (or the cluster's last strip), both ends excluded
+where they are candidates. With DEPTH = d, candidate v counts when
+
+``left peak - a[v] >= d`` and ``right peak - a[v] >= d``.
+
+The equality counts. At d = 0 every candidate counts. The counted valleys with the lowest strip
+indices, at most three (v1 < v2 < v3), cut the cluster. A fourth counted valley is not used and its
+strips stay in the last fragment.
+
+Fragments and their peaks
+-------------------------
+
+With k counted valleys the cluster gives k+1 fragments, numbered from the left. Fragment j runs from
+strip first_j to strip last_j, where first_0 = 0, last_k = w-1, and valley v_j is both the last strip
+of fragment j-1 and the first strip of fragment j. The width field is last_j - first_j + 1.
+
+The peak P_j of fragment j is the largest strip strictly between its bounding valleys, the cluster's
+edge strips included. This is a maximum over segments cut at the counted valleys only, so a
+candidate that failed the depth test never bounds a peak. The neighbouring peaks of the depth test
+and the fragment peaks therefore differ wherever a shallow candidate lies next to a counted valley.
+
+Shares and charge
+-----------------
+
+The charge of a valley strip v between fragment L on its left and fragment R on its right is shared
+in proportion to their peaks:
+
+``left part = floor(a[v] * P_L / (P_L + P_R))``, ``right part = a[v] - left part``.
+
+The left part rounds down and the right part takes the rest, so charge is conserved exactly.
+P_L is at least 1, because a candidate is below the strip on its left, so the division is always
+defined. The product needs 16 bits and the divisor 9.
+
+The charge Q_j of fragment j is the sum of the strips strictly inside it, plus the right part of its
+left valley (a[0] for the first fragment), plus the left part of its right valley (a[w-1] for the last
+fragment). A cluster without counted valleys is one fragment whose charge is the sum of all its
+strips. The moment X_j is the same sum with every term weighted by its strip index, counted from the
+cluster's first strip. Q_j fits 12 bits and X_j 16 bits.
+
+Position
+--------
+
+The position field is in 1/16 strip:
+
+``position = s*16 + floor((16*X_j + floor(Q_j/2)) / Q_j)`` when Q_j > 0,
+
+``position = (s + first_j)*16`` when Q_j = 0.
+
+The first form rounds to the nearest 1/16 strip, halves upwards. The dividend needs 19 bits and the
+quotient is at most 16*(w-1). Since s + w - 1 <= 1023 after clipping, the position is at most 16368
+and fits its 14 bits.
+
+A fragment without charge is rare. A cluster whose strips are all 0 has no candidate and gives one
+fragment of charge 0 at its start channel. Otherwise only the last fragment can be empty, when d = 0
+and its valley and every strip after it are 0 (50, 0, 0 gives a second fragment of width 2 and charge
+0 at channel s+1).
+
+Worked example
+--------------
+
+Strips 10, 80, 40, 60, 50, 150, 10 at start channel 100 with depth 15 have candidates at strips 2 and
+4. Strip 2 has neighbouring peaks 80 and 60 and counts. Strip 4 has neighbouring peaks 60 and 150 and
+fails on the left (60 - 50 < 15). The fragments are strips 0 to 2 with peak 80 and strips 2 to 6 with
+peak 150. The left part of strip 2 is floor(40*80/230) = 13 and the right part 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fragment
+     - Q
+     - X
+     - position
+     - width
+     - record
+   * - 0
+     - 10 + 80 + 13 = 103
+     - 80 + 2*13 = 106
+     - 1600 + floor(1747/103) = 1616
+     - 3
+     - 0x0CA00CE3
+   * - 1
+     - 27 + 60 + 50 + 150 + 10 = 297
+     - 1244
+     - 1600 + floor(20052/297) = 1667
+     - 5
+     - 0x0D062525
+
+Had the share used the neighbouring peaks (80 and 60), the left part would be 22 and every field of
+both records would differ.
+
+Ordered buffer
+==============
+
+Window and slots
+----------------
+
+The buffer holds a window of 64 crossings starting at the read pointer R, with 32 slots for each.
+Slot n of crossing c is held in bank n mod 8 at address {c mod 64, n div 8}. A cluster's fragments
+take consecutive slots and so always land in different banks, which lets all lanes write in one cycle.
+
+fragment_commit owns all ordering state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - state
+     - meaning
+   * - empty
+     - set by every reset, cleared by the first accepted commit
+   * - R
+     - read pointer, the oldest crossing in the window (8 bits)
+   * - H
+     - highest committed crossing, held as the offset H - R (0 to 63)
+   * - fill[64]
+     - slots taken per crossing, 0 to 32
+   * - overflow[64]
+     - a fragment of the crossing was dropped beyond the 32nd
+   * - closed boundary C
+     - crossings R to C-1 are closed, always a prefix of the window
+   * - last, last_valid
+     - the crossing that the read pointer last passed, and whether it is still remembered
+   * - idle count
+     - core cycles since the last accepted commit or since the buffer became empty
+
+The latency L is the LATENCY register, where a written 0 acts as 1. Crossing IDs, R, H and last are
+compared modulo 256.
+
+Commit
+------
+
+A cluster or a marker of crossing c is judged at commit as follows.
+
+1. If the buffer is empty and last_valid is set and (last - c) mod 256 < 64, the cluster is stale and
+   is dropped.
+2. If the buffer is empty otherwise, the cluster is accepted and restarts the window. H becomes c and
+   R becomes (c - (L-1)) mod 256, except that if last_valid is set and (c - last) mod 256 < L, R becomes
+   last + 1. The buffer is no longer empty.
+3. If the buffer is not empty, the offset is o = (c - R) mod 256. The cluster is dropped if o >= 64 or
+   crossing c is closed. Otherwise it is accepted, and H becomes c if o > H - R.
+
+Every dropped cluster or marker counts once in WINDOW_DROPS. An accepted cluster of n fragments takes
+slots fill[c] to fill[c]+n-1 in left-to-right order. Fragments that fall on slot 32 or above are
+dropped and each counts in SLOT_DROPS, overflow[c] is set, and fill[c] becomes min(32, fill[c] + n).
+Every accepted commit restarts the idle count. Accepted clusters, markers excluded, count in CLUSTERS.
+
+A marker is accepted exactly like a cluster with no fragments. It raises H, closes the crossings that
+H leaves behind and restarts the idle count, so a link that sends only markers for a stretch of
+crossings still keeps the window moving with it. Without markers, a cluster for crossing 0 followed
+by one for crossing 70 leaves H at 0, and crossing 70 falls 73 crossings past R = 253 and is dropped.
+
+fill[c] is updated by read, add and write back in the cycle of the commit, and the bank write
+follows in the next cycle. No cluster is ever between reserving its slots and writing them while a
+later commit is judged. With NUM_LANES = 3 the second slice of a four-fragment cluster follows the
+decision of the first and takes the next slots.
+
+Restart guard
+-------------
+
+While the buffer is empty, the next accepted commit places the window afresh, which is how the window
+follows the link after a reset or a pause. The guard keeps the restart from repeating or reversing
+crossings that have already been sent:
+
+* A crossing from last - 63 to last has already been passed and is dropped as stale.
+* R is placed L-1 crossings below c, so that clusters of the L-1 crossings before c that are still
+  on their way are accepted, as they would be in a running window.
+* R is never placed at last or before it, so a restart soon after the last crossing passed cannot
+  send a crossing twice. With L = 4 and last = 20, a restart at crossing 22 places R at 21, not 19.
+
+The guard is forgotten when the buffer has stayed empty for IDLE_LIMIT further core cycles without a
+commit. last_valid is then cleared, and any crossing restarts the window. Every reset clears
+last_valid.
+
+Closing
+-------
+
+Crossing c in the window is closed when (H - c) mod 256 >= L. When the idle count reaches IDLE_LIMIT,
+every crossing up to H is closed. An IDLE_LIMIT of 0 disables the idle close and the forgetting of
+the guard. Closing never runs past H, because H is held as an offset from R.
+
+The idle count restarts at every accepted commit and when the buffer becomes empty. When it reaches
+IDLE_LIMIT with the buffer not empty, everything up to H closes. When it reaches IDLE_LIMIT with the
+buffer empty, last_valid is cleared. An accepted commit in the cycle in which the count would reach
+IDLE_LIMIT restarts it, and nothing closes.
+
+Reading
+-------
+
+crossing_reader works while the buffer is not empty and crossing R is closed. A crossing with
+fill[R] = 0 is skipped in one cycle. Otherwise the crossing record is sent, followed by fill[R]
+fragment records read from the banks in slot order. In one cycle fill[R] and overflow[R] are then
+cleared, last becomes R, last_valid is set and R advances by one, which also takes the crossing out of
+the closed prefix. If R was H, the buffer becomes empty. The reader fetches the next crossing's fill
+count while the last record of the current one is sent, so no cycle is lost between crossings.
+
+Lane writes have priority at a bank, and a blocked read is retried in the next cycle. Commits are at
+least two cycles apart with four or more lanes, so a read is blocked at most once in a row, and at
+most twice with NUM_LANES = 3.
+
+Throughput
+==========
+
+The output port sends one record per two out_clk cycles, which is 68.75 MHz / 2 = 34.375 M records/s,
+or 0.344 records per link word at 100 M words/s. The port, not the link or the core, bounds the
+throughput.
+
+A crossing of k clusters, each of width w and with f fragments, needs k*f + 1 records and takes
+k*(2 + ceil(w/2)) link words. At full link rate it runs without drops when
+
+``(k*f + 1) / (k*(2 + ceil(w/2))) <= 0.344``.
+
+Short bursts above the bound are absorbed by the window. A sustained excess fills it, and the
+clusters that then fall outside it are dropped and counted in WINDOW_DROPS, which is specified
+behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic at full link rate
+     - records per link word
+     - result
+   * - w = 16, f = 3, k = 4 (sustained workload)
+     - 13/40 = 0.325
+     - no drops
+   * - w = 16, f = 3, k = 3
+     - 10/30 = 0.333
+     - no drops
+   * - w = 16, f = 3, k = 2
+     - 7/20 = 0.350
+     - overrun
+   * - w = 16, f = 4, k = 4
+     - 17/40 = 0.425
+     - overrun
+   * - w = 1, f = 1, k = 4
+     - 5/12 = 0.417
+     - overrun
+
+In the sustained workload a crossing takes 4 * (2 + 8) = 40 link words, so the link delivers 2.5 M
+crossings/s. Each crossing sends 4 * 3 + 1 = 13 records, which gives 32.5 M records/s, 94.5% of the
+port. A crossing's 13 records take 13 * 29.1 ns = 378 ns to send and the next crossing arrives after
+400 ns, so the reader keeps up and no backlog builds in the window. The front end has more margin: a
+wide cluster takes 100 ns on the link and 5 core cycles (36 ns) at the assembler.
+
+Resets
+======
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer in each clock
+domain that it reaches. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - reset
+     - effect
+     - minimum length
+     - why the length suffices
+   * - rst_n (pin)
+     - Every register of the chip, counters, settings and TEST_MODE included. The buffer is empty
+       and last_valid clear.
+     - 100 ns low
+     - Every register is reset asynchronously, so no clock edge is needed while rst_n is low. 100
+       ns exceeds the pad, the reset tree and the cells' minimum reset pulse many times over, with
+       every clock running or stopped.
+   * - CORE_RESET (CONTROL bit 0)
+     - The core datapath from the assembler through the output serializer, the ordered buffer (empty,
+       last_valid clear) and both FIFO sides, and so the receiver's framing. Settings and counters
+       are kept.
+     - one SPI frame
+     - The bit is a level set by one frame and cleared by the next, so it stays set at least 32
+       spi_clk periods plus the 200 ns gap (3.4 us at 10 MHz). That is over 460 core cycles and 340
+       link cycles, against the two cycles of each synchronizer. Assertion needs no clock.
+   * - LINK_RESET (CONTROL bit 1)
+     - The link receiver's framing and both FIFO sides. The assembler returns to the start of a
+       cluster and counts PARTIAL_DROPS if it was inside one. The splitter, lanes and ordered buffer
+       are untouched.
+     - one SPI frame
+     - As for CORE_RESET.
+   * - SPI frame reset (spi_cs_n high)
+     - The SPI frame logic (bit count and shift register). The write request and its address and data
+       are reset by rst_n only.
+     - 200 ns high
+     - The frame logic is reset asynchronously and released directly by the falling edge of spi_cs_n,
+       timed as recovery against spi_clk. 200 ns is longer than the 8 core cycles (58 ns) in which a
+       write is taken into the core, so a request is never overwritten before it is used.
+
+Clusters and records that are in the FIFO or the datapath when a reset reaches them are lost without
+being counted, except for the assembler's partial cluster at LINK_RESET. A record that is being sent
+when the output serializer is reset may be cut. Its low half is then seen as 0, which no valid record
+has.
+
+The FIFO's read side (core_clk) is released first. The write side's synchronizer is reset by the read
+side's reset, so the write side is released two link cycles later. The read side's release takes at
+most three core cycles (22 ns) after the reset ends and the write side's at most three link cycles
+(30 ns) after that. With the receiver's input register this is under 8 link cycles, so a cluster
+whose link_start comes 8 or more link cycles after the end of the last reset is accepted. A cluster
+that starts earlier is accepted whole or discarded whole. rst_n ends at its rising edge, and a reset
+bit ends when its clearing write takes effect, within 8 core cycles of the 32nd rising spi_clk edge of
+that frame. The first SPI frame may start 200 ns after rst_n rises.
+
+In test mode every internal reset comes from rst_n alone. The reset bits and spi_cs_n are gated off
+and the synchronizers bypassed, so that no scanned register can reset others during shift or
+capture. rst_n is held high while shifting.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 14 18
+
+   * - clock
+     - source
+     - period (ns)
+     - frequency (MHz)
+     - modes
+   * - core_clk
+     - pad core_clk
+     - 7.2727
+     - 137.5
+     - func, capture, shift
+   * - half_clk
+     - divide-by-2 register on core_clk, then the half_clk test mux, where it is defined
+     - 14.5455
+     - 68.75
+     - func, capture
+   * - out_clk
+     - half_clk forwarded on pad out_clk
+     - 14.5455
+     - 68.75
+     - func, capture
+   * - link_clk
+     - pad link_clk, asynchronous
+     - 10.0
+     - 100
+     - func, capture
+   * - spi_clk
+     - pad spi_clk, asynchronous, runs only inside a frame
+     - 100.0
+     - 10
+     - func, capture
+   * - shift_clk0, 1, 2
+     - core_clk through group clock gate 0, 1 or 2, enabled one cycle in three
+     - 21.8182
+     - 45.8
+     - shift
+
+Every core register sits below one of three group clock gates (sg13g2_slgcp_1 behind the clock_gate
+wrapper), which give group clocks 0, 1 and 2. In the func mode the gates are always enabled. The
+output port registers are clocked by half_clk and launch on its rising edge, the same edge that raises
+out_clk at the pin, and the receiver captures on the next rising edge. link_clk and spi_clk registers
+stay on their own clocks in the func mode. Every crossing between clock domains goes through the
+Gray-coded FIFO pointers, the Gray-coded link-domain counters, a wrapped two-flop synchronizer, or a
+register that is held stable while the other side takes it (the SPI write request and read value).
+
+Test mode and scan
+==================
+
+The test mode is selected by bit 0 of TEST_MODE, written over SPI, cleared only by rst_n and kept off
+the scan chains. In test mode the link receiver, the FIFO write side and the SPI logic are switched
+onto group clock 0, and the output serializer onto group clock 2, through test clock muxes (the
+clock_mux wrapper), so that every register shifts. SPI is therefore unusable once TEST_MODE is set,
+and only rst_n leaves the test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - mode
+     - scan_en
+     - group clock gates
+   * - func
+     - 0
+     - always enabled, TEST_MODE = 0
+   * - capture
+     - 0
+     - always enabled, TEST_MODE = 1, every register at core speed
+   * - shift
+     - 1
+     - gate k enabled when the phase counter equals k, TEST_MODE = 1
+
+The phase counter is a three-state counter on core_clk, neither scanned nor gated. It is held at 0
+while scan_en is low, so the first shift step after capture pulses group 0, then group 1, then group
+2, one core cycle apart. A shift step takes three core cycles (21.8 ns) and clocks every register once.
+scan_out is forced low outside the shift mode.
+
+Each group holds a third of the registers and drives exactly two of the six chains. Units are assigned
+from the first synthesis's register counts, moving centroid lanes or splitter stages between groups
+until each group holds a third within a few percent. Chains are stitched by placement within their
+group and balanced within 5%. Where balance still needs a chain to cross groups, it crosses only from
+a later-pulsed group into an earlier one (2 to 1, 2 to 0 or 1 to 0), through a lockup latch
+(sg13g2_dllrq_1) that is enabled while the launching group's clock is low. In the other direction the
+capturing group pulses a core cycle after the launching one, and the latch of the launching clock is
+already open again, so the capturing register would take the new bit and the chain would shift one
+short. The chain script checks the direction of every crossing.
+
+The gates act on every core cycle, while the scan pads are timed with up to 9 ns against the clock
+pin, more than one core period. A scan_en change that arrives 9 ns after an edge would
+meet the gates at an uncertain edge. The tester therefore holds core_clk low for at least two core
+periods (14.5 ns) around each scan_en change, from the falling edge before the change to the next
+rising edge, and changes scan_en within 9 ns of the last rising edge. scan_en is timed on that basis
+in the shift mode, with two core periods from the last rising edge to its loads (the phase counter,
+the gate enables and the scan-enable pins), which leaves 5.5 ns after its 9 ns tester delay. The
+tester gives at least 3.6 ns more. The scan data pads are timed against the shift clock of their chain's first or last
+group, so the tester step is 21.8 ns.
+
+Sizes and margins
+=================
+
+Ordered buffer
+--------------
+
+The window holds 64 crossings of 32 slots, 2048 records of 32 bits, which is exactly 8 banks of 256
+words (RM_IHPSG13_1P_256x32). Eight banks are more than the largest lane count (6), so every lane of
+a commit writes a different bank. A crossing of the sustained workload takes 12 slots, so 32 slots hold
+more than twice the workload, and eight four-fragment clusters. The window of 64 holds the L open
+crossings (at most 63) plus a backlog of 64 - L crossings while the output port catches up.
+
+Cluster FIFO
+------------
+
+The FIFO is one RM_IHPSG13_2P_256x32 of 256 entries, and the largest cluster takes 5 entries, so it
+holds 51 wide clusters or 5.1 us of link traffic at the full rate of 50 M entries/s. The read side
+takes an entry per core cycle, 2.75 times the write rate, so in operation the FIFO holds only the
+clusters in flight across the pointer synchronizers and the space check never fails. The space check
+guards the framing logic and counts what it drops.
+
+Core and die
+------------
+
+The figures in this section are estimates until synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - estimate
+   * - standard cells
+     - about 31,000 cells, 600,000 um2 with scan (12% of the area)
+   * - macros
+     - 702.83 x 136.97 + 8 x 416.64 x 118.78 = 492,000 um2
+   * - core area at 53% utilization
+     - (600,000 + 492,000) / 0.53 = 2,060,000 um2
+   * - core, height 1.5 times width
+     - 1172 x 1758 um, taken as 1170 x 1750 um (53.3%)
+   * - die at first count
+     - core + 2 x (40 core ring + 180 pad + 70 bond pad + 70 seal ring) = 1890 x 2470 um
+   * - pad sites per side
+     - die side - 640 um (two 180 um corners and their 140 um margins)
+   * - west side at 2470 um
+     - 23 pads of 80 um need 1840 um of 1830 um of sites
+   * - north side at 1890 um
+     - 16 pads need 1280 um of 1250 um
+   * - die
+     - about 1940 x 2520 um around the same core, giving 1300 and 1880 um of sites, with the spare
+       length taken by the fillers beside the supply pads
+
+First synthesis
+---------------
+
+This place holds the figures of the first synthesis. Until they exist the estimates above stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - first synthesis
+   * - cell count
+     - 31,000
+     - not yet synthesized
+   * - cell area (um2)
+     - 600,000
+     - not yet synthesized
+   * - registers in group 0 / 1 / 2
+     - a third each
+     - not yet synthesized
+   * - core (um)
+     - 1170 x 1750
+     - not yet synthesized
+   * - die (um)
+     - 1940 x 2520
+     - not yet synthesized
+
+Bank column
+-----------
+
+Eight banks of 118.78 um, four 100 um channels and three 30 um gaps between pairs make a column 1440
+um tall. Placed 40 um above the south edge it ends at 1480 um. The keep-out of a 1170 um wide core is
+234 um square, so it starts 1516 um up the 1750 um core, 36 um above the column and 16 um above the
+top bank's halo. The keep-out covers x from 936 um, and the column spans x from 673 to 1090 um, so the
+column must end below it. A core under about 1730 um tall loses this margin. It then takes 80 um
+channels and 20 um gaps, and the column shrinks to 1330 um. The placement script derives the column
+from the core height and checks it against the keep-out.
+
+Each channel leaves 80 um of rows (21 rows of 3.78 um) between the two 10 um pin-edge halos, about
+33,000 um2 along the 417 um bank. The two banks' port registers, read-data registers and hold delay
+cells take about 13,000 um2 of it, about 40%.
+
+Timing budgets
+--------------
+
+At the slow corner a register-to-register path has about 6.7 ns of the 7.27 ns core period after
+uncertainty and derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - path
+     - budget
+     - remedy
+   * - SRAM read data
+     - 5.3 ns clock to output, 5.2 to 5.45 ns of 6.7 ns with the capturing register's setup
+     - register beside the macro, no logic before it
+   * - prefix sums into the lanes
+     - one stage each for the prefix sums, the lane's 17-input selection and the shares
+     - prefix sums registered, shares added in the next stage
+   * - lanes to eight banks
+     - one stage to fragment_commit, one to the bank port registers
+     - lane results registered at fragment_commit, port registers at each channel
+   * - fill counter read, add and write back
+     - one core cycle
+     - crossing index and count known a stage earlier, placed compactly
+   * - link inputs
+     - 4.5 ns maximum and 1.0 ns minimum input delay against link_clk, leaving 5.5 ns for pad and setup
+     - input registers beside the pads
+   * - output port
+     - 6.5 ns output delay against out_clk, leaving 8.0 ns of the 14.5 ns period for clock path, register
+       and pad
+     - half_clk registers beside the pads, data launched with out_clk
+   * - SPI
+     - 40 ns input and output delay against spi_clk
+     - none needed
+   * - scan pads
+     - 9 ns against the clock pin, timed against a 21.8 ns shift clock: scan_in arrives at 9.0 + 0.99 + 0.3 =
+       10.3 ns and is needed by 21.8 + 1.71 - 0.25 - 0.22 = 23.1 ns
+     - timed against the shift clock of the chain's group
+   * - scan_en
+     - 9 ns against the clock pin, two core periods to its loads
+     - tester rule of the test mode section
+
+Setup uncertainty is 220 ps and hold uncertainty 50 ps in every mode. Skew is held to 0.6 ns per
+domain and per shift group, and hold buffers to 8% of the cell area over both modes. Every output
+drives a 10 pF board load, above the output pads' Liberty limit of about 2.1 pF but within their
+tables, which reach 15 pF.
+
+Power and IR budget
+-------------------
+
+The static drop limit is 2% of the supply on each rail at 1.25 times the higher of two workloads, the
+sustained functional workload and scan shift with random data. Drop scales with current, so this is
+1.6% at the workload's own power, or 19 mV of the 1.2 V supply. At an estimated 150 mA per rail, 19 mV
+allows about 0.13 ohm from the pads to the farthest cell. Core supply enters through six VDD and six
+VSS pads on all four sides into a core ring on TopMetal1 and TopMetal2, with vertical TopMetal1 and
+horizontal TopMetal2 straps. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins
+and join TopMetal1. Signals use Metal1 to Metal5 only.
+
+Floorplan
+=========
+
+The core is 1170 x 1750 um in a die of about 1940 x 2520 um (estimates until synthesis), half again
+as tall as wide, at 53% utilization of standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - object
+     - place
+   * - u_fifo_ram
+     - northwest corner, flush with the north and west core edges, R0, pins facing south
+   * - u_bank_ram[0..7]
+     - one column along the east edge, 80 um in from it, from 40 um above the south edge. Four pairs,
+       the lower bank of each MX and the upper R0, so each pair's pins face a 100 um channel, with
+       30 um between pairs. 80 um channels and 20 um gaps below a core height of about 1730 um
+   * - halos
+     - 10 um on an SRAM's pin edge, 20 um on its other edges
+   * - keep-out
+     - a square of one fifth of the core width (234 um) at the northeast corner, with no cells,
+       signal wires or straps, for the process monitor and its ESD clamp
+   * - link_receiver
+     - west edge under the FIFO, beside the link pads
+   * - cluster_assembler, valley_scan
+     - below the FIFO's pin edge
+   * - charge_splitter, centroid_lane
+     - centre of the core, lanes fanning east
+   * - fragment_commit, bank_crossbar
+     - along the west face of the bank column, each bank's port registers in its channel
+   * - crossing_reader
+     - along the west face of the column, lower half
+   * - output_serializer
+     - the 80 um strip east of the column, beside the east pads
+   * - spi_slave, control_registers, clock_control
+     - south centre, beside the south pads
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - total
+     - sites (um)
+   * - west
+     - 19
+     - 1
+     - 1
+     - 1
+     - 1
+     - 23
+     - 1880
+   * - east
+     - 18
+     - 1
+     - 1
+     - 1
+     - 1
+     - 22
+     - 1880
+   * - south
+     - 7
+     - 2
+     - 2
+     - 2
+     - 2
+     - 15
+     - 1300
+   * - north
+     - 12
+     - 2
+     - 2
+     - 0
+     - 0
+     - 16
+     - 1300
+
+The 19 link pads take about 80% of the west side, centred on link_clk, with the west supply pads at
+its south end. The forwarded clock pads sit in the middle of their groups. The north side's scan
+pads stay west of the keep-out, and its outputs draw I/O supply through the ring, whose I/O rails
+run through every pad by abutment. Supply pads are separated from their neighbours by an I/O filler.
+The ring placement script checks every side against its site count.
+
+Reference model
+===============
+
+The reference model takes link words and gives the records and counters bit for bit. It models the
+ordered buffer at transaction level: clusters commit in the order in which they complete on the link,
+and every closed crossing is read out before the next commit, as the chip does while the output port
+is not overrun. Time enters only as idle gaps in core cycles, and the idle count restarts at the
+moment of an idle close. The chip's reader takes some time to empty the window, so a bench that needs
+the guard forgotten leaves at least twice IDLE_LIMIT plus that time, and a bench that needs it kept
+leaves less than twice IDLE_LIMIT. The model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither
+occurs without a FIFO that fills or a reset in the middle of the assembler's read. Its case files
+are in ``tests/cases`` and their format is described there.

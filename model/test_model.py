@@ -1,0 +1,241 @@
+import unittest
+from pathlib import Path
+
+import rockjumper_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def crossing(identifier, count, overflow=0):
+    return (1 << 31) | (overflow << 30) | (count << 8) | identifier
+
+
+def fragment(position, charge, width):
+    return (position << 17) | (charge << 5) | width
+
+
+def run(name):
+    return model.run_case(model.load_case(CASES / name))
+
+
+def run_lines(*lines):
+    return model.run_case(model.parse_case(lines))
+
+
+class DirectedCases(unittest.TestCase):
+    def assertCounters(self, chip, **expected):
+        for name in model.COUNTERS:
+            self.assertEqual(chip.register(name), expected.get(name, 0), name)
+
+    def test_r2_shares_use_fragment_peaks(self):
+        chip = run("r2_shares.txt")
+
+        # left part floor(40 * 80 / 230) = 13, right part 27
+        self.assertEqual(chip.records, [
+            crossing(7, 2),
+            fragment(1616, 103, 3),
+            fragment(1667, 297, 5),
+        ])
+        self.assertEqual(chip.records[1], 0x0CA00CE3)
+        self.assertCounters(chip, CLUSTERS=1, RECORDS=3)
+
+    def test_plateaus(self):
+        chip = run("plateaus.txt")
+        self.assertEqual(chip.records, [
+            crossing(1, 2),
+            fragment(3215, 126, 3),
+            fragment(3269, 164, 5),
+            crossing(2, 2),
+            fragment(4824, 140, 4),
+            fragment(4872, 120, 4),
+            crossing(3, 1),
+            fragment(6418, 210, 4),
+            crossing(4, 2),
+            fragment(6404, 110, 2),
+            fragment(6434, 100, 3),
+        ])
+
+    def test_depth_edges_and_fourth_valley(self):
+        chip = run("depth_edges.txt")
+        self.assertEqual(chip.records, [
+            crossing(10, 2),
+            fragment(816, 67, 3),
+            fragment(847, 88, 3),
+            crossing(11, 1),
+            fragment(834, 155, 5),
+            crossing(12, 4),
+            fragment(961, 105, 2),
+            fragment(992, 110, 3),
+            fragment(1024, 110, 3),
+            fragment(1071, 215, 4),
+        ])
+
+    def test_zero_charge_fragment(self):
+        chip = run("zero_charge.txt")
+        self.assertEqual(chip.records, [
+            crossing(1, 2),
+            fragment(3200, 50, 2),
+            fragment(3216, 0, 2),
+            crossing(2, 1),
+            fragment(4800, 0, 4),
+        ])
+
+    def test_cluster_past_channel_1023(self):
+        chip = run("past_1023.txt")
+        self.assertEqual(chip.records, [
+            crossing(1, 2),
+            fragment(16335, 58, 3),
+            fragment(16365, 62, 2),
+            crossing(2, 1),
+            fragment(16368, 7, 1),
+            crossing(3, 1),
+            fragment(16248, 160, 16),
+        ])
+        self.assertCounters(chip, CLUSTERS=3, RECORDS=7, CLIPPED=2)
+
+    def test_markers_advance_highest_crossing(self):
+        chip = run("markers.txt")
+        self.assertEqual(chip.records, [
+            crossing(0, 1),
+            fragment(176, 100, 3),
+            crossing(70, 1),
+            fragment(176, 100, 3),
+        ])
+        self.assertEqual(chip.records[1], 0x01600C83)
+        self.assertCounters(chip, CLUSTERS=2, RECORDS=4)
+        self.assertEqual(chip.status(), 0x100 | 71)
+
+    def test_missing_markers_drop_crossing_70(self):
+        chip = run("markers_missing.txt")
+        self.assertEqual(chip.records, [crossing(0, 1), fragment(176, 100, 3)])
+        self.assertCounters(chip, WINDOW_DROPS=1, CLUSTERS=1, RECORDS=2)
+
+    def test_restart_guard(self):
+        chip = run("restart.txt")
+        sent = [(200, 20), (210, 21), (220, 22), (370, 37), (380, 38), (400, 40), (401, 40)]
+        expected = []
+        for start, identifier in sent:
+            expected += [crossing(identifier, 1), fragment(start * 16, 50, 1)]
+        self.assertEqual(chip.records, expected)
+        self.assertCounters(chip, WINDOW_DROPS=3, CLUSTERS=7, RECORDS=14)
+
+    def test_slot_overflow(self):
+        chip = run("slot_overflow.txt")
+        self.assertEqual(chip.records[0], crossing(5, 32, overflow=1))
+        self.assertEqual(chip.records[0], 0xC0002005)
+        self.assertEqual(chip.records[1:4], [
+            fragment(1, 105, 2),
+            fragment(32, 110, 3),
+            fragment(63, 105, 2),
+        ])
+
+        # slot 31 holds the first fragment of the eighth four-fragment cluster (start 160)
+        self.assertEqual(chip.records[32], fragment(2561, 105, 2))
+        self.assertEqual(chip.records[33:], [crossing(6, 1), fragment(6400, 60, 1)])
+        self.assertCounters(chip, SLOT_DROPS=4, CLUSTERS=11, RECORDS=35)
+
+    def test_framing_repairs(self):
+        chip = run("framing.txt")
+        self.assertEqual(chip.records, [
+            crossing(3, 1),
+            fragment(1616, 110, 3),
+            crossing(4, 1),
+            fragment(1616, 110, 3),
+            crossing(5, 1),
+            fragment(1608, 60, 2),
+        ])
+        self.assertCounters(chip, LINK_REPAIRS=3, CLUSTERS=3, RECORDS=6)
+
+
+class Units(unittest.TestCase):
+    def test_packing(self):
+        receiver = model.LinkReceiver()
+        entries = None
+        for start, data in model.cluster_words(0x12, 0x345, [1, 2, 3, 4, 5]):
+            entries = receiver.word(start, data)
+        self.assertEqual(entries, [0x0345_0512, 0x0403_0201, 0x0000_0005])
+        self.assertEqual(len(entries), model.entry_count(5))
+
+        cluster = model.assemble(entries)
+        self.assertEqual((cluster.crossing, cluster.start, cluster.strips), (0x12, 0x345, [1, 2, 3, 4, 5]))
+
+    def test_marker_is_one_entry(self):
+        receiver = model.LinkReceiver()
+        receiver.word(1, 0x0009)
+        self.assertEqual(receiver.word(0, 0xFFFF), [0xFFFF_0009])
+
+    def test_latency_zero_acts_as_one(self):
+        chip = run_lines("latency 0", "cluster 1 10 50", "cluster 2 20 50")
+        self.assertEqual(chip.records, [crossing(1, 1), fragment(160, 50, 1)])
+
+    def test_idle_gap_below_limit_keeps_crossing_open(self):
+        chip = run_lines("cluster 1 10 50", "idle 600", "idle 399")
+        self.assertEqual(chip.records, [])
+        chip.idle(1)
+        self.assertEqual(chip.records, [crossing(1, 1), fragment(160, 50, 1)])
+
+    def test_forget_needs_a_second_idle_limit(self):
+        chip = run_lines("cluster 1 10 50", "idle 1999", "cluster 1 11 50")
+        self.assertEqual(chip.register("WINDOW_DROPS"), 1)
+        chip = run_lines("cluster 1 10 50", "idle 2000", "cluster 1 11 50", "idle 1000")
+        self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+        self.assertEqual(len(chip.records), 4)
+
+    def test_idle_limit_zero_never_closes(self):
+        chip = run_lines("idle_limit 0", "cluster 1 10 50", "idle 100000")
+        self.assertEqual(chip.records, [])
+        self.assertEqual(chip.status(), 254)
+
+    def test_core_reset_empties_buffer_and_keeps_counters(self):
+        chip = run_lines("cluster 1 10 50", "cluster 200 10 50", "reset core", "cluster 150 10 50", "idle 1000")
+        self.assertEqual(chip.records, [crossing(150, 1), fragment(160, 50, 1)])
+        self.assertEqual(chip.register("WINDOW_DROPS"), 1)
+        self.assertEqual(chip.register("CLUSTERS"), 2)
+
+    def test_register_reads(self):
+        chip = run_lines("latency 0", "depth 0xff", "cluster 1 1020 1 2 3 4 5")
+        self.assertEqual(chip.read(0x00), 0x0100)
+        self.assertEqual(chip.read(0x02), 0xFF)
+        self.assertEqual(chip.read(0x03), 0)
+        self.assertEqual(chip.read(0x04), 1000)
+        self.assertEqual(chip.read(0x05), 1)
+        self.assertEqual(chip.read(0x15), 1)
+        self.assertEqual(chip.read(0x17), 1)
+        self.assertEqual(chip.read(0x06), 0)
+
+    def test_counters_wrap(self):
+        chip = model.Chip()
+        chip.counters["RECORDS"] = 0xFFFF
+        chip.commit(model.Cluster(1, 10, 1, [50]))
+        chip.idle(1000)
+        self.assertEqual(chip.register("RECORDS"), 1)
+
+
+class CaseParser(unittest.TestCase):
+    def test_rejects_bad_lines(self):
+        bad = [
+            "cluster 1 100 256",
+            "cluster 1 1024 5",
+            "cluster 256 100 5",
+            "cluster 1 100",
+            "cluster 1 100 " + " ".join(["1"] * 17),
+            "words ^10000",
+            "reset spi",
+            "latency 64",
+            "frame 1",
+        ]
+        for line in bad:
+            with self.subTest(line=line):
+                with self.assertRaises(ValueError):
+                    model.parse_case([line])
+
+    def test_every_case_file_parses(self):
+        files = sorted(CASES.glob("*.txt"))
+        self.assertGreaterEqual(len(files), 10)
+        for path in files:
+            with self.subTest(case=path.name):
+                self.assertTrue(model.load_case(path))
+
+
+if __name__ == "__main__":
+    unittest.main()
