@@ -1,0 +1,328 @@
+module fragment_commit #(
+  parameter int NUM_LANES = rockjumper_pkg::NUM_LANES
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      commit_valid,
+  input  logic                      commit_first,
+  input  logic                      commit_last,
+  input  logic [7:0]                commit_crossing,
+  input  logic [2:0]                commit_count,
+  input  logic [NUM_LANES*32-1:0]   commit_records,
+
+  input  logic [5:0]                latency,
+  input  logic [15:0]               idle_limit,
+
+  output logic                      head_valid,
+  output logic [5:0]                head_count,
+  output logic                      head_overflow,
+  input  logic                      advance,
+
+  output logic [NUM_LANES-1:0]      write_valid,
+  output logic [3*NUM_LANES-1:0]    write_bank,
+  output logic [8*NUM_LANES-1:0]    write_address,
+  output logic [32*NUM_LANES-1:0]   write_data,
+
+  output logic                      window_drop,
+  output logic [2:0]                slot_drop_count,
+  output logic                      cluster_accepted,
+  output logic                      buffer_empty,
+  output logic [7:0]                read_pointer
+);
+
+  import rockjumper_pkg::*;
+
+  // commit input registers
+  logic                     slice_valid;
+  logic                     slice_first;
+  logic                     slice_last;
+  logic [7:0]               slice_crossing;
+  logic [2:0]               slice_count;
+  logic [NUM_LANES*32-1:0]  slice_records;
+  logic [WINDOW-1:0]        slice_select;
+
+  // the fill counter is selected by a one-hot register, decoded as the slice arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      slice_first <= 1'b0;
+      slice_last <= 1'b0;
+      slice_crossing <= '0;
+      slice_count <= '0;
+      slice_records <= '0;
+      slice_select <= '0;
+    end else begin
+      slice_valid <= commit_valid;
+      slice_first <= commit_first;
+      slice_last <= commit_last;
+      slice_crossing <= commit_crossing;
+      slice_count <= commit_count;
+      slice_records <= commit_records;
+      slice_select <= WINDOW'(1) << commit_crossing[5:0];
+    end
+  end
+
+  // latency and restart reach, registered from the control value. Above L = 32 the
+  // reach below a restarting crossing is held to 63 - L, so that the crossing after it
+  // still fits the window.
+  logic [5:0] latency_value;
+  logic [5:0] reach_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_value <= 6'd1;
+      reach_limit <= '0;
+    end else begin
+      latency_value <= (latency == '0) ? 6'd1 : latency;
+      if (latency == '0) begin
+        reach_limit <= '0;
+      end else if (latency <= 6'(WINDOW / 2)) begin
+        reach_limit <= latency - 6'd1;
+      end else begin
+        reach_limit <= 6'(WINDOW - 1) - latency;
+      end
+    end
+  end
+
+  // ordering state
+  logic                          empty;
+  logic [7:0]                    base;
+  logic [5:0]                    high_offset;
+  logic [6:0]                    closed_count;
+  logic [WINDOW-1:0][5:0]        fill;
+  logic [WINDOW-1:0]             overflow;
+  logic [7:0]                    last;
+  logic                          last_valid;
+  logic [15:0]                   idle_count;
+  logic                          emptying;
+  logic                          follow;
+
+  // window decision
+  logic [7:0]  offset;
+  logic [7:0]  behind_last;
+  logic [7:0]  ahead_of_last;
+  logic        stale;
+  logic        decision;
+  logic        accept;
+  logic        accept_first;
+  logic        raise_high;
+
+  assign offset = slice_crossing - base;
+  assign behind_last = last - slice_crossing;
+  assign ahead_of_last = slice_crossing - last;
+  assign stale = last_valid & (behind_last < 8'(WINDOW));
+  assign decision = empty ? ~stale : (offset < 8'(WINDOW)) & ({1'b0, offset[5:0]} >= closed_count);
+  assign accept = slice_valid & (slice_first ? decision : follow);
+  assign accept_first = accept & slice_first;
+  assign raise_high = offset[5:0] > high_offset;
+  assign emptying = ~empty & advance & (high_offset == '0) & ~accept_first;
+
+  // restart after empty
+  logic [7:0] reach;
+
+  always_comb begin
+    reach = {2'b00, reach_limit};
+    if (last_valid && ahead_of_last <= reach) begin
+      reach = ahead_of_last - 8'd1;
+    end
+  end
+
+  // fill counter read, add and write back
+  logic [5:0]            fill_now;
+  logic [6:0]            fill_sum;
+  logic [5:0]            fill_next;
+  logic [NUM_LANES-1:0]  keep;
+  logic [NUM_LANES-1:0][4:0] slot;
+  logic [2:0]            kept;
+
+  always_comb begin
+    fill_now = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      fill_now = fill_now | (fill[i] & {6{slice_select[i]}});
+    end
+  end
+
+  assign fill_sum = 7'(fill_now) + 7'(slice_count);
+  assign fill_next = (fill_sum > 7'(SLOTS)) ? 6'(SLOTS) : fill_sum[5:0];
+
+  always_comb begin
+    kept = '0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      slot[k] = fill_now[4:0] + 5'(k);
+      keep[k] = (3'(k) < slice_count) & (fill_now + 6'(k) < 6'(SLOTS));
+      kept = kept + 3'(keep[k]);
+    end
+  end
+
+  // closing by latency follows the registered high offset one cycle later
+  logic [6:0] latency_boundary;
+  logic [6:0] closed_latency;
+  logic [6:0] closed_latency_next;
+  logic [6:0] closed_idle_next;
+  logic       idle_reached;
+  logic       idle_close;
+  logic       idle_forget;
+
+  assign latency_boundary = (high_offset >= latency_value) ? 7'(high_offset - latency_value) + 7'd1 : 7'd0;
+  assign closed_latency = (latency_boundary > closed_count) ? latency_boundary : closed_count;
+  assign closed_latency_next = closed_latency - 7'(advance);
+  assign closed_idle_next = 7'(high_offset) + {6'd0, ~advance};
+  assign idle_reached = (idle_limit != '0) & (idle_count >= idle_limit - 16'd1);
+  assign idle_close = ~empty & idle_reached & ~accept;
+  assign idle_forget = empty & idle_reached & ~accept;
+
+  // high offset after a raise, with and without the read pointer step
+  logic [5:0] offset_next;
+
+  assign offset_next = advance ? 6'(slice_crossing + ~base) : offset[5:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+      base <= '0;
+      high_offset <= '0;
+      closed_count <= '0;
+      follow <= 1'b0;
+    end else begin
+      if (slice_valid && slice_first) begin
+        follow <= decision;
+      end
+
+      if (empty) begin
+        if (accept_first) begin
+          empty <= 1'b0;
+          base <= slice_crossing - reach;
+          high_offset <= reach[5:0];
+        end
+        closed_count <= '0;
+      end else begin
+        if (emptying) begin
+          empty <= 1'b1;
+        end
+        base <= base + 8'(advance);
+        if (accept_first && raise_high) begin
+          high_offset <= offset_next;
+        end else begin
+          high_offset <= high_offset - 6'(advance);
+        end
+        closed_count <= idle_close ? closed_idle_next : closed_latency_next;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < WINDOW; i++) begin : g_crossing
+    logic read_here;
+    logic commit_here;
+
+    assign read_here = advance & (base[5:0] == 6'(i));
+    assign commit_here = accept & slice_select[i];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill[i] <= '0;
+        overflow[i] <= 1'b0;
+      end else if (read_here) begin
+        fill[i] <= '0;
+        overflow[i] <= 1'b0;
+      end else if (commit_here) begin
+        fill[i] <= fill_next;
+        if (fill_sum > 7'(SLOTS)) begin
+          overflow[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // passed crossing and idle count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+      last_valid <= 1'b0;
+      idle_count <= '0;
+    end else begin
+      if (advance) begin
+        last <= base;
+        last_valid <= 1'b1;
+      end else if (idle_forget) begin
+        last_valid <= 1'b0;
+      end
+
+      if (accept || emptying) begin
+        idle_count <= '0;
+      end else if (idle_count != '1) begin
+        idle_count <= idle_count + 16'd1;
+      end
+    end
+  end
+
+  // lane writes, one cycle after the fill update
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid[k] <= 1'b0;
+        write_bank[3*k +: 3] <= '0;
+        write_address[8*k +: 8] <= '0;
+        write_data[32*k +: 32] <= '0;
+      end else begin
+        write_valid[k] <= accept & keep[k];
+        write_bank[3*k +: 3] <= slot[k][2:0];
+        write_address[8*k +: 8] <= {slice_crossing[5:0], slot[k][4:3]};
+        write_data[32*k +: 32] <= slice_records[32*k +: 32];
+      end
+    end
+  end
+
+  // events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_drop <= 1'b0;
+      slot_drop_count <= '0;
+      cluster_accepted <= 1'b0;
+    end else begin
+      window_drop <= slice_valid & slice_first & ~decision;
+      slot_drop_count <= accept ? slice_count - kept : 3'd0;
+      cluster_accepted <= accept_first & (slice_count != '0);
+    end
+  end
+
+  // crossing at the read pointer
+  assign head_valid = ~empty & (closed_count != '0);
+  assign head_count = fill[base[5:0]];
+  assign head_overflow = overflow[base[5:0]];
+  assign buffer_empty = empty;
+  assign read_pointer = base;
+
+`ifndef SYNTHESIS
+  logic first_seen;
+  logic more_slices;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_seen <= 1'b0;
+      more_slices <= 1'b0;
+    end else begin
+      first_seen <= slice_valid & slice_first;
+      if (slice_valid) begin
+        more_slices <= ~slice_last;
+      end
+    end
+  end
+
+  // closing by latency lags the high offset by one cycle, which no decision sees
+  // while first slices are at least two cycles apart
+  always_ff @(posedge clk) begin
+    if (rst_n && slice_valid) begin
+      assert (!(slice_first && first_seen))
+        else $error("first slices in consecutive cycles");
+      assert (slice_first != more_slices)
+        else $error("slice out of sequence");
+    end
+    if (rst_n && advance) begin
+      assert (head_valid)
+        else $error("read pointer advanced past an open crossing");
+    end
+  end
+`endif
+
+endmodule
