@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD ?= build/flow
+SDC ?= constraints/func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+  || echo rtl/rockjumper_pkg.sv $(filter-out rtl/rockjumper_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+include flow/settings.mk
+
+export THREADS SDC RTL_FILES
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+export FLOW_DIR := $(CURDIR)/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := PYTHONPATH=$(CURDIR)/flow openroad -no_init -no_splash -exit -python -threads $(THREADS)
+
+.PHONY: all synth floorplan scan pdn global_place place ci-flow model clean FORCE
+all: place
+
+synth: $(BUILD)/synth/rockjumper.v
+floorplan: $(BUILD)/floorplan/rockjumper.odb
+scan: $(BUILD)/scan/rockjumper.odb
+pdn: $(BUILD)/pdn/rockjumper.odb
+global_place: $(BUILD)/global_place/rockjumper.odb
+place: $(BUILD)/place/rockjumper.odb
+
+# the flow in ci ends with the legal placement that the checks read
+ci-flow: place
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+# stage keys
+# Each stage keeps a hash of its scripts, settings and the key of the stage before it. The key file is rewritten
+# only when the hash changes, so a stage reruns on a change of content and never on a file's date alone.
+INPUTS_synth = $(RTL_FILES) flow/synth.tcl
+INPUTS_floorplan = $(BUILD)/synth/key flow/common.tcl flow/floorplan.tcl flow/floorplan.py flow/pads.py flow/macros.py
+INPUTS_scan = $(BUILD)/floorplan/key flow/common.tcl flow/scan.tcl
+INPUTS_pdn = $(BUILD)/scan/key flow/common.tcl flow/pdn.tcl
+INPUTS_global_place = $(BUILD)/pdn/key flow/common.tcl flow/global_place.tcl $(SDC_FILES) $(SCAN_STITCH)
+INPUTS_place = $(BUILD)/global_place/key flow/common.tcl flow/place.tcl $(SDC_FILES)
+SETTINGS_global_place += SDC
+SETTINGS_place += SDC
+SETTINGS_common = THREADS
+SDC_FILES = $(wildcard $(SDC) $(dir $(SDC))*.tcl)
+
+$(BUILD)/floorplan/key: $(BUILD)/synth/key
+$(BUILD)/scan/key: $(BUILD)/floorplan/key
+$(BUILD)/pdn/key: $(BUILD)/scan/key
+$(BUILD)/global_place/key: $(BUILD)/pdn/key
+$(BUILD)/place/key: $(BUILD)/global_place/key
+
+$(BUILD)/%/key: FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(INPUTS_$*); do echo "$$file"; cat "$$file"; done; \
+	  printf '%s\n' $(foreach v,$(SETTINGS_common) $(SETTINGS_$*),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* inputs changed"; fi
+
+# a constraint that matches nothing shows only as a warning of the timer
+check_constraints = if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1); then \
+  echo "constraints match nothing"; rm -f $(@D)/rockjumper.odb; exit 1; fi
+
+# stages
+$(BUILD)/synth/rockjumper.v: $(BUILD)/synth/key
+	STAGE_DIR=$(@D) yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
+	grep -E " cells$$|Chip area" $(@D)/stat_logic.rpt
+
+$(BUILD)/floorplan/rockjumper.odb: $(BUILD)/floorplan/key | $(BUILD)/synth/rockjumper.v
+	STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/rockjumper.v $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+	STAGE_DIR=$(@D) $(OPENROAD_PYTHON) flow/floorplan.py $(@D)/netlist.odb $@.tmp 2>&1 | tee $(@D)/floorplan_py.log
+	mv $@.tmp $@
+
+$(BUILD)/scan/rockjumper.odb: $(BUILD)/scan/key | $(BUILD)/floorplan/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/floorplan/rockjumper.odb $(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
+
+$(BUILD)/pdn/rockjumper.odb: $(BUILD)/pdn/key | $(BUILD)/scan/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/scan/rockjumper.odb $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+
+$(BUILD)/global_place/rockjumper.odb: $(BUILD)/global_place/key | $(BUILD)/pdn/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/pdn/rockjumper.odb $(OPENROAD) -log $(@D)/global_place.log flow/global_place.tcl
+	$(call check_constraints,$(@D)/global_place.log)
+
+$(BUILD)/place/rockjumper.odb: $(BUILD)/place/key | $(BUILD)/global_place/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/global_place/rockjumper.odb $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+	$(call check_constraints,$(@D)/place.log)
+
+include ci.mk

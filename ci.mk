@@ -1,0 +1,25 @@
+PLACED_DB ?= $(BUILD)/place/rockjumper.odb
+FLOORPLAN_DB ?= $(BUILD)/floorplan/rockjumper.odb
+MODES := func capture shift
+
+.PHONY: ci ci-function ci-constraints ci-early ci-targets
+ci: ci-function ci-flow ci-constraints ci-early ci-targets
+
+ci-function:
+	signoff run signoff/rockjumper.toml --only lock,design,bench,mutants --out build/ci/function
+
+# every mode's constraints on the placed database: no name that matches nothing, no unconstrained endpoint
+ci-constraints: ci-flow
+	mkdir -p build/ci/constraints
+	for mode in $(MODES); do \
+	  CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc \
+	    openroad -no_init -no_splash -exit -threads 2 flow/check_constraints.tcl \
+	    > build/ci/constraints/$$mode.log 2>&1 || { grep -E "^(FAIL|  |Error)" build/ci/constraints/$$mode.log; exit 1; }; \
+	  grep "^PASS" build/ci/constraints/$$mode.log; \
+	done
+
+ci-early: ci-flow
+	signoff run signoff/rockjumper.toml --early $(PLACED_DB) --out build/ci/early
+
+ci-targets: ci-flow
+	openroad -no_init -no_splash -exit -python flow/check_targets.py --floorplan $(FLOORPLAN_DB) $(PLACED_DB)

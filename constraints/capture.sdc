@@ -1,0 +1,28 @@
+set constraints [file dirname [info script]]
+
+# core clock
+create_clock -name core_clk -period 7.2727 [get_ports core_clk]
+
+# capture mode
+# the test-mode register holds 1 and scan_en is low, so every group gate is open and the link, spi and output registers run on group clocks through the test muxes
+set_case_analysis 1 [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/common.tcl
+
+# functional inputs
+set functional_inputs [get_ports {link_valid link_start link_data[*] spi_cs_n spi_mosi rst_n}]
+set_input_delay -clock core_clk -max 9.0 $functional_inputs
+set_input_delay -clock core_clk -min 0.0 $functional_inputs
+
+# the tester applies the functional inputs before the launch pulse and holds them through the capture pulse, so their paths have two core periods
+set_multicycle_path -setup 2 -from $functional_inputs
+set_multicycle_path -hold 1 -from $functional_inputs
+
+# functional outputs
+set functional_outputs [get_ports {out_clk out_start out_data[*] spi_miso}]
+set_output_delay -clock core_clk -max 9.0 $functional_outputs
+set_output_delay -clock core_clk -min 0.0 $functional_outputs
+
+# the tester does not strobe the functional outputs between the launch and capture pulses, and the captured state leaves through scan_out
+set_false_path -to $functional_outputs
