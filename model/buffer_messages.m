@@ -1,0 +1,567 @@
+-- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 4 lanes
+const
+  CROSSINGS: 16;
+  WINDOW: 4;
+  SLOTS: 2;
+  LANES: 2;
+  MAX_FRAGMENTS: 3;
+  MAX_LATENCY: 3;
+  MAX_LATE: 3;
+
+type
+  crossing_t: 0..CROSSINGS - 1;
+  offset_t: 0..WINDOW - 1;
+  boundary_t: 0..WINDOW;
+  fill_t: 0..SLOTS;
+  latency_t: 1..MAX_LATENCY;
+  allowance_t: 0..MAX_LATENCY;
+  count_t: 0..MAX_FRAGMENTS;
+  late_t: 0..MAX_LATE;
+  jump_t: 2..CROSSINGS - 1;
+  quiet_t: enum { QUIET_NONE, QUIET_CLOSED, QUIET_FORGOTTEN };
+  reader_t: enum { READER_IDLE, READER_SENDING };
+
+var
+  -- link source and lanes
+  newest: crossing_t;
+  source_started: boolean;
+  second_pending: boolean;
+  second_crossing: crossing_t;
+  second_count: count_t;
+  second_accepted: boolean;
+
+  -- fragment_commit
+  latency: latency_t;
+  empty: boolean;
+  read_pointer: crossing_t;
+  high_offset: offset_t;
+  closed_count: boundary_t;
+  fill: array [offset_t] of fill_t;
+  overflow: array [offset_t] of boolean;
+  last_valid: boolean;
+  last: crossing_t;
+
+  -- crossing_reader
+  reader: reader_t;
+  reader_count: fill_t;
+  reader_overflow: boolean;
+  reader_sent: fill_t;
+  prefetch_valid: boolean;
+  prefetch_count: fill_t;
+  prefetch_overflow: boolean;
+
+  -- checks only, where clean holds while the link keeps to the in-window envelope
+  owner: array [offset_t] of crossing_t;
+  passed_valid: boolean;
+  passed: crossing_t;
+  clean: boolean;
+  allowance: allowance_t;
+  quiet: quiet_t;
+  reset_used: boolean;
+
+function forward(origin: crossing_t; target: crossing_t): crossing_t;
+begin
+  return (target + CROSSINGS - origin) % CROSSINGS;
+end;
+
+function behind(c: crossing_t; distance: crossing_t): crossing_t;
+begin
+  return (c + CROSSINGS - distance) % CROSSINGS;
+end;
+
+function index(c: crossing_t): offset_t;
+begin
+  return c % WINDOW;
+end;
+
+function min(a: 0..2 * CROSSINGS; b: 0..2 * CROSSINGS): 0..2 * CROSSINGS;
+begin
+  if a < b then return a; else return b; endif;
+end;
+
+-- window start on reacquisition, limited to WINDOW - 1 - L behind the first cluster
+-- so that the next crossing still fits when that cluster was a late one
+function reach(c: crossing_t): crossing_t;
+var reach_value: 0..CROSSINGS;
+begin
+  reach_value := min(latency - 1, WINDOW - 1 - latency);
+  if last_valid then
+    reach_value := min(reach_value, forward(last, c) - 1);
+  endif;
+  return reach_value;
+end;
+
+function latency_boundary(): boundary_t;
+begin
+  if high_offset >= latency then
+    return high_offset - latency + 1;
+  else
+    return 0;
+  endif;
+end;
+
+function reader_busy(): boolean;
+begin
+  return !empty & (closed_count > 0 | closed_count < latency_boundary() | reader != READER_IDLE);
+end;
+
+procedure spoil();
+begin
+  clean := false;
+  source_started := false;
+  undefine newest;
+  undefine allowance;
+  undefine quiet;
+end;
+
+procedure clear_window();
+begin
+  for i: offset_t do
+    fill[i] := 0;
+    overflow[i] := false;
+    undefine owner[i];
+  endfor;
+end;
+
+procedure clear_reader();
+begin
+  reader := READER_IDLE;
+  undefine reader_count;
+  undefine reader_overflow;
+  undefine reader_sent;
+  prefetch_valid := false;
+  undefine prefetch_count;
+  undefine prefetch_overflow;
+end;
+
+procedure set_empty();
+begin
+  empty := true;
+  undefine read_pointer;
+  undefine high_offset;
+  undefine closed_count;
+end;
+
+-- fragments of one slice take the next slots of their crossing
+procedure store(c: crossing_t; count: count_t);
+var i: offset_t;
+begin
+  assert !empty & forward(read_pointer, c) < WINDOW "slice stored outside the window";
+  assert forward(read_pointer, c) >= closed_count "slice stored into a closed crossing";
+  i := index(c);
+  for k: 1..MAX_FRAGMENTS do
+    if k <= count then
+      if fill[i] < SLOTS then
+        assert isundefined(owner[i]) | owner[i] = c "slot owned by another crossing";
+        owner[i] := c;
+        fill[i] := fill[i] + 1;
+      else
+        overflow[i] := true;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- window decision of a first slice
+function accept(c: crossing_t): boolean;
+var o: crossing_t;
+begin
+  if empty then
+    return !(last_valid & forward(c, last) < WINDOW);
+  else
+    o := forward(read_pointer, c);
+    return o < WINDOW & o >= closed_count;
+  endif;
+end;
+
+procedure commit_first(c: crossing_t; count: count_t);
+var taken: boolean;
+var first_count: count_t;
+begin
+  taken := accept(c);
+  if taken then
+    if empty then
+      empty := false;
+      read_pointer := behind(c, reach(c));
+      high_offset := forward(read_pointer, c);
+      closed_count := 0;
+    elsif forward(read_pointer, c) > high_offset then
+      high_offset := forward(read_pointer, c);
+    endif;
+  endif;
+
+  first_count := min(count, LANES);
+  if taken then
+    store(c, first_count);
+  endif;
+
+  if count > LANES then
+    second_pending := true;
+    second_crossing := c;
+    second_count := count - LANES;
+    second_accepted := taken;
+  endif;
+end;
+
+-- crossing IDs matter only relative to each other, so every state is rotated to put
+-- the read pointer (or the last crossing, or the newest one) at crossing 0
+procedure shift(var c: crossing_t; k: crossing_t);
+begin
+  if !isundefined(c) then
+    c := (c + CROSSINGS - k) % CROSSINGS;
+  endif;
+end;
+
+procedure normalize();
+var k: crossing_t;
+var old_fill: array [offset_t] of fill_t;
+var old_overflow: array [offset_t] of boolean;
+var old_owner: array [offset_t] of crossing_t;
+begin
+  if !empty then
+    k := read_pointer;
+  elsif last_valid then
+    k := last;
+  elsif source_started then
+    k := newest;
+  elsif second_pending & second_accepted then
+    k := second_crossing;
+  else
+    k := 0;
+  endif;
+
+  if k != 0 then
+    shift(newest, k);
+    shift(second_crossing, k);
+    shift(read_pointer, k);
+    shift(last, k);
+    shift(passed, k);
+    for i: offset_t do
+      old_fill[i] := fill[i];
+      old_overflow[i] := overflow[i];
+      if isundefined(owner[i]) then
+        undefine old_owner[i];
+      else
+        old_owner[i] := owner[i];
+      endif;
+    endfor;
+    for i: offset_t do
+      fill[i] := old_fill[(i + k) % WINDOW];
+      overflow[i] := old_overflow[(i + k) % WINDOW];
+      if isundefined(old_owner[(i + k) % WINDOW]) then
+        undefine owner[i];
+      else
+        owner[i] := (old_owner[(i + k) % WINDOW] + CROSSINGS - k) % CROSSINGS;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- link source, with clusters of 0 (marker), 1 or 3 fragments, the last in two slices
+procedure after_clean_send(acquired: boolean; grown: allowance_t);
+begin
+  if acquired then
+    allowance := min(forward(read_pointer, newest) + 1, latency);
+  else
+    allowance := grown;
+  endif;
+  quiet := QUIET_NONE;
+end;
+
+ruleset count: count_t do
+  rule "cluster for the next crossing"
+    clean & !second_pending & !reader_busy() & count != 2
+  ==>
+  var taken: boolean;
+  var acquired: boolean;
+  begin
+    if source_started then
+      newest := (newest + 1) % CROSSINGS;
+    else
+      newest := 0;
+      source_started := true;
+    endif;
+    taken := accept(newest);
+    acquired := empty & taken;
+    assert taken "next crossing dropped";
+    commit_first(newest, count);
+    after_clean_send(acquired, min(allowance + 1, latency));
+    normalize();
+  endrule;
+endruleset;
+
+ruleset late: late_t; count: count_t do
+  rule "cluster for a late crossing"
+    clean & source_started & !second_pending & !reader_busy() & late < latency & count != 2
+  ==>
+  var c: crossing_t;
+  var taken: boolean;
+  var acquired: boolean;
+  begin
+    c := behind(newest, late);
+    taken := accept(c);
+    acquired := empty & taken;
+    if late < allowance then
+      assert taken "late cluster within the allowance dropped";
+    endif;
+    commit_first(c, count);
+    after_clean_send(acquired, allowance);
+    normalize();
+  endrule;
+endruleset;
+
+ruleset jump: jump_t; count: count_t do
+  rule "cluster after a pause"
+    clean & source_started & !second_pending & !reader_busy() & count != 2
+    & ((quiet = QUIET_CLOSED & jump + latency - 1 <= CROSSINGS - WINDOW) | quiet = QUIET_FORGOTTEN)
+  ==>
+  var taken: boolean;
+  var acquired: boolean;
+  begin
+    newest := (newest + jump) % CROSSINGS;
+    taken := accept(newest);
+    acquired := empty & taken;
+    assert taken "cluster after a pause dropped";
+    commit_first(newest, count);
+    after_clean_send(acquired, 1);
+    normalize();
+  endrule;
+endruleset;
+
+-- traffic outside the envelope: any crossing, any time the lanes are free
+ruleset c: crossing_t; count: count_t do
+  rule "cluster for any crossing"
+    !second_pending & count != 2
+  ==>
+  begin
+    spoil();
+    commit_first(c, count);
+    normalize();
+  endrule;
+endruleset;
+
+rule "second slice"
+  second_pending
+==>
+begin
+  if second_accepted then
+    store(second_crossing, second_count);
+  endif;
+  second_pending := false;
+  undefine second_crossing;
+  undefine second_count;
+  undefine second_accepted;
+  normalize();
+endrule;
+
+-- closing
+rule "latency close"
+  !empty & !second_pending & closed_count < latency_boundary()
+==>
+begin
+  closed_count := latency_boundary();
+  normalize();
+endrule;
+
+rule "idle close"
+  !empty & !second_pending & closed_count <= high_offset
+==>
+begin
+  closed_count := high_offset + 1;
+  if clean then
+    allowance := 0;
+    if quiet = QUIET_NONE then
+      quiet := QUIET_CLOSED;
+    endif;
+  endif;
+  normalize();
+endrule;
+
+rule "idle forget"
+  empty & last_valid
+==>
+begin
+  last_valid := false;
+  undefine last;
+  passed_valid := false;
+  undefine passed;
+  if clean then
+    quiet := QUIET_FORGOTTEN;
+  endif;
+  normalize();
+endrule;
+
+ruleset value: latency_t do
+  rule "latency write"
+    value != latency
+  ==>
+  begin
+    latency := value;
+    spoil();
+    normalize();
+  endrule;
+endruleset;
+
+-- crossing_reader
+procedure pass_crossing();
+var i: offset_t;
+begin
+  if passed_valid then
+    assert forward(passed, read_pointer) >= 1
+           & forward(passed, read_pointer) <= CROSSINGS - WINDOW "crossing passed out of order";
+  endif;
+  passed_valid := true;
+  passed := read_pointer;
+
+  i := index(read_pointer);
+  fill[i] := 0;
+  overflow[i] := false;
+  undefine owner[i];
+  last_valid := true;
+  last := read_pointer;
+
+  if high_offset = 0 then
+    set_empty();
+  else
+    read_pointer := (read_pointer + 1) % CROSSINGS;
+    high_offset := high_offset - 1;
+    closed_count := closed_count - 1;
+  endif;
+end;
+
+rule "read crossing"
+  !empty & reader = READER_IDLE & closed_count > 0
+==>
+var i: offset_t;
+var count: fill_t;
+var flag: boolean;
+begin
+  i := index(read_pointer);
+  if prefetch_valid then
+    count := prefetch_count;
+    flag := prefetch_overflow;
+    prefetch_valid := false;
+    undefine prefetch_count;
+    undefine prefetch_overflow;
+  else
+    count := fill[i];
+    flag := overflow[i];
+  endif;
+
+  if count = 0 then
+    assert fill[i] = 0 "fragments of a skipped crossing lost";
+    pass_crossing();
+  else
+    reader := READER_SENDING;
+    reader_count := count;
+    reader_overflow := flag;
+    reader_sent := 0;
+  endif;
+  normalize();
+endrule;
+
+rule "fragment record"
+  reader = READER_SENDING
+==>
+var i: offset_t;
+begin
+  i := index(read_pointer);
+  assert owner[i] = read_pointer "fragment record of another crossing";
+  reader_sent := reader_sent + 1;
+
+  if reader_sent = reader_count then
+    assert fill[i] = reader_count & overflow[i] = reader_overflow "fragments lost uncounted";
+    reader := READER_IDLE;
+    undefine reader_count;
+    undefine reader_overflow;
+    undefine reader_sent;
+    pass_crossing();
+  endif;
+  normalize();
+endrule;
+
+-- next count is fetched while the last record goes out, only for a crossing already closed
+rule "prefetch next count"
+  reader = READER_SENDING & reader_sent + 1 = reader_count & !prefetch_valid
+  & high_offset > 0 & closed_count > 1
+==>
+var i: offset_t;
+begin
+  i := index((read_pointer + 1) % CROSSINGS);
+  prefetch_valid := true;
+  prefetch_count := fill[i];
+  prefetch_overflow := overflow[i];
+  normalize();
+endrule;
+
+-- core reset of lanes, buffer and reader, once on a path so that the liveness
+-- checks cannot reach an empty buffer through it alone
+rule "core reset"
+  !reset_used
+==>
+begin
+  reset_used := true;
+  second_pending := false;
+  undefine second_crossing;
+  undefine second_count;
+  undefine second_accepted;
+  set_empty();
+  clear_window();
+  last_valid := false;
+  undefine last;
+  clear_reader();
+  passed_valid := false;
+  undefine passed;
+  if clean then
+    allowance := 0;
+    quiet := QUIET_FORGOTTEN;
+  endif;
+  normalize();
+endrule;
+
+ruleset value: latency_t do
+  startstate
+  begin
+    undefine newest;
+    source_started := false;
+    second_pending := false;
+    undefine second_crossing;
+    undefine second_count;
+    undefine second_accepted;
+    latency := value;
+    set_empty();
+    clear_window();
+    last_valid := false;
+    undefine last;
+    clear_reader();
+    passed_valid := false;
+    undefine passed;
+    reset_used := false;
+    clean := true;
+    allowance := 0;
+    quiet := QUIET_FORGOTTEN;
+  endstartstate;
+endruleset;
+
+invariant "closing never passes the high crossing"
+  empty | closed_count <= high_offset + 1;
+
+invariant "stored fragments belong to open window crossings"
+  forall i: offset_t do
+    fill[i] > 0 | overflow[i]
+    -> !empty & index(owner[i]) = i & forward(read_pointer, owner[i]) <= high_offset
+  endforall;
+
+invariant "reader sends only closed crossings"
+  reader = READER_IDLE | (!empty & closed_count > 0);
+
+invariant "prefetched count belongs to a closed crossing"
+  !prefetch_valid
+  | (!empty & reader = READER_SENDING & high_offset > 0 & closed_count > 1)
+  | (!empty & reader = READER_IDLE & closed_count > 0);
+
+liveness "closed crossings drain"
+  empty | closed_count = 0;
+
+liveness "buffer returns to empty"
+  empty;
