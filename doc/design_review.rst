@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it. Each finding
 below was shown with a concrete failing case, and the plan was changed as stated. A second review of
-the specification found three more cases, listed after the first table. Bench runs are named as
+the specification found three more cases, listed after the first table, and the model checking of
+the ordered buffer found five, listed last. Bench runs are named as
 ``test=<run>`` of the top-level testbench. The model tests are in ``model/test_model.py`` and the
 directed cases in ``tests/cases``. Where the covering test or run does not exist yet, it is marked as
 planned.
@@ -51,7 +52,8 @@ First review
        NUM_LANES = 3 and the next commit hits the same bank.
      - minor
      - The bound is two blocked cycles with three lanes and one otherwise.
-     - Assertion on the read retry count in every bench run, planned.
+     - Assertion on the read retry count in every bench run, planned. The cycle model of the ordered
+       buffer (make model) reaches two blocked reads in a row with three lanes and never three.
    * - R5
      - Scanned reset bits and spi_cs_n reset registers in shift and capture. Shifting 0011 through a
        group 0 chain sets CORE_RESET and clears the datapath mid-shift.
@@ -161,6 +163,69 @@ Second review
      - serious
      - Restart guard: crossings last - 63 to last are stale and dropped, R is placed L - 1 crossings
        below the new crossing but never at or below last, and the guard is forgotten after IDLE_LIMIT
-       cycles of an empty buffer.
+       cycles of an empty buffer. The reach below the new crossing was cut for L above 32 (M1).
      - ``tests/cases/restart.txt`` in the model tests and test=directed (planned), and the ordered
        buffer's Murphi models (make model).
+
+Model checking
+==============
+
+The findings below are counterexamples of the Murphi models of the ordered buffer against the rules
+as they then stood. Their traces are in the scaled models, and the directed tests are defined in the
+plan under Protocol model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With L above 32, R = c - (L-1) on a restart puts the crossing after a late first cluster outside
+       the window. With L = 40 and a core reset while the link is at crossing 100, a first cluster for
+       crossing 70 sets R = 31, crossing 101 falls at offset 70, and every cluster is dropped until
+       the idle close.
+     - serious
+     - R = c - min(L-1, 63-L), never at or below last while last_valid is set. The link rules state
+       that late clusters after a restart are accepted from min(L-1, 63-L) crossings below it.
+     - Model test of the restart reach on ``tests/cases/restart_long_latency.txt``. test=resets (core
+       reset at crossing 100 with L = 40) and the case file in test=directed, planned. Message model
+       (make model).
+   * - M2
+     - The second slice of a cluster follows the first slice's decision while closing moves on. A
+       latency close that catches up with H, a LATENCY write that lowers L, or a closing compare
+       registered a cycle after H closes the crossing between the slices, and the second slice is
+       stored into a closed crossing, possibly after the reader has taken its count.
+     - serious with NUM_LANES = 3
+     - Closing, by latency or by the idle count, holds while a second slice is pending.
+     - test=directed with NUM_LANES = 3 (cluster for crossing 11 after the markers of 15, and after
+       the marker of 14 with a LATENCY write swept around it), planned. Message model (make model).
+   * - M3
+     - The count of R + 1 is fetched during the last record of R while R + 1 is still open. With
+       L = 1 a second cluster for crossing 1 commits after the fetch, the idle close closes crossing
+       1, and the reader skips it as empty, losing the cluster uncounted.
+     - serious
+     - The count is fetched ahead only for a crossing that is already closed, and otherwise read in
+       the cycle in which the reader starts on it.
+     - test=window (second cluster for crossing 21 swept after its marker, L = 1), planned. Both models
+       (make model).
+   * - M4
+     - The buffer is emptied with the H of the start of the cycle. When the reader passes H in the
+       cycle in which a one-fragment cluster for H + 1 commits, the buffer becomes empty with that
+       fragment's counter set, and the fragment is lost.
+     - serious
+     - The buffer empties when R passes H, with H taken after the commit of the same cycle.
+     - test=window (cluster for crossing 41 swept across the idle close of crossing 40), planned. Cycle
+       model (make model).
+   * - M5
+     - The idle close fires in a cycle that accepts a slice. With three lanes the first slice of a
+       four-fragment cluster for R commits in the cycle of the idle close, the reader takes a count
+       of 3, and the fourth fragment is lost uncounted. The closed boundary can also fall behind R.
+     - serious with NUM_LANES = 3
+     - An accepted slice, first or second, restarts the idle count and suppresses the idle close in
+       its cycle.
+     - test=directed with NUM_LANES = 3 (cluster for crossing 39 swept across the idle close), planned.
+       Cycle model (make model).

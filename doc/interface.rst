@@ -139,6 +139,15 @@ link_start is high with header word 0 and low with every other word. An empty-cr
 two header words with width 0. The link must send a cluster or a marker for every crossing, in
 crossing order apart from clusters that arrive late.
 
+A late cluster is accepted while it is less than L crossings (the LATENCY setting) behind the newest
+crossing sent. After a reset, or when the link resumes after a pause that emptied the buffer, late
+clusters are accepted from min(L-1, 63-L) crossings below the first cluster that commits, so with L
+above 32 a cluster later than that is dropped and counted in WINDOW_DROPS. A jump in the crossing IDs
+is a link fault unless the link has paused for at least IDLE_LIMIT core cycles, and clusters may then
+be dropped until the window catches up. After such a pause the link may resume up to 193 - L
+crossings after its last crossing without a drop. Once the buffer has also stayed empty for a further
+IDLE_LIMIT cycles, the link may resume at any crossing.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 15 65
@@ -382,17 +391,18 @@ Requests that meet
    * - fill counter
      - a commit and the reader's clear
      - They cannot meet. The reader clears fill[R] only when crossing R is closed, and a closed
-       crossing takes no commit. The only other crossing on that counter is R + 64, which is at
-       offset 64 in that cycle and is dropped. It can be accepted only from the next cycle, when R
-       has advanced and the counter is clear.
+       crossing takes no commit. A second slice is no exception, because closing holds while it is
+       pending. The only other crossing on that counter is R + 64, which is at offset 64 in that
+       cycle and is dropped. It can be accepted only from the next cycle, when R has advanced and the
+       counter is clear.
    * - R, H and empty
      - an accepted commit of crossing c and the reader passing H
      - The commit is judged against the state at the start of the cycle, when the buffer is not
        empty. c is not the crossing being read, which is closed, so it lies above H, becomes H, and
        the buffer stays not empty.
    * - idle count
-     - an accepted commit and the count reaching IDLE_LIMIT
-     - The commit restarts the count and nothing closes.
+     - an accepted slice, first or second, and the count reaching IDLE_LIMIT
+     - The slice restarts the count and nothing closes.
    * - core-domain counter
      - an SPI clear and an event
      - The counter reads 1 afterwards.

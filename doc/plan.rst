@@ -338,7 +338,7 @@ fragment_commit owns all ordering state:
    * - last, last_valid
      - the crossing that the read pointer last passed, and whether it is still remembered
    * - idle count
-     - core cycles since the last accepted commit or since the buffer became empty
+     - core cycles since the last accepted slice or since the buffer became empty
 
 The latency L is the LATENCY register, where a written 0 acts as 1. Crossing IDs, R, H and last are
 compared modulo 256.
@@ -351,15 +351,15 @@ A cluster or a marker of crossing c is judged at commit as follows.
 1. If the buffer is empty and last_valid is set and (last - c) mod 256 < 64, the cluster is stale and
    is dropped.
 2. If the buffer is empty otherwise, the cluster is accepted and restarts the window. H becomes c and
-   R becomes (c - (L-1)) mod 256, except that if last_valid is set and (c - last) mod 256 < L, R becomes
-   last + 1. The buffer is no longer empty.
+   R becomes (c - min(L-1, 63-L)) mod 256, but no earlier crossing than last + 1 while last_valid is
+   set. The buffer is no longer empty.
 3. If the buffer is not empty, the offset is o = (c - R) mod 256. The cluster is dropped if o >= 64 or
    crossing c is closed. Otherwise it is accepted, and H becomes c if o > H - R.
 
 Every dropped cluster or marker counts once in WINDOW_DROPS. An accepted cluster of n fragments takes
 slots fill[c] to fill[c]+n-1 in left-to-right order. Fragments that fall on slot 32 or above are
 dropped and each counts in SLOT_DROPS, overflow[c] is set, and fill[c] becomes min(32, fill[c] + n).
-Every accepted commit restarts the idle count. Accepted clusters, markers excluded, count in CLUSTERS.
+Every accepted slice restarts the idle count. Accepted clusters, markers excluded, count in CLUSTERS.
 
 A marker is accepted exactly like a cluster with no fragments. It raises H, closes the crossings that
 H leaves behind and restarts the idle count, so a link that sends only markers for a stretch of
@@ -369,7 +369,8 @@ by one for crossing 70 leaves H at 0, and crossing 70 falls 73 crossings past R 
 fill[c] is updated by read, add and write back in the cycle of the commit, and the bank write
 follows in the next cycle. No cluster is ever between reserving its slots and writing them while a
 later commit is judged. With NUM_LANES = 3 the second slice of a four-fragment cluster follows the
-decision of the first and takes the next slots.
+decision of the first and takes the next slots. It restarts the idle count like the first, and
+closing holds until it has been stored (see Closing).
 
 Restart guard
 -------------
@@ -379,8 +380,13 @@ follows the link after a reset or a pause. The guard keeps the restart from repe
 crossings that have already been sent:
 
 * A crossing from last - 63 to last has already been passed and is dropped as stale.
-* R is placed L-1 crossings below c, so that clusters of the L-1 crossings before c that are still
-  on their way are accepted, as they would be in a running window.
+* R is placed min(L-1, 63-L) crossings below c, so that clusters of the crossings before c that are
+  still on their way are accepted, as they would be in a running window. Up to L = 32 this is L-1.
+  Above it the reach is cut so that c may itself be a late cluster: the link's newest crossing is
+  then at most L-1 crossings above c, and the crossing after it must still fall inside the window.
+  With L = 40 a restart at crossing 70 places R at 47, and crossing 101 lies at offset 54. Placed 39
+  crossings below, at 31, R would leave 101 at offset 70, and every cluster would be dropped until
+  the idle close.
 * R is never placed at last or before it, so a restart soon after the last crossing passed cannot
   send a crossing twice. With L = 4 and last = 20, a restart at crossing 22 places R at 21, not 19.
 
@@ -393,12 +399,20 @@ Closing
 
 Crossing c in the window is closed when (H - c) mod 256 >= L. When the idle count reaches IDLE_LIMIT,
 every crossing up to H is closed. An IDLE_LIMIT of 0 disables the idle close and the forgetting of
-the guard. Closing never runs past H, because H is held as an offset from R.
+the guard. Closing never runs past H, because H is held as an offset from R. A closed crossing stays
+closed when L is raised.
 
-The idle count restarts at every accepted commit and when the buffer becomes empty. When it reaches
-IDLE_LIMIT with the buffer not empty, everything up to H closes. When it reaches IDLE_LIMIT with the
-buffer empty, last_valid is cleared. An accepted commit in the cycle in which the count would reach
-IDLE_LIMIT restarts it, and nothing closes.
+Closing, by latency or by the idle count, holds from the first slice of an accepted two-slice cluster
+until its second slice is stored. Otherwise a LATENCY write or a late raise of H between the two
+slices could close the crossing, and the second slice would be stored into a crossing whose count
+the reader may already have taken.
+
+The idle count restarts at every accepted slice, first or second, and when the buffer becomes empty.
+When it reaches IDLE_LIMIT with the buffer not empty, everything up to H closes. When it reaches
+IDLE_LIMIT with the buffer empty, last_valid is cleared. A cycle that accepts a slice restarts the
+count and closes nothing, even if the count would reach IDLE_LIMIT in that cycle, because the reader
+could otherwise take the count of the slice's crossing before its second slice is stored, or take
+the closed boundary from an H that the slice is raising.
 
 Reading
 -------
@@ -407,8 +421,13 @@ crossing_reader works while the buffer is not empty and crossing R is closed. A 
 fill[R] = 0 is skipped in one cycle. Otherwise the crossing record is sent, followed by fill[R]
 fragment records read from the banks in slot order. In one cycle fill[R] and overflow[R] are then
 cleared, last becomes R, last_valid is set and R advances by one, which also takes the crossing out of
-the closed prefix. If R was H, the buffer becomes empty. The reader fetches the next crossing's fill
-count while the last record of the current one is sent, so no cycle is lost between crossings.
+the closed prefix. If R was H, the buffer becomes empty, where H is taken after any commit accepted in
+the same cycle. A commit of a crossing above H in that cycle thus becomes the new H, and the buffer
+stays not empty.
+
+The reader may fetch the fill count of R + 1 while the last record of R is sent, so that no cycle is
+lost between crossings, but only when R + 1 is already closed. An open crossing can still take a
+commit, so its count is read in the cycle in which the reader starts on it.
 
 Lane writes have priority at a bank, and a blocked read is retried in the next cycle. Commits are at
 least two cycles apart with four or more lanes, so a read is blocked at most once in a row, and at
@@ -874,3 +893,223 @@ the guard forgotten leaves at least twice IDLE_LIMIT plus that time, and a bench
 leaves less than twice IDLE_LIMIT. The model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither
 occurs without a FIFO that fills or a reset in the middle of the assembler's read. Its case files
 are in ``tests/cases`` and their format is described there.
+
+Protocol model checking
+=======================
+
+The rules of the ordered buffer are model-checked in Murphi with rumur, by ``make model``. Two models
+are kept. Both are scaled down and keep the modular offset arithmetic of the buffer whole, and both
+are rotated so that only the differences between crossing IDs are stored.
+
+The message model (``model/buffer_messages.m``) follows the buffer at the level of its messages:
+slices from the lanes, latency and idle closes, the idle forget, reads, LATENCY writes and core
+resets, in any interleaving. The link sends clusters of 0 (marker), 1 or 3 fragments, a
+three-fragment cluster as two slices on two lanes. It sends them for crossings in order, late, after
+a pause and, outside the envelope, for any crossing at any time. The reader sends the crossing record
+and the fragment records one step at a time and may fetch the next count while its last record goes
+out. Traffic is inside the envelope while the link keeps to the link rules of the interface and the
+reader has drained every closed crossing before the next cluster arrives. LATENCY writes and traffic
+outside these rules leave the envelope, and only the checks that hold for any traffic then apply.
+
+The cycle model (``model/buffer_pipeline.m``) follows fragment_commit, the bank port registers, the
+banks and crossing_reader cycle by cycle. The lanes present at most one slice a cycle, first slices
+at least two cycles apart, and with three lanes a four-fragment cluster commits as two slices in
+consecutive cycles. The fill counter is read, added to and written back in the cycle of the commit,
+and the bank write follows in the next cycle. The reader skips an empty crossing in one cycle and
+otherwise reads one slot a cycle, and a lane write wins its bank. A full record FIFO may stall the
+reader in any cycle, and idle expiry may come in any cycle after a cycle without an accepted slice.
+The start state chooses NUM_LANES = 3 or 4, so one run checks both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - check
+     - meaning
+     - model
+   * - slice stored outside the window
+     - every stored slice lies in R to R + 63
+     - message
+   * - slice stored into a closed crossing
+     - no slice, a second slice included, lands in a closed crossing
+     - message
+   * - slot owned by another crossing
+     - a slot holds fragments of one crossing until it is cleared
+     - message
+   * - fragment record of another crossing
+     - every fragment record sent for R was committed for R
+     - message
+   * - fragments lost uncounted
+     - count and overflow flag are unchanged from the crossing record to the clear
+     - message
+   * - fragments of a skipped crossing lost
+     - a crossing skipped as empty holds no fragments
+     - message
+   * - stored fragments belong to open crossings
+     - no counter is set outside R to H or while the buffer is empty
+     - message
+   * - H - R stays a valid offset
+     - the offset register stays in range
+     - message
+   * - prefetched count belongs to a closed crossing
+     - a count fetched ahead is final
+     - message
+   * - next crossing, late cluster, cluster after a pause
+     - inside the envelope none of them is dropped
+     - message
+   * - closed crossings drain, buffer returns to empty
+     - liveness: from every state the reader can empty the closed prefix, and the buffer can return
+       to empty
+     - message
+   * - crossing passed out of order
+     - each crossing passed is 1 to 192 crossings after the previous one
+     - both
+   * - closing never passes the high crossing
+     - the closed prefix ends at H at most
+     - both
+   * - reader works only on a closed crossing
+     - the reader starts and reads only a closed crossing
+     - both
+   * - reader read a word its write had not reached
+     - every word read holds the fragment of R written in this lap
+     - cycle
+   * - bank write lands in a slot already read or cleared
+     - no bank write lands in a crossing the reader has passed or in a slot it has read
+     - cycle
+   * - fragments committed after the count was read
+     - count and overflow are unchanged from the fetch to the clear
+     - cycle
+   * - two fragments of a slice in one bank
+     - one write per bank and cycle
+     - cycle
+   * - bank read blocked too often in a row
+     - at most once with four lanes and twice with three
+     - cycle
+   * - empty buffer holds nothing
+     - no fill counter or overflow flag is set while the buffer is empty
+     - cycle
+
+Every register that holds nothing is undefined in the models, so reading it is an error. Each check
+was seen to fail on a copy of its model with one rule broken, and the broken rules are listed with
+the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 12 12 8
+
+   * - model
+     - size (design in parentheses)
+     - states
+     - rules fired
+     - time (s)
+   * - message
+     - 16 crossing IDs (256), window 4 (64), 2 slots (32), 2 lanes (3 or 4), L = 1 to 3
+     - 4,987,540
+     - 40,134,180
+     - 192
+   * - cycle
+     - 8 crossing IDs (256), window 4 (64), 4 slots (32), 4 banks (8), L = 2, NUM_LANES = 3 and 4
+     - 1,129,993
+     - 29,722,660
+     - 110
+
+Both pass with no error. The times are those of the last run with two threads, and over three runs
+the message model took 171 to 192 s and the cycle model 109 to 113 s, within the limit of 300 s
+per model.
+
+What the models leave out
+-------------------------
+
+The link receiver, the FIFO and the front end are left out, and their timing enters only as the
+order and spacing of slices. Fragment records carry only the crossing that wrote them. The output
+serializer and the port rate are left out except for their backpressure, a stalled reader. The
+counters' values are not modelled, only whether a drop is counted (a window drop, or the overflow
+flag for a slot drop). The cycle model has a fixed L of 2 and no LATENCY writes, core resets or SPI
+access, which the message model covers, and the message model allows one core reset on a path.
+Idle expiry comes only after a cycle without an accepted slice, so an IDLE_LIMIT of 1 is outside the
+cycle model. The reader's liveness in the cycle model rests on the retry bound alone, since rumur's
+liveness check did not finish within the time limit at that size. A window of 4 with L up to 3
+covers the range of L against the window (1 to 63 against 64). Four banks cover the bank rule for
+four lanes, but not the eight banks and four rows of the design, whose slot arithmetic is left to
+the testbench.
+
+Decisions
+---------
+
+The models first ran against the rules as they stood, and five counterexamples changed them. The
+restart reach, the closing hold for a second slice, the fetch ahead of closed crossings only, the
+empty test after a same-cycle commit and the idle close suppressed by a slice are the rules of the
+ordered buffer section above. Three rules of the link had not been stated, and the models needed
+them to tell a fault from a drop. They are given under Link in the interface: a jump in the crossing
+IDs without a pause is a link fault, the link may resume only so far after an idle close and anywhere
+after the idle forget, and late clusters after a restart are accepted only from min(L-1, 63-L)
+crossings below the first one.
+
+Counterexamples
+---------------
+
+Traces are in the scaled models, with crossing IDs relative to the read pointer. Times in the tests
+are core cycles. Every test ends with a check that all fragments of every accepted cluster leave
+exactly once and in crossing order, and that the drop counters match. None of these bench tests
+exists yet.
+
+1. Window placed too far back after a reset (L above 32). With R = c - (L-1) for the first cluster
+   into an empty buffer, the trace (L = 3, window 4) commits crossing 2 and resets the core. The first
+   cluster after the reset is late by 1 and sets R two crossings below it, and the next crossing lies
+   at offset 4, outside the window. With an in-order link H never advances, nothing closes, and every
+   cluster is dropped until the idle close. The fix is the restart reach min(L-1, 63-L). Test
+   (test=resets, planned): L = 40, IDLE_LIMIT = 1000, one cluster per crossing and late clusters up
+   to 39 crossings behind. CORE_RESET is asserted while the link is at crossing 100, and after its
+   release crossing 70 is sent first, then 101, 102 and on. WINDOW_DROPS must stay 0 and every
+   crossing from 70 on must be output. The reference model's test of the restart reach runs
+   ``tests/cases/restart_long_latency.txt``, which test=directed is to run as well (planned).
+
+2. Second slice stored into a closed crossing. The second slice followed the first slice's decision
+   while closing moved on. In the trace (L = 2) markers for crossings 1 and 2 commit with R = 0, and
+   a three-fragment cluster for crossing 0 commits its first slice before the latency close has caught
+   up with H = 2. The close then closes crossing 0, and the second slice is stored into it. A LATENCY
+   write that lowers L between the slices, or a closing compare registered a cycle after H, does the
+   same. The fix is the closing hold. Test (test=directed with NUM_LANES = 3, planned): L = 4,
+   markers for crossings 10 to 15, then a four-fragment cluster for crossing 11 at the earliest
+   commit after the marker of 15, which must be dropped whole (WINDOW_DROPS + 1). In a second run the
+   cluster follows the marker of 14, and a LATENCY write of 3 takes effect in each of the 8 cycles
+   around it. Crossing 11 must then be output with all four fragments or dropped whole, and no
+   fragment of it may appear in crossing 75.
+
+3. Prefetched count missed a late cluster. The count of R + 1 was fetched while the last record of R
+   was read, before R + 1 was closed. In the trace (L = 1) crossing 0 holds one fragment and the
+   marker of crossing 1 closes it. The reader fetches 0 for crossing 1 during the last record of
+   crossing 0, a second cluster for crossing 1 commits, the idle close closes crossing 1, and the
+   reader skips it as empty. The fix is to fetch ahead only a closed crossing. Test (test=window,
+   planned): L = 1, IDLE_LIMIT = 64, crossing 20 with one cluster of four fragments, the marker of
+   crossing 21, then one cluster for crossing 21 sent 0 to 40 idle link words after the marker, then
+   silence. Crossing 21 must be output with its fragments in every run.
+
+4. Buffer emptied over a new commit. "If R was H the buffer becomes empty" was read with the H of the
+   start of the cycle. In the trace (L = 2, four lanes) a marker sets R = H - 1, the idle close
+   closes both crossings, the reader skips R, and in the cycle in which it passes H a one-fragment
+   cluster for H + 1 commits. The buffer becomes empty with that fragment's counter set. The fix is
+   to compare R with H after the commit of the cycle. Test (test=window, planned): L = 2,
+   IDLE_LIMIT = 32, a marker for crossing 40 after a reset, silence, then a one-fragment cluster for
+   crossing 41, swept so that it commits in each cycle from IDLE_LIMIT to IDLE_LIMIT + 4 after the
+   marker. Crossing 41 must be output in every run, and STATUS must read empty only afterwards.
+
+5. Idle close in the cycle of a commit. The idle close fired whenever the count had expired, also in
+   a cycle that accepted a slice. In the trace (L = 2, three lanes) a marker sets R = H - 1, and after
+   the idle time a four-fragment cluster for R commits its first slice in the cycle of the idle close.
+   The reader fetches a count of 3 in the next cycle while the second slice adds the fourth fragment,
+   which is lost uncounted. A closed boundary taken from the H of the start of the cycle can also fall
+   behind R. The fix is that an accepted slice suppresses the idle close in its cycle and restarts the
+   count. Test (test=directed with NUM_LANES = 3, planned): L = 2, IDLE_LIMIT = 16, a marker for
+   crossing 40 after a reset, then a four-fragment cluster for crossing 39, swept so that its first
+   slice commits in each cycle from IDLE_LIMIT - 2 to IDLE_LIMIT + 2 after the marker. Crossing 39
+   must have four fragments in every run.
+
+A sixth trace confirms the bound of two blocked reads in a row with three lanes. The reader reads
+slot 3 of R (four banks), a four-fragment cluster for a crossing without fragments writes bank 3
+with its second slice, and in the next cycle a three-fragment cluster for a crossing with one
+fragment writes slots 1 to 3, bank 3 again. With four lanes, or with first slices in consecutive
+cycles, the model finds the bound exceeded. Test (test=directed with NUM_LANES = 3 and 8 banks,
+planned): while slot 7 of R is read, a four-fragment cluster for a crossing holding 4 fragments and,
+two cycles after its first slice, a three-fragment cluster for a crossing holding 5 fragments. The
+retry-count assertion must see two blocked reads in a row and never three.

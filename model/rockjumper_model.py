@@ -263,6 +263,14 @@ class OrderedBuffer:
     def offset(self, crossing):
         return (crossing - self.read_pointer) % IDS
 
+    # above L = 32 the reach is cut to 63 - L, so that the crossing after a late first cluster still fits
+    def reach(self, crossing):
+        latency = self.effective_latency()
+        reach = min(latency - 1, WINDOW - 1 - latency)
+        if self.last_valid:
+            reach = min(reach, (crossing - self.last - 1) % IDS)
+        return reach
+
     def commit(self, crossing, records, counters, output):
         if self.empty:
             if self.last_valid and (self.last - crossing) % IDS < WINDOW:
@@ -270,9 +278,7 @@ class OrderedBuffer:
                 return False
 
             self.highest = crossing
-            self.read_pointer = (crossing - (self.effective_latency() - 1)) % IDS
-            if self.last_valid and (crossing - self.last) % IDS < self.effective_latency():
-                self.read_pointer = (self.last + 1) % IDS
+            self.read_pointer = (crossing - self.reach(crossing)) % IDS
             self.closed = 0
             self.empty = False
         else:
@@ -291,10 +297,15 @@ class OrderedBuffer:
                 counters["SLOT_DROPS"] += 1
                 self.overflow.add(crossing)
         self.idle_count = 0
+        self.close_by_latency(counters, output)
+        return True
 
+    # a raised latency never reopens a closed crossing
+    def close_by_latency(self, counters, output):
+        if self.empty:
+            return
         self.closed = max(self.closed, self.offset(self.highest) - self.effective_latency() + 1)
         self.drain(counters, output)
-        return True
 
     def idle(self, cycles, counters, output):
         if self.idle_limit == 0:
@@ -344,6 +355,7 @@ class Chip:
             self.depth = value & 0xFF
         elif name == "latency":
             self.buffer.latency = value & 0x3F
+            self.buffer.close_by_latency(self.counters, self.records)
         elif name == "idle_limit":
             self.buffer.idle_limit = value & 0xFFFF
         else:

@@ -119,6 +119,20 @@ class DirectedCases(unittest.TestCase):
         self.assertEqual(chip.records, expected)
         self.assertCounters(chip, WINDOW_DROPS=3, CLUSTERS=7, RECORDS=14)
 
+    def test_restart_reach_above_latency_32(self):
+        chip = run("restart_long_latency.txt")
+
+        # L = 40 reaches min(39, 23) = 23 crossings back: R = 70 - 23 = 47, then R = 132 - 23 = 109
+        sent = [(470, 47), (700, 70), (101, 101), (102, 102), (109, 109), (132, 132)]
+        expected = []
+        for start, identifier in sent:
+            expected += [crossing(identifier, 1), fragment(start * 16, 50, 1)]
+        self.assertEqual(chip.records, expected)
+
+        # crossings 46 and 108 lie 24 crossings below a restart and are dropped
+        self.assertCounters(chip, WINDOW_DROPS=2, CLUSTERS=7, RECORDS=12)
+        self.assertEqual(chip.status(), 0x100 | 133)
+
     def test_slot_overflow(self):
         chip = run("slot_overflow.txt")
         self.assertEqual(chip.records[0], crossing(5, 32, overflow=1))
@@ -167,6 +181,15 @@ class Units(unittest.TestCase):
     def test_latency_zero_acts_as_one(self):
         chip = run_lines("latency 0", "cluster 1 10 50", "cluster 2 20 50")
         self.assertEqual(chip.records, [crossing(1, 1), fragment(160, 50, 1)])
+
+    def test_latency_write_closes_at_once(self):
+        chip = run_lines("latency 8", "cluster 1 10 50", "cluster 4 40 50", "latency 2", "cluster 1 11 50")
+        self.assertEqual(chip.records, [crossing(1, 1), fragment(160, 50, 1)])
+        self.assertEqual(chip.register("WINDOW_DROPS"), 1)
+
+        chip.write("latency", 8)
+        chip.idle(1000)
+        self.assertEqual(chip.records[2:], [crossing(4, 1), fragment(640, 50, 1)])
 
     def test_idle_gap_below_limit_keeps_crossing_open(self):
         chip = run_lines("cluster 1 10 50", "idle 600", "idle 399")
