@@ -51,7 +51,9 @@ module cluster_assembler (
   logic       take_header;
   logic       take_data;
 
-  assign entry_ready = fifo_running & (in_cluster | ~cl_valid | cl_ready);
+  // a header waits until the previous cluster has left, so that clusters, markers
+  // included, reach fragment_commit at least two cycles apart
+  assign entry_ready = fifo_running & (in_cluster | ~cl_valid);
   assign take = entry_valid & entry_ready;
   assign take_header = take & ~in_cluster;
   assign take_data = take & in_cluster;

@@ -1,0 +1,93 @@
+include = "signoff/rockjumper.limits.toml"
+design = "design.json"
+
+# pad cells of the ring
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[files]
+synth = "build/flow/synth/rockjumper.v"
+odb = "build/flow/final/rockjumper.odb"
+gds = "build/flow/final/rockjumper.gds"
+
+[[mode]]
+name = "func"
+sdc = "constraints/func.sdc"
+
+[[mode]]
+name = "capture"
+sdc = "constraints/capture.sdc"
+
+[[mode]]
+name = "shift"
+sdc = "constraints/shift.sdc"
+
+[power]
+workload = "test=workload"
+
+# output pads under the board load
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load exceeds the output pads' Liberty limit of about 2.1 pF, while their delay tables reach 15 pF"
+
+# raw reset into registers that are not synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_control.shift_phase", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift", "u_core.u_spi_slave.spi_miso"]
+modes = ["func"]
+reason = "the phase counter's next state is 0 whenever scan shift is off, and the spi frame logic is also held by spi_cs_n and sees no spi_clk edge outside a frame, so a release near a clock edge changes no state"
+
+# reset synchronizers in every domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_control.u_fifo_read_reset_sync.q"]
+modes = ["func"]
+reason = "asynchronous assertion and release through a two-flop synchronizer in each domain; the fifo write side follows the read side's reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the synchronizers are bypassed and rst_n resets every register directly; the tester holds it high while shifting and times it against core_clk in capture"
+
+# gray pointers, link counters and spi request toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cluster_fifo.visible_gray", "u_core.u_cluster_fifo.read_gray", "u_core.u_cluster_fifo.read_address[8]", "u_core.u_link_receiver.link_repairs_gray", "u_core.u_link_receiver.fifo_drops_gray", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle"]
+reason = "single-bit changes (Gray code or a toggle) through two-flop synchronizers; synthesis merges the top Gray bit of the read pointer with its binary bit"
+
+# spi address and data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.frame_address", "u_core.u_spi_slave.frame_data"]
+reason = "held in the spi domain until the next frame, and taken by the core only on a strobe that follows the synchronized request toggle"
+
+# register read value
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_control_registers.read_value"]
+to = ["u_core.u_spi_slave.spi_miso"]
+reason = "the core registers the read value during the turnaround byte, eight spi_clk periods before the first bit is shifted out, and holds it to the end of the frame"
+
+# scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan cells and chains are inserted and stitched in the flow after synthesis"

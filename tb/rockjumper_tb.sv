@@ -1,0 +1,2169 @@
+`timescale 1ns/1ps
+
+module rockjumper_tb;
+  import rockjumper_tb_pkg::*;
+
+  // pins
+  logic core_clk = 0;
+  logic link_clk = 0;
+  logic link_valid = 0;
+  logic link_start = 0;
+  logic [15:0] link_data = '0;
+  logic rst_n = 0;
+  logic spi_clk = 0;
+  logic spi_cs_n = 1;
+  logic spi_mosi = 0;
+  logic scan_en = 0;
+  logic [5:0] scan_in = '0;
+  wire out_clk;
+  wire out_start;
+  wire [15:0] out_data;
+  wire spi_miso;
+  wire [5:0] scan_out;
+
+  rockjumper dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .link_clk(link_clk),
+    .link_valid(link_valid),
+    .link_start(link_start),
+    .link_data(link_data),
+    .out_clk(out_clk),
+    .out_start(out_start),
+    .out_data(out_data),
+    .spi_clk(spi_clk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  localparam int MAX_CLUSTERS = 12000;
+  localparam real LINK_PERIOD = 10.0;
+  localparam real SPI_HALF = 50.0;
+  localparam real WATCHDOG_NS = 1500000.0;
+
+  real core_period = 7.2727;
+  bit core_running = 1;
+  longint core_cycles = 0;
+  int errors = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
+    end
+  end
+
+  // link clock starts at an odd phase against the core clock
+  initial begin
+    #3.1;
+    forever begin
+      #(LINK_PERIOD / 2.0);
+      link_clk = ~link_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog at %0.0f ns", $realtime);
+    $finish;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // cluster table and configuration shadows
+  cluster_t clusters[MAX_CLUSTERS];
+  int cluster_count = 0;
+  int shadow_depth = DEPTH_DEFAULT;
+  int shadow_latency = LATENCY_DEFAULT;
+  int shadow_idle = IDLE_LIMIT_DEFAULT;
+
+  function automatic int latency_effective();
+    return (shadow_latency == 0) ? 1 : shadow_latency;
+  endfunction
+
+  // link driver
+  typedef struct {
+    bit valid;
+    bit start;
+    logic [15:0] data;
+    int cluster;
+    bit first;
+    bit last;
+  } link_word_t;
+
+  link_word_t link_queue[$];
+  link_word_t driven_word = '{valid: 0, start: 0, data: '0, cluster: -1, first: 0, last: 0};
+  bit link_junk = 0;
+  longint link_cycles = 0;
+
+  always @(negedge link_clk) begin
+    link_word_t word;
+    if (link_queue.size() > 0) begin
+      word = link_queue.pop_front();
+    end else begin
+      word.valid = 0;
+      word.start = link_junk && ($urandom % 8 == 0);
+      word.data = link_junk ? 16'($urandom) : 16'd0;
+      word.cluster = -1;
+      word.first = 0;
+      word.last = 0;
+    end
+    link_valid <= word.valid;
+    link_start <= word.start;
+    link_data <= word.data;
+    driven_word <= word;
+  end
+
+  always @(posedge link_clk) begin
+    link_cycles <= link_cycles + 1;
+    if (driven_word.valid && driven_word.cluster >= 0) begin
+      if (driven_word.first)
+        clusters[driven_word.cluster].time_start = $realtime;
+      if (driven_word.last) begin
+        clusters[driven_word.cluster].time_last = $realtime;
+        model_process(driven_word.cluster);
+      end
+    end
+  end
+
+  function automatic void push_word(input bit valid, input bit start, input logic [15:0] data,
+                                    input int cluster, input bit first, input bit last);
+    link_word_t word;
+    word.valid = valid;
+    word.start = start;
+    word.data = data;
+    word.cluster = cluster;
+    word.first = first;
+    word.last = last;
+    link_queue.push_back(word);
+  endfunction
+
+  function automatic void send_idle(input int count);
+    for (int i = 0; i < count; i++)
+      push_word(0, 0, link_junk ? 16'($urandom) : 16'd0, -1, 0, 0);
+  endfunction
+
+  function automatic int words_of(input int width);
+    return 2 + (width + 1) / 2;
+  endfunction
+
+  // cluster creation
+  function automatic int add_cluster(input int crossing, input int start, input int width, input int strips[STRIPS]);
+    int index;
+    if (cluster_count >= MAX_CLUSTERS) begin
+      fail("bench: cluster table full");
+      return 0;
+    end
+    index = cluster_count;
+    cluster_count++;
+    clusters[index].crossing = crossing & 255;
+    clusters[index].serial = crossing;
+    clusters[index].start = start;
+    clusters[index].width = width;
+    for (int i = 0; i < STRIPS; i++)
+      clusters[index].strips[i] = (i < width) ? strips[i] : 0;
+    clusters[index].time_start = 0.0;
+    clusters[index].time_last = 0.0;
+    clusters[index].kind = KIND_MUST;
+    clusters[index].in_model = 0;
+    clusters[index].accepted = 0;
+    clusters[index].dropped_window = 0;
+    clusters[index].slot_drops = 0;
+    clusters[index].clipped = 0;
+    clusters[index].fragments = 0;
+    for (int j = 0; j < 4; j++)
+      clusters[index].records[j] = '0;
+    clusters[index].fate = FATE_UNKNOWN;
+    return index;
+  endfunction
+
+  function automatic void push_cluster_words(input int index);
+    int width;
+    logic [15:0] word;
+    width = clusters[index].width;
+    word = {3'($urandom), 5'(width), 8'(clusters[index].crossing)};
+    push_word(1, 1, word, index, 1, 0);
+    word = {6'($urandom), 10'(clusters[index].start)};
+    push_word(1, 0, word, index, 0, width == 0);
+    for (int k = 0; k < (width + 1) / 2; k++) begin
+      logic [7:0] low;
+      logic [7:0] high;
+      low = 8'(clusters[index].strips[2*k]);
+      high = (2 * k + 1 < width) ? 8'(clusters[index].strips[2*k+1]) : 8'($urandom);
+      push_word(1, 0, {high, low}, index, 0, k == (width + 1) / 2 - 1);
+    end
+  endfunction
+
+  function automatic int send_cluster(input int crossing, input int start, input int width, input int strips[STRIPS]);
+    int index;
+    index = add_cluster(crossing, start, width, strips);
+    push_cluster_words(index);
+    return index;
+  endfunction
+
+  function automatic int send_marker(input int crossing);
+    int strips[STRIPS];
+    for (int i = 0; i < STRIPS; i++)
+      strips[i] = 0;
+    return send_cluster(crossing, rand_range(0, 1023), 0, strips);
+  endfunction
+
+  // cluster shapes
+  function automatic void ramp(inout int a[STRIPS], input int from_index, input int from_value,
+                               input int to_index, input int to_value);
+    for (int i = from_index; i <= to_index; i++)
+      if (to_index == from_index)
+        a[i] = to_value;
+      else
+        a[i] = from_value + ((to_value - from_value) * (i - from_index)) / (to_index - from_index);
+  endfunction
+
+  // strictly monotone bumps with deep valleys, so every valley counts at any depth up to 60
+  function automatic void make_bumps(output int a[STRIPS], input int valleys_wanted);
+    int valley[3];
+    int peak[4];
+    int points[$];
+    int values[$];
+    for (int i = 0; i < STRIPS; i++)
+      a[i] = 0;
+    if (valleys_wanted == 2) begin
+      valley[0] = rand_range(4, 6);
+      valley[1] = rand_range(valley[0] + 4, 11);
+    end else if (valleys_wanted == 3) begin
+      valley[0] = rand_range(2, 4);
+      valley[1] = rand_range(valley[0] + 3, 8);
+      valley[2] = rand_range(valley[1] + 3, 13);
+    end else begin
+      valley[0] = rand_range(5, 10);
+    end
+    peak[0] = rand_range(0, valley[0] - 1);
+    for (int j = 1; j < valleys_wanted; j++)
+      peak[j] = rand_range(valley[j-1] + 1, valley[j] - 1);
+    peak[valleys_wanted] = rand_range(valley[valleys_wanted-1] + 1, 15);
+    if (peak[0] > 0) begin
+      points.push_back(0);
+      values.push_back(rand_range(0, 60));
+    end
+    for (int j = 0; j < valleys_wanted; j++) begin
+      points.push_back(peak[j]);
+      values.push_back(rand_range(130, 255));
+      points.push_back(valley[j]);
+      values.push_back(rand_range(0, 60));
+    end
+    points.push_back(peak[valleys_wanted]);
+    values.push_back(rand_range(130, 255));
+    if (peak[valleys_wanted] < 15) begin
+      points.push_back(15);
+      values.push_back(rand_range(0, 60));
+    end
+    for (int p = 0; p + 1 < points.size(); p++)
+      ramp(a, points[p], values[p], points[p+1], values[p+1]);
+    if (points.size() == 1)
+      a[points[0]] = values[0];
+  endfunction
+
+  function automatic void make_random(output int a[STRIPS], input int width);
+    int style;
+    style = rand_range(0, 7);
+    for (int i = 0; i < STRIPS; i++)
+      a[i] = 0;
+    case (style)
+      0, 1: begin
+        for (int i = 0; i < width; i++)
+          a[i] = rand_range(0, 255);
+      end
+      2: begin
+        // plateaus from a short list of levels
+        int level;
+        level = 0;
+        for (int i = 0; i < width; i++) begin
+          if (i == 0 || rand_range(0, 2) == 0)
+            level = (rand_range(0, 4) * 60) % 256;
+          a[i] = level;
+        end
+      end
+      3: begin
+        for (int i = 0; i < width; i++)
+          a[i] = rand_range(0, 3);
+      end
+      4: begin
+        // two peaks with a valley near the depth threshold
+        int valley;
+        int low_peak;
+        valley = rand_range(1, (width > 2) ? width - 2 : 1);
+        low_peak = rand_range(40, 255);
+        for (int i = 0; i < width; i++)
+          a[i] = (i == valley) ? 0 : low_peak;
+        a[valley] = low_peak - shadow_depth + rand_range(-1, 1);
+        if (a[valley] < 0)
+          a[valley] = 0;
+        if (a[valley] > 255)
+          a[valley] = 255;
+        if (valley + 1 < width)
+          a[valley+1] = (rand_range(0, 1) == 1) ? a[valley] : low_peak;
+      end
+      5: begin
+        make_bumps(a, rand_range(1, 3));
+        for (int i = width; i < STRIPS; i++)
+          a[i] = 0;
+      end
+      6: begin
+        for (int i = 0; i < width; i++)
+          a[i] = 255;
+      end
+      default: begin
+        for (int i = 0; i < width; i++)
+          a[i] = (i % 3 == 1) ? rand_range(0, 40) : rand_range(100, 255);
+      end
+    endcase
+  endfunction
+
+  function automatic int fragments_of(input int start, input int width, input int strips[STRIPS]);
+    logic [31:0] records[4];
+    bit clipped;
+    return split_cluster(start, width, strips, shadow_depth, records, clipped);
+  endfunction
+
+  // reset history for classifying clusters
+  typedef enum int {RESET_CHIP, RESET_CORE, RESET_LINK} reset_kind_t;
+  typedef struct {
+    reset_kind_t kind;
+    real assert_time;
+    real release_time;
+  } reset_event_t;
+
+  reset_event_t reset_events[$];
+  localparam real NEVER = 1.0e12;
+
+  function automatic cluster_kind_t worst(input cluster_kind_t a, input cluster_kind_t b);
+    return (a == KIND_MAYBE_LINK || b == KIND_MAYBE_LINK) ? KIND_MAYBE_LINK : a;
+  endfunction
+
+  // returns 0 when the cluster cannot have entered the chip
+  function automatic bit classify(input int index);
+    real start;
+    real last;
+    start = clusters[index].time_start;
+    last = clusters[index].time_last;
+    foreach (reset_events[e]) begin
+      real must_after;
+      real effect_delay;
+      if (reset_events[e].kind == RESET_CHIP) begin
+        must_after = reset_events[e].release_time + 3.0 * core_period + 9.0 * LINK_PERIOD;
+        effect_delay = 0.0;
+      end else begin
+        must_after = reset_events[e].release_time + 12.0 * core_period + 9.0 * LINK_PERIOD;
+        effect_delay = 16.0 * core_period;
+      end
+      if (reset_events[e].kind == RESET_LINK) begin
+        if (last < reset_events[e].assert_time - 250.0)
+          continue;
+        if (start >= reset_events[e].assert_time + effect_delay && start <= reset_events[e].release_time)
+          return 0;
+        if (start >= must_after)
+          continue;
+        clusters[index].kind = worst(clusters[index].kind, KIND_MAYBE_LINK);
+      end else begin
+        if (last < reset_events[e].assert_time)
+          continue;
+        if (start <= reset_events[e].release_time)
+          return 0;
+        if (start >= must_after)
+          continue;
+        clusters[index].kind = worst(clusters[index].kind, KIND_MAYBE_LINK);
+      end
+    end
+    return 1;
+  endfunction
+
+  // ordered buffer model with an immediate reader
+  typedef struct {
+    int crossing;
+    int first;
+    int count;
+  } entry_t;
+
+  entry_t expected[$];
+  int member_list[$];
+  bit model_empty = 1;
+  int model_read = 0;
+  int model_high = 0;
+  int model_fill[WINDOW];
+  int model_members[WINDOW][$];
+  int model_last = 0;
+  bit model_last_valid = 0;
+  real model_accept_time = 0.0;
+  real model_close_time = 0.0;
+  real model_emit_time = 0.0;
+  real model_readout_ns = 0.0;
+  bit model_idle_closed = 0;
+  int model_expected_records = 0;
+  bit overload_mode = 0;
+
+  function automatic real idle_margin();
+    return 40.0 * core_period + 100.0;
+  endfunction
+
+  function automatic void model_clear();
+    model_empty = 1;
+    model_last_valid = 0;
+    model_idle_closed = 0;
+    for (int i = 0; i < WINDOW; i++) begin
+      model_fill[i] = 0;
+      model_members[i].delete();
+    end
+  endfunction
+
+  function automatic void model_emit(input int crossing);
+    int slot;
+    slot = crossing % WINDOW;
+    if (model_members[slot].size() > 0) begin
+      entry_t entry;
+      entry.crossing = crossing;
+      entry.first = member_list.size();
+      entry.count = model_members[slot].size();
+      foreach (model_members[slot][m])
+        member_list.push_back(model_members[slot][m]);
+      expected.push_back(entry);
+      model_expected_records += 1 + ((model_fill[slot] > SLOTS) ? SLOTS : model_fill[slot]);
+    end
+    model_fill[slot] = 0;
+    model_members[slot].delete();
+    model_emit_time = $realtime;
+    model_last = crossing;
+    model_last_valid = 1;
+    if (crossing == model_high)
+      model_empty = 1;
+    model_read = (crossing + 1) & 255;
+  endfunction
+
+  function automatic void model_idle_close(input real now);
+    int records_before;
+    records_before = model_expected_records;
+    while (!model_empty)
+      model_emit(model_read);
+    model_close_time = now;
+    model_idle_closed = 1;
+    model_readout_ns = (4.0 * (model_expected_records - records_before) + 40.0 * expected.size() + 150.0) * core_period;
+  endfunction
+
+  // idle close when no accepted commit for IDLE_LIMIT cycles
+  initial begin
+    forever begin
+      #20;
+      if (!model_empty && shadow_idle != 0 && $realtime - model_accept_time >= shadow_idle * core_period)
+        model_idle_close($realtime);
+    end
+  end
+
+  // crossings the real read pointer may still be behind the model's
+  function automatic int reader_lag();
+    if (expected.size() == 0)
+      return ($realtime - model_emit_time > 1000.0) ? 0 : 2;
+    return (model_read - expected[0].crossing) & 255;
+  endfunction
+
+  function automatic void ambiguous(input string what, input int index);
+    fail($sformatf("bench: timing of cluster %0d (crossing %0d) is ambiguous against %s", index,
+                   clusters[index].crossing, what));
+  endfunction
+
+  function automatic void model_process(input int index);
+    int crossing;
+    int count;
+    real now;
+    real limit;
+    int latency;
+    bit stale_sensitive;
+    crossing = clusters[index].crossing;
+    now = clusters[index].time_last;
+    if (!classify(index))
+      return;
+    clusters[index].in_model = 1;
+    if (overload_mode)
+      clusters[index].kind = KIND_MAYBE_WINDOW;
+    count = split_cluster(clusters[index].start, clusters[index].width, clusters[index].strips, shadow_depth,
+                          clusters[index].records, clusters[index].clipped);
+    clusters[index].fragments = count;
+    latency = latency_effective();
+    limit = shadow_idle * core_period;
+
+    // idle close before this commit
+    if (shadow_idle != 0 && (!model_empty || model_idle_closed) && model_accept_time > 0.0) begin
+      real gap;
+      gap = now - model_accept_time;
+      if (gap >= limit - idle_margin() && gap < limit + idle_margin())
+        ambiguous("the idle close", index);
+      if (!model_empty && gap >= limit)
+        model_idle_close(now);
+    end
+
+    // id wrap guard forgotten after a further idle period while empty
+    stale_sensitive = model_last_valid && ((((model_last - crossing) & 255) < WINDOW) ||
+                                           (((crossing - model_last) & 255) < latency));
+    if (model_empty && model_last_valid && model_idle_closed && shadow_idle != 0) begin
+      real forget_low;
+      real forget_high;
+      forget_low = model_close_time + limit - idle_margin();
+      forget_high = model_close_time + model_readout_ns + limit + idle_margin();
+      if (now >= forget_low && now < forget_high && stale_sensitive)
+        ambiguous("the wrap guard timeout", index);
+      if (now >= forget_high)
+        model_last_valid = 0;
+    end
+
+    // window decision
+    if (model_empty) begin
+      if (model_last_valid && ((model_last - crossing) & 255) < WINDOW) begin
+        clusters[index].dropped_window = 1;
+        return;
+      end
+      model_high = crossing;
+      if (model_last_valid && ((crossing - model_last) & 255) < latency)
+        model_read = (model_last + 1) & 255;
+      else
+        model_read = (crossing - (latency - 1)) & 255;
+      model_empty = 0;
+    end else begin
+      int offset;
+      offset = (crossing - model_read) & 255;
+      if (offset >= WINDOW) begin
+        clusters[index].dropped_window = 1;
+        return;
+      end
+      if (overload_mode == 0 && offset + reader_lag() >= WINDOW)
+        ambiguous("the reader's progress", index);
+      if (offset > ((model_high - model_read) & 255))
+        model_high = crossing;
+    end
+
+    // accepted
+    clusters[index].accepted = 1;
+    model_idle_closed = 0;
+    model_accept_time = now;
+    begin
+      int slot;
+      slot = crossing % WINDOW;
+      if (count > 0)
+        model_members[slot].push_back(index);
+      if (model_fill[slot] + count > SLOTS) begin
+        clusters[index].slot_drops = model_fill[slot] + count - SLOTS;
+        if (clusters[index].slot_drops > count)
+          clusters[index].slot_drops = count;
+      end
+      model_fill[slot] = model_fill[slot] + count;
+    end
+
+    // latency close
+    while (!model_empty && ((model_high - model_read) & 255) >= latency)
+      model_emit(model_read);
+  endfunction
+
+  // output monitor, sampled before each rising edge of out_clk
+  logic sample_start = 0;
+  logic [15:0] sample_data = '0;
+  bit monitor_enable = 0;
+  bit monitor_high_half = 0;
+  logic [15:0] monitor_high = '0;
+  int monitor_pending = 0;
+  int monitor_crossing = 0;
+  int monitor_count = 0;
+  bit monitor_overflow = 0;
+  logic [31:0] monitor_records[SLOTS];
+  int monitor_received = 0;
+  real monitor_crossing_time = 0.0;
+  longint records_seen = 0;
+  real grace_until = 0.0;
+  real last_out_edge = 0.0;
+  bit out_clock_check = 0;
+  bit busy_tracking = 0;
+  longint busy_gaps = 0;
+  bit busy_started = 0;
+  real crossing_out_time[int];
+  real last_record_time = 0.0;
+
+  always @(negedge out_clk) begin
+    sample_start = out_start;
+    sample_data = out_data;
+  end
+
+  function automatic bit in_grace();
+    return $realtime < grace_until;
+  endfunction
+
+  function automatic void monitor_reset();
+    sample_start = 0;
+    sample_data = '0;
+    monitor_high_half = 0;
+    monitor_pending = 0;
+    monitor_received = 0;
+  endfunction
+
+  always @(posedge out_clk) begin
+    if (out_clock_check && rst_n && last_out_edge > 0.0 && current_control == 0 && $realtime - last_reset_time > 1000.0) begin
+      real interval;
+      interval = $realtime - last_out_edge;
+      if (interval < 2.0 * core_period - 0.01 || interval > 2.0 * core_period + 0.01)
+        fail($sformatf("out_clk period %0.3f ns, expected %0.3f", interval, 2.0 * core_period));
+    end
+    last_out_edge = $realtime;
+    if (monitor_enable && rst_n)
+      monitor_step(sample_start, sample_data);
+  end
+
+  function automatic void monitor_step(input logic start, input logic [15:0] data);
+    if (monitor_high_half) begin
+      if (start !== 1'b0 && !in_grace())
+        fail("out_start high in the second word of a record");
+      monitor_high_half = 0;
+      monitor_record({monitor_high, data});
+    end else if (start === 1'b1) begin
+      monitor_high = data;
+      monitor_high_half = 1;
+    end else begin
+      if (busy_tracking && busy_started && expected.size() >= 3)
+        busy_gaps++;
+      if ((start !== 1'b0 || data !== 16'd0) && !in_grace())
+        fail($sformatf("idle output port not zero: start %b data %h", start, data));
+    end
+  endfunction
+
+  function automatic void monitor_record(input logic [31:0] record);
+    records_seen++;
+    last_record_time = $realtime;
+    if (busy_tracking)
+      busy_started = 1;
+    if (record[31]) begin
+      if (monitor_pending != 0 && !in_grace())
+        fail($sformatf("crossing record %h while %0d fragment records of crossing %0d are missing", record,
+                       monitor_pending, monitor_crossing));
+      if (record[29:14] != 0 && !in_grace())
+        fail($sformatf("crossing record %h has nonzero bits 29:14", record));
+      monitor_crossing = record[7:0];
+      monitor_count = record[13:8];
+      monitor_overflow = record[30];
+      monitor_pending = monitor_count;
+      monitor_received = 0;
+      monitor_crossing_time = $realtime;
+      if ((monitor_count == 0 || monitor_count > SLOTS) && !in_grace()) begin
+        fail($sformatf("crossing record %h has fragment count %0d", record, monitor_count));
+        monitor_pending = 0;
+      end
+    end else begin
+      if (monitor_pending == 0) begin
+        if (!in_grace())
+          fail($sformatf("fragment record %h outside a crossing", record));
+        return;
+      end
+      monitor_records[monitor_received] = record;
+      monitor_received++;
+      monitor_pending--;
+      if (monitor_pending == 0)
+        check_crossing();
+    end
+  endfunction
+
+  function automatic bit entry_has_must(input entry_t entry);
+    for (int m = 0; m < entry.count; m++)
+      if (clusters[member_list[entry.first + m]].kind == KIND_MUST)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void retire_entry(input entry_t entry, input bit mark);
+    for (int m = 0; m < entry.count; m++) begin
+      int index;
+      index = member_list[entry.first + m];
+      if (mark && clusters[index].kind != KIND_MUST && clusters[index].fate == FATE_UNKNOWN)
+        clusters[index].fate = FATE_NOT_SEEN;
+    end
+  endfunction
+
+  function automatic string record_text(input logic [31:0] record);
+    if (record[31])
+      return $sformatf("crossing %0d count %0d overflow %0d", record[7:0], record[13:8], record[30]);
+    return $sformatf("position %0d charge %0d width %0d", record[30:17], record[16:5], record[4:0]);
+  endfunction
+
+  function automatic void check_crossing();
+    entry_t entry;
+    int position;
+    int total;
+    bit hidden;
+    bit quiet;
+    quiet = in_grace();
+
+    // find the entry, skipping crossings whose clusters were all optional
+    forever begin
+      if (expected.size() == 0) begin
+        // overload: the model took dropped clusters as commits, so its idle close can come late
+        if (overload_mode && !model_empty) begin
+          model_idle_close($realtime);
+          continue;
+        end
+        if (!quiet)
+          fail($sformatf("unexpected crossing %0d with %0d fragments", monitor_crossing, monitor_count));
+        return;
+      end
+      entry = expected[0];
+      if ((entry.crossing & 255) == monitor_crossing)
+        break;
+      if (entry_has_must(entry)) begin
+        if (quiet)
+          return;
+        fail($sformatf("crossing %0d came out where crossing %0d was expected", monitor_crossing, entry.crossing));
+        return;
+      end
+      retire_entry(entry, 1);
+      void'(expected.pop_front());
+    end
+    void'(expected.pop_front());
+
+    position = 0;
+    total = 0;
+    hidden = 0;
+    for (int m = 0; m < entry.count; m++) begin
+      int index;
+      int visible;
+      bit take;
+      index = member_list[entry.first + m];
+      visible = (total >= SLOTS) ? 0 : ((clusters[index].fragments < SLOTS - total) ? clusters[index].fragments : SLOTS - total);
+      if (clusters[index].kind == KIND_MUST) begin
+        take = 1;
+      end else if (visible == 0) begin
+        hidden = 1;
+        continue;
+      end else begin
+        take = (position < monitor_received) && (monitor_records[position] == clusters[index].records[0]);
+        clusters[index].fate = take ? FATE_SEEN : FATE_NOT_SEEN;
+      end
+      if (!take)
+        continue;
+      for (int f = 0; f < visible; f++) begin
+        if (position + f >= monitor_received) begin
+          if (!quiet)
+            fail($sformatf("crossing %0d: fragment %0d of cluster %0d missing", monitor_crossing, f, index));
+          return;
+        end
+        if (monitor_records[position + f] !== clusters[index].records[f]) begin
+          if (!quiet)
+            fail($sformatf("crossing %0d cluster %0d fragment %0d: saw %s, expected %s (start %0d width %0d depth %0d)",
+                           monitor_crossing, index, f, record_text(monitor_records[position + f]),
+                           record_text(clusters[index].records[f]), clusters[index].start, clusters[index].width,
+                           shadow_depth));
+          return;
+        end
+      end
+      if (visible > 0)
+        clusters[index].fate = FATE_SEEN;
+      position += visible;
+      total += clusters[index].fragments;
+      if (overload_mode)
+        crossing_out_time[clusters[index].serial] = monitor_crossing_time;
+    end
+    if (quiet)
+      return;
+    if (position != monitor_received)
+      fail($sformatf("crossing %0d: %0d fragment records, expected %0d", monitor_crossing, monitor_received, position));
+    if (!hidden && monitor_overflow != (total > SLOTS))
+      fail($sformatf("crossing %0d: overflow flag %0d with %0d fragments", monitor_crossing, monitor_overflow, total));
+  endfunction
+
+  // chip outputs while rst_n is low
+  always @(negedge rst_n) begin
+    #2;
+    if (!rst_n && $realtime > 50.0) begin
+      if (out_start !== 1'b0 || out_data !== 16'd0)
+        fail($sformatf("output port not idle in reset: start %b data %h", out_start, out_data));
+      if (scan_out !== 6'd0)
+        fail($sformatf("scan_out %b in reset", scan_out));
+    end
+  end
+
+  // scan_out stays low outside shift
+  always @(posedge core_clk) begin
+    if (rst_n && !scan_en && scan_out !== 6'd0)
+      fail($sformatf("scan_out %b with scan_en low", scan_out));
+  end
+
+  // spi master, mode 0
+  event spi_edge32;
+  real spi_edge32_time = 0.0;
+  bit spi_check_miso = 1;
+
+  task automatic spi_frame(input logic [31:0] word, input int bits, output logic [31:0] received, input real gap);
+    received = '0;
+    spi_cs_n = 0;
+    spi_mosi = word[31];
+    #(SPI_HALF);
+    for (int i = 0; i < bits; i++) begin
+      spi_clk = 1;
+      received[31-i] = spi_miso;
+      if (i == 31) begin
+        spi_edge32_time = $realtime;
+        ->spi_edge32;
+        if (word[31])
+          register_landed(int'(word[30:24]), int'(word[15:0]), $realtime);
+      end
+      #(SPI_HALF);
+      spi_clk = 0;
+      if (i < 31)
+        spi_mosi = word[30-i];
+      #(SPI_HALF);
+    end
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #(gap);
+  endtask
+
+  task automatic spi_write(input int address, input int data);
+    logic [31:0] received;
+    spi_frame({1'b1, 7'(address), 8'($urandom), 16'(data)}, 32, received, 200.0);
+  endtask
+
+  function automatic void register_landed(input int address, input int data, input real when);
+    if (address == REG_DEPTH)
+      shadow_depth = data & 'hff;
+    if (address == REG_LATENCY)
+      shadow_latency = data & 'h3f;
+    if (address == REG_IDLE_LIMIT)
+      shadow_idle = data & 'hffff;
+    if (address >= FIRST_COUNTER && address < FIRST_COUNTER + COUNTERS)
+      counter_cleared(address - FIRST_COUNTER);
+    if (address == REG_CONTROL)
+      control_landed(data & 3, when);
+  endfunction
+
+  task automatic spi_read(input int address, output int data);
+    logic [31:0] received;
+    spi_frame({1'b0, 7'(address), 8'($urandom), 16'($urandom)}, 32, received, 200.0);
+    if (spi_check_miso && received[31:16] !== 16'd0)
+      fail($sformatf("spi_miso not low in bits 31:16 of a read of %h: %h", address, received[31:16]));
+    data = int'(received[15:0]);
+  endtask
+
+  task automatic expect_register(input int address, input int value);
+    int data;
+    spi_read(address, data);
+    if (data != value)
+      fail($sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  // counter expectations
+  int counter_clear_index[COUNTERS];
+  longint counter_records_base = 0;
+  int counter_slack[COUNTERS];
+  int repairs_sent = 0;
+  int repairs_base = 0;
+
+  function automatic void counter_cleared(input int counter);
+    counter_clear_index[counter] = cluster_count;
+    counter_slack[counter] = 0;
+    if (counter == CNT_RECORDS)
+      counter_records_base = records_seen;
+    if (counter == CNT_LINK_REPAIRS)
+      repairs_base = repairs_sent;
+  endfunction
+
+  function automatic void counters_reset();
+    for (int c = 0; c < COUNTERS; c++)
+      counter_cleared(c);
+  endfunction
+
+  function automatic void counter_range(input int counter, output int low, output int high);
+    low = 0;
+    high = counter_slack[counter];
+    if (counter == CNT_RECORDS) begin
+      low = int'(records_seen - counter_records_base);
+      high += low;
+      low -= counter_slack[counter] / 8;
+      return;
+    end
+    if (counter == CNT_LINK_REPAIRS) begin
+      low = repairs_sent - repairs_base;
+      high += low;
+      return;
+    end
+    for (int i = counter_clear_index[counter]; i < cluster_count; i++) begin
+      bit reached;
+      bit accepted_certain;
+      bit accepted_possible;
+      if (!clusters[i].in_model)
+        continue;
+      reached = clusters[i].kind != KIND_MAYBE_LINK || clusters[i].fate == FATE_SEEN;
+      if (clusters[i].kind == KIND_MAYBE_WINDOW) begin
+        accepted_certain = clusters[i].fate == FATE_SEEN;
+        accepted_possible = clusters[i].fate != FATE_NOT_SEEN;
+      end else begin
+        accepted_certain = reached && clusters[i].accepted;
+        accepted_possible = clusters[i].accepted && clusters[i].fate != FATE_NOT_SEEN;
+      end
+      case (counter)
+        CNT_CLUSTERS: begin
+          if (clusters[i].width > 0) begin
+            low += accepted_certain;
+            high += accepted_possible;
+          end
+        end
+        CNT_WINDOW_DROPS: begin
+          if (clusters[i].kind == KIND_MAYBE_WINDOW) begin
+            low += clusters[i].fate == FATE_NOT_SEEN;
+            high += clusters[i].fate != FATE_SEEN;
+          end else if (clusters[i].dropped_window) begin
+            low += reached;
+            high += 1;
+          end
+        end
+        CNT_SLOT_DROPS: begin
+          if (clusters[i].slot_drops > 0) begin
+            if (clusters[i].kind == KIND_MUST)
+              low += clusters[i].slot_drops;
+            high += clusters[i].slot_drops;
+          end
+        end
+        CNT_CLIPPED: begin
+          if (clusters[i].clipped) begin
+            low += reached;
+            high += 1;
+          end
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  task automatic check_counters(input string where);
+    for (int c = 0; c < COUNTERS; c++) begin
+      int value;
+      int low;
+      int high;
+      spi_read(FIRST_COUNTER + c, value);
+      counter_range(c, low, high);
+      if (value < (low & 'hffff) || value > high)
+        fail($sformatf("%s: counter %h reads %0d, expected %0d to %0d", where, FIRST_COUNTER + c, value, low, high));
+    end
+  endtask
+
+  // resets
+  event grace_request;
+  real last_reset_time = 0.0;
+  int current_control = 0;
+
+  always @(grace_request) begin
+    #(24.0 * core_period);
+    monitor_reset();
+    foreach (expected[e])
+      retire_entry(expected[e], 0);
+    expected.delete();
+  end
+
+  function automatic void downgrade_after(input real since);
+    for (int i = 0; i < cluster_count; i++)
+      if (clusters[i].in_model && clusters[i].kind == KIND_MUST && clusters[i].time_last > since)
+        clusters[i].kind = KIND_MAYBE_LINK;
+  endfunction
+
+  function automatic void note_reset_assert(input reset_kind_t kind, input real when);
+    reset_event_t event_entry;
+    event_entry.kind = kind;
+    event_entry.assert_time = when;
+    event_entry.release_time = NEVER;
+    reset_events.push_back(event_entry);
+    last_reset_time = when;
+    if (kind == RESET_LINK) begin
+      downgrade_after(when - 250.0);
+      counter_slack[CNT_PARTIAL_DROPS] += 1;
+      return;
+    end
+    downgrade_after(when - 1500.0);
+    model_clear();
+    if (kind == RESET_CHIP) begin
+      grace_until = when + 1.0;
+      monitor_reset();
+      foreach (expected[e])
+        retire_entry(expected[e], 0);
+      expected.delete();
+    end else begin
+      grace_until = when + 24.0 * core_period;
+      counter_slack[CNT_PARTIAL_DROPS] += 1;
+      counter_slack[CNT_CLUSTERS] += 2;
+      counter_slack[CNT_CLIPPED] += 2;
+      counter_slack[CNT_WINDOW_DROPS] += 2;
+      counter_slack[CNT_SLOT_DROPS] += 8;
+      counter_slack[CNT_RECORDS] += 16;
+      ->grace_request;
+    end
+  endfunction
+
+  function automatic void note_reset_release(input real when);
+    foreach (reset_events[e])
+      if (reset_events[e].release_time == NEVER)
+        reset_events[e].release_time = when;
+    last_reset_time = when;
+  endfunction
+
+  // CORE_RESET and LINK_RESET take effect when the write lands
+  function automatic void control_landed(input int value, input real when);
+    int previous;
+    previous = current_control;
+    current_control = value & 3;
+    if (current_control != 0 && previous == 0)
+      note_reset_assert(((value & 1) != 0) ? RESET_CORE : RESET_LINK, when);
+    if (current_control == 0 && previous != 0)
+      note_reset_release(when);
+  endfunction
+
+  task automatic chip_reset(input real low_ns);
+    note_reset_assert(RESET_CHIP, $realtime);
+    rst_n = 0;
+    last_out_edge = 0.0;
+    current_control = 0;
+    shadow_depth = DEPTH_DEFAULT;
+    shadow_latency = LATENCY_DEFAULT;
+    shadow_idle = IDLE_LIMIT_DEFAULT;
+    counters_reset();
+    repairs_sent = 0;
+    repairs_base = 0;
+    model_accept_time = 0.0;
+    #(low_ns);
+    rst_n = 1;
+    note_reset_release($realtime);
+  endtask
+
+  task automatic control_write(input int value);
+    spi_write(REG_CONTROL, value);
+  endtask
+
+  // first frame after reset is a write, read back at once
+  task automatic start_chip(input int idle_limit);
+    monitor_enable = 0;
+    chip_reset(100.0 + rand_range(0, 20));
+    current_control = 0;
+    #200;
+    spi_write(REG_IDLE_LIMIT, idle_limit);
+    expect_register(REG_IDLE_LIMIT, idle_limit);
+    monitor_reset();
+    monitor_enable = 1;
+    out_clock_check = 1;
+  endtask
+
+  // wait until the link is drained and every closed crossing is out
+  task automatic flush(input string where);
+    flush_closed(where, 1);
+  endtask
+
+  task automatic flush_closed(input string where, input bit until_empty);
+    real deadline;
+    wait (link_queue.size() == 0);
+    #100;
+    deadline = $realtime + shadow_idle * core_period + 60000.0;
+    while ($realtime < deadline) begin
+      bit pending;
+      pending = until_empty && !model_empty;
+      foreach (expected[e])
+        if (entry_has_must(expected[e]))
+          pending = 1;
+      if (expected.size() > 0 && ($realtime - last_record_time < 2000.0 || $realtime - model_emit_time < 3000.0))
+        pending = 1;
+      if (!pending && !monitor_high_half && monitor_pending == 0)
+        break;
+      #100;
+    end
+    #(60.0 * core_period);
+    $display("%0.1f ns: %s done", $realtime, where);
+    if (!until_empty)
+      return;
+    foreach (expected[e]) begin
+      if (entry_has_must(expected[e]))
+        fail($sformatf("%s: crossing %0d never came out", where, expected[e].crossing));
+      retire_entry(expected[e], 1);
+    end
+    expected.delete();
+  endtask
+
+  // pacing below the output port bound
+  real pace_records = 0.0;
+  real pace_words = 0.0;
+
+  function automatic void pace(input int records, input int words, input real rate);
+    pace_records += records;
+    pace_words += words;
+    if (pace_records / rate > pace_words) begin
+      int extra;
+      extra = int'(pace_records / rate - pace_words) + 1;
+      send_idle(extra);
+      pace_words += extra;
+    end
+  endfunction
+
+  function automatic int send_paced(input int crossing, input int start, input int width, input int strips[STRIPS],
+                                    input bit new_crossing);
+    int index;
+    index = send_cluster(crossing, start, width, strips);
+    pace(fragments_of(start, width, strips) + new_crossing, words_of(width), 0.30);
+    return index;
+  endfunction
+
+  function automatic void send_paced_marker(input int crossing);
+    void'(send_marker(crossing));
+    pace(0, 2, 0.30);
+  endfunction
+
+  function automatic int send_bumps(input int crossing, input int valleys);
+    int strips[STRIPS];
+    make_bumps(strips, valleys);
+    return send_paced(crossing, rand_range(0, 1008), 16, strips, 1);
+  endfunction
+
+  task automatic wait_link_drained();
+    wait (link_queue.size() == 0);
+    @(posedge link_clk);
+    @(posedge link_clk);
+  endtask
+
+  task automatic expect_status(input int read_pointer, input bit empty);
+    int data;
+    spi_read(REG_STATUS, data);
+    if (data[8] != empty || (read_pointer >= 0 && data[7:0] != read_pointer) || data[15:9] != 0)
+      fail($sformatf("STATUS reads %h, expected empty %0d read pointer %0d", data, empty, read_pointer));
+  endtask
+
+  // workload: wide three-fragment clusters, four per crossing, link never idle
+  task automatic run_workload();
+    int first;
+    int last;
+    int crossings;
+    longint words;
+    longint seen_words;
+    real window_start;
+    real window_end;
+    real percent;
+    longint cycles_start;
+    start_chip(IDLE_LIMIT_DEFAULT);
+    crossings = 160;
+    first = cluster_count;
+    for (int c = 0; c < crossings; c++)
+      for (int k = 0; k < 4; k++) begin
+        int strips[STRIPS];
+        make_bumps(strips, 2);
+        void'(send_cluster(c + 10, rand_range(0, 1008), 16, strips));
+      end
+    last = cluster_count - 1;
+    for (int i = first; i <= last; i++)
+      if (fragments_of(clusters[i].start, 16, clusters[i].strips) != 3)
+        fail("bench: workload cluster without three fragments");
+    cycles_start = core_cycles;
+    flush("workload");
+    words = 0;
+    seen_words = 0;
+    for (int i = first; i <= last; i++) begin
+      words += words_of(clusters[i].width);
+      if (clusters[i].fate == FATE_SEEN)
+        seen_words += words_of(clusters[i].width);
+    end
+    window_start = clusters[first].time_start;
+    window_end = clusters[last].time_last;
+    percent = 100.0 * seen_words / ((window_end - window_start) / LINK_PERIOD + 1.0);
+    $display("FIGURE link_rate_pct %0.2f", percent);
+    $display("FIGURE cycles %0d", core_cycles - cycles_start);
+    if (words != seen_words)
+      fail($sformatf("workload: %0d of %0d link words belong to clusters that were not output", words - seen_words, words));
+    if (percent < 99.0)
+      fail($sformatf("workload link rate %0.2f%% is below 99%%", percent));
+    check_counters("workload");
+    expect_register(REG_WINDOW_DROPS, 0);
+    expect_register(REG_SLOT_DROPS, 0);
+  endtask
+
+  // random clusters paced below the port bound
+  task automatic random_crossings(inout int crossing, input int count);
+    for (int n = 0; n < count; n++) begin
+      int clusters_here;
+      crossing++;
+      clusters_here = (rand_range(0, 4) == 0) ? 0 : rand_range(1, 5);
+      if (clusters_here == 0)
+        send_paced_marker(crossing);
+      for (int k = 0; k < clusters_here; k++) begin
+        int strips[STRIPS];
+        int width;
+        int start;
+        width = (rand_range(0, 3) == 0) ? 16 : rand_range(1, 16);
+        make_random(strips, width);
+        start = (rand_range(0, 15) == 0) ? rand_range(1000, 1023) : rand_range(0, 1023);
+        void'(send_paced(crossing, start, width, strips, k == 0));
+      end
+      // late clusters, inside or outside the open part of the window
+      if (rand_range(0, 9) == 0) begin
+        int strips[STRIPS];
+        int back;
+        back = rand_range(1, latency_effective() + 6);
+        make_random(strips, 6);
+        void'(send_paced(crossing - back, rand_range(0, 1000), 6, strips, 1));
+      end
+      if (rand_range(0, 29) == 0)
+        send_idle(rand_range(10, 300));
+    end
+  endtask
+
+  task automatic run_random();
+    int crossing;
+    int depths[4] = '{8, 0, 37, 255};
+    link_junk = 1;
+    start_chip(IDLE_LIMIT_DEFAULT);
+    crossing = rand_range(0, 255);
+    for (int phase = 0; phase < 4; phase++) begin
+      spi_write(REG_DEPTH, depths[phase]);
+      spi_write(REG_LATENCY, rand_range(1, 12));
+      crossing += 80;
+      random_crossings(crossing, 90);
+      flush($sformatf("random phase %0d", phase));
+      expect_status((crossing + 1) & 255, 1);
+    end
+    check_counters("random");
+  endtask
+
+  // window rules and slot overflow
+  task automatic run_window();
+    int strips[STRIPS];
+    int index;
+    start_chip(IDLE_LIMIT_DEFAULT);
+
+    // markers carry H over a long empty run
+    spi_write(REG_LATENCY, 8);
+    void'(send_bumps(0, 2));
+    for (int c = 1; c < 70; c++)
+      send_paced_marker(c);
+    for (int c = 70; c < 80; c++)
+      for (int k = 0; k < rand_range(1, 2); k++)
+        void'(send_bumps(c, rand_range(1, 3)));
+    flush("markers");
+    check_counters("markers");
+    expect_register(REG_WINDOW_DROPS, 0);
+
+    // slot overflow: 32, 36, 36 and 33 fragments
+    for (int k = 0; k < 8; k++)
+      void'(send_bumps(80, 3));
+    for (int k = 0; k < 9; k++)
+      void'(send_bumps(81, 3));
+    for (int k = 0; k < 12; k++)
+      void'(send_bumps(82, 2));
+    for (int k = 0; k < 33; k++) begin
+      for (int i = 0; i < STRIPS; i++)
+        strips[i] = rand_range(1, 255);
+      void'(send_paced(83, rand_range(0, 1023), 1, strips, k == 0));
+    end
+    for (int c = 84; c < 92; c++)
+      send_paced_marker(c);
+    flush("slots");
+    check_counters("slots");
+    expect_register(REG_SLOT_DROPS, 9);
+
+    // window overflow at offset 64 from a fresh read pointer
+    void'(send_bumps(200, 1));
+    send_idle(20);
+    void'(send_bumps(1, 1));
+    void'(send_bumps(0, 1));
+    send_idle(150);
+    for (int c = 1; c < 9; c++)
+      send_paced_marker(c);
+    flush("window edge");
+    check_counters("window edge");
+    expect_register(REG_WINDOW_DROPS, 1);
+
+    // late clusters against the open and closed parts of the window
+    for (int c = 20; c <= 30; c++)
+      void'(send_bumps(c, 1));
+    void'(send_bumps(22, 1));
+    void'(send_bumps(23, 1));
+    void'(send_bumps(25, 1));
+    void'(send_bumps(0, 1));
+    for (int c = 31; c < 39; c++)
+      send_paced_marker(c);
+    flush("late clusters");
+    check_counters("late clusters");
+    expect_register(REG_WINDOW_DROPS, 3);
+
+    // latency 0 acts as 1
+    spi_write(REG_LATENCY, 0);
+    expect_register(REG_LATENCY, 0);
+    void'(send_bumps(60, 2));
+    void'(send_bumps(60, 2));
+    void'(send_bumps(61, 1));
+    flush("latency 0");
+    expect_register(REG_WINDOW_DROPS, 3);
+
+    // restart after an idle close: the same crossing and an earlier one are stale
+    spi_write(REG_LATENCY, 4);
+    void'(send_bumps(100, 2));
+    wait_link_drained();
+    #(shadow_idle * core_period + 2000.0);
+    void'(send_bumps(100, 1));
+    void'(send_bumps(95, 1));
+    void'(send_bumps(101, 2));
+    void'(send_bumps(100, 1));
+    for (int c = 102; c < 107; c++)
+      send_paced_marker(c);
+    flush("restart");
+    expect_status(107, 1);
+    check_counters("restart");
+    expect_register(REG_WINDOW_DROPS, 6);
+
+    // the wrap guard is forgotten after a further idle period
+    #(2.0 * shadow_idle * core_period + 6000.0);
+    void'(send_bumps(90, 2));
+    flush("forgotten guard");
+    expect_status(91, 1);
+    expect_register(REG_WINDOW_DROPS, 6);
+
+    // after reset with L = 4 a lower crossing than the first is accepted
+    start_chip(IDLE_LIMIT_DEFAULT);
+    void'(send_bumps(20, 1));
+    void'(send_bumps(19, 1));
+    for (int c = 21; c < 25; c++)
+      send_paced_marker(c);
+    flush("reset 20 19");
+    expect_status(25, 1);
+    control_write(1);
+    control_write(0);
+    #500;
+    void'(send_bumps(120, 2));
+    void'(send_bumps(119, 2));
+    for (int c = 121; c < 125; c++)
+      send_paced_marker(c);
+    flush("core reset 120 119");
+    check_counters("window end");
+    expect_register(REG_WINDOW_DROPS, 0);
+  endtask
+
+  // output port bound exceeded on purpose
+  task automatic run_overload();
+    int first;
+    int last;
+    int serial;
+    int dropped;
+    start_chip(IDLE_LIMIT_DEFAULT);
+
+    // slot drops, paced
+    for (int k = 0; k < 10; k++)
+      void'(send_bumps(40, 3));
+    for (int k = 0; k < 5; k++)
+      void'(send_bumps(41, 3));
+    for (int c = 42; c < 47; c++)
+      send_paced_marker(c);
+    flush("slot drops");
+    check_counters("slot drops");
+
+    // narrow clusters at full link rate overrun the port
+    overload_mode = 1;
+    first = cluster_count;
+    serial = 350;
+    for (int n = 0; n < 400; n++) begin
+      int clusters_here;
+      serial++;
+      clusters_here = (rand_range(0, 3) == 0) ? 2 : 1;
+      for (int k = 0; k < clusters_here; k++) begin
+        int strips[STRIPS];
+        int width;
+        width = (rand_range(0, 11) == 0) ? 16 : 1;
+        if (width == 16)
+          make_bumps(strips, 3);
+        else
+          strips[0] = rand_range(1, 255);
+        void'(send_cluster(serial, rand_range(0, 1008), width, strips));
+      end
+    end
+    last = cluster_count - 1;
+    flush("overload");
+    overload_mode = 0;
+
+    // drops must follow the read pointer
+    dropped = 0;
+    for (int i = first; i <= last; i++) begin
+      if (clusters[i].fate == FATE_UNKNOWN)
+        fail($sformatf("overload: fate of cluster %0d unresolved", i));
+      if (clusters[i].fate != FATE_NOT_SEEN)
+        continue;
+      dropped++;
+      for (int j = first; j < i; j++)
+        if (clusters[j].serial == clusters[i].serial && clusters[j].fate == FATE_SEEN)
+          fail($sformatf("overload: cluster %0d of crossing %0d dropped after an earlier one was accepted", i,
+                         clusters[i].serial));
+      foreach (crossing_out_time[x])
+        if (x >= clusters[i].serial - 64 && x < clusters[i].serial && crossing_out_time[x] < clusters[i].time_start - 2000.0)
+          fail($sformatf("overload: cluster %0d of crossing %0d dropped although crossing %0d was out before it started",
+                         i, clusters[i].serial, x));
+    end
+    for (int i = first; i <= last; i++) begin
+      if (clusters[i].fate != FATE_SEEN)
+        continue;
+      foreach (crossing_out_time[x])
+        if (x <= clusters[i].serial - 64 && crossing_out_time[x] > clusters[i].time_last + 5000.0)
+          fail($sformatf("overload: cluster %0d of crossing %0d accepted while crossing %0d was still unread", i,
+                         clusters[i].serial, x));
+    end
+    $display("overload: %0d of %0d clusters dropped at the window", dropped, last - first + 1);
+    if (dropped == 0)
+      fail("overload: no cluster was dropped, the port was not overrun");
+    check_counters("overload");
+  endtask
+
+  // framing repairs on the link
+  task automatic send_repairs(inout int crossing);
+    int strips[STRIPS];
+    crossing += 80;
+
+    // header width above 16
+    push_word(1, 1, {3'd0, 5'd17, 8'(crossing)}, -1, 0, 0);
+    push_word(1, 0, 16'd100, -1, 0, 0);
+    for (int k = 0; k < 9; k++)
+      push_word(1, 0, 16'($urandom), -1, 0, 0);
+    repairs_sent++;
+    crossing++;
+    void'(send_bumps(crossing, 2));
+
+    // cluster cut short by the next link_start
+    push_word(1, 1, {3'd0, 5'd16, 8'(crossing + 1)}, -1, 0, 0);
+    push_word(1, 0, 16'd200, -1, 0, 0);
+    push_word(1, 0, 16'($urandom), -1, 0, 0);
+    push_word(1, 0, 16'($urandom), -1, 0, 0);
+    repairs_sent++;
+    crossing++;
+    void'(send_bumps(crossing, 1));
+
+    // stray words with no cluster open
+    for (int k = 0; k < 3; k++)
+      push_word(1, 0, 16'($urandom), -1, 0, 0);
+    repairs_sent++;
+    crossing++;
+
+    // link_start without link_valid inside a cluster is ignored
+    make_bumps(strips, 2);
+    begin
+      int index;
+      int queued;
+      link_word_t word;
+      index = add_cluster(crossing, 300, 16, strips);
+      queued = link_queue.size();
+      push_cluster_words(index);
+      word.valid = 0;
+      word.start = 1;
+      word.data = 16'($urandom);
+      word.cluster = -1;
+      word.first = 0;
+      word.last = 0;
+      link_queue.insert(queued + 4, word);
+    end
+    send_idle(20);
+    crossing++;
+    send_paced_marker(crossing);
+  endtask
+
+  function automatic void directed_cluster(input int crossing, input int start, input int values[$]);
+    int strips[STRIPS];
+    for (int i = 0; i < STRIPS; i++)
+      strips[i] = (i < values.size()) ? values[i] : 0;
+    void'(send_paced(crossing, start, values.size(), strips, 1));
+  endfunction
+
+  task automatic close_with_markers(inout int crossing);
+    for (int k = 0; k < latency_effective(); k++) begin
+      crossing++;
+      send_paced_marker(crossing);
+    end
+  endtask
+
+  task automatic run_directed();
+    int crossing;
+    int strips[STRIPS];
+    logic [31:0] records[4];
+    bit clipped;
+    int count;
+    start_chip(IDLE_LIMIT_DEFAULT);
+    crossing = 4;
+
+    // R2: shares use the fragments' peaks
+    spi_write(REG_DEPTH, 15);
+    for (int i = 0; i < STRIPS; i++)
+      strips[i] = 0;
+    strips[0] = 10;
+    strips[1] = 80;
+    strips[2] = 40;
+    strips[3] = 60;
+    strips[4] = 50;
+    strips[5] = 150;
+    strips[6] = 10;
+    count = split_cluster(100, 7, strips, 15, records, clipped);
+    if (count != 2 || records[0] != {1'b0, 14'd1616, 12'd103, 5'd3} || records[1] != {1'b0, 14'd1667, 12'd297, 5'd5})
+      fail("bench: model disagrees with the worked R2 case");
+    crossing++;
+    void'(send_paced(crossing, 100, 7, strips, 1));
+    close_with_markers(crossing);
+    flush("R2");
+
+    // plateaus and depth edges at depth 8
+    spi_write(REG_DEPTH, 8);
+    crossing++;
+    directed_cluster(crossing, 10, '{50, 50, 20, 20, 50, 50});
+    directed_cluster(crossing, 30, '{10, 80, 80, 80, 10});
+    directed_cluster(crossing, 50, '{100, 90, 90, 90, 100});
+    directed_cluster(crossing, 70, '{100, 92, 100});
+    crossing++;
+    directed_cluster(crossing, 90, '{100, 93, 100});
+    directed_cluster(crossing, 110, '{100, 92, 99});
+    directed_cluster(crossing, 130, '{100, 0, 100, 0, 100, 0, 100, 0, 100});
+    directed_cluster(crossing, 150, '{60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60});
+    crossing++;
+    directed_cluster(crossing, 170, '{100, 91, 91, 100, 100, 83, 100});
+    directed_cluster(crossing, 200, '{0, 200});
+    directed_cluster(crossing, 210, '{77});
+    directed_cluster(crossing, 220, '{255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255});
+    close_with_markers(crossing);
+    flush("plateaus");
+
+    // zero-charge fragments at depth 0
+    spi_write(REG_DEPTH, 0);
+    crossing++;
+    directed_cluster(crossing, 300, '{5, 0, 0, 0});
+    directed_cluster(crossing, 320, '{0, 0, 0, 0, 0});
+    directed_cluster(crossing, 340, '{9, 3, 3, 7, 1, 1, 1});
+    close_with_markers(crossing);
+    flush("zero charge");
+
+    // depth 255
+    spi_write(REG_DEPTH, 255);
+    crossing++;
+    directed_cluster(crossing, 400, '{255, 0, 255});
+    directed_cluster(crossing, 410, '{254, 0, 255});
+    close_with_markers(crossing);
+    flush("depth 255");
+
+    // clusters at the end of the channel range
+    spi_write(REG_DEPTH, 8);
+    crossing++;
+    make_bumps(strips, 2);
+    void'(send_paced(crossing, 1020, 16, strips, 1));
+    void'(send_paced(crossing, 1023, 1, strips, 0));
+    void'(send_paced(crossing, 1023, 2, strips, 0));
+    void'(send_paced(crossing, 1008, 16, strips, 0));
+    void'(send_paced(crossing, 1009, 16, strips, 0));
+    crossing++;
+    make_bumps(strips, 3);
+    void'(send_paced(crossing, 1013, 16, strips, 1));
+    close_with_markers(crossing);
+    flush("clipping");
+    check_counters("clipping");
+    expect_register(REG_CLIPPED, 4);
+
+    // framing repairs
+    send_repairs(crossing);
+    close_with_markers(crossing);
+    flush("repairs");
+    check_counters("repairs");
+    expect_register(REG_LINK_REPAIRS, 3);
+
+    // R3: port stays busy across crossings while a backlog exists
+    busy_tracking = 0;
+    for (int n = 0; n < 50; n++) begin
+      crossing++;
+      for (int k = 0; k < 2; k++) begin
+        make_bumps(strips, 2);
+        void'(send_cluster(crossing, rand_range(0, 1008), 16, strips));
+      end
+    end
+    for (int k = 0; k < latency_effective(); k++) begin
+      crossing++;
+      void'(send_marker(crossing));
+    end
+    wait (link_queue.size() < 700);
+    busy_gaps = 0;
+    busy_started = 0;
+    busy_tracking = 1;
+    wait (link_queue.size() == 0);
+    wait (expected.size() < 3);
+    busy_tracking = 0;
+    flush("R3");
+    $display("R3: %0d idle port cycles while closed crossings were waiting", busy_gaps);
+    if (busy_gaps != 0)
+      fail($sformatf("R3: output port idle for %0d cycles with closed crossings waiting", busy_gaps));
+    check_counters("R3");
+
+    // R8: a write in the first frame after reset
+    chip_reset(100.0);
+    #200;
+    spi_write(REG_DEPTH, 'h5a);
+    expect_register(REG_DEPTH, 'h5a);
+    expect_register(REG_VERSION, VERSION_VALUE);
+  endtask
+
+  // registers over spi
+  task automatic run_spi();
+    int data;
+    int crossing;
+    int strips[STRIPS];
+    int addresses[$] = '{'h06, 'h0e, 'h18, 'h20, 'h7f};
+    start_chip(321);
+
+    // reset values
+    expect_register(REG_VERSION, VERSION_VALUE);
+    expect_register(REG_CONTROL, 0);
+    expect_register(REG_DEPTH, DEPTH_DEFAULT);
+    expect_register(REG_LATENCY, LATENCY_DEFAULT);
+    expect_status(-1, 1);
+    expect_register(REG_TEST_MODE, 0);
+    for (int c = 0; c < COUNTERS; c++)
+      expect_register(FIRST_COUNTER + c, 0);
+
+    // read and write patterns
+    spi_write(REG_DEPTH, 'hffff);
+    expect_register(REG_DEPTH, 'hff);
+    spi_write(REG_DEPTH, 'h0a5);
+    expect_register(REG_DEPTH, 'ha5);
+    spi_write(REG_LATENCY, 'hffff);
+    expect_register(REG_LATENCY, 'h3f);
+    spi_write(REG_LATENCY, 'h15);
+    expect_register(REG_LATENCY, 'h15);
+    spi_write(REG_IDLE_LIMIT, 'hffff);
+    expect_register(REG_IDLE_LIMIT, 'hffff);
+    spi_write(REG_IDLE_LIMIT, 'h5a5a);
+    expect_register(REG_IDLE_LIMIT, 'h5a5a);
+    spi_write(REG_CONTROL, 'hfffc);
+    expect_register(REG_CONTROL, 0);
+    spi_write(REG_TEST_MODE, 'hfffe);
+    expect_register(REG_TEST_MODE, 0);
+    spi_write(REG_VERSION, 'h1234);
+    expect_register(REG_VERSION, VERSION_VALUE);
+    spi_write(REG_STATUS, 'hffff);
+    expect_status(-1, 1);
+    foreach (addresses[a]) begin
+      spi_write(addresses[a], 'hffff);
+      expect_register(addresses[a], 0);
+    end
+    expect_register(REG_DEPTH, 'ha5);
+    expect_register(REG_LATENCY, 'h15);
+    expect_register(REG_IDLE_LIMIT, 'h5a5a);
+    expect_register(REG_CONTROL, 0);
+
+    // control bits read back
+    control_write(1);
+    expect_register(REG_CONTROL, 1);
+    control_write(0);
+    control_write(2);
+    expect_register(REG_CONTROL, 2);
+    control_write(0);
+    expect_register(REG_CONTROL, 0);
+
+    // frames shorter than 32 bits are ignored
+    begin
+      logic [31:0] received;
+      spi_frame({1'b1, 7'(REG_DEPTH), 8'd0, 16'h0011}, 31, received, 200.0);
+      spi_frame({1'b1, 7'(REG_DEPTH), 8'd0, 16'h0022}, 16, received, 200.0);
+      spi_frame({1'b1, 7'(REG_DEPTH), 8'd0, 16'h0033}, 1, received, 200.0);
+    end
+    expect_register(REG_DEPTH, 'ha5);
+
+    // traffic for every core counter
+    spi_write(REG_DEPTH, 8);
+    spi_write(REG_LATENCY, 4);
+    spi_write(REG_IDLE_LIMIT, 400);
+    crossing = 30;
+    for (int n = 0; n < 12; n++) begin
+      crossing++;
+      void'(send_bumps(crossing, 3));
+      void'(send_bumps(crossing, 2));
+    end
+    for (int k = 0; k < 9; k++)
+      void'(send_bumps(crossing, 3));
+    make_bumps(strips, 1);
+    void'(send_paced(crossing + 1, 1015, 16, strips, 1));
+    void'(send_bumps(crossing - 6, 1));
+    crossing++;
+    close_with_markers(crossing);
+    flush("counters");
+    check_counters("counters");
+    for (int c = 0; c < COUNTERS; c++) begin
+      spi_write(FIRST_COUNTER + c, 'hffff);
+      expect_register(FIRST_COUNTER + c, 0);
+    end
+
+    // idle close disabled
+    spi_write(REG_IDLE_LIMIT, 0);
+    crossing += 3;
+    void'(send_bumps(crossing, 2));
+    wait_link_drained();
+    #20000;
+    if (records_seen != counter_records_base)
+      fail("records came out with the idle close disabled");
+    expect_status(-1, 0);
+    spi_write(REG_IDLE_LIMIT, 60);
+    #2000;
+    flush("idle limit restored");
+    expect_status((crossing + 1) & 255, 1);
+    spi_write(REG_IDLE_LIMIT, 1000);
+    crossing += 80;
+
+    // clears during a stream of records
+    for (int n = 0; n < 30; n++) begin
+      crossing++;
+      for (int k = 0; k < 2; k++) begin
+        make_bumps(strips, 2);
+        void'(send_cluster(crossing, rand_range(0, 1008), 16, strips));
+      end
+    end
+    close_with_markers(crossing);
+    wait (records_seen > counter_records_base + 40);
+    begin
+      longint after;
+      int value;
+      spi_write(REG_RECORDS, 0);
+      after = records_seen;
+      spi_write(REG_CLUSTERS, 0);
+      flush("clear in traffic");
+      spi_read(REG_RECORDS, value);
+      if (value < records_seen - after - 4 || value > records_seen - after + 16)
+        fail($sformatf("RECORDS after a clear in traffic reads %0d, %0d records followed the clear frame", value,
+                       records_seen - after));
+      spi_read(REG_CLUSTERS, value);
+      if (value > 60)
+        fail($sformatf("CLUSTERS after a clear in traffic reads %0d", value));
+    end
+
+    // repairs counted in the link domain, cleared by a write
+    send_repairs(crossing);
+    close_with_markers(crossing);
+    flush("repairs");
+    expect_register(REG_LINK_REPAIRS, 3);
+    spi_write(REG_LINK_REPAIRS, 1);
+    expect_register(REG_LINK_REPAIRS, 0);
+    expect_register(REG_FIFO_DROPS, 0);
+
+    // rst_n restores every register
+    spi_write(REG_DEPTH, 3);
+    spi_write(REG_LATENCY, 9);
+    start_chip(IDLE_LIMIT_DEFAULT);
+    expect_register(REG_DEPTH, DEPTH_DEFAULT);
+    expect_register(REG_LATENCY, LATENCY_DEFAULT);
+    expect_register(REG_RECORDS, 0);
+  endtask
+
+  // resets in traffic
+  int reset_crossing = 0;
+  bit traffic_on = 0;
+
+  task automatic background_traffic(input int clusters_per_crossing);
+    while (traffic_on) begin
+      if (link_queue.size() < 40) begin
+        reset_crossing++;
+        for (int k = 0; k < clusters_per_crossing; k++) begin
+          int strips[STRIPS];
+          int width;
+          width = rand_range(1, 16);
+          make_random(strips, width);
+          void'(send_paced(reset_crossing, rand_range(0, 1000), width, strips, k == 0));
+        end
+      end
+      @(posedge link_clk);
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1;
+    fork
+      background_traffic(2);
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    @(posedge link_clk);
+    @(posedge link_clk);
+  endtask
+
+  function automatic int send_wide(input int crossing);
+    int strips[STRIPS];
+    make_bumps(strips, 2);
+    return send_cluster(crossing, rand_range(0, 1008), 16, strips);
+  endfunction
+
+  task automatic run_resets();
+    int value;
+    start_chip(IDLE_LIMIT_DEFAULT);
+
+    // R1: core reset alone at crossing 150
+    reset_crossing = 130;
+    traffic_start();
+    wait (reset_crossing >= 150);
+    control_write(1);
+    traffic_stop();
+    release_with_access(0);
+    traffic_start();
+    wait (reset_crossing >= 200);
+    traffic_stop();
+    flush("R1 core reset");
+    check_counters("R1 core reset");
+    expect_register(REG_WINDOW_DROPS, 0);
+
+    // R1: pause past the idle limit, resumed 100 crossings later
+    #(shadow_idle * core_period + 3000.0);
+    reset_crossing += 100;
+    traffic_start();
+    #12000;
+    traffic_stop();
+    flush("R1 pause");
+    check_counters("R1 pause");
+    expect_register(REG_WINDOW_DROPS, 0);
+
+    // link reset alone in traffic
+    traffic_start();
+    #3000;
+    control_write(2);
+    control_write(0);
+    #5000;
+    traffic_stop();
+    flush("link reset");
+    check_counters("link reset");
+
+    // rst_n alone in traffic at its minimum length, a cluster in the first link cycle and a frame 200 ns after it
+    traffic_start();
+    #4000;
+    traffic_stop();
+    chip_reset(100.0);
+    link_queue.delete();
+    reset_crossing += 3;
+    void'(send_wide(reset_crossing));
+    #200;
+    spi_write(REG_LATENCY, 4);
+    traffic_start();
+    #5000;
+    traffic_stop();
+    flush("rst_n");
+    check_counters("rst_n");
+
+    // both reset bits together, then with rst_n
+    traffic_start();
+    #3000;
+    control_write(3);
+    control_write(0);
+    #5000;
+    control_write(3);
+    traffic_stop();
+    chip_reset(100.0);
+    link_queue.delete();
+    #200;
+    expect_register(REG_CONTROL, 0);
+    traffic_start();
+    #5000;
+    traffic_stop();
+    flush("all resets");
+    check_counters("all resets");
+
+    // random start state: junk on the link and in the registers, rst_n at a random time
+    monitor_enable = 0;
+    link_junk = 1;
+    for (int k = 0; k < 1500; k++)
+      push_word($urandom % 4 != 0, $urandom % 6 == 0, 16'($urandom), -1, 0, 0);
+    spi_write(REG_DEPTH, rand_range(0, 255));
+    spi_write(REG_LATENCY, rand_range(0, 63));
+    spi_write(REG_IDLE_LIMIT, rand_range(0, 65535));
+    spi_write(REG_CONTROL, rand_range(0, 3));
+    #(rand_range(0, 300));
+    chip_reset(100.0 + rand_range(0, 50));
+    link_queue.delete();
+    link_junk = 0;
+    #200;
+    expect_register(REG_CONTROL, 0);
+    expect_register(REG_DEPTH, DEPTH_DEFAULT);
+    expect_register(REG_LATENCY, LATENCY_DEFAULT);
+    expect_register(REG_IDLE_LIMIT, IDLE_LIMIT_DEFAULT);
+    expect_status(-1, 1);
+    for (int c = 0; c < COUNTERS; c++)
+      expect_register(FIRST_COUNTER + c, 0);
+    monitor_reset();
+    monitor_enable = 1;
+    traffic_start();
+    #4000;
+    traffic_stop();
+    flush("random start");
+
+    // rst_n in each core cycle after a cluster's last word
+    for (int k = 0; k < 16; k++) begin
+      int index;
+      reset_crossing++;
+      index = send_wide(reset_crossing);
+      wait (clusters[index].time_last > 0.0);
+      #(k * core_period + 0.37 * k);
+      chip_reset(100.0);
+      link_queue.delete();
+      recovery_clusters();
+      flush_closed($sformatf("rst_n sweep %0d", k), 0);
+    end
+
+    // rst_n in each core cycle after a register write lands
+    for (int k = 0; k < 9; k++) begin
+      fork
+        spi_write(REG_DEPTH, 'h33);
+        begin
+          @(spi_edge32);
+          #(k * core_period);
+          chip_reset(100.0);
+        end
+      join
+      #200;
+      expect_register(REG_DEPTH, DEPTH_DEFAULT);
+    end
+
+    // R6: link reset swept across the assembler reading a wide cluster
+    for (int k = 0; k < 23; k++) begin
+      real ahead;
+      ahead = -20.0 + 7.0 * k;
+      fork
+        spi_write(REG_CONTROL, 2);
+        begin
+          // the 32nd edge comes 3150 ns into the frame; the cluster's last word is sampled about 100 ns after its push
+          #(3150.0 - ahead - 100.0);
+          reset_crossing++;
+          void'(send_wide(reset_crossing));
+        end
+      join
+      release_with_access(k % 8);
+      flush_closed($sformatf("link reset sweep %0d", k), 0);
+    end
+    spi_read(REG_PARTIAL_DROPS, value);
+    $display("R6: %0d partial clusters dropped over 23 link resets", value);
+    if (value == 0)
+      fail("R6: no link reset caught the assembler inside a cluster");
+
+    // R6: core reset released with the receiver in mid-cluster, tail discarded silently
+    for (int k = 0; k < 6; k++) begin
+      control_write(1);
+      fork
+        control_write(0);
+        begin
+          #(3150.0 - 40.0 - 10.0 * k);
+          reset_crossing++;
+          void'(send_wide(reset_crossing));
+        end
+      join
+      recovery_clusters();
+      flush_closed($sformatf("core reset release %0d", k), 0);
+    end
+    flush("resets end");
+    check_counters("resets end");
+    expect_register(REG_LINK_REPAIRS, 0);
+    expect_register(REG_FIFO_DROPS, 0);
+  endtask
+
+  // clear the reset bits and start a cluster in a chosen core cycle after the write lands
+  task automatic release_with_access(input int delay_cycles);
+    fork
+      control_write(0);
+      begin
+        @(spi_edge32);
+        #(delay_cycles * core_period);
+        recovery_clusters();
+      end
+    join
+  endtask
+
+  // one optional cluster at once, one that must pass, and markers to close it
+  task automatic recovery_clusters();
+    reset_crossing++;
+    void'(send_wide(reset_crossing));
+    send_idle(12);
+    reset_crossing++;
+    void'(send_wide(reset_crossing));
+    for (int n = 0; n < 5; n++) begin
+      reset_crossing++;
+      void'(send_marker(reset_crossing));
+    end
+  endtask
+
+  // scan shift with random data
+  int shift_steps = 2400;
+  bit shift_in[6][$];
+  bit shift_out[6][$];
+
+  task automatic stop_core(input int periods);
+    @(negedge core_clk);
+    core_running = 0;
+    #(periods * core_period);
+  endtask
+
+  task automatic run_core();
+    core_running = 1;
+  endtask
+
+  // entered and left with core_clk stopped low; one step is one pulse of each group
+  task automatic shift(input int steps, input bit record);
+    scan_in = 6'($urandom);
+    if (record)
+      for (int c = 0; c < 6; c++)
+        shift_in[c].push_back(scan_in[c]);
+    run_core();
+    for (int s = 0; s < steps; s++) begin
+      repeat (3)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      if (record)
+        for (int c = 0; c < 6; c++)
+          shift_out[c].push_back(scan_out[c]);
+      scan_in = 6'($urandom);
+      if (record)
+        for (int c = 0; c < 6; c++)
+          shift_in[c].push_back(scan_in[c]);
+    end
+    stop_core(2);
+  endtask
+
+  function automatic void check_chains();
+    for (int c = 0; c < 6; c++) begin
+      bit any;
+      int length;
+      bit found;
+      any = 0;
+      foreach (shift_out[c][t])
+        any |= shift_out[c][t];
+      if (!any) begin
+        $display("scan chain %0d: scan_out stayed low (chains not stitched)", c);
+        continue;
+      end
+      found = 0;
+      for (length = 0; length + 64 < shift_out[c].size() && !found; length++)
+        for (int polarity = 0; polarity < 2 && !found; polarity++) begin
+          bit match;
+          match = 1;
+          for (int t = length; t < shift_out[c].size() && match; t++)
+            match = shift_out[c][t] == (shift_in[c][t-length] ^ 1'(polarity));
+          if (match) begin
+            found = 1;
+            $display("scan chain %0d: flush through %0d shift steps, polarity %0d", c, length, polarity);
+          end
+        end
+      if (!found)
+        fail($sformatf("scan chain %0d: scan_out does not follow scan_in at any length", c));
+    end
+  endfunction
+
+  task automatic run_scan();
+    int crossing;
+    void'($value$plusargs("shift_steps=%d", shift_steps));
+    start_chip(IDLE_LIMIT_DEFAULT);
+
+    // scan_en and scan_in are ignored in the functional mode
+    crossing = 10;
+    fork
+      begin
+        for (int n = 0; n < 30; n++) begin
+          crossing++;
+          void'(send_bumps(crossing, rand_range(1, 3)));
+        end
+      end
+      begin
+        #100;
+        while (link_queue.size() > 0) begin
+          @(negedge core_clk);
+          scan_en = $urandom % 2;
+          scan_in = 6'($urandom);
+          if (scan_out !== 6'd0)
+            fail($sformatf("scan_out %b in the functional mode", scan_out));
+        end
+        scan_en = 0;
+      end
+    join
+    close_with_markers(crossing);
+    flush("functional scan_en");
+    check_counters("functional scan_en");
+
+    // test mode, capture state: scan_out low
+    monitor_enable = 0;
+    out_clock_check = 0;
+    spi_write(REG_TEST_MODE, 1);
+    repeat (20)
+      @(posedge core_clk);
+
+    // shift with the tester's clock stops around scan_en changes
+    stop_core(2);
+    scan_en = 1;
+    #(2.0 * core_period);
+    shift(shift_steps, 1);
+    scan_en = 0;
+    #(2.0 * core_period);
+    run_core();
+    repeat (2)
+      @(posedge core_clk);
+    stop_core(2);
+    scan_en = 1;
+    #(2.0 * core_period);
+    shift(shift_steps / 4, 0);
+    scan_en = 0;
+    #(2.0 * core_period);
+    run_core();
+    check_chains();
+
+    // leave test mode through rst_n
+    start_chip(IDLE_LIMIT_DEFAULT);
+    expect_register(REG_TEST_MODE, 0);
+    expect_register(REG_VERSION, VERSION_VALUE);
+    for (int n = 0; n < 10; n++) begin
+      crossing++;
+      void'(send_bumps(crossing, 2));
+    end
+    close_with_markers(crossing);
+    flush("after test mode");
+    check_counters("after test mode");
+  endtask
+
+  initial begin
+    for (int i = 0; i < WINDOW; i++) begin
+      model_fill[i] = 0;
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_clear_index[c] = 0;
+      counter_slack[c] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "window": run_window();
+      "overload": run_overload();
+      "directed": run_directed();
+      "spi": run_spi();
+      "resets": run_resets();
+      "scan": run_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d clusters sent, %0d records seen, %0d errors", cluster_count, records_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
