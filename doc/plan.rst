@@ -75,7 +75,8 @@ Data flow
 
 The link receiver packs two link words into each 32-bit entry of the cluster FIFO, which carries the
 clusters from link_clk to core_clk. The assembler reads one entry per core cycle and offers at most
-one cluster every two cycles. valley_scan and charge_splitter accept one cluster per core cycle while
+one cluster every two cycles, markers included, because it takes a header only after the previous
+cluster has left. valley_scan and charge_splitter accept one cluster per core cycle while
 its fragment count is at most NUM_LANES (planned 4, 3 to 6 accepted). With NUM_LANES = 3 a
 four-fragment cluster is issued as two slices in consecutive cycles and the assembler is stalled for
 one cycle. Each centroid lane computes one fragment record. fragment_commit places the records of a
