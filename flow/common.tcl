@@ -20,8 +20,6 @@ proc read_constraints {} {
   }
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_timing_derate -early [expr {1.0 - $::env(DERATE)}]
-  set_timing_derate -late [expr {1.0 + $::env(DERATE)}]
 }
 
 proc write_stage {} {

@@ -3,9 +3,27 @@ load_stage
 read_constraints
 
 # every endpoint timed
+# a forwarded clock's output port is an endpoint without an output delay, as is every port that carries a clock
 check_setup -verbose
-if {![check_setup -verbose -unconstrained_endpoints]} {
-  error "unconstrained endpoints"
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$source is_top_level_port]} {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
+set unconstrained {}
+foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach object [lrange $finding 1 end] {
+    if {$object ni $clock_ports} {
+      lappend unconstrained $object
+    }
+  }
+}
+if {[llength $unconstrained]} {
+  puts "unconstrained endpoints: [lrange $unconstrained 0 19]"
+  error "[llength $unconstrained] unconstrained endpoints"
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,6 +33,11 @@ set_global_routing_layer_adjustment Metal2-Metal5 $::env(GPL_LAYER_ADJUSTMENT)
 # ties next to their loads
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# the board side of each pad carries the board load and is never buffered, also not by the timing-driven placer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
 
 set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {

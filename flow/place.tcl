@@ -6,16 +6,66 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
-# the scan enable stays free in the flow, so that its tree to every scan flop is buffered
+# the scan enable and the test-mode register stay free during electrical repair, so that the scan enable
+# tree and the nets that only test mode uses (reset bypass, test clock muxes) are buffered as well
 unset_case_analysis [get_ports scan_en]
-
-# the board side of each pad carries the board load and is never buffered
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set_dont_touch [get_nets [[$bterm getNet] getName]]
-}
+unset_case_analysis [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
 repair_design
-
+set_case_analysis 0 [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
 detailed_placement
+write_db $::env(STAGE_DIR)/resized.odb
+
+# setup repair on legal positions
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+
+# repair_timing can leave series strings of rebuffer cells, which are removed and the paths repaired again
+proc rebuffer_chains {minimum} {
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set fed [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  dict for {head link} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $minimum} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
+# an empty list would make remove_buffers strip every buffer
+set chained [rebuffer_chains 3]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+  puts "rebuffer cells in chains after the second repair: [llength [rebuffer_chains 3]]"
+}
+detailed_placement
+write_db $::env(STAGE_DIR)/repaired.odb
+
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -62,6 +112,6 @@ puts [exec cat $report]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(STAGE_DIR)/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
 
-save_image -resolution 2 $::env(STAGE_DIR)/rockjumper.png
+save_image -resolution 4 $::env(STAGE_DIR)/rockjumper.png
 
 write_stage

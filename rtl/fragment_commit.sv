@@ -136,10 +136,23 @@ module fragment_commit #(
   logic [NUM_LANES-1:0][4:0] slot;
   logic [2:0]            kept;
 
-  always_comb begin
-    fill_now = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      fill_now = fill_now | (fill[i] & {6{slice_select[i]}});
+  // the counter is read as the slice arrives, with this cycle's clear or commit of the
+  // same crossing forwarded, so that the add starts from a register and not a 64-way mux
+  logic same_read;
+  logic same_slice;
+
+  assign same_read = advance & (commit_crossing[5:0] == base[5:0]);
+  assign same_slice = accept & (commit_crossing[5:0] == slice_crossing[5:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_now <= '0;
+    end else if (same_read) begin
+      fill_now <= '0;
+    end else if (same_slice) begin
+      fill_now <= fill_next;
+    end else begin
+      fill_now <= fill[commit_crossing[5:0]];
     end
   end
 

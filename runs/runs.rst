@@ -1,0 +1,26 @@
+Runs
+====
+
+All runs are at the slow corner (1.08 V, 125 C) with 5% derates, ideal clocks and placement parasitics.
+WNS and TNS are for the func mode. Area is the standard cell area, utilization counts cells and
+macros against the core. Hold, global route overflow and DRC are not measured at placement. Overflow
+is the global placer's final density overflow.
+
+=====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
+run    date        change                              stage reached           WNS (ns)   TNS (ns)   hold  overflow  DRC  area (um2)   utilization
+=====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
+000    2026-12-22  ce280de, electrical repair only     place                   -14.91     -7,046     \-    0.0995    \-   776,191      60.4%
+001    2026-12-22  setup repair at placement           place                   -2.32      -1,129     \-    0.0995    \-   780,172      60.6%
+002    2026-12-22  fill counter read a cycle early     place, stopped          -1.76 [*]  \-         \-    0.0995    \-   \-           \-
+003    2026-12-22  timing-driven global placement      place                   -0.335     -34.7      \-    0.0993    \-   792,345      61.1%
+004    2026-12-22  one-hot read pointer (rejected)     place, stopped          -1.89 [*]  \-         \-    0.0990    \-   \-           \-
+005    2026-12-22  rebuffer chains, test-mode nets,    place                   -0.179     -12.0      \-    0.0993    \-   792,475      61.1%
+                   north and south pad straps
+006    2026-12-22  run 005's flow on db3aa27           place                   +0.008     0          \-    0.0996    \-   785,102      60.7%
+=====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
+
+[*] Last value in ``repair_timing`` when the run was stopped.
+
+Capture and shift modes were timed on runs 003, 005 and 006 only (capture -2.94, -1.08 and -2.28 ns,
+shift +0.60, +0.60 and +0.33 ns). Runs 000 to 005 used the RTL of f75e676, run 006 that
+of db3aa27, each with the fill counter change from run 002 on.
