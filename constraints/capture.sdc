@@ -8,10 +8,14 @@ create_clock -name core_clk -period 7.2727 [get_ports core_clk]
 set_case_analysis 1 [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
 set_case_analysis 0 [get_ports scan_en]
 
+# the tester holds rst_n high through the launch and capture pulses as it does while shifting, so no
+# capture pattern resets a register and the reset tree is timed in the func mode only
+set_case_analysis 1 [get_ports rst_n]
+
 source $constraints/common.tcl
 
 # functional inputs
-set functional_inputs [get_ports {link_valid link_start link_data[*] spi_cs_n spi_mosi rst_n}]
+set functional_inputs [get_ports {link_valid link_start link_data[*] spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk -max 9.0 $functional_inputs
 set_input_delay -clock core_clk -min 0.0 $functional_inputs
 

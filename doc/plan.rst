@@ -537,7 +537,8 @@ that frame. The first SPI frame may start 200 ns after rst_n rises.
 
 In test mode every internal reset comes from rst_n alone. The reset bits and spi_cs_n are gated off
 and the synchronizers bypassed, so that no scanned register can reset others during shift or
-capture. rst_n is held high while shifting.
+capture. The tester holds rst_n high while shifting and through the launch and capture pulses, so
+no capture pattern resets a register, and the reset tree is timed in the functional mode only.
 
 Clocks
 ======

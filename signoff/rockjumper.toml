@@ -64,7 +64,7 @@ reason = "asynchronous assertion and release through a two-flop synchronizer in 
 scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
-reason = "in test mode the synchronizers are bypassed and rst_n resets every register directly; the tester holds it high while shifting and times it against core_clk in capture"
+reason = "in test mode the synchronizers are bypassed and rst_n resets every register directly; the tester holds it high while shifting and through the capture pulses"
 
 # gray pointers, link counters and spi request toggles
 [[crossing]]
