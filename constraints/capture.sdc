@@ -30,3 +30,9 @@ set_output_delay -clock core_clk -min 0.0 $functional_outputs
 
 # the tester does not strobe the functional outputs between the launch and capture pulses, and the captured state leaves through scan_out
 set_false_path -to $functional_outputs
+
+# scan inputs
+# they reach only the scan inputs of the scan flops, which scan_en deselects in this mode, and are timed as in the test modes
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -max 9.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs

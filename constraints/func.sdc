@@ -58,3 +58,9 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_cloc
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
+
+# scan inputs
+# they reach only the scan inputs of the scan flops, which scan_en deselects in this mode, and are timed as in the test modes
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -max 9.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs

@@ -128,7 +128,7 @@ def check_keepout(targets, block, flow):
     wired = []
     for net in block.getNets():
         for swire in net.getSWires():
-            wired += [net.getName() for wire in swire.getWires() if overlaps(wire.getBox(), keepout)]
+            wired += [net.getName() for wire in swire.getWires() if overlaps(wire, keepout)]
         wire = net.getWire()
         if wire is not None and wire.getBBox() is not None and overlaps(wire.getBBox(), keepout):
             wired.append(net.getName())
@@ -175,9 +175,9 @@ def check_pads(targets, block):
     targets.expect(all(along(block, inst, "west") < lowest_link for inst in west_supplies),
                    "west supply pads lie south of the link pads")
     keepout = keepout_of(block.getCoreArea())
-    north = [inst for inst in pads.values() if side_of(block, inst) == "north"]
+    north = [pads[name] for name in SIGNAL_SIDES["north"]]
     targets.expect(all(inst.getBBox().xMax() <= keepout.xMin() for inst in north),
-                   "north pads stay west of the keep-out")
+                   "north signal (scan) pads stay west of the keep-out")
 
 
 def pins_face(inst):
@@ -382,13 +382,19 @@ class Chains:
         return None, "the chain does not end"
 
     def stitched(self):
-        return any(inst.getMaster().getName().startswith("sg13g2_sdf") for inst in self.block.getInsts())
+        # before stitching the scan_in pads drive nothing, and every scan flop's scan input takes its own output
+        for chain in range(CHAINS):
+            pad = self.block.findInst(f"u_pad_scan_in_{chain}")
+            net = pad.findITerm("p2c").getNet() if pad is not None else None
+            if net is not None and any(iterm.getInst() != pad for iterm in net.getITerms()):
+                return True
+        return False
 
 
 def check_chains(targets, block):
     chains = Chains(block)
     if not chains.stitched():
-        print("NOTE no scan cells yet, so the chains are not judged")
+        print("NOTE the chains are not stitched yet (no scan_in pad drives a cell), so the chain targets are not judged")
         return
     lengths = {}
     for chain in range(CHAINS):

@@ -53,6 +53,7 @@ set metal_low [$tech findLayer TopMetal1]
 set metal_high [$tech findLayer TopMetal2]
 set strap_width [expr {round($::env(PDN_PAD_STRAP_WIDTH) * $dbu)}]
 set gap [expr {round(2.0 * $dbu)}]
+set ring_reach [expr {round(100.0 * $dbu)}]
 
 foreach via [$block getVias] {
   if {[$via hasParams] && [[[$via getViaParams] getCutLayer] getName] eq "TopVia2"} {
@@ -154,7 +155,9 @@ foreach inst [$block getInsts] {
         }
         if {[$box xMax] > [$pad xMin] && [$box xMin] < [$pad xMax]} {
           set distance [expr {$up > 0 ? [$box yMin] - $edge : $edge - [$box yMax]}]
-          if {$distance > 0 && (![dict exists $rings $name] || $distance < [lindex [dict get $rings $name] 0])} {
+          # only the ring in front of the pad: where the keep-out cuts it, the far side of the core lies behind
+          if {$distance > 0 && $distance < $ring_reach
+              && (![dict exists $rings $name] || $distance < [lindex [dict get $rings $name] 0])} {
             dict set rings $name [list $distance [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
           }
         }

@@ -91,3 +91,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells and chains are inserted and stitched in the flow after synthesis"
+
+# scan inputs in the func mode, where scan_en deselects them: tester timing as in the test modes
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+against = "pin"
