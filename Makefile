@@ -29,6 +29,10 @@ pdn: $(BUILD)/pdn/rockjumper.odb
 global_place: $(BUILD)/global_place/rockjumper.odb
 place: $(BUILD)/place/rockjumper.odb
 
+.PHONY: cts global_route
+cts: $(BUILD)/cts/rockjumper.odb
+global_route: $(BUILD)/global_route/rockjumper.odb
+
 # the flow in ci ends with the legal placement that the checks read
 ci-flow: place
 
@@ -47,8 +51,12 @@ INPUTS_scan = $(BUILD)/floorplan/key flow/common.tcl flow/scan.tcl
 INPUTS_pdn = $(BUILD)/scan/key flow/common.tcl flow/pdn.tcl
 INPUTS_global_place = $(BUILD)/pdn/key flow/common.tcl flow/global_place.tcl $(SDC_FILES) $(SCAN_STITCH)
 INPUTS_place = $(BUILD)/global_place/key flow/common.tcl flow/place.tcl $(SDC_FILES)
+INPUTS_cts = $(BUILD)/place/key flow/common.tcl flow/clocks.tcl flow/cts.tcl flow/timing_report.tcl $(SDC_FILES)
+INPUTS_global_route = $(BUILD)/cts/key flow/common.tcl flow/global_route.tcl $(SDC_FILES)
 SETTINGS_global_place += SDC
 SETTINGS_place += SDC
+SETTINGS_cts += SDC
+SETTINGS_global_route += SDC
 SETTINGS_common = THREADS
 SDC_FILES = $(wildcard $(SDC) $(dir $(SDC))*.tcl)
 
@@ -57,6 +65,8 @@ $(BUILD)/scan/key: $(BUILD)/floorplan/key
 $(BUILD)/pdn/key: $(BUILD)/scan/key
 $(BUILD)/global_place/key: $(BUILD)/pdn/key
 $(BUILD)/place/key: $(BUILD)/global_place/key
+$(BUILD)/cts/key: $(BUILD)/place/key
+$(BUILD)/global_route/key: $(BUILD)/cts/key
 
 $(BUILD)/%/key: FORCE
 	@mkdir -p $(@D)
@@ -91,5 +101,17 @@ $(BUILD)/global_place/rockjumper.odb: $(BUILD)/global_place/key | $(BUILD)/pdn/r
 $(BUILD)/place/rockjumper.odb: $(BUILD)/place/key | $(BUILD)/global_place/rockjumper.odb
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/global_place/rockjumper.odb $(OPENROAD) -log $(@D)/place.log flow/place.tcl
 	$(call check_constraints,$(@D)/place.log)
+
+# the stage repairs at both corners in one session, and each corner is then reported in a session of its own
+$(BUILD)/cts/rockjumper.odb: $(BUILD)/cts/key | $(BUILD)/place/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/place/rockjumper.odb $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	$(call check_constraints,$(@D)/cts.log)
+	for corner in slow fast; do \
+	  STAGE_DIR=$(@D) INPUT_DB=$@ CORNER=$$corner $(OPENROAD) -log $(@D)/timing_$$corner.log flow/timing_report.tcl; \
+	done
+
+$(BUILD)/global_route/rockjumper.odb: $(BUILD)/global_route/key | $(BUILD)/cts/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/rockjumper.odb $(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl
+	$(call check_constraints,$(@D)/global_route.log)
 
 include ci.mk

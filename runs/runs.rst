@@ -17,6 +17,8 @@ run    date        change                              stage reached           W
 005    2026-12-22  rebuffer chains, test-mode nets,    place                   -0.179     -12.0      \-    0.0993    \-   792,475      61.1%
                    north and south pad straps
 006    2026-12-22  run 005's flow on db3aa27           place                   +0.008     0          \-    0.0996    \-   785,102      60.7%
+007    2026-12-22  clock tree, hold repair             cts                     +0.038     0          [+]   \-        \-   876,622      65.1%
+008    2026-12-22  global route                        global route            -0.903     -198       [+]   0         \-   876,622      65.1%
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 [*] Last value in ``repair_timing`` when the run was stopped.
@@ -24,3 +26,9 @@ run    date        change                              stage reached           W
 Capture and shift modes were timed on runs 003, 005 and 006 only (capture -2.94, -1.08 and -2.28 ns,
 shift +0.60, +0.60 and +0.33 ns). Runs 000 to 005 used the RTL of f75e676, run 006 that
 of db3aa27, each with the fill counter change from run 002 on.
+
+Runs 007 and 008 are on 93af791, with propagated clocks, placement parasitics in run 007 and
+global-route parasitics in run 008. Their overflow is that of the global router.
+
+[+] Func hold: run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
+at the slow corner. Run 007 added 890 hold buffers, 1.66% of the cell area.
