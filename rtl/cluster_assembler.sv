@@ -101,7 +101,11 @@ module cluster_assembler (
         in_cluster <= header_entries != 3'd0;
         cl_valid <= header_entries == 3'd0;
       end else if (take_data) begin
-        cl_strips[32 * entry_index +: 32] <= data_masked;
+        for (int k = 0; k < 4; k++) begin
+          if (entry_index == 2'(k)) begin
+            cl_strips[32 * k +: 32] <= data_masked;
+          end
+        end
         entries_left <= entries_left - 3'd1;
         entry_index <= entry_index + 2'd1;
         if (entries_left == 3'd1) begin

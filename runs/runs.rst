@@ -32,3 +32,6 @@ global-route parasitics in run 008. Their overflow is that of the global router.
 
 [+] Func hold: run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
 at the slow corner. Run 007 added 890 hold buffers, 1.66% of the cell area.
+
+Commit 545be16 holds rst_n high in the capture mode. On the database of run 006 the capture mode then
+read WNS +0.01 ns, TNS 0 (slow corner, placement parasitics, ideal clocks), against -2.28 ns before.

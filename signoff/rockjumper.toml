@@ -97,4 +97,3 @@ reason = "scan cells and chains are inserted and stitched in the flow after synt
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
-against = "pin"

@@ -1540,6 +1540,22 @@ module rockjumper_tb;
     directed_cluster(crossing, 200, '{0, 200});
     directed_cluster(crossing, 210, '{77});
     directed_cluster(crossing, 220, '{255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255});
+    crossing++;
+
+    // an odd peak at strip 7 that decides a share rounding, and moment prefixes above 16383 at late valleys
+    directed_cluster(crossing, 240, '{100, 110, 120, 130, 140, 160, 180, 201, 195, 190, 180, 170, 150, 162, 100, 50});
+    directed_cluster(crossing, 260, '{250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 255, 240, 200, 255, 250});
+    directed_cluster(crossing, 280, '{250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 250, 255, 180, 255});
+    directed_cluster(crossing, 300, '{255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 255, 200, 255, 255, 255});
+    crossing++;
+
+    // the right fragment's odd peak at strip 7 read at every end from strip 8 to 15
+    begin
+      int tail[$];
+      tail = '{100, 160, 130, 106, 150, 170, 190, 201, 199, 197, 195, 193, 191, 189, 187, 185};
+      for (int width = 9; width <= STRIPS; width++)
+        directed_cluster(crossing, 320 + 20 * width, tail[0:width-1]);
+    end
     close_with_markers(crossing);
     flush("plateaus");
 
