@@ -147,7 +147,8 @@ Second review
      - The link sends a marker for every empty crossing, and a marker commits like a cluster without
        fragments: it raises H, closes the crossings behind it and restarts the idle count.
      - ``tests/cases/markers.txt`` (markers for crossings 1 to 69) and
-       ``tests/cases/markers_missing.txt`` in the model tests and test=directed (planned).
+       ``tests/cases/markers_missing.txt`` in the model tests, and test=window (crossing 0, markers for
+       1 to 69, clusters from 70 with L = 8, nothing dropped).
    * - S2
      - scan_en arrives up to 9 ns after a core_clk edge, more than a core period, while the phase
        counter and group gates act on every core cycle. The change meets an uncertain edge, and the
@@ -155,7 +156,9 @@ Second review
      - serious
      - The tester holds core_clk low for at least two core periods around each scan_en change, and
        scan_en is timed over two core periods on that basis.
-     - test=scan applying the tester rule, and shift-mode timing of scan_en, planned.
+     - test=scan applies the tester rule. The shift SDC times scan_en over three core periods from
+       its launching edge. A load, two-pulse capture and unload with 0 and 9 ns delays waits for the
+       stitched chains (planned).
    * - S3
      - A restart after an empty buffer can repeat or reverse crossings or drop permitted late
        clusters. With L = 4 and crossing 20 sent, a late cluster of 20 restarts the window and sends
@@ -164,8 +167,9 @@ Second review
      - Restart guard: crossings last - 63 to last are stale and dropped, R is placed L - 1 crossings
        below the new crossing but never at or below last, and the guard is forgotten after IDLE_LIMIT
        cycles of an empty buffer. The reach below the new crossing was cut for L above 32 (M1).
-     - ``tests/cases/restart.txt`` in the model tests and test=directed (planned), and the ordered
-       buffer's Murphi models (make model).
+     - ``tests/cases/restart.txt`` in the model tests, test=window (restart after an idle close with
+       late clusters of the same and an earlier crossing, and crossing 20 then 19 after a reset with
+       L = 4), and the ordered buffer's Murphi models (make model).
 
 Model checking
 ==============
@@ -200,7 +204,9 @@ plan under Protocol model checking.
        registered a cycle after H closes the crossing between the slices, and the second slice is
        stored into a closed crossing, possibly after the reader has taken its count.
      - serious with NUM_LANES = 3
-     - Closing, by latency or by the idle count, holds while a second slice is pending.
+     - Closing, by latency or by the idle count, holds while a second slice is pending. The RTL holds
+       the idle close but not yet the latency close, which is open for NUM_LANES = 3; the built design
+       has four lanes, where no cluster takes two slices.
      - test=directed with NUM_LANES = 3 (cluster for crossing 11 after the markers of 15, and after
        the marker of 14 with a LATENCY write swept around it), planned. Message model (make model).
    * - M3
@@ -229,3 +235,33 @@ plan under Protocol model checking.
        its cycle.
      - test=directed with NUM_LANES = 3 (cluster for crossing 39 swept across the idle close), planned.
        Cycle model (make model).
+
+Verification
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan lets the assembler offer one cluster every two cycles, but a marker is a single FIFO
+       entry. A marker queued behind a cluster reached fragment_commit in the next cycle, where the
+       latency close, registered a cycle after H, assumes commits two cycles apart.
+     - serious
+     - The assembler takes a header only once the previous cluster has left, so clusters and markers
+       reach fragment_commit at least two cycles apart.
+     - The assertion in fragment_commit, in every bench run (test=directed, test=random, test=window
+       first showed it).
+   * - V2
+     - The assembler wrote its strips through a part-select with a variable index. Yosys turns it into
+       a shifted mask, and Verilator evaluates the written-back form differently, so the RTL as Yosys
+       reads it lost strips of every wide cluster.
+     - serious
+     - The write selects one of four fixed slices.
+     - The mutation run's bench on the RTL as Yosys reads it (signoff mutants), all ten runs.
+
