@@ -50,6 +50,9 @@ What is closed:
 What is open:
 - mutants: 25 of 30 caught over all modules against the bar of 26 (control logic passes); the
   survivors are listed in signoff/pending;
+- shift groups are not yet balanced by register count (design review R9): group 1 holds 3,963 of
+  7,738 registers; moving three lanes to group 2 and one to group 0 balanced them but cost 0.8 ns of
+  setup at placement on the fragment_commit read-pointer loop (run 009), which must be shortened first;
 - coverage, not yet run against the 90% bars;
 - fragment_commit does not hold latency closing while a second slice is pending, which the Murphi
   pipeline model requires with NUM_LANES = 3 (finding M2 in doc/design_review.rst); the built design
