@@ -19,6 +19,7 @@ run    date        change                              stage reached           W
 006    2026-12-22  run 005's flow on db3aa27           place                   +0.008     0          \-    0.0996    \-   785,102      60.7%
 007    2026-12-22  clock tree, hold repair             cts                     +0.038     0          [+]   \-        \-   876,622      65.1%
 008    2026-12-22  global route                        global route            -0.903     -198       [+]   0         \-   876,622      65.1%
+ci     2026-12-23  8796532, CI placement               place                   -0.526     -143       \-    \-        \-   790,813      61.0%
 009    2026-12-23  shift groups balanced (rejected)    place                   -0.810     -282       \-    \-        \-   790,496      60.8%
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 

@@ -16,17 +16,18 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan with scan flops and timing
-met at placement; a first clock tree and global route exist (runs 007 and 008). Scan chains,
-detailed routing, GDS and the sign-off run are still to come.
+The design is **not signed off**. It is placed on its designed floorplan with scan flops. Setup at
+placement was met on the RTL of run 006, but the current RTL places at -0.526 ns, outside the 5%
+target of -0.36 ns, on the same fragment_commit loop; a first clock tree and global route exist
+(runs 007 and 008). Scan chains, detailed routing, GDS and the sign-off run are still to come.
 
-Figures come from the runs named in each row (runs/runs.rst). Runs 007 and 008 used the RTL of
-commit 93af791, and run 006 the same RTL; the later change to the strip write of cluster_assembler
-has not been taken through the flow yet.
+Figures come from the runs named in each row (runs/runs.rst). Runs 006 to 008 used the RTL of
+commit 93af791. The current RTL (commit 8796532 and later, with the strip write of cluster_assembler
+changed) was placed by the CI run recorded as row "ci".
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 137.5 MHz, setup at the slow corner with 5% derates and 0.22 ns uncertainty, func mode | +0.008 ns placed (ideal clocks); +0.038 ns after the clock tree; -0.903 ns after global route | runs 006, 007, 008 |
+| core clock 137.5 MHz, setup at the slow corner with 5% derates and 0.22 ns uncertainty, func mode | current RTL: -0.526 ns placed (ideal clocks). RTL of 93af791: +0.008 ns placed, +0.038 ns after the clock tree, -0.903 ns after global route | CI run of 8796532; runs 006, 007, 008 |
 | setup closed in capture and shift modes | capture +0.01 ns, shift +0.33 ns (placed, ideal clocks) | run 006 database; capture after commit 545be16 |
 | hold closed in every mode, slow and fast corners | func: +0.030 ns slow, -0.237 ns fast after the tree; -0.178 ns slow after global route | runs 007, 008 |
 | skew 0.6 ns per domain and per shift group | 0.433 ns worst (core_clk, group 2) at the slow corner, the two phase-counter flops ahead of the gates left out | run 007 |
@@ -45,7 +46,7 @@ What is closed:
   4,987,540 and 1,129,993 states (`make model`, outside CI);
 - RTL of every unit at full size, and the self-checking top-level testbench: all ten runs pass in
   `signoff run signoff/rockjumper.toml --only lock,design,bench`;
-- placed database on the designed floorplan with setup met in every mode (runs 006 and later).
+- placed database on the designed floorplan, with setup met in every mode on the RTL of run 006.
 
 What is open:
 - mutants: 25 of 30 caught over all modules against the bar of 26 (control logic passes); the
@@ -57,7 +58,8 @@ What is open:
 - fragment_commit does not hold latency closing while a second slice is pending, which the Murphi
   pipeline model requires with NUM_LANES = 3 (finding M2 in doc/design_review.rst); the built design
   uses four lanes, where a cluster never takes two slices;
-- setup after global route (-0.903 ns on the fragment_commit read-pointer loop) and fast-corner hold,
+- setup on the fragment_commit read-pointer loop: -0.526 ns placed on the current RTL, -0.903 ns
+  after global route on the RTL of run 006; the loop must be shortened in the RTL; fast-corner hold,
   half_clk insertion delay (2.3 ns after core_clk) and output hold against out_clk (run 008 record);
 - scan chain stitching, detailed routing, GDS, fill and seal ring, and the whole sign-off run in
   every mode with its pending list;
