@@ -260,8 +260,10 @@ Verification
    * - V2
      - The assembler wrote its strips through a part-select with a variable index. Yosys turns it into
        a shifted mask, and Verilator evaluates the written-back form differently, so the RTL as Yosys
-       reads it lost strips of every wide cluster.
-     - serious
+       reads it lost strips of every wide cluster. Yosys's own reading is correct: the old and new
+       assembler were proved equal, and the old one mapped to cells passed the workload run, so the
+       synthesized chip was not affected.
+     - minor
      - The write selects one of four fixed slices.
      - The mutation run's bench on the RTL as Yosys reads it (signoff mutants), all ten runs.
 
