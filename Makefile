@@ -52,7 +52,7 @@ INPUTS_pdn = $(BUILD)/scan/key flow/common.tcl flow/pdn.tcl
 INPUTS_global_place = $(BUILD)/pdn/key flow/common.tcl flow/global_place.tcl $(SDC_FILES) $(SCAN_STITCH)
 INPUTS_place = $(BUILD)/global_place/key flow/common.tcl flow/place.tcl $(SDC_FILES)
 INPUTS_cts = $(BUILD)/place/key flow/common.tcl flow/clocks.tcl flow/cts.tcl flow/timing_report.tcl $(SDC_FILES)
-INPUTS_global_route = $(BUILD)/cts/key flow/common.tcl flow/global_route.tcl $(SDC_FILES)
+INPUTS_global_route = $(BUILD)/cts/key flow/common.tcl flow/clocks.tcl flow/global_route.tcl $(SDC_FILES)
 SETTINGS_global_place += SDC
 SETTINGS_place += SDC
 SETTINGS_cts += SDC
@@ -115,3 +115,4 @@ $(BUILD)/global_route/rockjumper.odb: $(BUILD)/global_route/key | $(BUILD)/cts/r
 	$(call check_constraints,$(@D)/global_route.log)
 
 include ci.mk
+include $(wildcard mk/*.mk)

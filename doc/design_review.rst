@@ -205,8 +205,9 @@ plan under Protocol model checking.
        stored into a closed crossing, possibly after the reader has taken its count.
      - serious with NUM_LANES = 3
      - Closing, by latency or by the idle count, holds while a second slice is pending. The RTL holds
-       the idle close but not yet the latency close, which is open for NUM_LANES = 3; the built design
-       has four lanes, where no cluster takes two slices.
+       the idle close in every cycle that accepts a slice, and the latency close in the cycle that
+       accepts a first slice which is not the last. The built design has four lanes, where no
+       cluster takes two slices, so synthesis removes the latency hold.
      - test=directed with NUM_LANES = 3 (cluster for crossing 11 after the markers of 15, and after
        the marker of 14 with a LATENCY write swept around it), planned. Message model (make model).
    * - M3

@@ -426,6 +426,12 @@ the closed prefix. If R was H, the buffer becomes empty, where H is taken after 
 the same cycle. A commit of a crossing above H in that cycle thus becomes the new H, and the buffer
 stays not empty.
 
+The count at R is kept in a register of its own, loaded with fill[R + 1] when R advances and with
+the new count when a commit of R is accepted, so that the 64-way read of the fill counters lies
+outside the loop through the reader's skip and advance. Every fill counter is zero while the buffer
+is empty, so the register only needs the restarting cluster's own count on leaving the empty state.
+Simulation asserts both rules.
+
 The reader may fetch the fill count of R + 1 while the last record of R is sent, so that no cycle is
 lost between crossings, but only when R + 1 is already closed. An open crossing can still take a
 commit, so its count is read in the cycle in which the reader starts on it.

@@ -168,7 +168,9 @@ module fragment_commit #(
     end
   end
 
-  // closing by latency follows the registered high offset one cycle later
+  // closing by latency follows the registered high offset one cycle later. It holds while the
+  // second slice of an accepted cluster is still to come, so that no crossing closes between slices.
+  logic       hold_close;
   logic [6:0] latency_boundary;
   logic [6:0] closed_latency;
   logic [6:0] closed_latency_next;
@@ -179,7 +181,8 @@ module fragment_commit #(
 
   assign latency_boundary = (high_offset >= latency_value) ? 7'(high_offset - latency_value) + 7'd1 : 7'd0;
   assign closed_latency = (latency_boundary > closed_count) ? latency_boundary : closed_count;
-  assign closed_latency_next = closed_latency - 7'(advance);
+  assign hold_close = accept_first & ~slice_last;
+  assign closed_latency_next = hold_close ? closed_count - 7'(advance) : closed_latency - 7'(advance);
   assign closed_idle_next = 7'(high_offset) + {6'd0, ~advance};
   assign idle_reached = (idle_limit != '0) & (idle_count >= idle_limit - 16'd1);
   assign idle_close = ~empty & idle_reached & ~accept;
@@ -299,10 +302,40 @@ module fragment_commit #(
     end
   end
 
+  // The count at the read pointer is registered, which takes the 64-way read out of the loop
+  // through the reader's skip and advance. After an advance it loads the next crossing's counter,
+  // and a commit in the same cycle is forwarded. Every counter is zero while the buffer is empty,
+  // so on leaving the empty state only the restarting cluster's own count can be at the pointer.
+  logic [5:0] ahead;
+  logic       commit_head;
+  logic       commit_ahead;
+  logic [5:0] head_fill;
+  logic       head_fill_overflow;
+
+  assign ahead = base[5:0] + 6'd1;
+  assign commit_head = accept & (slice_crossing[5:0] == base[5:0]);
+  assign commit_ahead = accept & (slice_crossing[5:0] == ahead);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_fill <= '0;
+      head_fill_overflow <= 1'b0;
+    end else if (empty) begin
+      head_fill <= (accept_first && reach == '0) ? fill_next : '0;
+      head_fill_overflow <= 1'b0;
+    end else if (advance) begin
+      head_fill <= commit_ahead ? fill_next : fill[ahead];
+      head_fill_overflow <= commit_ahead ? (overflow[ahead] | (fill_sum > 7'(SLOTS))) : overflow[ahead];
+    end else if (commit_head) begin
+      head_fill <= fill_next;
+      head_fill_overflow <= head_fill_overflow | (fill_sum > 7'(SLOTS));
+    end
+  end
+
   // crossing at the read pointer
   assign head_valid = ~empty & (closed_count != '0);
-  assign head_count = fill[base[5:0]];
-  assign head_overflow = overflow[base[5:0]];
+  assign head_count = head_fill;
+  assign head_overflow = head_fill_overflow;
   assign buffer_empty = empty;
   assign read_pointer = base;
 
@@ -334,6 +367,14 @@ module fragment_commit #(
     if (rst_n && advance) begin
       assert (head_valid)
         else $error("read pointer advanced past an open crossing");
+    end
+    if (rst_n && !empty) begin
+      assert (head_fill == fill[base[5:0]] && head_fill_overflow == overflow[base[5:0]])
+        else $error("registered head count differs from the counter at the read pointer");
+    end
+    if (rst_n && empty) begin
+      assert (fill == '0 && overflow == '0)
+        else $error("fill counter set while the buffer is empty");
     end
   end
 `endif

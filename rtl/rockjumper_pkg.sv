@@ -15,7 +15,7 @@ package rockjumper_pkg;
   localparam int GROUP_CONTROL = 0;
   localparam int GROUP_CHARGE_SPLITTER = 1;
   // two bits a lane, lane 0 lowest, room for six lanes
-  localparam logic [11:0] GROUP_CENTROID_LANES = 12'b01_01_01_01_01_01;
+  localparam logic [11:0] GROUP_CENTROID_LANES = 12'b01_01_10_10_00_00;
   localparam int GROUP_FRAGMENT_COMMIT = 2;
   localparam int GROUP_BANK_CROSSBAR = 2;
   localparam int GROUP_CROSSING_READER = 2;
