@@ -36,3 +36,15 @@ set_false_path -to $functional_outputs
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -max 9.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
+
+# Every scan input ends on a scan flop's SCD pin, which its SCE pin (scan_en, held at 0 above) deselects,
+# so the setup check from scan_in is false in this mode. The hold check stays.
+set_false_path -setup -from $scan_inputs
+
+# scan outputs
+# they follow the chain ends in test mode, and the tester strobes them only after the capture pulses,
+# in the shift mode's timing, so only their hold check stays here
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max 9.0 $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
+set_false_path -setup -to $scan_outputs

@@ -64,3 +64,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -max 9.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
+
+# Every scan input ends on a scan flop's SCD pin, which its SCE pin (scan_en, held at 0 above) deselects,
+# so the setup check from scan_in is false in this mode. The hold check stays.
+set_false_path -setup -from $scan_inputs

@@ -26,13 +26,16 @@ set_multicycle_path -setup -start 3 -from [get_ports scan_en]
 set_multicycle_path -hold -start 2 -from [get_ports scan_en]
 
 # scan chains
-# chains 2k and 2k+1 start and end in group k, so each scan port is timed against that group's shift clock
+# chain i starts in group i/2 and chains 2 to 5 end one group lower, past a lockup latch, so scan_in is timed against
+# the shift clock of the chain's first group and scan_out against that of its last group
+set last_group {0 0 0 0 1 1}
 foreach chain {0 1 2 3 4 5} {
-  set clock shift_clk[expr {$chain / 2}]
-  set_input_delay -clock $clock -max 9.0 [get_ports scan_in[$chain]]
-  set_input_delay -clock $clock -min 0.0 [get_ports scan_in[$chain]]
-  set_output_delay -clock $clock -max 9.0 [get_ports scan_out[$chain]]
-  set_output_delay -clock $clock -min 0.0 [get_ports scan_out[$chain]]
+  set first shift_clk[expr {$chain / 2}]
+  set last shift_clk[lindex $last_group $chain]
+  set_input_delay -clock $first -max 9.0 [get_ports scan_in[$chain]]
+  set_input_delay -clock $first -min 0.0 [get_ports scan_in[$chain]]
+  set_output_delay -clock $last -max 9.0 [get_ports scan_out[$chain]]
+  set_output_delay -clock $last -min 0.0 [get_ports scan_out[$chain]]
 }
 
 # functional inputs

@@ -268,3 +268,11 @@ Verification
      - The write selects one of four fixed slices.
      - The mutation run's bench on the RTL as Yosys reads it (signoff mutants), all ten runs.
 
+   * - V3
+     - scan_out followed a register of the shift enable, set by the first core edge after scan_en rose.
+       That edge also pulses group 0, so chains ending in group 0 had shifted once before scan_out
+       opened, and the tester lost the last captured bit of each chain.
+     - serious for test
+     - scan_out is the chain's last register gated by the test-mode bit, so the bit is seen as soon
+       as the capture pulses end.
+     - The chain flush simulation (make scan-flush), load, capture and unload of every chain.

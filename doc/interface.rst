@@ -496,4 +496,6 @@ shift one bit every three core cycles (a 21.8 ns tester step), group 0 first. sc
 are timed with 9 ns against core_clk at its pin, within the step of the shift clock of their chain's
 first or last group. The tester holds core_clk low for at least two core periods around each change of scan_en and
 changes scan_en within 9 ns of the last rising edge before it. scan_en is held low in the func mode
-and in capture, and rst_n is held high while shifting. scan_out is low unless the chip is shifting.
+and in capture, and rst_n is held high while shifting. scan_out is low in the func mode. In test mode
+it shows the last register of its chain, so the first bit of an unload is read before the first shift
+pulse.

@@ -626,7 +626,8 @@ and only rst_n leaves the test mode.
 The phase counter is a three-state counter on core_clk, neither scanned nor gated. It is held at 0
 while scan_en is low, so the first shift step after capture pulses group 0, then group 1, then group
 2, one core cycle apart. A shift step takes three core cycles (21.8 ns) and clocks every register once.
-scan_out is forced low outside the shift mode.
+scan_out is the last register of its chain gated by the test-mode bit, so it is low in the func mode
+and shows the chain's last captured bit as soon as the capture pulses end.
 
 Each group holds a third of the registers and drives exactly two of the six chains. Units are assigned
 from the first synthesis's register counts, moving centroid lanes or splitter stages between groups
@@ -637,6 +638,12 @@ a later-pulsed group into an earlier one (2 to 1, 2 to 0 or 1 to 0), through a l
 capturing group pulses a core cycle after the launching one, and the latch of the launching clock is
 already open again, so the capturing register would take the new bit and the chain would shift one
 short. The chain script checks the direction of every crossing.
+
+With the registers of groups 0, 1 and 2 at about 36%, 33% and 31% (run 010), the chains of group 0
+stay in their group, chains 2 and 3 end with a tail of group 0 registers, and chains 4 and 5 with a
+tail of group 1 registers. scan_in is timed against the shift clock of the chain's first group and
+scan_out against that of its last group. The chain script writes the chain definitions with the
+stage's database.
 
 The gates act on every core cycle, while the scan pads are timed with up to 9 ns against the clock
 pin, more than one core period. A scan_en change that arrives 9 ns after an edge would
@@ -703,29 +710,31 @@ The figures in this section are estimates until synthesis.
 First synthesis
 ---------------
 
-This place holds the figures of the first synthesis. Until they exist the estimates above stand.
+The first synthesis (commit f75e676, NUM_LANES = 4) gave 33,927 cells, against 39,725, 35,568 and
+35,638 with 3, 5 and 6 lanes, so four lanes come nearest the estimate. The table gives the figures of
+the synthesis of run 010 (commit 0f11a1a), which the sizes of the floorplan follow.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate
-     - first synthesis
+     - run 010
    * - cell count
      - 31,000
-     - not yet synthesized
+     - 34,264
    * - cell area (um2)
      - 600,000
-     - not yet synthesized
+     - 624,151
    * - registers in group 0 / 1 / 2
      - a third each
-     - not yet synthesized
+     - 2,833 / 2,545 / 2,440
    * - core (um)
      - 1170 x 1750
-     - not yet synthesized
+     - 1185.12 x 1780.38
    * - die (um)
      - 1940 x 2520
-     - not yet synthesized
+     - 1945 x 2505
 
 Bank column
 -----------

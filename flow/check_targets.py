@@ -38,6 +38,11 @@ CHAINS = 6
 GROUPS = 3
 CHAIN_BALANCE = 0.05
 LOCKUP_LATCH = "sg13g2_dllrq_1"
+# chain i starts in group i // 2, and chains 2 to 5 may end one group lower, as the shift constraints time their ports
+CHAIN_START_GROUP = [0, 0, 1, 1, 2, 2]
+CHAIN_END_GROUP = [0, 0, 0, 0, 1, 1]
+FIRST_STAGE = "capture_stage"
+TEST_MODE_REGISTER = "u_core.u_control_registers.u_test_mode_reg"
 FILL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "CORE_TIEHIGH", "CORE_TIELOW", "ENDCAP_PRE", "ENDCAP_POST"}
 
 
@@ -396,51 +401,115 @@ def check_chains(targets, block):
     if not chains.stitched():
         print("NOTE the chains are not stitched yet (no scan_in pad drives a cell), so the chain targets are not judged")
         return
+
+    def is_latch(inst):
+        return inst.getMaster().getName() == LOCKUP_LATCH
+
+    def clock_of(term):
+        """Group and falling edge of a clock pin, through buffers, inverters and the test input of a clock mux."""
+        inverted = False
+        for _ in range(64):
+            driver = chains.driver(term)
+            if driver is None:
+                return None, inverted
+            inst = driver.getInst()
+            master = inst.getMaster().getName()
+            if inst.getName() in chains.groups:
+                return chains.groups[inst.getName()], inverted
+            if master.startswith("sg13g2_inv"):
+                inverted = not inverted
+                term = inst.findITerm("A")
+            elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                term = inst.findITerm("A")
+            elif master.startswith("sg13g2_mux2"):
+                term = inst.findITerm("A1")
+            else:
+                return None, inverted
+        return None, inverted
+
+    def through_buffers(term):
+        for _ in range(64):
+            driver = chains.driver(term)
+            if driver is None:
+                return None
+            inst = driver.getInst()
+            if not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                return inst
+            term = inst.findITerm("A")
+        return None
+
+    def gated(chain):
+        """scan_out is an AND of the chain's tail and the test-mode register."""
+        gate = through_buffers(block.findInst(f"u_pad_scan_out_{chain}").findITerm("c2p"))
+        if gate is None or not gate.getMaster().getName().startswith("sg13g2_and2"):
+            return "no AND gate drives the pad"
+        sources = [through_buffers(gate.findITerm(pin)) for pin in ("A", "B")]
+        if TEST_MODE_REGISTER not in [inst.getName() for inst in sources if inst is not None]:
+            return "the gate's other input is not the test-mode register"
+        return None
+
+    registers = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("sg13g2_sdf"):
+            group, _ = clock_of(inst.findITerm("CLK"))
+            registers.setdefault(group, set()).add(inst.getName())
+    counts = [len(registers.get(group, ())) for group in range(GROUPS)]
+    targets.expect(None not in registers, f"every scan flop is clocked by a group gate (groups hold {counts[0]}, "
+                   f"{counts[1]} and {counts[2]} registers)")
+
     lengths = {}
+    stitched = set()
     for chain in range(CHAINS):
         cells, error = chains.trace(chain)
         targets.expect(error is None, f"chain {chain} traced from scan_in to scan_out" + (f" ({error})" if error else ""))
         if error:
             continue
-        flops = [cell for cell in cells if cell.getMaster().getName() != LOCKUP_LATCH]
-        groups = [chains.group_of_clock(cell.findITerm("CLK")) for cell in flops]
+        flops = [cell for cell in cells if not is_latch(cell)]
+        clocks = [clock_of(cell.findITerm("GATE_N" if is_latch(cell) else "CLK")) for cell in cells]
+        groups = [group for group, _ in clocks]
         targets.expect(None not in groups, f"chain {chain}: every cell is clocked by a group gate")
         if None in groups:
             continue
         lengths[chain] = len(flops)
-        group = chain // 2
-        targets.expect(groups[0] == group and groups[-1] == group,
-                       f"chain {chain} starts and ends in group {group}, as the shift constraints time its ports "
-                       f"(starts {groups[0]}, ends {groups[-1]})")
-        targets.expect("capture_stage" not in flops[-1].getName(), f"chain {chain} does not end on a synchronizer's first stage")
+        stitched.update(cell.getName() for cell in flops)
+        flop_groups = [group for cell, group in zip(cells, groups) if not is_latch(cell)]
+        start, end = flop_groups[0], flop_groups[-1]
+        targets.expect(start == CHAIN_START_GROUP[chain] and end == CHAIN_END_GROUP[chain],
+                       f"chain {chain} starts in group {start} and ends in group {end}, as the shift constraints time its ports "
+                       f"({CHAIN_START_GROUP[chain]} and {CHAIN_END_GROUP[chain]})")
+        targets.expect(FIRST_STAGE not in flops[-1].getName(), f"chain {chain} does not end on a synchronizer's first stage")
 
-        # group changes only from a later group to an earlier one, through a lockup latch
+        # a group change only into an earlier-pulsed group, through a latch open while the launching clock is low,
+        # and a falling-edge flop only behind such a latch or another falling-edge flop
         bad = []
-        for before, after in zip(cells, cells[1:]):
-            if before.getMaster().getName() == LOCKUP_LATCH or after.getMaster().getName() == LOCKUP_LATCH:
-                continue
-            first, second = (chains.group_of_clock(cell.findITerm("CLK")) for cell in (before, after))
-            if first != second:
-                bad.append(f"{before.getName()} to {after.getName()} without a latch")
+        crossings = []
         for index, cell in enumerate(cells):
-            if cell.getMaster().getName() != LOCKUP_LATCH:
+            if is_latch(cell):
+                if index == 0 or index == len(cells) - 1 or is_latch(cells[index + 1]):
+                    bad.append(f"{cell.getName()} at a chain end")
+                    continue
+                before, after = groups[index - 1], groups[index + 1]
+                if not before > after or groups[index] != before or clocks[index][1]:
+                    bad.append(f"{cell.getName()} from group {before} to {after}, open on group {groups[index]}")
+                crossings.append(f"{before} to {after}")
                 continue
-            if index == 0 or index == len(cells) - 1:
-                bad.append(f"{cell.getName()} at a chain end")
-                continue
-            first, second = (chains.group_of_clock(other.findITerm("CLK")) for other in (cells[index - 1], cells[index + 1]))
-            latch_group = chains.group_of_clock(cell.findITerm("GATE_N"))
-            if first is None or second is None or not first > second or latch_group != first:
-                bad.append(f"{cell.getName()} from group {first} to {second}, enabled by group {latch_group}")
-        targets.expect(not bad, f"chain {chain}: {len(flops)} cells, group crossings only later to earlier through a lockup latch"
-                       + (f" ({bad[0]})" if bad else ""))
+            if index and not is_latch(cells[index - 1]) and groups[index - 1] != groups[index]:
+                bad.append(f"{cells[index - 1].getName()} to {cell.getName()} without a latch")
+            if clocks[index][1] and (index == 0 or not (is_latch(cells[index - 1]) or clocks[index - 1][1])):
+                bad.append(f"falling-edge {cell.getName()} behind a rising-edge cell")
+        targets.expect(not bad, f"chain {chain}: {len(flops)} cells, crossings {', '.join(crossings) or 'none'}, each later to "
+                       f"earlier through a lockup latch" + (f" ({bad[0]})" if bad else ""))
+        problem = gated(chain)
+        targets.expect(problem is None, f"chain {chain}: scan_out is gated by the test-mode register"
+                       + (f" ({problem})" if problem else ""))
+
     if len(lengths) == CHAINS:
         longest, shortest = max(lengths.values()), min(lengths.values())
         targets.expect(longest - shortest <= CHAIN_BALANCE * longest,
                        f"chains balanced within {100 * CHAIN_BALANCE:.0f}% ({shortest} to {longest} cells)")
-        for group in range(GROUPS):
-            count = sum(1 for chain in lengths if chain // 2 == group)
-            targets.expect(count == 2, f"group {group} drives {count} chains")
+        missing = sum(len(names) for names in registers.values()) - len(stitched)
+        targets.expect(missing == 0 and sum(lengths.values()) == len(stitched),
+                       f"every scan flop is on exactly one chain ({len(stitched)} stitched, {missing} left out)")
 
 
 def main():

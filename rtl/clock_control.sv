@@ -15,7 +15,6 @@ module clock_control
   output logic       spi_clock,
   output logic       half_clk,
   output logic       scan_enable_shift,
-  output logic       scan_out_enable,
   output logic       control_rst_n,
   output logic       core_rst_n,
   output logic       fifo_read_rst_n,
@@ -41,16 +40,6 @@ module clock_control
       shift_phase <= 2'd0;
     end else begin
       shift_phase <= shift_phase + 2'd1;
-    end
-  end
-
-  // scan outputs follow a registered shift enable, so that no path runs from the
-  // scan_en pad straight to an output pad; kept off the chains like the phase counter
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_out_enable <= 1'b0;
-    end else begin
-      scan_out_enable <= scan_enable_shift;
     end
   end
 

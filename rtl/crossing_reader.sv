@@ -45,15 +45,20 @@ module crossing_reader #(
 
   logic [RECORD_FIFO_DEPTH-1:0][31:0]  entry;
 
-  // space for every record already issued
-  always_comb begin
-    occupancy = write_pointer - read_pointer_seen;
-    for (int i = 0; i < BANK_READ_LATENCY; i++) begin
-      occupancy = occupancy + POINTER_WIDTH'(item_valid[i]);
+  // Space for every record already issued. The count is kept in a register, up by an issue and down
+  // by the serializer's read, so that the room decision starts from a register.
+  logic pop;
+
+  assign pop = record_read_pointer != read_pointer_seen;
+  assign room = occupancy < POINTER_WIDTH'(RECORD_FIFO_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + POINTER_WIDTH'(issue) - POINTER_WIDTH'(pop);
     end
   end
-
-  assign room = occupancy < POINTER_WIDTH'(RECORD_FIFO_DEPTH);
 
   // crossing sequence
   assign skip = ~sending & head_valid & (head_count == '0);
@@ -135,6 +140,22 @@ module crossing_reader #(
         else $error("bank read blocked %0d cycles in a row", blocked_run + 1);
     end else begin
       blocked_run <= 0;
+    end
+  end
+
+  logic [POINTER_WIDTH-1:0] occupancy_sum;
+
+  always_comb begin
+    occupancy_sum = write_pointer - read_pointer_seen;
+    for (int i = 0; i < BANK_READ_LATENCY; i++) begin
+      occupancy_sum = occupancy_sum + POINTER_WIDTH'(item_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (occupancy == occupancy_sum)
+        else $error("record count differs from the pointers and the records in flight");
     end
   end
 

@@ -98,6 +98,32 @@ module fragment_commit #(
   logic                          emptying;
   logic                          follow;
 
+  // Distances of the arriving crossing from the read pointer and from the passed crossing are taken
+  // as the commit arrives, for the read pointer as it stands and as it is after this cycle's advance,
+  // and the slice picks one by the registered advance. A restart moves the read pointer otherwise,
+  // but only in a cycle that accepts a first slice, and first slices are at least two cycles apart.
+  logic [7:0]  offset_stay;
+  logic [7:0]  offset_step;
+  logic [7:0]  behind_stay;
+  logic [7:0]  behind_step;
+  logic        stepped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_stay <= '0;
+      offset_step <= '0;
+      behind_stay <= '0;
+      behind_step <= '0;
+      stepped <= 1'b0;
+    end else begin
+      offset_stay <= commit_crossing - base;
+      offset_step <= commit_crossing - base - 8'd1;
+      behind_stay <= last - commit_crossing;
+      behind_step <= base - commit_crossing;
+      stepped <= advance;
+    end
+  end
+
   // window decision
   logic [7:0]  offset;
   logic [7:0]  behind_last;
@@ -108,9 +134,9 @@ module fragment_commit #(
   logic        accept_first;
   logic        raise_high;
 
-  assign offset = slice_crossing - base;
-  assign behind_last = last - slice_crossing;
-  assign ahead_of_last = slice_crossing - last;
+  assign offset = stepped ? offset_step : offset_stay;
+  assign behind_last = stepped ? behind_step : behind_stay;
+  assign ahead_of_last = 8'd0 - behind_last;
   assign stale = last_valid & (behind_last < 8'(WINDOW));
   assign decision = empty ? ~stale : (offset < 8'(WINDOW)) & ({1'b0, offset[5:0]} >= closed_count);
   assign accept = slice_valid & (slice_first ? decision : follow);
@@ -191,7 +217,7 @@ module fragment_commit #(
   // high offset after a raise, with and without the read pointer step
   logic [5:0] offset_next;
 
-  assign offset_next = advance ? 6'(slice_crossing + ~base) : offset[5:0];
+  assign offset_next = offset[5:0] - 6'(advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,6 +393,10 @@ module fragment_commit #(
     if (rst_n && advance) begin
       assert (head_valid)
         else $error("read pointer advanced past an open crossing");
+    end
+    if (rst_n && slice_valid && slice_first) begin
+      assert (offset == slice_crossing - base && behind_last == last - slice_crossing)
+        else $error("crossing distances taken at the commit differ from the slice's");
     end
     if (rst_n && !empty) begin
       assert (head_fill == fill[base[5:0]] && head_fill_overflow == overflow[base[5:0]])

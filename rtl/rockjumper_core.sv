@@ -26,7 +26,6 @@ module rockjumper_core
   logic       spi_clock;
   logic       half_clk;
   logic       scan_enable_shift;
-  logic       scan_out_enable;
   logic       control_rst_n;
   logic       core_rst_n;
   logic       fifo_read_rst_n;
@@ -54,7 +53,6 @@ module rockjumper_core
     .spi_clock          (spi_clock),
     .half_clk           (half_clk),
     .scan_enable_shift  (scan_enable_shift),
-    .scan_out_enable    (scan_out_enable),
     .control_rst_n      (control_rst_n),
     .core_rst_n         (core_rst_n),
     .fifo_read_rst_n    (fifo_read_rst_n),
@@ -67,11 +65,12 @@ module rockjumper_core
 
   assign out_clk = half_clk;
 
-  // scan outputs, rewired when the chains are stitched
+  // Scan outputs, rewired when the chains are stitched. They follow the chain ends in test mode,
+  // so that the tester reads each chain's last captured bit before the first shift pulse.
   logic [5:0] scan_tail;
 
   assign scan_tail = 6'd0;
-  assign scan_out = scan_tail & {6{scan_out_enable}};
+  assign scan_out = scan_tail & {6{test_mode}};
 
   // link receiver and cluster fifo
   logic        fifo_write_enable;

@@ -21,6 +21,11 @@ run    date        change                              stage reached           W
 008    2026-12-22  global route                        global route            -0.903     -198       [+]   0         \-   876,622      65.1%
 ci     2026-12-23  8796532, CI placement               place                   -0.526     -143       \-    \-        \-   790,813      61.0%
 009    2026-12-23  shift groups balanced (rejected)    place                   -0.810     -282       \-    \-        \-   790,496      60.8%
+010    2026-12-23  registered count at read pointer    place                   +0.035     0          \-    \-        \-   791,539      60.8%
+011    2026-12-23  window distances and record count   place                   +0.125     0          \-    \-        \-   793,129      60.8%
+                   taken a cycle early
+012    2026-12-23  scan chains stitched, scan_out      place                   +0.147     0          \-    \-        \-   787,139      60.6%
+                   gated by test mode
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 [*] Last value in ``repair_timing`` when the run was stopped.

@@ -90,7 +90,13 @@ reason = "the core registers the read value during the turnaround byte, eight sp
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan cells and chains are inserted and stitched in the flow after synthesis"
+reason = "scan cells are inserted in the flow after synthesis, and the chains, their lockup latches and the scan_out gates are stitched after global placement"
+
+# lockup latches where a chain crosses into an earlier-pulsed shift group
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "each latch (sg13g2_dllrq_1) holds the launching group's last bit while that group's clock is high, so that the earlier-pulsed group takes it in the next shift step"
 
 # scan inputs in the func mode, where scan_en deselects them: tester timing as in the test modes
 [[timing.port]]
