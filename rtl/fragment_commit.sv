@@ -63,7 +63,7 @@ module fragment_commit #(
     end
   end
 
-  // latency and restart reach, registered from the control value. Above L = 32 the
+  // latency and restart reach, registered from the control value, which is never 0. Above L = 32 the
   // reach below a restarting crossing is held to 63 - L, so that the crossing after it
   // still fits the window.
   logic [5:0] latency_value;
@@ -74,10 +74,8 @@ module fragment_commit #(
       latency_value <= 6'd1;
       reach_limit <= '0;
     end else begin
-      latency_value <= (latency == '0) ? 6'd1 : latency;
-      if (latency == '0) begin
-        reach_limit <= '0;
-      end else if (latency <= 6'(WINDOW / 2)) begin
+      latency_value <= latency;
+      if (latency <= 6'(WINDOW / 2)) begin
         reach_limit <= latency - 6'd1;
       end else begin
         reach_limit <= 6'(WINDOW - 1) - latency;

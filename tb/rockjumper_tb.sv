@@ -119,7 +119,10 @@ module rockjumper_tb;
   bit link_junk = 0;
   longint link_cycles = 0;
 
-  always @(negedge link_clk) begin
+  // in test mode the receiver runs on group clock 0, so the words then follow core_clk
+  bit link_on_core = 0;
+
+  task automatic drive_next_word();
     link_word_t word;
     if (link_queue.size() > 0) begin
       word = link_queue.pop_front();
@@ -135,10 +138,9 @@ module rockjumper_tb;
     link_start <= word.start;
     link_data <= word.data;
     driven_word <= word;
-  end
+  endtask
 
-  always @(posedge link_clk) begin
-    link_cycles <= link_cycles + 1;
+  function automatic void sample_driven_word();
     if (driven_word.valid && driven_word.cluster >= 0) begin
       if (driven_word.first)
         clusters[driven_word.cluster].time_start = $realtime;
@@ -147,7 +149,31 @@ module rockjumper_tb;
         model_process(driven_word.cluster);
       end
     end
+  endfunction
+
+  always @(negedge link_clk)
+    if (!link_on_core)
+      drive_next_word();
+
+  // core_clk edges since scan_en rose; in shift group 0 takes the first of every three
+  int shift_edges = 0;
+
+  always @(posedge core_clk)
+    shift_edges <= scan_en ? shift_edges + 1 : 0;
+
+  always @(negedge core_clk)
+    if (link_on_core && (!scan_en || (shift_edges - 1) % 3 == 0))
+      drive_next_word();
+
+  always @(posedge link_clk) begin
+    link_cycles <= link_cycles + 1;
+    if (!link_on_core)
+      sample_driven_word();
   end
+
+  always @(posedge core_clk)
+    if (link_on_core && (!scan_en || shift_edges % 3 == 0))
+      sample_driven_word();
 
   function automatic void push_word(input bit valid, input bit start, input logic [15:0] data,
                                     input int cluster, input bit first, input bit last);
@@ -486,10 +512,22 @@ module rockjumper_tb;
     return (model_read - expected[0].crossing) & 255;
   endfunction
 
+  // set by tests whose outcome is the same whichever side of a timing edge a commit falls
+  bit timing_free = 0;
+
+  function automatic int restart_reach();
+    return (latency_effective() <= WINDOW / 2) ? latency_effective() - 1 : WINDOW - 1 - latency_effective();
+  endfunction
+
   function automatic void ambiguous(input string what, input int index);
+    if (timing_free)
+      return;
     fail($sformatf("bench: timing of cluster %0d (crossing %0d) is ambiguous against %s", index,
                    clusters[index].crossing, what));
   endfunction
+
+  // clusters that the bench knows find the cluster fifo full
+  bit fifo_full_drop[int];
 
   function automatic void model_process(input int index);
     int crossing;
@@ -500,6 +538,8 @@ module rockjumper_tb;
     bit stale_sensitive;
     crossing = clusters[index].crossing;
     now = clusters[index].time_last;
+    if (fifo_full_drop.exists(index))
+      return;
     if (!classify(index))
       return;
     clusters[index].in_model = 1;
@@ -523,7 +563,7 @@ module rockjumper_tb;
 
     // id wrap guard forgotten after a further idle period while empty
     stale_sensitive = model_last_valid && ((((model_last - crossing) & 255) < WINDOW) ||
-                                           (((crossing - model_last) & 255) < latency));
+                                           (((crossing - model_last) & 255) <= restart_reach()));
     if (model_empty && model_last_valid && model_idle_closed && shadow_idle != 0) begin
       real forget_low;
       real forget_high;
@@ -542,10 +582,10 @@ module rockjumper_tb;
         return;
       end
       model_high = crossing;
-      if (model_last_valid && ((crossing - model_last) & 255) < latency)
+      if (model_last_valid && ((crossing - model_last) & 255) <= restart_reach())
         model_read = (model_last + 1) & 255;
       else
-        model_read = (crossing - (latency - 1)) & 255;
+        model_read = (crossing - restart_reach()) & 255;
       model_empty = 0;
     end else begin
       int offset;
@@ -803,10 +843,12 @@ module rockjumper_tb;
     end
   end
 
-  // scan_out stays low outside shift
+  // scan_out stays low outside test mode
+  bit shadow_test_mode = 0;
+
   always @(posedge core_clk) begin
-    if (rst_n && !scan_en && scan_out !== 6'd0)
-      fail($sformatf("scan_out %b with scan_en low", scan_out));
+    if (rst_n && !shadow_test_mode && scan_out !== 6'd0)
+      fail($sformatf("scan_out %b outside test mode", scan_out));
   end
 
   // spi master, mode 0
@@ -855,6 +897,8 @@ module rockjumper_tb;
       counter_cleared(address - FIRST_COUNTER);
     if (address == REG_CONTROL)
       control_landed(data & 3, when);
+    if (address == REG_TEST_MODE && (data & 1) != 0)
+      shadow_test_mode = 1;
   endfunction
 
   task automatic spi_read(input int address, output int data);
@@ -1041,6 +1085,7 @@ module rockjumper_tb;
     rst_n = 0;
     last_out_edge = 0.0;
     current_control = 0;
+    shadow_test_mode = 0;
     shadow_depth = DEPTH_DEFAULT;
     shadow_latency = LATENCY_DEFAULT;
     shadow_idle = IDLE_LIMIT_DEFAULT;
@@ -1354,6 +1399,81 @@ module rockjumper_tb;
     for (int c = 121; c < 125; c++)
       send_paced_marker(c);
     flush("core reset 120 119");
+    check_counters("core reset 120 119");
+    expect_register(REG_WINDOW_DROPS, 0);
+
+    // restart reach above L = 32: crossing 70 first after a core reset at crossing 100, then 101 and on
+    spi_write(REG_LATENCY, 40);
+    for (int c = 60; c <= 100; c++)
+      void'(send_bumps(c, 1));
+    wait_link_drained();
+    control_write(1);
+    control_write(0);
+    #500;
+    void'(send_bumps(70, 2));
+    for (int c = 101; c <= 150; c++)
+      void'(send_bumps(c, 1));
+    flush("restart reach");
+    expect_status(151, 1);
+    check_counters("restart reach");
+    expect_register(REG_WINDOW_DROPS, 0);
+    spi_write(REG_LATENCY, 2);
+    spi_write(REG_IDLE_LIMIT, 32);
+
+    // the next crossing commits while the idle close drains the closed ones, or swept across the close itself
+    timing_free = 1;
+    for (int k = 0; k < 24; k++) begin
+      control_write(1);
+      control_write(0);
+      #500;
+      if (k < 6) begin
+        for (int n = 0; n < 8; n++)
+          void'(send_bumps(40, 2));
+        wait_link_drained();
+        #((32 + 8 * k) * core_period);
+      end else begin
+        send_paced_marker(40);
+        wait_link_drained();
+        #((k + 12) * core_period);
+      end
+      directed_cluster(41, 500, '{40, 180, 90, 30});
+      flush($sformatf("idle close sweep %0d", k));
+      expect_status(42, 1);
+    end
+
+    // a late cluster for the crossing after a prefetch candidate, L = 1
+    spi_write(REG_LATENCY, 1);
+    spi_write(REG_IDLE_LIMIT, 64);
+    for (int k = 0; k <= 10; k++) begin
+      int strips[STRIPS];
+      control_write(1);
+      control_write(0);
+      #500;
+      make_bumps(strips, 3);
+      void'(send_paced(20, 300, 16, strips, 1));
+      send_paced_marker(21);
+      send_idle(4 * k);
+      directed_cluster(21, 700, '{90, 30, 120, 100});
+      flush($sformatf("prefetch sweep %0d", k));
+    end
+
+    // commits of R + 1 in the cycles in which the reader passes R
+    for (int k = 0; k < 8; k++) begin
+      int strips[STRIPS];
+      control_write(1);
+      control_write(0);
+      #500;
+      void'(send_bumps(50, 2));
+      void'(send_bumps(50, 2));
+      send_idle(k);
+      for (int n = 0; n < 12; n++) begin
+        strips[0] = 30 + n;
+        void'(send_cluster(51, 100 + n, 1, strips));
+      end
+      send_paced_marker(52);
+      flush($sformatf("reader passing %0d", k));
+    end
+    timing_free = 0;
     check_counters("window end");
     expect_register(REG_WINDOW_DROPS, 0);
   endtask
@@ -1428,6 +1548,37 @@ module rockjumper_tb;
     if (dropped == 0)
       fail("overload: no cluster was dropped, the port was not overrun");
     check_counters("overload");
+
+    // the cluster fifo fills while core_clk is stopped, and a wide cluster that does not fit is dropped whole
+    spi_write(REG_IDLE_LIMIT, 0);
+    control_write(1);
+    control_write(0);
+    #500;
+    out_clock_check = 0;
+    stop_core(2);
+    for (int n = 0; n < 56; n++) begin
+      int strips[STRIPS];
+      int index;
+      make_bumps(strips, 1);
+      index = add_cluster(100 + n, rand_range(0, 1008), 16, strips);
+      if (n >= 51)
+        fifo_full_drop[index] = 1;
+      push_cluster_words(index);
+    end
+    wait (link_queue.size() == 0);
+    #200;
+    run_core();
+    repeat (4)
+      @(posedge out_clk);
+    out_clock_check = 1;
+    for (int c = 156; c < 160; c++)
+      send_paced_marker(c);
+    flush_closed("fifo full", 0);
+    expect_register(REG_FIFO_DROPS, 5);
+    spi_write(REG_FIFO_DROPS, 0);
+    spi_write(REG_IDLE_LIMIT, IDLE_LIMIT_DEFAULT);
+    flush("fifo full end");
+    check_counters("fifo full");
   endtask
 
   // framing repairs on the link
@@ -1555,6 +1706,20 @@ module rockjumper_tb;
       tail = '{100, 160, 130, 106, 150, 170, 190, 201, 199, 197, 195, 193, 191, 189, 187, 185};
       for (int width = 9; width <= STRIPS; width++)
         directed_cluster(crossing, 320 + 20 * width, tail[0:width-1]);
+    end
+    crossing++;
+
+    // a left peak of 201 at strip 7 carried over strips 8 to v - 1, for a valley at every v from 9 to 14;
+    // the shares change if the peak reads 200
+    for (int valley = 9; valley <= 14; valley++) begin
+      int values[$];
+      values = '{60, 75, 90, 105, 120, 135, 150, 201};
+      for (int i = 8; i < valley; i++)
+        values.push_back(200 - (i - 8) * (49 / (valley - 8)));
+      values.push_back(150);
+      for (int i = valley + 1; i < STRIPS; i++)
+        values.push_back(150 + (12 * (i - valley)) / (15 - valley));
+      directed_cluster(crossing, 40 * valley, values);
     end
     close_with_markers(crossing);
     flush("plateaus");
@@ -1729,12 +1894,16 @@ module rockjumper_tb;
     crossing += 3;
     void'(send_bumps(crossing, 2));
     wait_link_drained();
-    #20000;
+    #(66000.0 * core_period);
     if (records_seen != counter_records_base)
       fail("records came out with the idle close disabled");
     expect_status(-1, 0);
-    spi_write(REG_IDLE_LIMIT, 60);
+
+    // the idle count has held at its maximum, so the largest limit closes at once
+    spi_write(REG_IDLE_LIMIT, 'hffff);
     #2000;
+    if (records_seen == counter_records_base)
+      fail("no records within 2 us of an idle limit of 65535 after 66000 idle cycles");
     flush("idle limit restored");
     expect_status((crossing + 1) & 255, 1);
     spi_write(REG_IDLE_LIMIT, 1000);
@@ -2053,7 +2222,10 @@ module rockjumper_tb;
     stop_core(2);
   endtask
 
-  function automatic void check_chains();
+  // returns the number of stitched chains
+  function automatic int check_chains();
+    int stitched;
+    stitched = 0;
     for (int c = 0; c < 6; c++) begin
       bit any;
       int length;
@@ -2065,6 +2237,7 @@ module rockjumper_tb;
         $display("scan chain %0d: scan_out stayed low (chains not stitched)", c);
         continue;
       end
+      stitched++;
       found = 0;
       for (length = 0; length + 64 < shift_out[c].size() && !found; length++)
         for (int polarity = 0; polarity < 2 && !found; polarity++) begin
@@ -2080,10 +2253,15 @@ module rockjumper_tb;
       if (!found)
         fail($sformatf("scan chain %0d: scan_out does not follow scan_in at any length", c));
     end
+    if (stitched != 0 && stitched != 6)
+      fail($sformatf("%0d of 6 scan chains stitched", stitched));
+    return stitched;
   endfunction
 
   task automatic run_scan();
     int crossing;
+    int stitched;
+    longint records_before;
     void'($value$plusargs("shift_steps=%d", shift_steps));
     start_chip(IDLE_LIMIT_DEFAULT);
 
@@ -2136,7 +2314,7 @@ module rockjumper_tb;
     scan_en = 0;
     #(2.0 * core_period);
     run_core();
-    check_chains();
+    stitched = check_chains();
 
     // leave test mode through rst_n
     start_chip(IDLE_LIMIT_DEFAULT);
@@ -2149,6 +2327,37 @@ module rockjumper_tb;
     close_with_markers(crossing);
     flush("after test mode");
     check_counters("after test mode");
+
+    // Without chains every register keeps its function in shift and is clocked once a step in
+    // group order, so clusters sent and drained in shift steps come out unchanged. Shift starts and
+    // ends with the pipeline empty, because a path into a later group skips a value when shift
+    // starts. Stitched chains are checked by their flush instead.
+    if (stitched == 0) begin
+      out_clock_check = 0;
+      spi_write(REG_IDLE_LIMIT, 0);
+      spi_write(REG_TEST_MODE, 1);
+      repeat (20)
+        @(posedge core_clk);
+      link_on_core = 1;
+      records_before = records_seen;
+      stop_core(2);
+      scan_en = 1;
+      #(2.0 * core_period);
+      for (int n = 0; n < 3; n++) begin
+        crossing++;
+        for (int k = 0; k < 2; k++)
+          void'(send_bumps(crossing, 2));
+      end
+      close_with_markers(crossing);
+      shift(400, 0);
+      scan_en = 0;
+      #(2.0 * core_period);
+      run_core();
+      flush_closed("front end in shift steps", 0);
+      link_on_core = 0;
+      if (records_seen - records_before != 21)
+        fail($sformatf("%0d records after shift steps, expected 21", records_seen - records_before));
+    end
   endtask
 
   initial begin
