@@ -2,11 +2,11 @@ PLACED_DB ?= $(BUILD)/place/rockjumper.odb
 FLOORPLAN_DB ?= $(BUILD)/floorplan/rockjumper.odb
 MODES := func capture shift
 
-.PHONY: ci ci-function ci-constraints ci-early ci-targets
-ci: ci-function ci-flow ci-constraints ci-early ci-targets
+.PHONY: ci ci-function ci-constraints ci-early ci-targets ci-scan ci-xcheck
+ci: ci-function ci-flow ci-constraints ci-early ci-targets ci-scan ci-xcheck
 
 ci-function:
-	signoff run signoff/rockjumper.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # every mode's constraints on the placed database: no name that matches nothing, no unconstrained endpoint
 ci-constraints: ci-flow
@@ -23,3 +23,10 @@ ci-early: ci-flow
 
 ci-targets: ci-flow
 	openroad -no_init -no_splash -exit -python flow/check_targets.py --floorplan $(FLOORPLAN_DB) $(PLACED_DB)
+
+# flush, capture and unload of every chain on the placed netlist
+ci-scan: ci-flow
+	$(MAKE) scan-flush
+
+ci-xcheck:
+	$(MAKE) xcheck

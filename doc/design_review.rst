@@ -2,12 +2,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each finding
-below was shown with a concrete failing case, and the plan was changed as stated. A second review of
+The findings of the design review of the plan against the requirements are listed below. Each was
+shown with a concrete failing case, and the plan was changed as stated. A second review of
 the specification found three more cases, listed after the first table, and the model checking of
 the ordered buffer found five, listed last. Bench runs are named as
 ``test=<run>`` of the top-level testbench. The model tests are in ``model/test_model.py`` and the
-directed cases in ``tests/cases``. Where the covering test or run does not exist yet, it is marked as
+directed cases in ``tests/cases``. Flow checks are named by their script or make target, and flow
+results by their run number. Where the covering test or run does not exist yet, it is marked as
 planned.
 
 First review
@@ -29,14 +30,17 @@ First review
      - serious
      - Empty state after reset and when R passes H, in which the next commit places the window. H is
        held as an offset from R, and the closed flag is cleared with the fill counter.
-     - test=resets (core reset alone at crossing 150) and test=window (pause past the idle limit,
-       resumed 100 crossings later), both with no drop allowed, planned. Model test of a core reset.
+     - test=resets (core reset alone at crossing 150, and a pause past the idle limit resumed 100
+       crossings later), where WINDOW_DROPS must read 0 and every record is compared with the model.
+       Model test of a core reset.
    * - R2
      - Shares use the neighbouring peaks. Strips 10, 80, 40, 60, 50, 150, 10 at depth 15 give a left
        part of 22 instead of 13, and every field of both records is wrong.
      - serious
      - Each fragment's peak is its maximum between counted valleys, one stage after the depth test.
-     - ``tests/cases/r2_shares.txt`` in the model tests and in test=directed (planned).
+     - ``tests/cases/r2_shares.txt`` in the model tests. test=directed checks its model against the
+       worked records, sends the same cluster at depth 15 and the segment-peak clusters of
+       valley_scan, and compares every record with the model.
    * - R3
      - The output port bounds throughput at 0.344 records per link word. Single-strip clusters four to
        a crossing need 0.417, wide four-fragment clusters 0.425, and wide three-fragment clusters two
@@ -45,31 +49,37 @@ First review
      - The bound and the no-drop condition are specified. The workload uses four clusters per crossing,
        other full-rate runs are paced below the bound, and the reader fetches the next count while the
        last record is sent.
-     - test=workload with no drops and its link rate figure, and test=overload, where every cluster
-       sent is accepted or counted as dropped and every record sent matches the model (both planned).
+     - test=workload with no drops and a link rate of at least 99%, and test=overload, where every
+       cluster sent is accepted or counted as dropped and every record sent matches the model.
+       test=directed requires the port to stay busy while a closed crossing waits.
    * - R4
      - A read can be blocked twice in a row when a four-fragment cluster takes two cycles with
        NUM_LANES = 3 and the next commit hits the same bank.
      - minor
      - The bound is two blocked cycles with three lanes and one otherwise.
-     - Assertion on the read retry count in every bench run, planned. The cycle model of the ordered
-       buffer (make model) reaches two blocked reads in a row with three lanes and never three.
+     - The assertion on the blocked-read count in crossing_reader, active in every bench run, allows
+       one blocked read in a row with four lanes and two with three. The bench runs only the four
+       lanes of the package. The cycle model of the ordered buffer (make model) reaches two blocked
+       reads in a row with three lanes and never three.
    * - R5
      - Scanned reset bits and spi_cs_n reset registers in shift and capture. Shifting 0011 through a
        group 0 chain sets CORE_RESET and clears the datapath mid-shift.
      - serious
      - In test mode every internal reset comes from rst_n alone. Reset bits and spi_cs_n are gated off,
        synchronizers bypassed, and rst_n is held high while shifting.
-     - test=scan chain flush with random data and the reset crossing entries of the test modes,
-       planned.
+     - make scan-flush shifts 0011 and random data through every chain with rst_n high and spi_cs_n
+       idle, then captures and unloads, at scan input delays of 0 and 9 ns (run 012). The sign-off
+       configuration takes rst_n as a direct reset in the capture and shift modes.
    * - R6
      - A link reset alone leaves the assembler inside a cluster. The next cluster completes the old one
        and a data entry is then taken as a header, with no way to re-frame.
      - serious
      - Emptying the FIFO returns the assembler to the start of a cluster and counts the partial one.
        The receiver discards words until the next link_start.
-     - test=resets: link reset after a header and one data entry are read, and core reset with the
-       receiver inside a cluster, planned.
+     - test=resets: a link reset swept in 23 steps across the assembler reading a wide cluster, where
+       PARTIAL_DROPS must count at least one, and a core reset released in 6 steps with the receiver
+       inside a cluster, where LINK_REPAIRS must read 0. Every later cluster is compared with the
+       model.
    * - R7
      - A lockup latch cannot hold a chain that crosses into a later-pulsed group. A latch on
        shift_clk0 is closed only from 0 to 3.64 ns, so a group 1 register takes the new bit at 7.27 ns
@@ -78,47 +88,57 @@ First review
      - Phase counter held at 0 while scan_en is low. Chains cross only from a later-pulsed group to an
        earlier one, through a latch enabled while the launching clock is low, and the chain script
        checks each direction.
-     - test=scan chain flush across every group boundary used, planned.
+     - make scan-flush through chains 2 to 5, which cross from group 1 to 0 and from 2 to 1 through
+       lockup latches, and flow/check_targets.py, which fails any other group change (both passed in
+       run 012).
    * - R8
      - A two-flop release of the SPI frame reset on spi_clk frees the logic after the second edge, so
        bits 31 and 30 of every frame are lost and no register can be written.
      - serious
      - The frame logic is released directly by the falling edge of spi_cs_n, timed as recovery.
-     - test=spi, with a write in the first frame after reset, planned.
+     - Every bench run, test=spi included, writes IDLE_LIMIT in the first frame after rst_n and reads
+       it back, and test=directed ends with a DEPTH write in the first frame after a reset.
    * - R9
      - By the unit estimates the shift groups hold 27%, 52% and 21% of the cells, so one shift clock
        would drive four chains and clock half the registers.
      - serious
      - Units, lanes and splitter stages are assigned to groups from the first synthesis's register
        counts, a third each.
-     - Chain script report of registers per group and chain lengths, planned.
+     - The chain report of flow/scan_chains.tcl gives each group's register count and each chain's
+       length, and the stitch stops when the chains differ by more than 5%. flow/check_targets.py
+       checks the same balance on the placed chains. Both passed in run 012.
    * - R10
      - Scan pads timed against core_clk: scan_in arrives at 10.3 ns and is needed by 8.51 ns, a slack
        of -1.8 ns, and scan_out misses by about 9 ns.
      - serious
      - Scan ports are timed against their group's shift clock (21.8 ns step) and scan_en in the shift
        mode.
-     - Shift-mode timing at the slow and fast corners, planned.
+     - The constraint check and signoff run --early find every scan port constrained in the shift
+       mode (run 012). Shift-mode timing of the stitched chains at the slow and fast corners,
+       planned, since the shift figures of runs 003 to 010 predate the chains.
    * - R11
      - 80 um bank channels with 20 um halos leave 10 rows, which the port and read registers, hold
        cells and ties fill to 66 to 75% under 372 pin escapes.
      - serious for routability
      - 100 um channels, 10 um halos on pin edges, 30 um between pairs, column from 40 um above the
        south edge, about 40% density.
-     - Placement density and global route overflow in the channels, planned.
+     - Global route overflow 0 on Metal2 to Metal5 in run 008, before the chains were stitched.
+       Placement density in the channels, planned.
    * - R12
      - The bank column ends 5.8 um below the keep-out of a 1750 um core and runs into it for a core 3%
        smaller.
      - minor
      - The placement script derives the column from the core height and checks it. Below about 1730
        um the channels are 80 um and the gaps 20 um.
-     - Floorplan target script, planned.
+     - flow/check_targets.py (make ci-targets) checks the bank channels and gaps for the core height
+       and that the column ends below the keep-out, and passed in run 012.
    * - R13
      - The 19 link pads take 1520 um of 1880 um of sites, more than two thirds of the west side.
      - minor
      - The link group takes about 80% of the side, centred on link_clk, with the supply pads at its
        south end.
-     - Floorplan target script (pin sides), planned.
+     - flow/check_targets.py checks the pad sides, link_clk in the middle of the link group and the
+       west supply pads south of it, and passed in run 012.
    * - R14
      - The 10 pF board load exceeds the 2.10 pF max_capacitance of sg13g2_IOPadOut16mA, so the
        electrical check fails on all 25 outputs.
@@ -157,8 +177,8 @@ Second review
      - The tester holds core_clk low for at least two core periods around each scan_en change, and
        scan_en is timed over two core periods on that basis.
      - test=scan applies the tester rule. The shift SDC times scan_en over three core periods from
-       its launching edge. A load, two-pulse capture and unload with 0 and 9 ns delays waits for the
-       stitched chains (planned).
+       its launching edge. make scan-flush keeps the rule and loads, captures with two pulses and
+       unloads every chain at scan input delays of 0 and 9 ns (run 012).
    * - S3
      - A restart after an empty buffer can repeat or reverse crossings or drop permitted late
        clusters. With L = 4 and crossing 20 sent, a late cluster of 20 restarts the window and sends
@@ -195,9 +215,9 @@ plan under Protocol model checking.
      - serious
      - R = c - min(L-1, 63-L), never at or below last while last_valid is set. The link rules state
        that late clusters after a restart are accepted from min(L-1, 63-L) crossings below it.
-     - Model test of the restart reach on ``tests/cases/restart_long_latency.txt``. test=resets (core
-       reset at crossing 100 with L = 40) and the case file in test=directed, planned. Message model
-       (make model).
+     - Model test of the restart reach on ``tests/cases/restart_long_latency.txt``. test=window (core
+       reset after crossing 100 with L = 40, then crossing 70 and 101 to 150, WINDOW_DROPS must read
+       0). Message model (make model). Running the case file in test=directed is planned.
    * - M2
      - The second slice of a cluster follows the first slice's decision while closing moves on. A
        latency close that catches up with H, a LATENCY write that lowers L, or a closing compare
@@ -209,7 +229,8 @@ plan under Protocol model checking.
        accepts a first slice which is not the last. The built design has four lanes, where no
        cluster takes two slices, so synthesis removes the latency hold.
      - test=directed with NUM_LANES = 3 (cluster for crossing 11 after the markers of 15, and after
-       the marker of 14 with a LATENCY write swept around it), planned. Message model (make model).
+       the marker of 14 with a LATENCY write swept around it), planned, since NUM_LANES is a package
+       constant that the testbench cannot set. Message model (make model).
    * - M3
      - The count of R + 1 is fetched during the last record of R while R + 1 is still open. With
        L = 1 a second cluster for crossing 1 commits after the fetch, the idle close closes crossing
@@ -217,16 +238,20 @@ plan under Protocol model checking.
      - serious
      - The count is fetched ahead only for a crossing that is already closed, and otherwise read in
        the cycle in which the reader starts on it.
-     - test=window (second cluster for crossing 21 swept after its marker, L = 1), planned. Both models
-       (make model).
+     - test=window with L = 1 (second cluster for crossing 21 sent 0 to 40 idle link words after its
+       marker in 11 runs, and commits of crossing 51 in the cycles in which the reader passes 50 in 8
+       runs). The assertion in fragment_commit that the registered count at the read pointer equals
+       its counter, in every bench run. Both models (make model).
    * - M4
      - The buffer is emptied with the H of the start of the cycle. When the reader passes H in the
        cycle in which a one-fragment cluster for H + 1 commits, the buffer becomes empty with that
        fragment's counter set, and the fragment is lost.
      - serious
      - The buffer empties when R passes H, with H taken after the commit of the same cycle.
-     - test=window (cluster for crossing 41 swept across the idle close of crossing 40), planned. Cycle
-       model (make model).
+     - test=window with L = 2 and IDLE_LIMIT = 32 (cluster for crossing 41 swept across the idle close
+       of crossing 40 or committed while the close drains it, 24 runs, crossing 41 output and STATUS
+       empty afterwards). The assertion in fragment_commit that no fill counter is set while the
+       buffer is empty, in every bench run. Cycle model (make model).
    * - M5
      - The idle close fires in a cycle that accepts a slice. With three lanes the first slice of a
        four-fragment cluster for R commits in the cycle of the idle close, the reader takes a count
@@ -234,8 +259,8 @@ plan under Protocol model checking.
      - serious with NUM_LANES = 3
      - An accepted slice, first or second, restarts the idle count and suppresses the idle close in
        its cycle.
-     - test=directed with NUM_LANES = 3 (cluster for crossing 39 swept across the idle close), planned.
-       Cycle model (make model).
+     - test=directed with NUM_LANES = 3 (cluster for crossing 39 swept across the idle close), planned,
+       since NUM_LANES is a package constant that the testbench cannot set. Cycle model (make model).
 
 Verification
 ============

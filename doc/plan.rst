@@ -1067,19 +1067,21 @@ Counterexamples
 
 Traces are in the scaled models, with crossing IDs relative to the read pointer. Times in the tests
 are core cycles. Every test ends with a check that all fragments of every accepted cluster leave
-exactly once and in crossing order, and that the drop counters match. None of these bench tests
-exists yet.
+exactly once and in crossing order, and that the drop counters match. Tests 1, 3 and 4 are in
+test=window. Tests 2 and 5 and the test of the sixth trace need NUM_LANES = 3, a package constant
+that the testbench cannot set, and are planned.
 
 1. Window placed too far back after a reset (L above 32). With R = c - (L-1) for the first cluster
    into an empty buffer, the trace (L = 3, window 4) commits crossing 2 and resets the core. The first
    cluster after the reset is late by 1 and sets R two crossings below it, and the next crossing lies
    at offset 4, outside the window. With an in-order link H never advances, nothing closes, and every
    cluster is dropped until the idle close. The fix is the restart reach min(L-1, 63-L). Test
-   (test=resets, planned): L = 40, IDLE_LIMIT = 1000, one cluster per crossing and late clusters up
-   to 39 crossings behind. CORE_RESET is asserted while the link is at crossing 100, and after its
-   release crossing 70 is sent first, then 101, 102 and on. WINDOW_DROPS must stay 0 and every
-   crossing from 70 on must be output. The reference model's test of the restart reach runs
-   ``tests/cases/restart_long_latency.txt``, which test=directed is to run as well (planned).
+   (test=window): L = 40, IDLE_LIMIT = 1000 and one cluster for each crossing from 60 to 100.
+   CORE_RESET is asserted once the link has sent crossing 100, and after its release crossing 70 is
+   sent first, then 101 to 150. WINDOW_DROPS must read 0, and crossings 70 and 101 to 150 must be
+   output. The reference model's test of the restart reach runs
+   ``tests/cases/restart_long_latency.txt``, which adds late clusters after the restart, and
+   test=directed is to run it as well (planned).
 
 2. Second slice stored into a closed crossing. The second slice followed the first slice's decision
    while closing moved on. In the trace (L = 2) markers for crossings 1 and 2 commit with R = 0, and
@@ -1098,18 +1100,23 @@ exists yet.
    marker of crossing 1 closes it. The reader fetches 0 for crossing 1 during the last record of
    crossing 0, a second cluster for crossing 1 commits, the idle close closes crossing 1, and the
    reader skips it as empty. The fix is to fetch ahead only a closed crossing. Test (test=window,
-   planned): L = 1, IDLE_LIMIT = 64, crossing 20 with one cluster of four fragments, the marker of
-   crossing 21, then one cluster for crossing 21 sent 0 to 40 idle link words after the marker, then
-   silence. Crossing 21 must be output with its fragments in every run.
+   11 runs): L = 1, IDLE_LIMIT = 64, and after a core reset crossing 20 with one cluster of four
+   fragments, the marker of crossing 21, then one cluster for crossing 21 sent 0 to 40 idle link
+   words after the marker in steps of 4, then silence. Crossing 21 must be output with its fragments
+   in every run. In 8 further runs two clusters for crossing 50 are followed, 0 to 7 idle link words
+   later, by twelve one-strip clusters for crossing 51, whose commits fall in the cycles in which
+   the reader passes crossing 50.
 
 4. Buffer emptied over a new commit. "If R was H the buffer becomes empty" was read with the H of the
    start of the cycle. In the trace (L = 2, four lanes) a marker sets R = H - 1, the idle close
    closes both crossings, the reader skips R, and in the cycle in which it passes H a one-fragment
    cluster for H + 1 commits. The buffer becomes empty with that fragment's counter set. The fix is
-   to compare R with H after the commit of the cycle. Test (test=window, planned): L = 2,
-   IDLE_LIMIT = 32, a marker for crossing 40 after a reset, silence, then a one-fragment cluster for
-   crossing 41, swept so that it commits in each cycle from IDLE_LIMIT to IDLE_LIMIT + 4 after the
-   marker. Crossing 41 must be output in every run, and STATUS must read empty only afterwards.
+   to compare R with H after the commit of the cycle. Test (test=window, 24 runs): L = 2 and
+   IDLE_LIMIT = 32 after a core reset. In 18 runs a marker for crossing 40 is followed by silence and
+   a one-fragment cluster for crossing 41, sent 18 to 35 core cycles after the marker has left the
+   link, so that its commit is swept across the idle close. In 6 runs eight clusters for crossing 40
+   come first, and crossing 41 commits while the idle close drains crossing 40. Crossing 41 must be
+   output in every run, and STATUS must then read empty with R at 42.
 
 5. Idle close in the cycle of a commit. The idle close fired whenever the count had expired, also in
    a cycle that accepted a slice. In the trace (L = 2, three lanes) a marker sets R = H - 1, and after
