@@ -51,8 +51,10 @@ INPUTS_scan = $(BUILD)/floorplan/key flow/common.tcl flow/scan.tcl
 INPUTS_pdn = $(BUILD)/scan/key flow/common.tcl flow/pdn.tcl
 INPUTS_global_place = $(BUILD)/pdn/key flow/common.tcl flow/global_place.tcl $(SDC_FILES) $(SCAN_STITCH)
 INPUTS_place = $(BUILD)/global_place/key flow/common.tcl flow/place.tcl $(SDC_FILES)
-INPUTS_cts = $(BUILD)/place/key flow/common.tcl flow/clocks.tcl flow/cts.tcl flow/timing_report.tcl $(SDC_FILES)
-INPUTS_global_route = $(BUILD)/cts/key flow/common.tcl flow/clocks.tcl flow/global_route.tcl $(SDC_FILES)
+INPUTS_cts = $(BUILD)/place/key flow/common.tcl flow/clocks.tcl flow/cts.tcl flow/cts_crossings.tcl \
+  flow/cts_test_modes.tcl flow/timing_report.tcl $(SDC_FILES) constraints/capture.sdc constraints/shift.sdc
+INPUTS_global_route = $(BUILD)/cts/key flow/common.tcl flow/clocks.tcl flow/global_route.tcl flow/corner_report.tcl \
+  $(SDC_FILES)
 SETTINGS_global_place += SDC
 SETTINGS_place += SDC
 SETTINGS_cts += SDC
@@ -77,6 +79,12 @@ $(BUILD)/%/key: FORCE
 # a constraint that matches nothing shows only as a warning of the timer
 check_constraints = if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1); then \
   echo "constraints match nothing"; rm -f $(@D)/rockjumper.odb; exit 1; fi
+
+# each corner is timed in a session of its own, with global-route parasitics or a SPEF file
+corner_reports = for corner in slow fast; do \
+  STAGE_DIR=$(@D) INPUT_DB=$@ CORNER=$$corner PARASITICS=$(1) $(OPENROAD) -log $(@D)/timing_$$corner.log \
+    flow/corner_report.tcl; \
+  done
 
 # stages
 $(BUILD)/synth/rockjumper.v: $(BUILD)/synth/key
@@ -113,6 +121,52 @@ $(BUILD)/cts/rockjumper.odb: $(BUILD)/cts/key | $(BUILD)/place/rockjumper.odb
 $(BUILD)/global_route/rockjumper.odb: $(BUILD)/global_route/key | $(BUILD)/cts/rockjumper.odb
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/cts/rockjumper.odb $(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl
 	$(call check_constraints,$(@D)/global_route.log)
+	grep -A12 "Final congestion report" $(@D)/global_route.log | grep -E "^Total" | awk '{print "overflow", $$NF}' \
+	  >> $(@D)/global_route.rpt
+	$(call corner_reports,global_route)
+
+# routing and tape-out
+.PHONY: detail_route final gds signoff
+detail_route: $(BUILD)/detail_route/rockjumper.odb
+final: $(BUILD)/final/rockjumper.odb
+gds: $(BUILD)/final/rockjumper.gds
+
+INPUTS_detail_route = $(BUILD)/global_route/key flow/common.tcl flow/detail_route.tcl
+INPUTS_final = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
+  $(SDC_FILES)
+INPUTS_gds = $(BUILD)/final/key flow/stream.py flow/fill.py
+SETTINGS_final += SDC
+SETTINGS_gds = DESIGN MACROS BONDPAD_MASTER
+$(BUILD)/detail_route/key: $(BUILD)/global_route/key
+$(BUILD)/final/key: $(BUILD)/detail_route/key
+$(BUILD)/gds/key: $(BUILD)/final/key
+
+$(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/global_route/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/global_route/rockjumper.odb $(OPENROAD) -log $(@D)/detail_route.log \
+	  flow/detail_route.tcl
+	grep "^Total wire length =" $(@D)/detail_route.log | tail -1 >> $(@D)/detail_route.rpt
+
+$(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/detail_route/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	$(call check_constraints,$(@D)/final.log)
+	$(call corner_reports,$(@D)/rockjumper.spef)
+
+# the seal ring comes from the kit's generator, sized to the die; its width parameter runs along y
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+$(BUILD)/final/rockjumper.gds: $(BUILD)/gds/key | $(BUILD)/final/rockjumper.odb
+	size=$$(grep -m1 DIEAREA $(BUILD)/final/rockjumper.def | awk '{print $$7 / 1000, $$8 / 1000}'); \
+	$(KLAYOUT_KIT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$${size#* } -rd height=$${size% *} -rd output=$(CURDIR)/$(@D)/sealring.gds > $(@D)/sealring.log 2>&1
+	klayout -b -r flow/stream.py -rd def_file=$(BUILD)/final/rockjumper.def -rd top=$(DESIGN) \
+	  -rd seal=$(@D)/sealring.gds -rd output=$(@D)/unfilled.gds > $(@D)/stream.log 2>&1
+	tail -1 $(@D)/stream.log
+	klayout -b -r flow/fill.py -rd input=$(@D)/unfilled.gds -rd output=$(@D)/filled.gds 2>&1 | tee $(@D)/fill.log
+	mv $(@D)/filled.gds $@
+
+# sign-off reads the paths of the default build
+signoff: gds
+	test "$(BUILD)" = build/flow
+	signoff run signoff/rockjumper.toml
 
 include ci.mk
 include $(wildcard mk/*.mk)

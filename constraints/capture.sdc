@@ -19,9 +19,12 @@ set functional_inputs [get_ports {link_valid link_start link_data[*] spi_cs_n sp
 set_input_delay -clock core_clk -max 9.0 $functional_inputs
 set_input_delay -clock core_clk -min 0.0 $functional_inputs
 
-# the tester applies the functional inputs before the launch pulse and holds them through the capture pulse, so their paths have two core periods
+# The tester applies the functional inputs before the launch pulse and holds them through the capture pulse, so their
+# paths have two core periods. It changes them only while shifting, where scan_en deselects every D pin, and the launch
+# pulse comes two core periods after scan_en falls, so no pulse that takes functional data sees them change and their
+# hold check moves to the edge before the launch edge.
 set_multicycle_path -setup 2 -from $functional_inputs
-set_multicycle_path -hold 1 -from $functional_inputs
+set_multicycle_path -hold 2 -from $functional_inputs
 
 # functional outputs
 set functional_outputs [get_ports {out_clk out_start out_data[*] spi_miso}]

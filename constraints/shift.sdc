@@ -43,9 +43,11 @@ set functional_inputs [get_ports {link_valid link_start link_data[*] spi_cs_n sp
 set_input_delay -clock core_clk -max 9.0 $functional_inputs
 set_input_delay -clock core_clk -min 0.0 $functional_inputs
 
-# the tester holds the functional inputs steady through a shift step, so their paths into the group registers have two core periods
+# The tester holds the functional inputs steady through a shift step, so their paths into the group registers have two
+# core periods. While shifting they reach only D pins that scan_en deselects, so a change at a shift pulse is never
+# taken and their hold check moves to the edge before the launching one.
 set_multicycle_path -setup -start 2 -from $functional_inputs
-set_multicycle_path -hold -start 1 -from $functional_inputs
+set_multicycle_path -hold -start 2 -from $functional_inputs
 
 # functional outputs
 set functional_outputs [get_ports {out_clk out_start out_data[*] spi_miso}]

@@ -43,22 +43,50 @@ proc sinks_below {net} {
 }
 
 # the earlier edge at a sink is the one that the source's rising edge gives, also behind an inverter
-proc latency {pin} {
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
+proc latency {pin {side max}} {
+  set rise [get_property $pin arrival_${side}_rise]
+  set fall [get_property $pin arrival_${side}_fall]
   if {$rise eq "" || $fall eq ""} {
     return ""
   }
   return [expr {min($rise, $fall)}]
 }
 
-proc mean_latency {names} {
+proc mean_latency {names {side max}} {
   set values {}
   foreach name $names {
-    set value [latency [get_pins $name]]
+    set value [latency [get_pins $name] $side]
     if {$value ne ""} {
       lappend values $value
     }
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# nets of a clock tree from its root, through buffers, inverters and delay cells
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }

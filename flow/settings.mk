@@ -69,12 +69,38 @@ export CTS_BUF_DISTANCE = 100
 export CTS_APPLY_NDR =
 export CTS_GROUP_BUFFER = sg13g2_buf_4
 export CTS_GROUP_TOLERANCE = 0.1
-export SETUP_SLACK_MARGIN = 0.1
+# gated registers are clocked no earlier than this at the slow corner (ns), where half_clk and the link test
+# clock can follow them
+export CTS_GATED_LATENCY = 3.95
+export CTS_TAP_BUFFER = sg13g2_buf_16
+export CTS_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CTS_OUTPUT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.03
 SETTINGS_cts = DONT_USE_CELLS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_APPLY_NDR \
-  CTS_GROUP_BUFFER CTS_GROUP_TOLERANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  CTS_GROUP_BUFFER CTS_GROUP_TOLERANCE CTS_GATED_LATENCY CTS_TAP_BUFFER CTS_DELAY_CELL CTS_OUTPUT_DELAY_CELLS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 # global route
 # Metal2 and Metal3 are held back for the detailed router's pin access
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-SETTINGS_global_route = DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_PIN = A
+export GRT_SLEW_MARGIN = 10
+export GRT_CAP_MARGIN = 10
+export GRT_SETUP_MARGIN = 0.05
+export GRT_REPAIR_TNS = 100
+export GRT_MAX_ITERATIONS = 500
+export GRT_ANTENNA_ITERATIONS = 5
+export GRT_ANTENNA_MARGIN = 10
+SETTINGS_global_route = DONT_USE_CELLS GRT_LAYER_ADJUSTMENTS HALO_PIN_EDGE HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_PIN \
+  GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_REPAIR_TNS GRT_MAX_ITERATIONS GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN
+
+# detailed route
+# plain fillers only, since decap cells break M1.b next to signal wires; the wide ones carry the most Activ and
+# GatPoly towards the density rules
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DRT_ANTENNA_ROUNDS = 3
+export DRT_ANTENNA_MARGIN = 10
+SETTINGS_detail_route = FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN
+SETTINGS_final = FILL_CELLS

@@ -14,10 +14,33 @@ puts $report [format "setup WNS %.3f ns, TNS %.3f ns" \
 puts $report [format "hold WNS %.3f ns, TNS %.3f ns" \
   [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 
+# output port against the forwarded clock, which only a session with one corner times right
+foreach side {max min} {
+  set worst ""
+  foreach port [get_ports {out_start out_data[*]}] {
+    set path [lindex [find_timing_paths -path_delay $side -to $port] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+      set worst [get_property $path slack]
+    }
+  }
+  if {$worst eq ""} {
+    set worst "none"
+  } else {
+    set worst [format "%.3f ns" $worst]
+  }
+  puts $report "output port [expr {$side eq "max" ? "setup" : "hold"}] slack $worst"
+}
+
 # sinks are keyed by their database names, which escape the brackets that the timer's names leave bare
+# the half_clk divider is clocked early on purpose and belongs to the half_clk tree, so it is no sink here
+set divider_output [[sta::sta_to_db_pin [get_pins u_core.u_clock_control.u_half_clk_mux.u_cell/A0]] getNet]
+set divider [[$divider_output getFirstOutput] getInst]
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [[sta::sta_to_db_pin $pin] getName] $pin
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getInst] ne $divider} {
+    dict set clock_pins [$iterm getName] $pin
+  }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -26,6 +26,8 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    taken a cycle early
 012    2026-12-23  scan chains stitched, scan_out      place                   +0.147     0          \-    \-        \-   787,139      60.6%
                    gated by test mode
+013    2026-12-23  clock tree, test-mode hold repair   cts                     +0.221     0          [+]   \-        \-   871,444      \-
+014    2026-12-23  global route with repair            global route            -0.005     -0.005     [+]   0         \-   \-          \-
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 [*] Last value in ``repair_timing`` when the run was stopped.
@@ -37,7 +39,8 @@ of db3aa27, each with the fill counter change from run 002 on.
 Runs 007 and 008 are on 93af791, with propagated clocks, placement parasitics in run 007 and
 global-route parasitics in run 008. Their overflow is that of the global router.
 
-[+] Func hold: run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
+[+] Func hold: run 013 +0.033 ns slow and +0.030 ns fast, run 014 +0.034 ns slow and +0.014 ns fast
+(one corner a session). Run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
 at the slow corner. Run 007 added 890 hold buffers, 1.66% of the cell area.
 
 Commit 545be16 holds rst_n high in the capture mode. On the database of run 006 the capture mode then

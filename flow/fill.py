@@ -1,0 +1,89 @@
+import time
+
+import pya
+
+layout = pya.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def shapes(*layers):
+    region = pya.Region()
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            region += pya.Region(top.begin_shapes_rec(index))
+    return region
+
+
+# every pattern starts at the origin, so that each fill shape lies on the manufacturing grid
+def fill(region, name, boxes, pitch_x, pitch_y):
+    cell = layout.create_cell(name)
+    for (number, datatype), box in boxes:
+        cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(*box).to_itype(dbu))
+    remaining = pya.Region()
+    top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
+                    pya.Point(0, 0), remaining, pya.Vector(), None)
+    return remaining
+
+
+def density(number):
+    region = shapes((number, 0), (number, 22))
+    region.merge()
+    return 100.0 * region.area() / top.bbox().area()
+
+
+# fill stays 3 um inside the seal ring
+seal = shapes((39, 0)).merged()
+if seal.is_empty():
+    raise RuntimeError("no seal ring in the layout")
+inside = pya.Region()
+for polygon in seal.each():
+    for hole in range(polygon.holes()):
+        inside.insert(pya.Polygon(list(polygon.each_point_hole(hole))))
+inside = inside.sized(-um(3.0))
+transistors = shapes((26, 0))
+
+# back-end fill
+# squares keep 0.6 um from drawn metal (the rule asks 0.42), and the upper layers get a sparser pattern so that
+# the routed layers stay under the 60% density limit
+metals = {8: (3.5, 5.0), 10: (4.0, 5.0), 30: (4.0, 6.0), 50: (4.0, 6.0), 67: (4.0, 6.0)}
+for number, (size, pitch) in metals.items():
+    start = time.time()
+    keepout = shapes((number, 0), (number, 2)).sized(um(0.6))
+    keepout += shapes((number, 23), (number, 24), (160, 0)) + transistors.sized(um(1.0))
+    region = inside - keepout
+    remaining = fill(region, f"fill_metal_{number}", [((number, 22), (0, 0, size, size))], pitch, pitch)
+    fill(remaining, f"fill_metal_{number}_small", [((number, 22), (0, 0, 1.0, 1.0))], 2.2, 2.2)
+    print(f"layer {number}: density {density(number):.1f}%, {time.time() - start:.0f} s")
+
+for number in (126, 134):
+    start = time.time()
+    keepout = shapes((number, 0), (number, 2)).sized(um(3.05))
+    keepout += shapes((number, 23), (number, 24), (160, 0)) + transistors.sized(um(4.9))
+    fill(inside - keepout, f"fill_topmetal_{number}", [((number, 22), (0, 0, 5.0, 10.0))], 8.05, 13.05)
+    print(f"layer {number}: density {density(number):.1f}%, {time.time() - start:.0f} s")
+
+# front-end fill
+# no device layer may lie over a cell, so every cell outline is kept out with the wells' reach beyond it
+start = time.time()
+keepout = transistors.sized(um(1.1)) + shapes((1, 23), (5, 23))
+for instance in top.each_inst():
+    name = instance.cell.name
+    if not name.startswith("VIA") and not name.startswith("fill_") and not name.startswith("sealring"):
+        keepout.insert(instance.bbox().enlarged(um(1.5), um(1.5)))
+region = inside - keepout
+
+# each tile holds an Activ square crossed by a wider GatPoly bar, which overhangs it by 0.4 um (GFil.j asks 0.18)
+# and keeps 0.8 um to the next tile's bar (GFil.c)
+remaining = fill(region, "fill_front_end", [((1, 22), (0.4, 0.4, 3.8, 3.8)), ((5, 22), (0.0, 0.6, 4.2, 3.6))], 5.0, 5.0)
+fill(remaining, "fill_poly_small", [((5, 22), (0, 0, 2.0, 2.0))], 2.8, 2.8)
+print(f"front-end fill area {region.area() * dbu * dbu / 1e6:.3f} mm2")
+print(f"Activ density {density(1):.1f}%, GatPoly density {density(5):.1f}%, {time.time() - start:.0f} s")
+
+layout.write(output)

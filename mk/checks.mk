@@ -1,0 +1,34 @@
+CHECK_DB ?= $(BUILD)/cts/rockjumper.odb
+CHECK_DIR ?= $(dir $(CHECK_DB))checks
+SKEW_MODES ?= func capture shift
+SKEW_CORNERS ?= slow fast
+SPEF_SLOW ?=
+SPEF_FAST ?=
+
+.PHONY: check-skew check-hold-share
+
+# one session for each mode and corner, so that a divided clock's latency never mixes two corners
+check-skew:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for mode in $(SKEW_MODES); do \
+	  for corner in $(SKEW_CORNERS); do \
+	    case $$corner in slow) spef="$(SPEF_SLOW)";; fast) spef="$(SPEF_FAST)";; esac; \
+	    log=$(CHECK_DIR)/skew_$${mode}_$$corner.log; \
+	    CHECK_DB=$(CHECK_DB) MODE=$$mode CORNER=$$corner SPEF=$$spef \
+	      $(OPENROAD) -log $$log flow/check_skew.tcl > /dev/null 2>&1 || failed=1; \
+	    grep -v -E "^(\[|$$)" $$log || true; \
+	    grep -q "^PASS" $$log || { failed=1; \
+	      grep -q "^FAIL" $$log || echo "FAIL skew $$mode $$corner: the check did not finish"; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-hold-share:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	log=$(CHECK_DIR)/hold_share.log; \
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $$log flow/check_hold_share.tcl > /dev/null 2>&1 || status=1; \
+	grep -v -E "^(\[|$$)" $$log || true; \
+	grep -q "^PASS" $$log || { grep -q "^FAIL" $$log || echo "FAIL hold share: the check did not finish"; exit 1; }; \
+	exit $$status
