@@ -60,12 +60,6 @@ from = ["rst_n", "u_core.u_clock_control.u_fifo_read_reset_sync.q"]
 modes = ["func"]
 reason = "asynchronous assertion and release through a two-flop synchronizer in each domain; the fifo write side follows the read side's reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["capture", "shift"]
-reason = "in test mode the synchronizers are bypassed and rst_n resets every register directly; the tester holds it high while shifting and through the capture pulses"
-
 # gray pointers, link counters and spi request toggles
 [[crossing]]
 scheme = "synchroniser"
