@@ -21,14 +21,15 @@ def shapes(*layers):
     return region
 
 
-# every pattern starts at the origin, so that each fill shape lies on the manufacturing grid
-def fill(region, name, boxes, pitch_x, pitch_y):
-    cell = layout.create_cell(name)
-    for (number, datatype), box in boxes:
-        cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(*box).to_itype(dbu))
+# patterns start at the origin or at a fixed offset, so that each fill shape lies on the manufacturing grid
+def fill(region, name, boxes, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
+    cell = layout.cell(name) or layout.create_cell(name)
+    if cell.is_empty():
+        for (number, datatype), box in boxes:
+            cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(*box).to_itype(dbu))
     remaining = pya.Region()
     top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
-                    pya.Point(0, 0), remaining, pya.Vector(), None)
+                    pya.Point(um(offset_x), um(offset_y)), remaining, pya.Vector(), None)
     return remaining
 
 
@@ -50,16 +51,19 @@ inside = inside.sized(-um(3.0))
 transistors = shapes((26, 0))
 
 # back-end fill
-# squares keep 0.6 um from drawn metal (the rule asks 0.42), and the upper layers get a sparser pattern so that
-# the routed layers stay under the 60% density limit
+# squares keep 0.45 um from drawn metal and from each other (the rules ask 0.42), and the upper layers get a
+# sparser pattern so that they stay under the 60% density limit; the small squares are tried at four offsets
+# so that they also reach into the gaps between routed wires, where the windows of the core need them
 metals = {8: (3.5, 5.0), 10: (4.0, 5.0), 30: (4.0, 6.0), 50: (4.0, 6.0), 67: (4.0, 6.0)}
 for number, (size, pitch) in metals.items():
     start = time.time()
-    keepout = shapes((number, 0), (number, 2)).sized(um(0.6))
+    keepout = shapes((number, 0), (number, 2)).sized(um(0.45))
     keepout += shapes((number, 23), (number, 24), (160, 0)) + transistors.sized(um(1.0))
     region = inside - keepout
     remaining = fill(region, f"fill_metal_{number}", [((number, 22), (0, 0, size, size))], pitch, pitch)
-    fill(remaining, f"fill_metal_{number}_small", [((number, 22), (0, 0, 1.0, 1.0))], 2.2, 2.2)
+    for offset_x, offset_y in ((0, 0), (0.7, 0), (0, 0.7), (0.7, 0.7)):
+        remaining = fill(remaining, f"fill_metal_{number}_small", [((number, 22), (0, 0, 1.0, 1.0))], 1.45, 1.45,
+                         offset_x, offset_y)
     print(f"layer {number}: density {density(number):.1f}%, {time.time() - start:.0f} s")
 
 for number in (126, 134):

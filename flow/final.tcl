@@ -70,6 +70,10 @@ write_sdc -no_timestamp $::env(STAGE_DIR)/rockjumper.sdc
 write_stage
 
 # parasitics
+# the kit's extraction rules and resistance per cut, as in the routed repair
+foreach {layer ohms} $::env(EXTRACT_CUT_OHMS) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(STAGE_DIR)/rockjumper.spef

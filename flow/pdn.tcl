@@ -43,10 +43,13 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 set block [ord::get_db_block]
 
-# north and south pads
-# pdngen joins only the east and west pads to the ring: on the north and south sides its straps would run up
-# TopMetal2 through the outer ring. Both supplies leave the pad's TopMetal1 buses on TopMetal2 here, and the
-# inner one drops to TopMetal1 between the pad and the outer ring to pass under it.
+# pad straps
+# pdngen joins the east and west pads to the ring, but not the VDD of sg13g2_IOPadVdd, whose bus lies under a
+# TopMetal2 plate of the pad's own, nor some pads beside the ring's corners. Those straps are added here. On the
+# north and south sides pdngen's straps would run up TopMetal2 through the outer ring, so all pads there are joined
+# here. Both supplies leave the pad's TopMetal1 buses on TopMetal2, and the inner one drops to TopMetal1 between the
+# pad and the outer ring to pass under it. A strap over a plate gets no via on the bus, since the pad's own cuts lie
+# there and a second array breaks the TopVia2 rules.
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set metal_low [$tech findLayer TopMetal1]
@@ -82,10 +85,29 @@ proc pad_via {width height} {
   return $via
 }
 
+# top metal shapes of a supply, kept up to date as straps are added
+proc shapes {name layer} {
+  global block shape_cache
+  if {![info exists shape_cache($name,[$layer getName])]} {
+    set found {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+        }
+      }
+    }
+    set shape_cache($name,[$layer getName]) $found
+  }
+  return $shape_cache($name,[$layer getName])
+}
+
 proc add_shape {net layer x0 y0 x1 y1} {
-  set swire [lindex [$net getSWires] 0]
-  odb::dbSBox_create $swire $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] \
-    [expr {max($y0, $y1)}] STRIPE
+  global shape_cache
+  set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+  odb::dbSBox_create [lindex [$net getSWires] 0] $layer {*}$box STRIPE
+  shapes [$net getName] $layer
+  lappend shape_cache([$net getName],[$layer getName]) [list {*}$box STRIPE]
 }
 
 proc add_via {net x0 y0 x1 y1} {
@@ -94,25 +116,72 @@ proc add_via {net x0 y0 x1 y1} {
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
-# shapes of other nets on a layer that come within the layer's spacing of a box
-proc blocked {net layer x0 y0 x1 y1} {
-  global block
+# shapes of the given supplies on a layer that come within the layer's spacing of a box
+proc blocked {names layer x0 y0 x1 y1} {
   set spacing [$layer getSpacing]
-  foreach other {VDD VSS} {
-    set other_net [$block findNet $other]
-    if {$other_net eq $net} {
+  foreach name $names {
+    foreach box [shapes $name $layer] {
+      lassign $box left bottom right top
+      if {$right + $spacing > min($x0, $x1) && $left - $spacing < max($x0, $x1)
+          && $top + $spacing > min($y0, $y1) && $bottom - $spacing < max($y0, $y1)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc other {name} {
+  return [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+}
+
+# each supply's TopMetal1 bus across the pad, and whether the pad's own TopMetal2 covers it
+proc supply_buses {inst} {
+  global metal_low metal_high
+  set pad [$inst getBBox]
+  set upright [expr {[$pad getDX] < [$pad getDY]}]
+  set length [expr {min([$pad getDX], [$pad getDY])}]
+  set buses {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
       continue
     }
-    foreach swire [$other_net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} {
-          continue
-        }
-        if {[$box xMax] + $spacing > min($x0, $x1) && [$box xMin] - $spacing < max($x0, $x1)
-            && [$box yMax] + $spacing > min($y0, $y1) && [$box yMin] - $spacing < max($y0, $y1)} {
-          return 1
-        }
+    set bus {}
+    set plates {}
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      set along [expr {$upright ? [$rect dx] : [$rect dy]}]
+      if {$layer eq $metal_low && $along >= 0.9 * $length} {
+        set bus [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } elseif {$layer eq $metal_high} {
+        lappend plates [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
+    }
+    if {$bus eq ""} {
+      continue
+    }
+    lassign $bus x0 y0 x1 y1
+    set plate 0
+    foreach rect $plates {
+      lassign $rect left bottom right top
+      if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+        set plate 1
+      }
+    }
+    dict set buses [$net getName] [list {*}$bus $plate]
+  }
+  return $buses
+}
+
+# a TopMetal2 strap of the supply starts on the bus
+proc strapped {name bus} {
+  global metal_high
+  lassign $bus x0 y0 x1 y1
+  foreach box [shapes $name $metal_high] {
+    lassign $box left bottom right top type
+    if {$type eq "STRIPE" && $left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      return 1
     }
   }
   return 0
@@ -120,120 +189,179 @@ proc blocked {net layer x0 y0 x1 y1} {
 
 set joined 0
 set skipped {}
+
+# east and west pads without a strap of a supply
+# Beside the ring's corners a pad may have room only for a narrower strap.
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || [$inst getOrient] ni {R90 R270}} {
     continue
   }
-  set orient [$inst getOrient]
-  if {$orient ni {R0 R180}} {
+  set pad [$inst getBBox]
+  set toward [expr {[$inst getOrient] eq "R270" ? 1 : -1}]
+  set edge [expr {$toward > 0 ? [$pad xMax] : [$pad xMin]}]
+  dict for {name bus} [supply_buses $inst] {
+    lassign $bus bus_left bus_bottom bus_right bus_top plate
+    if {[strapped $name $bus]} {
+      continue
+    }
+    set ring {}
+    foreach box [shapes $name $metal_low] {
+      lassign $box left bottom right top type
+      set distance [expr {$toward > 0 ? $left - $edge : $edge - $right}]
+      if {$type eq "RING" && $bottom < [$pad yMax] && $top > [$pad yMin] && $distance > 0 && $distance < $ring_reach
+          && ($ring eq "" || $distance < [lindex $ring 0])} {
+        set ring [list $distance $left $bottom $right $top]
+      }
+    }
+    if {$ring eq ""} {
+      lappend skipped "[$inst getName]/$name"
+      continue
+    }
+
+    # straight along TopMetal2 over the other supply's bus and ring
+    lassign $ring - ring_left ring_bottom ring_right ring_top
+    set net [$block findNet $name]
+    set start [expr {$toward > 0 ? $bus_left : $bus_right}]
+    set far [expr {$toward > 0 ? $ring_right : $ring_left}]
+    set placed 0
+    foreach width [list $strap_width [expr {$strap_width / 2}]] {
+      for {set y [expr {max([$pad yMin] + 2 * $gap, $ring_bottom)}]} \
+          {$y <= min([$pad yMax] - 2 * $gap, $ring_top) - $width && !$placed} {incr y $dbu} {
+        if {[blocked {VDD VSS} $metal_high $start $y $far [expr {$y + $width}]]} {
+          continue
+        }
+        add_shape $net $metal_high $start $y $far [expr {$y + $width}]
+        if {!$plate} {
+          add_via $net $bus_left $y $bus_right [expr {$y + $width}]
+        }
+        add_via $net $ring_left $y $ring_right [expr {$y + $width}]
+        set placed 1
+        incr joined
+      }
+    }
+    if {!$placed} {
+      lappend skipped "[$inst getName]/$name"
+    }
+  }
+}
+
+# north and south pads
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || [$inst getOrient] ni {R0 R180}} {
     continue
   }
   set pad [$inst getBBox]
 
   # core-side edge, direction towards the core, and each supply's bus and ring segment
-  set up [expr {$orient eq "R0" ? 1 : -1}]
+  set up [expr {[$inst getOrient] eq "R0" ? 1 : -1}]
   set edge [expr {$up > 0 ? [$pad yMax] : [$pad yMin]}]
-  set buses {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
-      continue
-    }
-    foreach shape [$iterm getGeometries] {
-      lassign $shape layer rect
-      if {$layer eq $metal_low && [$rect dx] >= 0.9 * [$pad getDX]} {
-        dict set buses [$net getName] [list [$rect yMin] [$rect yMax]]
-      }
-    }
-  }
+  set buses [supply_buses $inst]
   set rings {}
   foreach name [dict keys $buses] {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getWireShapeType] ne "RING" || [$box getTechLayer] ne $metal_high} {
-          continue
-        }
-        if {[$box xMax] > [$pad xMin] && [$box xMin] < [$pad xMax]} {
-          set distance [expr {$up > 0 ? [$box yMin] - $edge : $edge - [$box yMax]}]
-          # only the ring in front of the pad: where the keep-out cuts it, the far side of the core lies behind
-          if {$distance > 0 && $distance < $ring_reach
-              && (![dict exists $rings $name] || $distance < [lindex [dict get $rings $name] 0])} {
-            dict set rings $name [list $distance [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
-          }
-        }
+    foreach box [shapes $name $metal_high] {
+      lassign $box left bottom right top type
+      if {$type ne "RING" || $right <= [$pad xMin] || $left >= [$pad xMax]} {
+        continue
+      }
+      set distance [expr {$up > 0 ? $bottom - $edge : $edge - $top}]
+      # only the ring segment in front of the pad
+      if {$distance > 0 && $distance < $ring_reach
+          && (![dict exists $rings $name] || $distance < [lindex [dict get $rings $name] 0])} {
+        dict set rings $name [list $distance $bottom $top $left $right]
       }
     }
   }
   if {[dict size $rings] == 0} {
-    lappend skipped [$inst getName]
+    lappend skipped "[$inst getName]/ring"
     continue
   }
-  set order [lsort -integer -index {1 0} -stride 2 $rings]
-  set outer [lindex $order 0]
-  set outer_ring [lindex $order 1]
+  lassign [lsort -integer -index {1 0} -stride 2 $rings] outer outer_ring inner inner_ring
   set outer_near [expr {$up > 0 ? [lindex $outer_ring 1] : [lindex $outer_ring 2]}]
+  set channel_start [expr {$edge + $up * $gap}]
+  set channel_end [expr {$outer_near - $up * $gap}]
+  set low [expr {[$pad xMin] + 2 * $gap}]
+  set high [expr {[$pad xMax] - 2 * $gap - $strap_width}]
 
-  # the outer supply runs straight up TopMetal2 into its ring
-  set bus [dict get $buses $outer]
-  set far [expr {$up > 0 ? [lindex $outer_ring 2] : [lindex $outer_ring 1]}]
-  set net [$block findNet $outer]
-  set start [expr {$up > 0 ? [lindex $bus 0] : [lindex $bus 1]}]
-  set outer_x ""
-  set left [expr {max([$pad xMin] + $gap * 2, [lindex $outer_ring 3])}]
-  set right [expr {min([$pad xMax] - $gap * 2, [lindex $outer_ring 4]) - $strap_width}]
-  for {set x $left} {$x <= $right} {incr x $dbu} {
-    if {![blocked $net $metal_high $x $start [expr {$x + $strap_width}] $far]} {
-      add_shape $net $metal_high $x $start [expr {$x + $strap_width}] $far
-      add_via $net $x [lindex $bus 0] [expr {$x + $strap_width}] [lindex $bus 1]
-      set outer_x $x
+  # the inner supply drops to TopMetal1 in the channel between the pad and the outer ring
+  # Its TopMetal1 leg keeps its spacing from the core straps of both supplies, since two TopVia2 arrays that
+  # overlap on the ring break the cut spacing. It is placed first because it has fewer free places.
+  if {$inner eq ""} {
+    lappend skipped "[$inst getName]/ring"
+  } else {
+    set net [$block findNet $inner]
+    lassign [dict get $buses $inner] - bus_bottom - bus_top plate
+    set start [expr {$up > 0 ? $bus_bottom : $bus_top}]
+    set far [expr {$up > 0 ? [lindex $inner_ring 2] : [lindex $inner_ring 1]}]
+    set placed 0
+    for {set x [expr {min($high, [lindex $inner_ring 4] - $strap_width)}]} {$x >= max($low, [lindex $inner_ring 3])} \
+        {incr x -$dbu} {
+      if {[blocked {VDD VSS} $metal_low $x $channel_start [expr {$x + $strap_width}] $far]} {
+        continue
+      }
+      if {[blocked [other $inner] $metal_high $x $start [expr {$x + $strap_width}] $channel_end]} {
+        continue
+      }
+      add_shape $net $metal_high $x $start [expr {$x + $strap_width}] $channel_end
+      if {!$plate} {
+        add_via $net $x $bus_bottom [expr {$x + $strap_width}] $bus_top
+      }
+      add_via $net $x $channel_start [expr {$x + $strap_width}] $channel_end
+      add_shape $net $metal_low $x $channel_start [expr {$x + $strap_width}] $far
+      add_via $net $x [lindex $inner_ring 1] [expr {$x + $strap_width}] [lindex $inner_ring 2]
+      set placed 1
       incr joined
       break
     }
-  }
-  if {$outer_x eq ""} {
-    lappend skipped "[$inst getName]/$outer"
+    if {!$placed} {
+      lappend skipped "[$inst getName]/$inner"
+    }
   }
 
-  # the inner supply drops to TopMetal1 in the channel between the pad and the outer ring
-  if {[llength $order] < 4} {
-    lappend skipped "[$inst getName]/inner"
-    continue
-  }
-  set inner [lindex $order 2]
-  set inner_ring [lindex $order 3]
-  set net [$block findNet $inner]
-  set bus [dict get $buses $inner]
-  set start [expr {$up > 0 ? [lindex $bus 0] : [lindex $bus 1]}]
-  set channel_start [expr {$edge + $up * $gap}]
-  set channel_end [expr {$outer_near - $up * $gap}]
-  set far [expr {$up > 0 ? [lindex $inner_ring 2] : [lindex $inner_ring 1]}]
+  # the outer supply runs straight up TopMetal2 into its ring
+  set net [$block findNet $outer]
+  lassign [dict get $buses $outer] - bus_bottom - bus_top plate
+  set start [expr {$up > 0 ? $bus_bottom : $bus_top}]
+  set far [expr {$up > 0 ? [lindex $outer_ring 2] : [lindex $outer_ring 1]}]
   set placed 0
-  set left [expr {max([$pad xMin] + $gap * 2, [lindex $inner_ring 3])}]
-  if {$outer_x ne ""} {
-    set left [expr {max($left, $outer_x + $strap_width + $gap)}]
-  }
-  set right [expr {min([$pad xMax] - $gap * 2, [lindex $inner_ring 4]) - $strap_width}]
-  for {set x $right} {$x >= $left} {incr x -$dbu} {
-    if {[blocked $net $metal_low $x $channel_start [expr {$x + $strap_width}] $far]} {
+  for {set x [expr {max($low, [lindex $outer_ring 3])}]} {$x <= min($high, [lindex $outer_ring 4] - $strap_width)} \
+      {incr x $dbu} {
+    if {[blocked [other $outer] $metal_high $x $start [expr {$x + $strap_width}] $far]} {
       continue
     }
-    if {[blocked $net $metal_high $x $start [expr {$x + $strap_width}] $channel_end]} {
-      continue
+    add_shape $net $metal_high $x $start [expr {$x + $strap_width}] $far
+    if {!$plate} {
+      add_via $net $x $bus_bottom [expr {$x + $strap_width}] $bus_top
     }
-    add_shape $net $metal_high $x $start [expr {$x + $strap_width}] $channel_end
-    add_via $net $x [lindex $bus 0] [expr {$x + $strap_width}] [lindex $bus 1]
-    add_via $net $x $channel_start [expr {$x + $strap_width}] $channel_end
-    add_shape $net $metal_low $x $channel_start [expr {$x + $strap_width}] $far
-    add_via $net $x [lindex $inner_ring 1] [expr {$x + $strap_width}] [lindex $inner_ring 2]
     set placed 1
     incr joined
     break
   }
   if {!$placed} {
-    lappend skipped "[$inst getName]/$inner"
+    lappend skipped "[$inst getName]/$outer"
   }
 }
-puts "north and south pad straps: $joined, not joined: [llength $skipped] $skipped"
+puts "pad straps added: $joined"
+if {[llength $skipped] > 0} {
+  puts "pads without a strap: [llength $skipped] $skipped"
+}
+
+# every core supply pad strapped on its own supply
+set own_supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+set unjoined {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $own_supply $master]} {
+    continue
+  }
+  set name [dict get $own_supply $master]
+  set buses [supply_buses $inst]
+  if {![dict exists $buses $name] || ![strapped $name [dict get $buses $name]]} {
+    lappend unjoined [$inst getName]
+  }
+}
+if {[llength $unjoined] > 0} {
+  error "supply pads without a strap of their own supply: $unjoined"
+}
 
 # every supply pin on its net
 set open_pins 0

@@ -27,9 +27,20 @@ foreach inst $excluded {
   unset_dont_touch $inst
 }
 
-# until the chains are stitched each scan flop recirculates its own Q in shift
+# scan enable of the cells
+# scan_en acts only in test mode, so the cells' scan enables take it through an AND with the test-mode register
 set block [ord::get_db_block]
-set enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set test_mode [$block findInst u_core.u_control_registers.u_test_mode_reg]
+if {$test_mode eq "NULL"} {
+  error "test-mode register not found"
+}
+set enable_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] u_core.u_clock_control.u_scan_enable_gate]
+[$enable_gate findITerm A] connect [[$test_mode findITerm Q] getNet]
+[$enable_gate findITerm B] connect [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set enable [odb::dbNet_create $block u_core.scan_enable_cells]
+[$enable_gate findITerm X] connect $enable
+
+# until the chains are stitched each scan flop recirculates its own Q in shift
 set scanned 0
 set plain 0
 foreach inst [$block getInsts] {

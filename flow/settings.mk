@@ -41,7 +41,9 @@ SETTINGS_scan = SCAN_EXCLUDE
 # power grid
 export PDN_RING_WIDTH = 10
 export PDN_RING_SPACING = 4
-export PDN_RING_OFFSET = 4
+# the ring keeps more than 5 um, the TopMetal2 spacing of wide wires, from the keep-out's obstructions, or
+# pdngen cuts the inner ring where it passes the keep-out
+export PDN_RING_OFFSET = 6
 export PDN_STRAP_WIDTH = 6
 export PDN_STRAP_PITCH = 75.6
 export PDN_STRAP_OFFSET = 20
@@ -103,4 +105,13 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_ANTENNA_ROUNDS = 3
 export DRT_ANTENNA_MARGIN = 10
 SETTINGS_detail_route = FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN
-SETTINGS_final = FILL_CELLS BONDPAD_MASTER
+SETTINGS_final = FILL_CELLS BONDPAD_MASTER EXTRACT_CUT_OHMS EXTRACT_RULES
+
+# routed repair
+# the kit's extraction rules and resistance per cut, as the sign-off extracts. The sign-off still read the slow
+# corner 0.37 ns worse than this extraction on the worst path of the first full run, so setup is repaired to 0.45 ns
+export EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export EXTRACT_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_SETUP_MARGIN = 0.45
+export ECO_HOLD_MARGIN = 0.05
