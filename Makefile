@@ -136,14 +136,14 @@ INPUTS_detail_route = $(BUILD)/global_route/key flow/common.tcl flow/detail_rout
 INPUTS_eco = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/eco.tcl $(SDC_FILES)
 SETTINGS_eco = DONT_USE_CELLS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
   EXTRACT_CUT_OHMS EXTRACT_RULES EXTRACT_CAP_SCALE FILL_CELLS SDC
-INPUTS_final = $(BUILD)/eco/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
+INPUTS_final = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
   $(SDC_FILES)
 INPUTS_gds = $(BUILD)/final/key flow/stream.py flow/fill.py
 SETTINGS_final += SDC
 SETTINGS_gds = DESIGN MACROS BONDPAD_MASTER
 $(BUILD)/detail_route/key: $(BUILD)/global_route/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key
-$(BUILD)/final/key: $(BUILD)/eco/key
+$(BUILD)/final/key: $(BUILD)/detail_route/key
 $(BUILD)/gds/key: $(BUILD)/final/key
 
 $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/global_route/rockjumper.odb
@@ -151,13 +151,15 @@ $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/globa
 	  flow/detail_route.tcl
 	grep "^Total wire length =" $(@D)/detail_route.log | tail -1 >> $(@D)/detail_route.rpt
 
-# the last setup, hold and slew misses are repaired on the routed database, with the sign-off's extraction
+# The last setup, hold and slew misses are to be repaired on the routed database, with the sign-off's
+# extraction. The stage does not yet finish (DRT-1010 on rerouted nets, run 016), so final reads the
+# detailed route.
 $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper.odb
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	$(call check_constraints,$(@D)/eco.log)
 
-$(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/eco/rockjumper.odb
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/detail_route/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(call check_constraints,$(@D)/final.log)
 	$(call corner_reports,$(@D)/rockjumper.spef)
 

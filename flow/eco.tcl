@@ -46,10 +46,23 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
 set_false_path -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
 report_slack "routed"
 
-# cells before the repair
+# cells and connections before the repair
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set location [dict create]
 foreach inst [$block getInsts] {
   dict set location [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [pins_of $net]
+  }
 }
 
 # repair on the routed database
@@ -63,8 +76,17 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# the wires of every net on a new, resized or moved cell are routed again
+# The wires of every net on a new, resized or moved cell are routed again, and so are those of every net
+# whose pins changed, as where a removed buffer joined two nets.
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [pins_of $net]} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   set now [list [$inst getMaster] {*}[$inst getLocation]]
   if {[dict exists $location [$inst getName]] && [dict get $location [$inst getName]] eq $now} {

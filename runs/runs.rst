@@ -28,7 +28,12 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    gated by test mode
 013    2026-12-23  clock tree, test-mode hold repair   cts                     +0.221     0          [+]   \-        \-   871,444      \-
 014    2026-12-23  global route with repair            global route            -0.005     -0.005     [+]   0         \-   \-          \-
+015    2026-12-23  detailed route, GDS, full sign-off  sign-off (FAIL)         -0.396     \-         [+]   0         625  890,410      \-
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
+
+Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
+deck's markers outside the pads' black boxes (616 TV2.b, 1 TM1.b, and 5 and 3 density windows of
+M2Fil.h and M3Fil.h). Its area is the sign-off's cell area.
 
 [*] Last value in ``repair_timing`` when the run was stopped.
 
@@ -40,7 +45,7 @@ Runs 007 and 008 are on 93af791, with propagated clocks, placement parasitics in
 global-route parasitics in run 008. Their overflow is that of the global router.
 
 [+] Func hold: run 013 +0.033 ns slow and +0.030 ns fast, run 014 +0.034 ns slow and +0.014 ns fast
-(one corner a session). Run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
+(one corner a session). Run 015, sign-off with extracted parasitics: -0.043 ns slow, -0.060 ns fast. Run 007 +0.030 ns at the slow corner and -0.237 ns at the fast corner, run 008 -0.178 ns
 at the slow corner. Run 007 added 890 hold buffers, 1.66% of the cell area.
 
 Commit 545be16 holds rst_n high in the capture mode. On the database of run 006 the capture mode then

@@ -6,9 +6,9 @@ at up to three valleys into at most four fragments, and leave as 32-bit fragment
 bunch crossing and in crossing order, on a 16-bit output port with a 68.75 MHz forwarded clock. The
 core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO and eight single-port
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
-off flat as the level `rockjumper`.
+off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![placed rockjumper, run 006](runs/place.png)
+![routed rockjumper, run 015](runs/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the test or run that covers
@@ -16,76 +16,87 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan with scan flops. Setup at
-placement was met on the RTL of run 006, but the current RTL places at -0.526 ns, outside the 5%
-target of -0.36 ns, on the same fragment_commit loop; a first clock tree and global route exist
-(runs 007 and 008). Scan chains, detailed routing, GDS and the sign-off run are still to come.
+The design is **not signed off**. The chip has been taken from RTL through scan stitching, clock
+tree, routing, fill and seal ring to a GDS, and the whole sign-off ran on it once (run 015):
+`SIGNOFF FAIL`, with 20 checks passed, among them LVS, equivalence, the bench on RTL and netlists
+(but one run), coverage, mutants, power and antennas. The failing items are listed in
+signoff/pending with their figures and reasons. Commit fdb6936 holds the fixes that run 015 called
+for (scan enables gated by test mode, the pad straps' vias, supply ports, a routed repair stage);
+they have been built only through placement (CI), and the next full run has to confirm them.
 
-Figures come from the runs named in each row (runs/runs.rst). Runs 006 to 008 used the RTL of
-commit 93af791. The current RTL (commit 8796532 and later, with the strip write of cluster_assembler
-changed) was placed by the CI run recorded as row "ci".
+**RTL freeze.** The RTL is frozen at commit ab2045c. Later RTL changes need a reason from a report,
+a review or a failing test, and coverage runs in CI.
+
+Figures come from the runs named in each row (runs/runs.rst). Runs 013 to 015 used the RTL of
+ab2045c and the flow of ce1cf3d; run 015's final stage also renamed the nets that shared an
+instance's name, as committed in 519cf18.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 137.5 MHz, setup at the slow corner with 5% derates and 0.22 ns uncertainty, func mode | current RTL: -0.526 ns placed (ideal clocks). RTL of 93af791: +0.008 ns placed, +0.038 ns after the clock tree, -0.903 ns after global route | CI run of 8796532; runs 006, 007, 008 |
-| setup closed in capture and shift modes | capture +0.01 ns, shift +0.33 ns (placed, ideal clocks) | run 006 database; capture after commit 545be16 |
-| hold closed in every mode, slow and fast corners | func: +0.030 ns slow, -0.237 ns fast after the tree; -0.178 ns slow after global route | runs 007, 008 |
-| skew 0.6 ns per domain and per shift group | 0.433 ns worst (core_clk, group 2) at the slow corner, the two phase-counter flops ahead of the gates left out | run 007 |
-| hold buffers under 8% of cell area, both modes | 1.66% (func repair only) | run 007 |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest count) | 33,927 at synthesis with NUM_LANES = 4, against 39,725 (3 lanes), 35,568 (5) and 35,638 (6), buffers and ties aside | flow synthesis of commit f75e676 |
-| core 1.5 times as tall as wide at 53% starting utilization | core 1183.68 x 1776.60 um from 53%; 60.7% after placement, 65.1% after the tree | runs 006, 007 |
-| 76 pads, sides as planned | die 1945 x 2505 um; west 23, east 22, south 15, north 16 pads | flow floorplan, flow/check_targets.py |
-| link rate of the sustained workload at least 99% | 100% (bench_link_rate_pct) | `signoff run --only bench` |
-| six scan chains balanced within 5%, lockup latches | not stitched yet; 7,752 scan flops, 3 registers kept off the chains | flow scan stage |
-| static IR drop 1.6% per rail at the workload's power | not measured | |
-| signals on Metal1 to Metal5, power on TopMetal1/2 with Metal5 over the SRAMs | signals on Metal2 to Metal5 in global route, 0 overflow; not detail-routed | run 008 |
+| core clock 137.5 MHz, setup at the slow corner with 5% OCV and 0.22 ns uncertainty, every mode | sign-off, extracted: -0.396 ns (10 endpoints) in func and capture, met in shift. Flow: +0.221 ns after the tree, -0.005 ns after global route | run 015; runs 013, 014 |
+| within 5% of the period at placement (-0.36 ns) | +0.081 ns placed, stitched chains and scan flops in | run 013 database |
+| hold in every mode at the slow and fast corners | sign-off: -0.043 ns slow, -0.060 ns fast, at bank 0's data inputs | run 015 |
+| skew 0.6 ns per domain and per shift group | func: met at both corners. Capture and shift at the slow corner: 0.799 ns (group 0: FIFO clock hung early, SPI registers behind their test mux) | `make check-skew`, run 013 |
+| hold buffers under 8% of cell area, both modes | 1.23% | `make check-hold-share`, run 013 |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,016 logic cells at synthesis (43,160 by the sign-off's count, buffers and ties included), NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of ab2045c; run 015; first synthesis |
+| core 1.5 times as tall as wide at 53% | core 1185.60 x 1780.38 um, 52.9% at the floorplan, 60.5% placed | `flow/check_targets.py`, run 013 |
+| 76 pads, sides as planned | die 1945 x 2505 um (4.87 mm2); west 23, east 22, south 15, north 16 | `flow/check_targets.py` |
+| link rate of the sustained workload at least 99% | 100% | `signoff run --only bench` |
+| six chains within 5%, crossings later to earlier through lockup latches | 1,308 to 1,309 cells; chains 2 and 3 cross 1 to 0, chains 4 and 5 cross 2 to 1; flush, capture and unload pass at 0 and 9 ns | `make scan-flush`, run 012 and CI |
+| static drop 1.6% per rail at the higher workload | func 121.3 mW against shift 35.9 mW. Sign-off drop not measured (no supply feed in run 015). Shift workload: 0.131% VDD, 0.117% VSS at placement | run 015; `make ir-shift` on run 012 |
+| DRC and LVS clean, with seal ring and fill | LVS passes. DRC: 616 TV2.b and 1 TM1.b in the pad straps, 8 windows under 25% Metal2 or Metal3 density | run 015 |
+| signals on Metal1 to Metal5 | routed on Metal2 to Metal5, router clean, no antenna violation; the sign-off counts the 56 port nets' bond pads on TopMetal2 | run 015 |
+| no control output unknown after reset | PASS, 6,515 checks | `make xcheck` |
+| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); lines 99.8%, branches 99.2% | `signoff run --only coverage,mutants` |
 
 What is closed:
 - specification, interface and review table; bit-exact Python reference model with 23 unit tests;
 - Murphi models of the ordered buffer (messages, and the commit and reader pipeline), no error at
   4,987,540 and 1,129,993 states (`make model`, outside CI);
-- RTL of every unit at full size, and the self-checking top-level testbench: all ten runs pass in
-  `signoff run signoff/rockjumper.toml --only lock,design,bench`;
-- placed database on the designed floorplan, with setup met in every mode on the RTL of run 006.
+- RTL of every unit at full size, frozen at ab2045c; the self-checking testbench passes all ten runs,
+  coverage and mutants meet their bars, and the four-state check passes;
+- placement within 5% of the period on the designed floorplan; six stitched chains with their flush,
+  capture and unload simulation; shift groups assigned from register counts (design review R9);
+- clock trees with test-mode hold repair, global and detailed routing, GDS with seal ring and fill,
+  and one whole sign-off run with its pending list.
 
-What is open:
-- mutants: 25 of 30 caught over all modules against the bar of 26 (control logic passes); the
-  survivors are listed in signoff/pending;
-- shift groups are not yet balanced by register count (design review R9): group 1 holds 3,963 of
-  7,738 registers; moving three lanes to group 2 and one to group 0 balanced them but cost 0.8 ns of
-  setup at placement on the fragment_commit read-pointer loop (run 009), which must be shortened first;
-- coverage, not yet run against the 90% bars;
-- fragment_commit does not hold latency closing while a second slice is pending, which the Murphi
-  pipeline model requires with NUM_LANES = 3 (finding M2 in doc/design_review.rst); the built design
-  uses four lanes, where a cluster never takes two slices;
-- setup on the fragment_commit read-pointer loop: -0.526 ns placed on the current RTL, -0.903 ns
-  after global route on the RTL of run 006; the loop must be shortened in the RTL; fast-corner hold,
-  half_clk insertion delay (2.3 ns after core_clk) and output hold against out_clk (run 008 record);
-- scan chain stitching, detailed routing, GDS, fill and seal ring, and the whole sign-off run in
-  every mode with its pending list;
-- the project's own scripts for chain flush, four-state reset check, skew, hold buffer share and the
-  second workload's drop.
+What is open (signoff/pending):
+- setup -0.396 ns at the slow corner on 10 charge_splitter paths and hold -0.06 ns at the bank
+  inputs, slew and capacitance misses; the routed repair stage (`make eco`) exists but has not yet
+  given a run to sign off;
+- the fixes of fdb6936 (scan enables, pad straps, supply ports, fill density) need a full run;
+- spi_miso's tri-state pad: 10 pF of board load and the bond pad's own 0.25 pF exceed its 10 pF
+  table;
+- port skew in the shift mode (half_clk divider, spi_miso) and one clock slew at the typical corner;
+- skew in the capture and shift modes at the slow corner (own script);
+- the sign-off's `top_layer` item counts the bond pads' TopMetal2 of the 56 port nets, which carry
+  no routed wire above Metal5 (listed with the reason 'tool:');
+- three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant.
 
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make -j3 ci
 
-It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,mutants`, the flow through
-detailed placement (`make ci-flow`), the constraint check of every mode on the placed database, the
-early sign-off run on it (`signoff run --early`), and the floorplan and scan target check
-(flow/check_targets.py).
+It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants`, the flow
+through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
+database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
+(`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
+(`make xcheck`). From a clean clone it took 9 minutes.
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`, `global_route` (each stage saves a
-database under build/flow/ and reruns only when the content of its inputs changes; `THREADS=N` pins
-the thread count), `make model` (the Murphi models, with rumur), and
-`python3 -m unittest discover -s model` (the reference model's tests).
+Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
+`global_route`, `detail_route`, `eco`, `final` and `gds`. Each saves a database under build/flow/
+and reruns only when the content of its inputs changes; `THREADS=N` pins the thread count, which is
+part of every stage's key (the runs above used 8). `make signoff` builds the GDS and runs the whole
+sign-off. Own checks: `make check-skew` and `make check-hold-share` (on CHECK_DB), `make ir-shift`
+(the shift workload's drop), `make scan-flush`, `make xcheck`. `make model` runs the Murphi models
+(rumur), and `python3 -m unittest discover -s model` the reference model's tests.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD, Yosys with read_slang, Verilator, Python 3, rumur for `make model`, and the IHP SG13G2 kit
-in `$PDK_ROOT` with the OpenROAD flow scripts' IHP platform in `$FLOW_HOME` (bond pad view and RC
-values, read at run time).
+OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, rumur for
+`make model`, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow scripts' IHP platform in
+`$FLOW_HOME` (bond pad view and RC values, read at run time).
 
 ## Layout of the repository
 
@@ -94,9 +105,10 @@ values, read at run time).
 | rtl/ | SystemVerilog, one module per file; `rockjumper` is the padded top, `rockjumper_core` the core |
 | tb/ | top-level testbench |
 | model/ | Python reference model and its tests; Murphi models and their Makefile |
-| tests/cases/ | directed cases for the reference model |
+| tests/ | directed cases for the model (cases/), chain simulation (scan/), four-state check (xcheck/), shift-workload activity (power/) |
 | constraints/ | SDC for the func, capture and shift modes |
-| flow/ | synthesis, floorplan, pads, macros, scan, power grid and placement scripts, stage settings, checks |
-| signoff/ | sign-off configuration and the locked limits |
+| flow/ | synthesis, floorplan, pads, macros, scan, power grid, placement, clock tree, routing, repair, final and GDS scripts, stage settings, checks |
+| mk/ | make targets of the own checks |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs, a record of each run that decided something, and the sign-off figures |
