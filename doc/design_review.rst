@@ -301,3 +301,10 @@ Verification
      - scan_out is the chain's last register gated by the test-mode bit, so the bit is seen as soon
        as the capture pulses end.
      - The chain flush simulation (make scan-flush), load, capture and unload of every chain.
+   * - V4
+     - The scan stage hung every scan flop's SCE pin on the scan_en pad itself, so scan_en acted in
+       the func mode too, and a toggling scan_en shifted the chains and stopped out_clk's divider.
+     - serious
+     - The scan stage drives the SCE pins through an AND of scan_en and the test-mode register.
+     - test=scan on the final netlist (gatesim), which toggles scan_en in the func mode; it failed in
+       run 015.

@@ -626,8 +626,9 @@ and only rst_n leaves the test mode.
 The phase counter is a three-state counter on core_clk, neither scanned nor gated. It is held at 0
 while scan_en is low, so the first shift step after capture pulses group 0, then group 1, then group
 2, one core cycle apart. A shift step takes three core cycles (21.8 ns) and clocks every register once.
-scan_out is the last register of its chain gated by the test-mode bit, so it is low in the func mode
-and shows the chain's last captured bit as soon as the capture pulses end.
+The scan enables of the registers take scan_en through an AND with the test-mode bit, so scan_en has
+no effect in the func mode. scan_out is the last register of its chain gated by the test-mode bit, so
+it is low in the func mode and shows the chain's last captured bit as soon as the capture pulses end.
 
 Each group holds a third of the registers and drives exactly two of the six chains. Units are assigned
 from the first synthesis's register counts, moving centroid lanes or splitter stages between groups
