@@ -29,11 +29,13 @@ ci     2026-12-23  8796532, CI placement               place                   -
 013    2026-12-23  clock tree, test-mode hold repair   cts                     +0.221     0          [+]   \-        \-   871,444      \-
 014    2026-12-23  global route with repair            global route            -0.005     -0.005     [+]   0         \-   \-          \-
 015    2026-12-23  detailed route, GDS, full sign-off  sign-off (FAIL)         -0.396     \-         [+]   0         625  890,410      \-
+016    2026-12-23  fixes of run 015, second sign-off   sign-off (FAIL)         -1.285     -9.95      [+]   0         8    890,300      \-
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
 deck's markers outside the pads' black boxes (616 TV2.b, 1 TM1.b, and 5 and 3 density windows of
-M2Fil.h and M3Fil.h). Its area is the sign-off's cell area.
+M2Fil.h and M3Fil.h). Its area is the sign-off's cell area. Run 016 likewise, with 8 density windows
+left, TNS over the 34 failing endpoints, and hold -0.020 ns (func, fast) and -0.097 ns (test modes).
 
 [*] Last value in ``repair_timing`` when the run was stopped.
 
