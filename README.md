@@ -90,7 +90,8 @@ database, the early sign-off run on it (`signoff run --early`), the floorplan an
 (`make xcheck`). From a clean clone it took 9 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
-`global_route`, `detail_route`, `eco`, `final` and `gds`. Each saves a database under build/flow/
+`global_route`, `detail_route`, `final` and `gds`, and `make eco`, the routed repair, which is not yet
+in the chain since it stops in the detailed router. Each saves a database under build/flow/
 and reruns only when the content of its inputs changes; `THREADS=N` pins the thread count, which is
 part of every stage's key (the runs above used 8). `make signoff` builds the GDS and runs the whole
 sign-off. Own checks: `make check-skew` and `make check-hold-share` (on CHECK_DB), `make ir-shift`
