@@ -5,7 +5,8 @@ Design review
 The findings of the design review of the plan against the requirements are listed below. Each was
 shown with a concrete failing case, and the plan was changed as stated. A second review of
 the specification found three more cases, listed after the first table, and the model checking of
-the ordered buffer found five, listed last. Bench runs are named as
+the ordered buffer found five, listed after it. Faults found by the
+verification and by the first full sign-off runs close the document. Bench runs are named as
 ``test=<run>`` of the top-level testbench. The model tests are in ``model/test_model.py`` and the
 directed cases in ``tests/cases``. Flow checks are named by their script or make target, and flow
 results by their run number. Where the covering test or run does not exist yet, it is marked as
@@ -145,7 +146,7 @@ First review
      - minor
      - The pads' outside pins are listed as macro pins with the board load as the reason. Their
        tables reach 15 pF.
-     - Electrical check in every mode, planned.
+     - The electrical check of the sign-off in every mode, first run in run 015.
 
 Second review
 =============
@@ -308,3 +309,25 @@ Verification
      - The scan stage drives the SCE pins through an AND of scan_en and the test-mode register.
      - test=scan on the final netlist (gatesim), which toggles scan_en in the func mode; it failed in
        run 015.
+
+After the first full sign-off run
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - sg13g2_IOPadTriOut16mA's delay tables end at 10 pF. The planned board load of 10 pF on spi_miso
+       and the bond pad's 0.25 pF give 10.25 pF, so the electrical check fails on spi_miso even with
+       its outside pin listed as a macro pin (run 016).
+     - minor
+     - spi_miso is loaded with 8 pF, a short trace to one controller input. The output port and the
+       scan outputs keep 10 pF on the 16 mA output pads, whose tables reach 15 pF.
+     - The electrical check of the sign-off in every mode, with the constraints loading spi_miso at
+       8 pF.

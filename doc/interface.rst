@@ -11,7 +11,8 @@ Ports and pads
 
 Every signal port goes through its own pad cell, named ``u_pad_<port>`` (``u_pad_link_data_3`` for a
 bus bit). Inputs are sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and spi_miso is
-sg13g2_IOPadTriOut16mA. Every output drives a board load of up to 10 pF.
+sg13g2_IOPadTriOut16mA. The output port and the scan outputs drive a board load of up to 10 pF,
+and spi_miso up to 8 pF.
 
 .. list-table::
    :header-rows: 1

@@ -796,9 +796,10 @@ uncertainty and derates.
      - tester rule of the test mode section
 
 Setup uncertainty is 220 ps and hold uncertainty 50 ps in every mode. Skew is held to 0.6 ns per
-domain and per shift group, and hold buffers to 8% of the cell area over both modes. Every output
-drives a 10 pF board load, above the output pads' Liberty limit of about 2.1 pF but within their
-tables, which reach 15 pF.
+domain and per shift group, and hold buffers to 8% of the cell area over both modes. The output
+port and the scan outputs drive a 10 pF board load, above the output pads' Liberty limit of about
+2.1 pF but within their tables, which reach 15 pF. spi_miso drives 8 pF, since the tri-state pad's
+tables end at 10 pF including its bond pad (design review R15).
 
 Power and IR budget
 -------------------

@@ -88,9 +88,15 @@ input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 against = "pin"
 
-# board load on every output pad; inputs are given a transition, not a driving cell
+# board load: 8 pF on spi_miso, whose tri-state pad is characterized to 10 pF including its bond pad,
+# and 10 pF on the output port and the scan outputs; inputs are given a transition, not a driving cell
 [[timing.port]]
 name = ["*"]
+modes = ["func", "capture", "shift"]
+load_ff = 8000
+
+[[timing.port]]
+name = ["out_*", "scan_out*"]
 modes = ["func", "capture", "shift"]
 load_ff = 10000
 
@@ -98,3 +104,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_link_rate_pct"
 min = 99.0
+
+# outline at RTL freeze: core 1185.6 x 1780.4 um at 53% utilization, die 1945 x 2505 um with the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 4.873e6
