@@ -19,7 +19,7 @@ proc read_constraints {} {
     error "constraints $::env(SDC) not found"
   }
   read_sdc $::env(SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
 }
 
 proc write_stage {} {

@@ -88,7 +88,9 @@ SETTINGS_cts = DONT_USE_CELLS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DIST
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_PIN = A
-export GRT_SLEW_MARGIN = 10
+# the SRAM inputs' slew limit is 0.476 ns in the typical view against 0.595 ns in the slow one, and the flow times
+# slow and fast only, so slew is repaired to 80% of each limit
+export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 10
 export GRT_SETUP_MARGIN = 0.05
 export GRT_REPAIR_TNS = 100

@@ -330,13 +330,25 @@ module fragment_commit #(
   // through the reader's skip and advance. After an advance it loads the next crossing's counter,
   // and a commit in the same cycle is forwarded. Every counter is zero while the buffer is empty,
   // so on leaving the empty state only the restarting cluster's own count can be at the pointer.
+  // The next crossing's index is a register of its own, so that no increment sits ahead of the read.
   logic [5:0] ahead;
   logic       commit_head;
   logic       commit_ahead;
   logic [5:0] head_fill;
   logic       head_fill_overflow;
 
-  assign ahead = base[5:0] + 6'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= 6'd1;
+    end else if (empty) begin
+      if (accept_first) begin
+        ahead <= slice_crossing[5:0] - reach[5:0] + 6'd1;
+      end
+    end else begin
+      ahead <= ahead + 6'(advance);
+    end
+  end
+
   assign commit_head = accept & (slice_crossing[5:0] == base[5:0]);
   assign commit_ahead = accept & (slice_crossing[5:0] == ahead);
 
@@ -399,6 +411,10 @@ module fragment_commit #(
     if (rst_n && !empty) begin
       assert (head_fill == fill[base[5:0]] && head_fill_overflow == overflow[base[5:0]])
         else $error("registered head count differs from the counter at the read pointer");
+    end
+    if (rst_n) begin
+      assert (ahead == base[5:0] + 6'd1)
+        else $error("next read index differs from the read pointer plus one");
     end
     if (rst_n && empty) begin
       assert (fill == '0 && overflow == '0)
