@@ -161,7 +161,7 @@ $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper
 $(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/detail_route/rockjumper.odb
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(call check_constraints,$(@D)/final.log)
-	$(call corner_reports,$(@D)/rockjumper.spef)
+	$(call corner_reports,$(@D)/rockjumper_$$corner.spef)
 
 # the seal ring comes from the kit's generator, sized to the die; its width parameter runs along y
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz

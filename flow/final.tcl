@@ -77,3 +77,16 @@ foreach {layer ohms} $::env(EXTRACT_CUT_OHMS) {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(STAGE_DIR)/rockjumper.spef
+
+# the slow corner takes the maximum capacitance and the fast one the minimum, by a factor on the unit
+set spef [open $::env(STAGE_DIR)/rockjumper.spef]
+set text [read $spef]
+close $spef
+foreach {corner scale} $::env(EXTRACT_CAP_SCALE) {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no capacitance unit in rockjumper.spef"
+  }
+  set spef [open $::env(STAGE_DIR)/rockjumper_$corner.spef w]
+  puts -nonewline $spef $scaled
+  close $spef
+}

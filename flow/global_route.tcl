@@ -115,9 +115,13 @@ report_slack "after electrical repair"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
   -max_iterations $::env(GRT_MAX_ITERATIONS) -verbose
 
-# as after the tree, scan_en is free for hold repair and output hold is judged one corner at a time
+# As after the tree, scan_en is free for hold repair, and output hold is judged one corner at a time. So are the
+# core_clk and half_clk crossings, since with both corners loaded half_clk takes the slow latency up to its
+# divider at the fast corner too. Run 017 put 2 ns of hold buffers on such a false miss, which broke capture setup.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_ports {out_start out_data[*]}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
+set_false_path -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 
@@ -127,6 +131,8 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congesti
 estimate_parasitics -global_routing
 
 unset_path_exceptions -hold -to [get_ports {out_start out_data[*]}]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
+unset_path_exceptions -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
 report_slack "after timing repair"
 
 # antennas

@@ -107,7 +107,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_ANTENNA_ROUNDS = 3
 export DRT_ANTENNA_MARGIN = 10
 SETTINGS_detail_route = FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN
-SETTINGS_final = FILL_CELLS BONDPAD_MASTER EXTRACT_CUT_OHMS EXTRACT_RULES
+SETTINGS_final = FILL_CELLS BONDPAD_MASTER EXTRACT_CUT_OHMS EXTRACT_RULES EXTRACT_CAP_SCALE
 
 # routed repair
 # the kit's extraction rules and resistance per cut, as the sign-off extracts. The sign-off still read the slow
