@@ -177,7 +177,7 @@ for {set round 0} {$round < 40} {incr round} {
   lassign [[$gate getInst] getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -net [get_nets [[group_net $earliest] getName]] \
-    -buffer_name group_balance -net_name group_balance -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    -buffer_name group_balance -net_name group_balance_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   estimate_parasitics -placement
 }
 set gated_sinks [concat {*}[lmap group {0 1 2} {sinks_below [group_net $group]}]]
@@ -194,7 +194,7 @@ estimate_parasitics -placement
 set ungated [lmap iterm $ungated_clocks {$iterm getName}]
 set ungated_pins [lmap name $ungated {get_pins $name}]
 insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins $ungated_pins \
-  -buffer_name ungated_drive -net_name ungated_drive
+  -buffer_name ungated_drive -net_name ungated_drive_net
 estimate_parasitics -placement
 set step 0.5
 for {set count 0} {$count < 12} {incr count} {
@@ -204,7 +204,7 @@ for {set count 0} {$count < 12} {incr count} {
   }
   set drive [[[sta::sta_to_db_pin [lindex $ungated_pins 0]] getNet] getFirstOutput]
   insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [get_pins [[$drive getInst] getName]/A] \
-    -buffer_name ungated_delay -net_name ungated_delay
+    -buffer_name ungated_delay -net_name ungated_delay_net
   estimate_parasitics -placement
   set step [expr {[mean_latency $ungated] - $mean}]
 }
@@ -221,7 +221,7 @@ for {set buffers 0} {$buffers < 8} {incr buffers} {
   }
   set drive [[[sta::sta_to_db_pin [lindex $ungated_pins 0]] getNet] getFirstOutput]
   insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins [get_pins [[$drive getInst] getName]/A] \
-    -buffer_name ungated_delay -net_name ungated_delay
+    -buffer_name ungated_delay -net_name ungated_delay_net
   estimate_parasitics -placement
   set step [expr {$gap - ($gated_mean - [mean_latency $ungated] + $gated_early - [mean_latency $ungated min])}]
 }
@@ -266,7 +266,7 @@ proc hang {iterm root target} {
   set pin [get_pins [$iterm getName]]
   if {$best_distance > 100} {
     lassign [[[$best getFirstOutput] getInst] getLocation] x y
-    insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $pin -buffer_name tap_drive -net_name tap_drive \
+    insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $pin -buffer_name tap_drive -net_name tap_drive_net \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     estimate_parasitics -placement
   }
@@ -278,7 +278,7 @@ proc hang {iterm root target} {
     if {$target - $arrival < 0.5 * $step} {
       break
     }
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $pin -buffer_name tap_delay -net_name tap_delay
+    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $pin -buffer_name tap_delay -net_name tap_delay_net
     estimate_parasitics -placement
     set step [expr {[latency $pin] - $arrival}]
   }
@@ -322,7 +322,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 foreach pad [get_cells {u_pad_out_start u_pad_out_data_*}] {
   foreach cell $::env(CTS_OUTPUT_DELAY_CELLS) {
     insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $pad]/c2p] \
-      -buffer_name output_delay -net_name output_delay
+      -buffer_name output_delay -net_name output_delay_net
   }
 }
 set_dont_touch [get_cells output_delay*]
