@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # sram clock pins
 # the tree builder would give the SRAMs a shallow macro tree of their own, about 1 ns ahead of the registers, so
-# their clock pins are taken off before the tree and hung on the register tree one level above the leaves
+# their clock pins are taken off before the tree and hung on the register tree after it
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -29,20 +29,20 @@ foreach inst [$block getInsts] {
 }
 
 # half clock divider and test clock muxes
-# on a leaf of the group 2 tree the divider clocked half_clk 1.9 ns after the core registers, and behind the test
-# muxes the link and spi registers were 0.45 ns late and 0.25 ns early against group 0 in the shift mode. The
-# divider's clock pin and the muxes' test inputs are therefore taken off before the tree, and each is later hung
-# on the tree net of its group whose arrival brings its registers to the gated mean.
+# In the shift mode the divider is a scan register of group 2 and must lie within the port skew limit of that group,
+# while in the func mode it leads the half_clk registers by its own delay, the mux's and the half_clk tree's. Its
+# clock pin is therefore taken off before the tree and later hung on the group 2 tree (see below). The muxes' test
+# inputs are taken off as well and hung in a session of the capture mode, where their registers are timed through
+# them.
 set half_mux u_core.u_clock_control.u_half_clk_mux.u_cell
 set divider [[[[sta::sta_to_db_pin [get_pins $half_mux/A0]] getNet] getFirstOutput] getInst]
 set divider_clock [$divider findITerm CLK]
-set divider_root [$divider_clock getNet]
-set divider_gate [[$divider_root getFirstOutput] getInst]
+set divider_gate [[[$divider_clock getNet] getFirstOutput] getInst]
 $divider_clock disconnect
 set test_inputs {}
-foreach mux {link spi half} {
-  set iterm [sta::sta_to_db_pin [get_pins u_core.u_clock_control.u_${mux}_clk_mux.u_cell/A1]]
-  dict set test_inputs $mux [list $iterm [[[$iterm getNet] getFirstOutput] getInst]]
+foreach mux [get_cells u_core.u_clock_control.u_*_clk_mux.u_cell] {
+  set iterm [sta::sta_to_db_pin [get_pins [get_full_name $mux]/A1]]
+  lappend test_inputs $iterm [[[$iterm getNet] getFirstOutput] getInst]
   $iterm disconnect
 }
 
@@ -57,14 +57,41 @@ foreach name [sinks_below $core_root] {
   }
 }
 
-# the divider, its feedback inverter and the half_clk mux move beside the group 2 gate, so that the divider can be
-# clocked from the root of that tree, since a long wire on the root slows the whole group (0.8 ns from the east strip)
+# half_clk registers
+# The divider, its feedback inverter and the half_clk mux move among the half_clk registers, so that the half_clk
+# tree is short. Beside the group 2 gate, 600 um from those registers, the divider had to lead them by 2.4 ns. The
+# half_clk reset synchronizer sat in the clock control, as far from the serializer, and moves beside it too.
 set half_root [[sta::sta_to_db_pin [get_pins $half_mux/X]] getNet]
+set half_registers [lmap name [sinks_below $half_root] {[sta::sta_to_db_pin [get_pins $name]] getInst}]
+set places_x [lsort -integer [lmap inst $half_registers {lindex [$inst getLocation] 0}]]
+set places_y [lsort -integer [lmap inst $half_registers {lindex [$inst getLocation] 1}]]
+set middle_x [lindex $places_x [expr {[llength $places_x] / 2}]]
+set middle_y [lindex $places_y [expr {[llength $places_y] / 2}]]
 set feedback [[[[$divider findITerm D] getNet] getFirstOutput] getInst]
-lassign [$divider_gate getLocation] gate_x gate_y
-foreach inst [list $divider $feedback [[sta::sta_to_db_pin [get_pins $half_mux/X]] getInst]] {
-  $inst setLocation $gate_x $gate_y
+set half_mux_cell [[sta::sta_to_db_pin [get_pins $half_mux/X]] getInst]
+set moved [list $divider $feedback $half_mux_cell]
+foreach inst $half_registers {
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > 200 * [$block getDbUnitsPerMicron]} {
+    lappend moved $inst
+  }
 }
+foreach inst $moved {
+  $inst setLocation $middle_x $middle_y
+}
+detailed_placement
+estimate_parasitics -placement
+
+# the divider's scan path leaves through a buffer, since a long wire on its output slowed half_clk by 1 ns
+set far_loads {}
+foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni [list $feedback $half_mux_cell]} {
+    lappend far_loads [get_pins [$iterm getName]]
+  }
+}
+insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins $far_loads -buffer_name divider_drive \
+  -net_name divider_drive_net -location [list [expr {double($middle_x) / [$block getDbUnitsPerMicron]}] \
+  [expr {double($middle_y) / [$block getDbUnitsPerMicron]}]]
 detailed_placement
 
 # clock tree
@@ -99,49 +126,41 @@ foreach inst $drivers {
   $inst setPlacementStatus PLACED
 }
 
-# nets that feed leaf buffers, below a root
-proc branch_nets {net} {
-  set branches {}
-  set feeds_leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# registers on branch nets
+# The tree builder leaves a few registers on nets that also feed clock buffers, up to 560 um from their driver, and
+# one such clock pin broke the slew limit. Each gets a buffer of the tree's own type beside it, as a leaf would.
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+    dict set register_clocks [$iterm getName] $iterm
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set branch_registers 0
+foreach name $clock_nets {
+  foreach net [tree_nets [$block findNet $name]] {
+    set master ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set master [[[$iterm getInst] getMaster] getName]
+      } elseif {[dict exists $register_clocks [$iterm getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$master eq ""} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      set feeds_leaf 1
-    } elseif {[string match clkbuf_* [$inst getName]]} {
-      lappend branches {*}[branch_nets [[$inst findITerm X] getNet]]
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $master -load_pins [get_pins [$iterm getName]] -buffer_name branch_leaf \
+        -net_name branch_leaf_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr branch_registers
     }
   }
-  if {$feeds_leaf} {
-    lappend branches $net
-  }
-  return $branches
 }
-
-foreach {iterm root} $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  foreach net [branch_nets $root] {
-    if {[load_count $net] >= 8} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "no branch of [$root getName] for [$iterm getName]"
-  }
-  $iterm connect $nearest
-  puts [format "sram clock %s on %s, %.0f um from its driver" [$iterm getName] [$nearest getName] \
-    [expr {double($best) / [$block getDbUnitsPerMicron]}]]
-}
+puts "registers given a leaf of their own: $branch_registers"
 
 detailed_placement
 write_db $::env(STAGE_DIR)/tree.odb
@@ -155,12 +174,41 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# each sram clock pin goes where it reaches the mean latency of its tree's registers
+foreach {iterm root} $sram_clocks {
+  hang $iterm $root [mean_latency [sinks_below $root]]
+}
+
+# late leaves
+# The tree builder leaves some leaf buffers up to 670 um from their parent, and their registers came up to 0.3 ns
+# after the rest of their tree. Each leaf whose registers miss their tree's mean by more than CTS_LEAF_TOLERANCE is
+# hung again where they reach it.
+set register_roots [lmap group {0 1 2} {group_net $group}]
+foreach mux [get_cells u_core.u_clock_control.u_*_clk_mux.u_cell] {
+  lappend register_roots [[sta::sta_to_db_pin [get_pins [get_full_name $mux]/X]] getNet]
+}
+set rehung 0
+foreach root $register_roots {
+  set mean [mean_latency [sinks_below $root]]
+  foreach net [lrange [tree_nets $root] 1 end] {
+    set sinks [sinks_below $net]
+    set leaf [[$net getFirstOutput] getInst]
+    if {[llength $sinks] != [load_count $net] || ![string match clkbuf_* [$leaf getName]]} {
+      continue
+    }
+    if {abs([mean_latency $sinks] - $mean) > $::env(CTS_LEAF_TOLERANCE)} {
+      hang [$leaf findITerm A] $root $mean $sinks
+      incr rehung
+    }
+  }
+}
+puts "leaves hung again: $rehung"
+
 # group balance
 # Each gated net gets a tree of its own, unbalanced against the others, so the earliest group gets a buffer at its
-# root until every group's mean latency lies within the tolerance of the latest and of a floor. Clocked from the
-# root of the group 2 tree, the divider still gave half_clk 4.07 ns at the slow corner, and the link registers behind
-# their test mux reached 4.06 ns in the shift mode, so the floor brings the gated registers up to that latency rather
-# than leave those sets 0.6 ns late.
+# root until every group's mean latency lies within the tolerance of the latest. Group 2, which spans the bank column
+# and the east strip from the gates' place at the south, comes latest by 0.7 ns. The test clocks are hung later, in a
+# session of the capture mode, and reach that latency from the gates' outputs.
 for {set round 0} {$round < 40} {incr round} {
   set means {}
   foreach group {0 1 2} {
@@ -169,7 +217,7 @@ for {set round 0} {$round < 40} {incr round} {
   puts "group mean latency: $means"
   set order [lsort -real -stride 2 -index 1 $means]
   set earliest [lindex $order 0]
-  set latest [expr {max([lindex $order end], $::env(CTS_GATED_LATENCY))}]
+  set latest [lindex $order end]
   if {$latest - [lindex $order 1] < $::env(CTS_GROUP_TOLERANCE)} {
     break
   }
@@ -229,84 +277,17 @@ puts [format "ungated registers %s, %d delay cells and %d buffers" $ungated $cou
 puts [format "ungated mean latency %.3f ns (gated %.3f), early %.3f ns (gated %.3f)" \
   [mean_latency $ungated] $gated_mean [mean_latency $ungated min] $gated_early]
 
-# taps
-# A pin goes on the tree net below its gate whose arrival, plus 0.05 ns for every 100 um to the pin, lies nearest the
-# target. The root is the gate's own output, ahead of the balance buffers.
-proc gate_net {gate} {
-  return [[$gate findITerm GCLK] getNet]
-}
-
-proc hang {iterm root target} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
-  set best ""
-  foreach net [tree_nets $root] {
-    if {[load_count $net] >= 8} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set arrival [latency [get_pins [$driver getName]]]
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival + 0.0005 * $distance - $target) + 0.0001 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-      set best_distance $distance
-    }
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $best
-  estimate_parasitics -placement
-
-  # a buffer at the tap drives a long wire, which would otherwise slow the net's other sinks
-  set pin [get_pins [$iterm getName]]
-  if {$best_distance > 100} {
-    lassign [[[$best getFirstOutput] getInst] getLocation] x y
-    insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $pin -buffer_name tap_drive -net_name tap_drive_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    estimate_parasitics -placement
-  }
-
-  # delay cells make up a tap that comes too early, each about 0.5 ns at the slow corner
-  set step 0.5
-  for {set count 0} {$count < 8} {incr count} {
-    set arrival [latency $pin]
-    if {$target - $arrival < 0.5 * $step} {
-      break
-    }
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $pin -buffer_name tap_delay -net_name tap_delay_net
-    estimate_parasitics -placement
-    set step [expr {[latency $pin] - $arrival}]
-  }
-  puts [format "%s on %s, %.3f ns at the tap, %.3f ns at the pin for %.3f ns, %.0f um away, %d delay cells" \
-    [$iterm getName] [$best getName] $best_arrival [latency $pin] $target $best_distance $count]
-}
-
-# the delay from the divider's clock pin to the half_clk registers is measured with the divider on the root of its
-# group tree
+# half clock divider
+# The delay from the divider's clock pin to the half_clk registers is measured on the group 2 net nearest the
+# divider. The divider leads the gated registers by that delay, but by no more than CTS_DIVIDER_LEAD, and
+# half_clk comes later than core_clk by whatever remains.
 set half_sinks [sinks_below $half_root]
-$divider_clock connect [gate_net $divider_gate]
+set divider_root [gate_net $divider_gate]
+$divider_clock connect [nearest_net $divider_clock [lrange [tree_nets $divider_root] 1 end]]
 estimate_parasitics -placement
 set offset [expr {[mean_latency $half_sinks] - [latency [get_pins [$divider_clock getName]]]}]
-hang $divider_clock [gate_net $divider_gate] [expr {$gated_mean - $offset}]
-puts [format "half_clk mean latency %.3f ns" [mean_latency $half_sinks]]
-
-# in test mode a mux's registers follow its test input as they follow the functional input in the func mode
-dict for {mux entry} $test_inputs {
-  lassign $entry iterm gate
-  set root [gate_net $gate]
-  set cell u_core.u_clock_control.u_${mux}_clk_mux.u_cell
-  set sinks [sinks_below [[sta::sta_to_db_pin [get_pins $cell/X]] getNet]]
-  set reference [latency [get_pins $cell/A0]]
-  if {$reference eq ""} {
-    set reference [latency [get_pins $cell/X]]
-  }
-  hang $iterm $root [expr {$gated_mean - ([mean_latency $sinks] - $reference)}]
-}
+hang $divider_clock $divider_root [expr {$gated_mean - min($offset, $::env(CTS_DIVIDER_LEAD))}]
+puts [format "half_clk mean latency %.3f ns, %.3f ns from the divider's clock pin" [mean_latency $half_sinks] $offset]
 
 detailed_placement
 estimate_parasitics -placement
@@ -349,16 +330,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
+
+# the test clock inputs wait on their gates' outputs for the first session of the capture mode
+foreach {iterm gate} $test_inputs {
+  $iterm connect [gate_net $gate]
+}
 write_stage
 
-# half_clk crossings
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $::env(STAGE_DIR)/crossings.log \
-  $::env(FLOW_DIR)/cts_crossings.tcl >@ stdout 2>@ stderr
-
-# test-mode hold, one mode and corner a session
-foreach mode {shift capture} {
-  foreach corner {fast slow} {
-    exec env MODE=$mode CORNER=$corner openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-      -log $::env(STAGE_DIR)/hold_${mode}_$corner.log $::env(FLOW_DIR)/cts_test_modes.tcl >@ stdout 2>@ stderr
-  }
+# test clock taps, then the half_clk crossings, then hold in the test modes, one mode and corner a session
+proc session {log script args} {
+  exec env {*}$args openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $::env(STAGE_DIR)/$log \
+    $::env(FLOW_DIR)/$script >@ stdout 2>@ stderr
+}
+session hold_capture_slow.log cts_test_modes.tcl MODE=capture CORNER=slow TEST_CLOCK_TAPS=1
+foreach corner {fast slow} {
+  session crossings_$corner.log cts_crossings.tcl CORNER=$corner
+}
+foreach {mode corner} {shift fast shift slow capture fast} {
+  session hold_${mode}_$corner.log cts_test_modes.tcl MODE=$mode CORNER=$corner
 }

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 read_db $::env(STAGE_DIR)/rockjumper.odb
-read_corner fast
+read_corner $::env(CORNER)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -9,8 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
-# hold with the fast corner alone
-# everything else was repaired with both corners, so this repair meets the crossings between core_clk and half_clk
+# hold at one corner
+# Everything else was repaired with both corners, so this repair meets the crossings between core_clk and half_clk.
+# It runs at each corner, since half_clk comes up to 0.9 ns after core_clk at the slow corner.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
