@@ -27,13 +27,16 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     fail "no parasitics $::env(SPEF)"
   }
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTING)] && $::env(GLOBAL_ROUTING) ne ""} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
 
 # a built tree
-# before the tree every group net drives thousands of clock pins, and the fanout limit of 8 holds on clock nets too
+# Before the tree every group net drives thousands of clock pins, and the fanout limit of 8 holds on clock nets too.
+# Antenna diodes, which global routing adds beside the SRAM pins, do not count.
 set block [ord::get_db_block]
 set clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -47,7 +50,13 @@ if {![dict size $clock_nets]} {
 }
 set overloaded 0
 dict for {name net} $clock_nets {
-  set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    }
+  }
+  set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 - $diodes}]
   if {$sinks > 8} {
     puts [format "clock net %s drives %d pins" $name $sinks]
     incr overloaded
@@ -130,6 +139,7 @@ proc arrivals {pin edge} {
 }
 
 set sets [dict create]
+set trees [dict create]
 set unclocked 0
 foreach pin $sinks {
   set edge [active_edge $pin]
@@ -143,8 +153,10 @@ foreach pin $sinks {
   if {![dict size $found]} {
     incr unclocked
   }
+  set tree [tree_root [sta::sta_to_db_pin $pin]]
   dict for {clock value} $found {
     dict lappend sets $clock [list $value [get_full_name $pin]]
+    dict lappend trees [list $clock $tree] $value
   }
 }
 if {![dict size $sets]} {
@@ -171,6 +183,26 @@ dict for {clock entries} $sets {
     }
   }
 }
+
+# insertion delay of each tree, named by the first cell above its sinks that is no buffer, inverter or delay cell
+puts [format "\n%-16s %-52s %6s %9s %9s %9s %9s" clock tree sinks earliest mean latest spread]
+foreach key [lsort [dict keys $trees]] {
+  set values [lsort -real [dict get $trees $key]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%-16s %-52s %6d %9.3f %9.3f %9.3f %9.3f" {*}$key [llength $values] [lindex $values 0] $mean \
+    [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+# clock pin slew, for comparison with the limit at the typical corner
+set worst_slew 0.0
+foreach pin $sinks {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "\nworst clock pin slew %.0f ps at %s" [expr {$worst_slew * 1e3}] $worst_pin]
 
 if {$failed} {
   fail "$failed clocks spread more than $limit ns"

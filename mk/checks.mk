@@ -4,6 +4,8 @@ SKEW_MODES ?= func capture shift
 SKEW_CORNERS ?= slow fast
 SPEF_SLOW ?=
 SPEF_FAST ?=
+# set to 1 for a database that holds its global routes
+GLOBAL_ROUTING ?=
 
 .PHONY: check-skew check-hold-share
 
@@ -15,7 +17,7 @@ check-skew:
 	  for corner in $(SKEW_CORNERS); do \
 	    case $$corner in slow) spef="$(SPEF_SLOW)";; fast) spef="$(SPEF_FAST)";; esac; \
 	    log=$(CHECK_DIR)/skew_$${mode}_$$corner.log; \
-	    CHECK_DB=$(CHECK_DB) MODE=$$mode CORNER=$$corner SPEF=$$spef \
+	    CHECK_DB=$(CHECK_DB) MODE=$$mode CORNER=$$corner SPEF=$$spef GLOBAL_ROUTING=$(GLOBAL_ROUTING) \
 	      $(OPENROAD) -log $$log flow/check_skew.tcl > /dev/null 2>&1 || failed=1; \
 	    grep -v -E "^(\[|$$)" $$log || true; \
 	    grep -q "^PASS" $$log || { failed=1; \
