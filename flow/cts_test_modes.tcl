@@ -39,7 +39,7 @@ if {[info exists ::env(TEST_CLOCK_TAPS)]} {
 # scan_en may change right after a core edge at the pin, ahead of the tree's latency, so the paths into the scan
 # enables need delay that the func repair, with scan_en held, never sees
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TEST_HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose

@@ -76,15 +76,18 @@ export CTS_TAP_BUFFER = sg13g2_buf_16
 export CTS_TAP_SPAN = 300
 # in the shift mode the half_clk divider is a scan register of group 2, held to 3% of the shift period (0.65 ns)
 # from that group's mean by the port skew limit (ns)
-export CTS_DIVIDER_LEAD = 0.5
+export CTS_DIVIDER_LEAD = 0.45
 export CTS_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CTS_OUTPUT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.03
+# test-mode hold is repaired after the tree alone, since global route repairs the func mode, and routing took 0.05 ns
+# from the synchronizer inputs behind the link test clock (ns)
+export TEST_HOLD_SLACK_MARGIN = 0.1
 SETTINGS_cts = DONT_USE_CELLS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_APPLY_NDR \
   CTS_GROUP_BUFFER CTS_GROUP_TOLERANCE CTS_LEAF_TOLERANCE CTS_TAP_BUFFER CTS_TAP_SPAN CTS_DIVIDER_LEAD CTS_DELAY_CELL \
   CTS_OUTPUT_DELAY_CELLS \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TEST_HOLD_SLACK_MARGIN
 
 # global route
 # Metal2 and Metal3 are held back for the detailed router's pin access
