@@ -4,7 +4,7 @@ read_db $::env(STAGE_DIR)/rockjumper.odb
 read_corner $::env(CORNER)
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal Metal2-Metal5

@@ -112,6 +112,9 @@ estimate_parasitics -global_routing
 report_slack "after electrical repair"
 
 # timing repair
+# With both corners loaded out_clk mixes their latencies, and the output ports read -0.55 ns where the slow corner
+# alone gives +4.4 ns, so their setup is judged one corner at a time after this stage.
+set_false_path -setup -to [get_ports {out_start out_data[*]}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
   -max_iterations $::env(GRT_MAX_ITERATIONS) -verbose
 
@@ -130,6 +133,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_timing.rpt
 estimate_parasitics -global_routing
 
+unset_path_exceptions -setup -to [get_ports {out_start out_data[*]}]
 unset_path_exceptions -hold -to [get_ports {out_start out_data[*]}]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
 unset_path_exceptions -hold -from [get_clocks half_clk] -to [get_clocks core_clk]

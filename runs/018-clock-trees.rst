@@ -1,7 +1,10 @@
-Run 017: clock trees for skew in every mode
+Run 018: clock trees for skew in every mode
 ===========================================
 
-Run 017 rebuilds the clock trees (``make cts THREADS=8`` on three cores) on run 016's placement and
+The trees of this run were built and timed with the platform's layer RC, before the fit of run 017;
+run 019 repeats them with the fitted values.
+
+Run 018 rebuilds the clock trees (``make cts THREADS=8`` on three cores) on run 016's placement and
 takes them through global route (``make global_route THREADS=8``). The stages from synthesis to
 placement are run 016's, copied with their keys. Their key had moved with the 8 pF load on spi_miso
 (ffd4257), which does not change the placement, so they were held with ``make -o``. The tree stage
@@ -109,7 +112,7 @@ Skew (spread of the clock pin arrivals, ns) from ``make check-skew``, per clock,
 in the func mode, for the whole core in the capture mode and per group in the shift mode:
 
 ======================  ===========  ===========  =============  =============
-mode, corner            016, tree    017, tree    016, g. route  017, g. route
+mode, corner            016, tree    018, tree    016, g. route  018, g. route
 ======================  ===========  ===========  =============  =============
 func slow, core_clk     0.510        0.250        \-             0.287
 func slow, link_clk     0.408        0.208        \-             0.162
@@ -149,7 +152,7 @@ Stage figures, each corner in a session of its own, and the divider's lead on gr
 shift mode (the sign-off's port skew, at most 0.65 ns):
 
 =============================  ===================  ===================
-figure                         run 016              run 017
+figure                         run 016              run 018
 =============================  ===================  ===================
 tree: setup, hold slow         +0.228, +0.030 ns    +0.231, +0.029 ns
 tree: setup, hold fast         +2.014, -0.041 ns    +2.067, +0.022 ns
