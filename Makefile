@@ -133,17 +133,19 @@ final: $(BUILD)/final/rockjumper.odb
 gds: $(BUILD)/final/rockjumper.gds
 
 INPUTS_detail_route = $(BUILD)/global_route/key flow/common.tcl flow/detail_route.tcl
-INPUTS_eco = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/eco.tcl $(SDC_FILES)
-SETTINGS_eco = DONT_USE_CELLS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-  EXTRACT_CUT_OHMS EXTRACT_RULES EXTRACT_CAP_SCALE FILL_CELLS SDC
-INPUTS_final = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
+INPUTS_eco = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/eco.tcl flow/corner_report.tcl \
+  $(SDC_FILES) $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc)
+SETTINGS_eco = DONT_USE_CELLS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_ITERATIONS EXTRACT_CUT_OHMS EXTRACT_RULES \
+  EXTRACT_CAP_SCALE ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_LIMIT \
+  ECO_DELAY_SETUP_SLACK ECO_SLEW_BUFFER FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN SDC
+INPUTS_final = $(BUILD)/eco/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
   $(SDC_FILES)
 INPUTS_gds = $(BUILD)/final/key flow/stream.py flow/fill.py
 SETTINGS_final += SDC
 SETTINGS_gds = DESIGN MACROS BONDPAD_MASTER
 $(BUILD)/detail_route/key: $(BUILD)/global_route/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key
-$(BUILD)/final/key: $(BUILD)/detail_route/key
+$(BUILD)/final/key: $(BUILD)/eco/key
 $(BUILD)/gds/key: $(BUILD)/final/key
 
 $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/global_route/rockjumper.odb
@@ -151,15 +153,38 @@ $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/globa
 	  flow/detail_route.tcl
 	grep "^Total wire length =" $(@D)/detail_route.log | tail -1 >> $(@D)/detail_route.rpt
 
-# The last setup, hold and slew misses are to be repaired on the routed database, with the sign-off's
-# extraction. The stage does not yet finish (DRT-1010 on rerouted nets, run 016), so final reads the
-# detailed route.
+# The routed database is repaired in one round a mode, each on a fresh extraction, and the nets that the
+# rounds touched are then routed in one detailed route. Each mode and corner is timed in a session of its own.
+eco_step = ECO_STEP=$(1) STAGE_DIR=$(@D) INPUT_DB=$(2) OUTPUT_DB=$(@D)/round.odb SPEF_PREFIX=$(@D)/$(3) \
+  $(OPENROAD) -log $(@D)/$(4).log flow/eco.tcl
 $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper.odb
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
-	$(call check_constraints,$(@D)/eco.log)
+	cp $(BUILD)/detail_route/rockjumper.odb $(@D)/round.odb
+	rm -f $(@D)/eco.rpt
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  for mode in $(ECO_MODES); do \
+	    $(call eco_step,extract,$(@D)/round.odb,round,extract_$${mode}_$$round); \
+	    SDC=constraints/$$mode.sdc MODE=$$mode \
+	      $(call eco_step,repair,$(@D)/round.odb,round,repair_$${mode}_$$round); \
+	    $(call check_constraints,$(@D)/repair_$${mode}_$$round.log); \
+	  done; \
+	  $(call eco_step,route,$(@D)/round.odb,round,route_$$round); \
+	  sed "s/^/round $$round /" $(@D)/route.rpt >> $(@D)/eco.rpt; \
+	  cp $@ $(@D)/round.odb; \
+	done
+	$(call eco_step,extract,$@,rockjumper,extract)
+	for mode in $(ECO_MODES); do \
+	  mkdir -p $(@D)/$$mode; \
+	  for corner in slow fast; do \
+	    STAGE_DIR=$(@D)/$$mode INPUT_DB=$@ CORNER=$$corner SDC=constraints/$$mode.sdc \
+	      PARASITICS=$(@D)/rockjumper_$$corner.spef $(OPENROAD) -log $(@D)/$$mode/timing_$$corner.log \
+	      flow/corner_report.tcl; \
+	    sed "s/^/$$mode /" $(@D)/$$mode/timing_$$corner.rpt >> $(@D)/eco.rpt; \
+	  done; \
+	done
+	cat $(@D)/eco.rpt
 
-$(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/detail_route/rockjumper.odb
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/detail_route/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+$(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/eco/rockjumper.odb
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(call check_constraints,$(@D)/final.log)
 	$(call corner_reports,$(@D)/rockjumper_$$corner.spef)
 

@@ -1,15 +1,21 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 read_db $::env(INPUT_DB)
-define_corners slow fast
-read_corner slow 1
-read_corner fast 1
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal Metal2-Metal5
 set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+
+# nets named as an instance are renamed as in the final stage, since the SPEF would name both alike
+proc rename_nets {} {
+  global block
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}
 
 proc report_slack {label} {
   puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
@@ -17,110 +23,285 @@ proc report_slack {label} {
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 }
 
-# parasitics of the routed wires
-# the kit's rules and cut resistances, which the platform's set lowers by a factor of ten on the vias
-foreach {layer ohms} $::env(EXTRACT_CUT_OHMS) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $::env(STAGE_DIR)/routed.spef
-
-# the slow corner takes the maximum capacitance and the fast one the minimum, by a factor on the unit
-set spef [open $::env(STAGE_DIR)/routed.spef]
-set text [read $spef]
-close $spef
-foreach {corner scale} $::env(EXTRACT_CAP_SCALE) {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-    error "no capacitance unit in routed.spef"
+# Extraction runs in a session of its own and writes no database. It reorders every wire, and the detailed
+# router then reads a turn whose next point carries an extension as one diagonal segment (DRT-1010).
+if {$step eq "extract"} {
+  puts "nets renamed apart from instances: [rename_nets]"
+  foreach {layer ohms} $::env(EXTRACT_CUT_OHMS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  set spef [open $::env(STAGE_DIR)/routed_$corner.spef w]
-  puts -nonewline $spef $scaled
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  write_spef $::env(SPEF_PREFIX).spef
+
+  # the slow corner takes the maximum capacitance and the fast one the minimum, by a factor on the unit
+  set spef [open $::env(SPEF_PREFIX).spef]
+  set text [read $spef]
   close $spef
-  read_spef -corner $corner $::env(STAGE_DIR)/routed_$corner.spef
+  foreach {corner scale} $::env(EXTRACT_CAP_SCALE) {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit in $::env(SPEF_PREFIX).spef"
+    }
+    set spef [open $::env(SPEF_PREFIX)_$corner.spef w]
+    puts -nonewline $spef $scaled
+    close $spef
+  }
+  exit
 }
 
-# as after the tree, output hold and the half_clk crossings are judged one corner at a time
-set_false_path -hold -to [get_ports {out_start out_data[*]}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
-set_false_path -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
-report_slack "routed"
+# repair round of one mode
+if {$step eq "repair"} {
+  puts "nets renamed apart from instances: [rename_nets]"
+  define_corners slow fast
+  read_corner slow 1
+  read_corner fast 1
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal Metal2-Metal5
+  remove_fillers
 
-# cells and connections before the repair
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set location [dict create]
-foreach inst [$block getInsts] {
-  dict set location [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [pins_of $net]
-  }
-}
+  # The incremental router reports a little overflow near the SRAM edges once the round's cells are in,
+  # which the detailed router clears.
+  global_route -start_incremental -allow_congestion
 
-# repair on the routed database
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(GRT_MAX_ITERATIONS)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
+  # Global-route estimates stand in where the extraction has nothing: on nets that an earlier round left
+  # without wires, and on every net that this round changes. Without them the repair sees such nets bare,
+  # and placement estimates miss the detours around the SRAMs. They come after the last edit ahead of the
+  # repair, or the repair stops with EST-0104.
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+  }
 
-# The wires of every net on a new, resized or moved cell are routed again, and so are those of every net
-# whose pins changed, as where a removed buffer joined two nets.
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  # With both corners loaded out_clk mixes their latencies, the output ports read setup misses that neither
+  # corner has alone, and repair_timing stops with a crash on them (run 019), so their setup is judged one
+  # corner at a time after the route.
+  if {$::env(MODE) in {func capture}} {
+    set_false_path -setup -to [get_ports {out_start out_data[*]}]
   }
-  if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [pins_of $net]} {
-    dict set touched [$net getName] $net
+
+  # as after the tree, output hold and the half_clk crossings are judged one corner at a time
+  if {$::env(MODE) eq "func"} {
+    set_false_path -hold -to [get_ports {out_start out_data[*]}]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
+    set_false_path -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
   }
-}
-foreach inst [$block getInsts] {
-  set now [list [$inst getMaster] {*}[$inst getLocation]]
-  if {[dict exists $location [$inst getName]] && [dict get $location [$inst getName]] eq $now} {
-    continue
+  report_slack "$::env(MODE) before"
+
+  # cells and connections before the round
+  proc pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
   }
-  foreach iterm [$inst getITerms] {
+  set location [dict create]
+  foreach inst [$block getInsts] {
+    dict set location [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [pins_of $net]
+    }
+  }
+
+  # The antenna diodes count as loads here but not at sign-off, so a net over the fanout limit through its
+  # diodes alone is kept out of repair_design, which would split it for nothing.
+  set diode_nets {}
+  foreach net [$block getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} {
+          incr diodes
+        }
+      }
+    }
+    if {$loads > 8 && $loads - $diodes <= 8 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend diode_nets $net
+    }
+  }
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  foreach net $diode_nets {
+    $net setDoNotTouch 0
+  }
+  puts "nets over the fanout limit through diodes alone: [llength $diode_nets]"
+
+  # With both corners in one session, a generated shift clock takes the slow corner's latency up to its
+  # gate at the fast corner too, which reads shift setup 0.3 ns short of a session of one corner. Shift
+  # takes hold repair only, and its setup is judged one corner at a time after the route.
+  if {$::env(MODE) ne "shift"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -max_iterations $::env(GRT_MAX_ITERATIONS)
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # leftover hold endpoints
+  # a few that repair_timing leaves get a delay cell in front, where setup has room for it
+  set margin [expr {$::env(ECO_HOLD_MARGIN) - 1e-6}]
+  set leftover [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  puts "hold endpoints left: [llength $leftover]"
+  if {[llength $leftover] <= $::env(ECO_DELAY_LIMIT)} {
+    foreach end $leftover {
+      set pin [$end pin]
+      set setup [get_property $pin slack_max]
+      if {[$pin is_top_level_port] || $setup eq "" || $setup < $::env(ECO_DELAY_SETUP_SLACK)} {
+        puts "no delay cell at [get_full_name $pin]: setup slack $setup"
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin -buffer_name hold_delay \
+        -net_name hold_delay_net
+      puts "delay cell at [get_full_name $pin], setup slack $setup ns"
+    }
+  }
+
+  # slew misses on long routes
+  # A net routed far around an SRAM reads short to repair_design, which estimates wires from the cells'
+  # places, so a buffer at its driver takes the routed load instead.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slew_nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $inst/[string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad]
+        || [sta::is_clock [get_pins [$driver getName]]]} {
+      continue
+    }
+    dict set slew_nets [$net getName] $driver
+  }
+  dict for {name driver} $slew_nets {
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $name] -buffer_name slew_buffer \
+      -net_name slew_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  puts "slew buffers at drivers: [dict size $slew_nets]"
+
+  # Cells that the round left alone are locked while the new and resized ones are legalized, so that no
+  # neighbour moves and loses its wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $location $name]
+        && [dict get $location $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # The wires of every net on a new, resized or moved cell are routed again, and so are those of every net
+  # whose pins changed, as where a removed buffer joined two nets.
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [pins_of $net]} {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $location $name] && [dict get $location $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  report_slack "$::env(MODE) after"
+  puts "$::env(MODE): cells new, resized or moved $moved, nets routed again [dict size $touched]"
+  write_db $::env(OUTPUT_DB).tmp
+  file rename -force $::env(OUTPUT_DB).tmp $::env(OUTPUT_DB)
+  exit
 }
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental
 
-detailed_route -verbose 1 -output_drc $::env(STAGE_DIR)/drc.rpt
-filler_placement -prefix FILLER_ $::env(FILL_CELLS)
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
+# detailed route of the repaired nets
+if {$step ne "route"} {
+  error "unknown step $step"
+}
+set_routing_layers -signal Metal2-Metal5
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
   }
 }
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
+if {$unguided > 0} {
+  error "$unguided unrouted nets without a global route"
 }
-check_placement -verbose
+
+proc place_fill {} {
+  filler_placement -prefix FILLER_ $::env(FILL_CELLS)
+
+  # global_connect leaves out cells marked dont_touch, such as the output delay cells
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  check_placement -verbose
+}
+
+place_fill
+set options [list -verbose 1 -output_drc $::env(STAGE_DIR)/drc.rpt]
+detailed_route {*}$options
+
+# antenna repair
+# diodes need free sites, so the fillers make room for each round and come back before the router runs again
+for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
+  set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna_$round.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(DRT_ANTENNA_MARGIN)
+  place_fill
+  detailed_route {*}$options
+}
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 
 # reports
@@ -130,11 +311,16 @@ if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
 }
-set report [open $::env(STAGE_DIR)/eco.rpt w]
-puts $report "nets routed again [dict size $touched]"
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    incr fillers
+  }
+}
+set report [open $::env(STAGE_DIR)/route.rpt w]
 puts $report "router DRC markers $markers"
 puts $report "antenna violations $antennas"
+puts $report "filler cells $fillers"
 close $report
-puts [exec cat $::env(STAGE_DIR)/eco.rpt]
-
+puts [exec cat $::env(STAGE_DIR)/route.rpt]
 write_stage

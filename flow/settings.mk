@@ -116,10 +116,22 @@ SETTINGS_detail_route = FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_M
 SETTINGS_final = FILL_CELLS BONDPAD_MASTER EXTRACT_CUT_OHMS EXTRACT_RULES EXTRACT_CAP_SCALE
 
 # routed repair
-# the kit's extraction rules and resistance per cut, as the sign-off extracts. The sign-off still read the slow
-# corner 0.37 ns worse than this extraction on the worst path of the first full run, so setup is repaired to 0.45 ns
+# The kit's extraction rules and resistance per cut, with the capacitance scaled at each corner, as the
+# sign-off extracts. On run 016's final database this extraction equals the sign-off's, and the flow's
+# Liberty views read every worst slack 0.02 to 0.14 ns below the sign-off's, so the repair needs no margin
+# of its own.
 export EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export EXTRACT_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
-export ECO_SETUP_MARGIN = 0.45
-export ECO_HOLD_MARGIN = 0.05
+export ECO_MODES = func capture shift
+# the route of a round moves some paths (run 016's database: +0.022 ns after the repair, -0.597 ns routed), so a
+# second round repairs what the first route left
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.0
+# a mode's last few hold endpoints get a delay cell (0.6 ns at the slow corner) where setup has room
+export ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
+export ECO_DELAY_LIMIT = 20
+export ECO_DELAY_SETUP_SLACK = 1.0
+# drives a net whose routed length leaves its own driver over the slew limit
+export ECO_SLEW_BUFFER = sg13g2_buf_4
