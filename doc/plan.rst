@@ -801,6 +801,129 @@ port and the scan outputs drive a 10 pF board load, above the output pads' Liber
 2.1 pF but within their tables, which reach 15 pF. spi_miso drives 8 pF, since the tri-state pad's
 tables end at 10 pF including its bond pad (design review R15).
 
+Timing exceptions
+-----------------
+
+Every exception of the three modes is listed below. A path exception's count is the number of
+endpoints that its -from, -to and -through select, counted by OpenSTA on run 016's final database
+with the mode's case analysis and no false or multicycle path applied. A case analysis counts the
+pins that lose their constant value without it, and a disabled arc the register clock pins behind
+its mux. The setup and hold commands of one pair select the same endpoints and are given in one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 10 33 22
+
+   * - mode
+     - exception
+     - count
+     - reason
+     - held by
+   * - func
+     - case analysis 0 on the test-mode register's Q
+     - 87
+     - the functional mode, in which the clock muxes pass link_clk, spi_clk and the divider and every
+       group gate is open
+     - mode definition
+   * - func
+     - case analysis 0 on scan_en
+     - 14
+     - as above
+     - mode definition
+   * - func
+     - disabled arc A1 to X of the link_clk and spi_clk test muxes
+     - 237, 50
+     - the mux arcs carry no select condition, so the group clock would pass beside link_clk and
+       spi_clk
+     - the case analysis above, which holds each mux select at 0
+   * - func
+     - max delay 7.0 ns from rst_n, no hold check
+     - 38
+     - rst_n is asynchronous and released through a synchronizer in each domain
+     - crossings check
+   * - func
+     - max delay 5.0 ns from link_clk to core_clk and back, no hold check
+     - 77, 47
+     - FIFO pointers and link counters cross in Gray code through two-flop synchronizers, so only
+       their skew is bounded
+     - crossings check
+   * - func
+     - max delay 5.0 ns from spi_clk to core_clk and back, no hold check
+     - 75, 13
+     - requests cross as toggles through synchronizers, and address, data and read value are held
+     - crossings check
+   * - func
+     - setup false path from scan_in
+     - 6
+     - scan_in reaches only SCD pins, which scan_en at 0 deselects
+     - SCE constant 0 on all 7,850 scan flops, bench test=scan
+   * - capture
+     - case analysis 1 on the test-mode register's Q
+     - 10,508
+     - the capture mode, with every register at core speed
+     - mode definition
+   * - capture
+     - case analysis 0 on scan_en
+     - 10,731
+     - as above
+     - mode definition
+   * - capture
+     - case analysis 1 on rst_n
+     - 10,490
+     - no capture pattern resets a register, so the reset tree is timed in func only
+     - tester rule
+   * - capture
+     - multicycle 2 (setup) and 2 (hold) from the functional inputs
+     - 22
+     - inputs are applied before the launch pulse and held through the capture pulse
+     - tester rule
+   * - capture
+     - false path to the functional outputs
+     - 19
+     - not strobed between the launch and capture pulses
+     - tester rule
+   * - capture
+     - setup false path from scan_in
+     - 6
+     - as in func
+     - SCE constant 0 on all 7,850 scan flops
+   * - capture
+     - setup false path to scan_out
+     - 6
+     - scan_out is strobed only after the capture pulses, in shift timing
+     - tester rule
+   * - shift
+     - case analysis 1 on the test-mode register's Q
+     - 10,508
+     - the shift mode, with scan_en free so that the shift paths are timed
+     - mode definition
+   * - shift
+     - case analysis 1 on rst_n
+     - 10,490
+     - the tester keeps rst_n high while shifting
+     - tester rule
+   * - shift
+     - multicycle 3 (setup) and 2 (hold) from scan_en, by the launching clock
+     - 7,855
+     - core_clk is held low for two core periods around each scan_en change
+     - tester rule
+   * - shift
+     - multicycle 2 (setup) and 2 (hold) from the functional inputs, by the launching clock
+     - 22
+     - inputs are held through a shift step and reach only D pins that scan_en deselects
+     - tester rule
+   * - shift
+     - false path to the functional outputs
+     - 19
+     - only scan_out is strobed while shifting
+     - tester rule
+
+The path exceptions select 16,354 endpoints in all, counting each command of a pair, which is the
+figure that sign-off records. Every false and multicycle path of the table is needed, since its
+endpoints fail setup without it (scan_en by up to 10.1 ns, the functional ports by up to 16.5 ns,
+scan_in by 5.6 ns). The tester rules are those of the test mode section, and the testbenches follow
+them in their stimulus (test=scan and the chain flush).
+
 Power and IR budget
 -------------------
 
