@@ -50,20 +50,52 @@ for polygon in seal.each():
 inside = inside.sized(-um(3.0))
 transistors = shapes((26, 0))
 
+# The routed channels of the core leave too little room for squares on a fixed grid. There the free
+# space itself becomes the fill, cut on a 5 um grid and trimmed to the 1 um minimum width. A wider cut
+# keeps Metal3 under the 60% global limit. SRAMs and pad cells, the instances over 10 um tall, get none.
+def gap_fill(region, number, cut):
+    opening = um(0.5)
+    pitch = um(5.0)
+    bounds = region.bbox()
+    cuts = pya.Region()
+    for x in range(bounds.left // pitch, bounds.right // pitch + 1):
+        cuts.insert(pya.Box(x * pitch, bounds.bottom, x * pitch + um(cut), bounds.top))
+    for y in range(bounds.bottom // pitch, bounds.top // pitch + 1):
+        cuts.insert(pya.Box(bounds.left, y * pitch, bounds.right, y * pitch + um(cut)))
+
+    pieces = region.sized(-opening, -opening, 5).sized(opening, opening, 5) & region
+    pieces -= cuts
+    pieces = pieces.sized(-opening, -opening, 5).sized(opening, opening, 5) & pieces
+    pieces -= pieces.interacting(pieces.width_check(um(1.0)).polygons(1))
+    pieces -= pieces.interacting(pieces.space_check(um(0.43)).polygons(1))
+    if not pieces.width_check(um(1.0)).is_empty() or not pieces.space_check(um(0.43)).is_empty():
+        raise RuntimeError(f"gap fill on layer {number} breaks its own width or space")
+    top.shapes(layout.layer(number, 22)).insert(pieces)
+
+
+blocks = pya.Region()
+for instance in top.each_inst():
+    if instance.bbox().height() > um(10.0) and not instance.cell.name.startswith("sealring"):
+        blocks.insert(instance.bbox())
+core = inside - blocks
+
 # back-end fill
 # squares keep 0.45 um from drawn metal and from each other (the rules ask 0.42), and the upper layers get a
-# sparser pattern so that they stay under the 60% density limit; the small squares are tried at four offsets
-# so that they also reach into the gaps between routed wires, where the windows of the core need them
-metals = {8: (3.5, 5.0), 10: (4.0, 5.0), 30: (4.0, 6.0), 50: (4.0, 6.0), 67: (4.0, 6.0)}
-for number, (size, pitch) in metals.items():
+# sparser pattern so that they stay under the 60% density limit; each entry gives the square, its pitch and the
+# gap fill's cut, or None where 1 um squares at four offsets fill the gaps
+metals = {8: (3.5, 5.0, None), 10: (4.0, 5.0, 0.43), 30: (4.0, 6.0, 1.2), 50: (4.0, 6.0, None), 67: (4.0, 6.0, None)}
+for number, (size, pitch, cut) in metals.items():
     start = time.time()
-    keepout = shapes((number, 0), (number, 2)).sized(um(0.45))
-    keepout += shapes((number, 23), (number, 24), (160, 0)) + transistors.sized(um(1.0))
-    region = inside - keepout
+    metal = shapes((number, 0), (number, 2))
+    blocked = shapes((number, 23), (number, 24), (160, 0)) + transistors.sized(um(1.0))
+    region = inside - blocked - metal.sized(um(0.45))
     remaining = fill(region, f"fill_metal_{number}", [((number, 22), (0, 0, size, size))], pitch, pitch)
-    for offset_x, offset_y in ((0, 0), (0.7, 0), (0, 0.7), (0.7, 0.7)):
-        remaining = fill(remaining, f"fill_metal_{number}_small", [((number, 22), (0, 0, 1.0, 1.0))], 1.45, 1.45,
-                         offset_x, offset_y)
+    if cut is None:
+        for offset_x, offset_y in ((0, 0), (0.7, 0), (0, 0.7), (0.7, 0.7)):
+            remaining = fill(remaining, f"fill_metal_{number}_small", [((number, 22), (0, 0, 1.0, 1.0))], 1.45, 1.45,
+                             offset_x, offset_y)
+    else:
+        gap_fill(core - blocked - (metal + shapes((number, 22))).sized(um(0.43)), number, cut)
     print(f"layer {number}: density {density(number):.1f}%, {time.time() - start:.0f} s")
 
 for number in (126, 134):
