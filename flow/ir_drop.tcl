@@ -55,45 +55,29 @@ puts "resistances: [lmap name {Metal1 Via1 Metal5 TopVia1 TopMetal1 TopVia2 TopM
 }]"
 
 # feed points
-# Each net is fed where its wires land on a pad's supply pin, mostly through a via onto the core-side bus that runs
-# through the ring by abutment, so the bus counts as ideal. With IR_FEED=supply only the net's own supply pads count.
-proc feed_shapes {net_name feed} {
-  set block [ord::get_db_block]
-  set pad_master [expr {$net_name eq "VDD" ? "sg13g2_IOPadVdd" : "sg13g2_IOPadVss"}]
-  set wires {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        lappend wires [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set shapes {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match PAD* [$master getType]] || ($feed eq "supply" && [$master getName] ne $pad_master)} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
-        continue
-      }
-      foreach geometry [$iterm getGeometries] {
-        lassign $geometry pin_layer rect
-        foreach wire $wires {
-          lassign $wire layer x0 y0 x1 y1
-          set left [expr {max($x0, [$rect xMin])}]
-          set bottom [expr {max($y0, [$rect yMin])}]
-          set right [expr {min($x1, [$rect xMax])}]
-          set top [expr {min($y1, [$rect yMax])}]
-          if {$left < $right && $bottom < $top} {
-            lappend shapes [list $layer $left $bottom $right $top [$inst getName]]
+# Each net is fed at its supply ports, which the final stage puts on the bond pads of the net's supply pads, where
+# the board and the sign-off feed it. The solver then carries the current through the pad cells' pin shapes to the
+# pad straps.
+set dbu [$block getDbUnitsPerMicron]
+proc feed_pads {net} {
+  set pads {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set pad ""
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set bbox [$inst getBBox]
+          if {[regexp {^(PAD|COVER)} [[$inst getMaster] getType]] && [$bbox xMin] <= [$box xMin] &&
+              [$bbox yMin] <= [$box yMin] && [$bbox xMax] >= [$box xMax] && [$bbox yMax] >= [$box yMax]} {
+            set pad [$inst getName]
           }
         }
+        lappend pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pad]
       }
     }
   }
-  return [lsort -unique $shapes]
+  return $pads
 }
 
 foreach net_name {VDD VSS} {
@@ -102,46 +86,25 @@ foreach net_name {VDD VSS} {
 
 # drop per rail
 set failed 0
+set report [open $::env(IR_REPORT) a]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set shapes [feed_shapes $net_name $::env(IR_FEED)]
-  set pads [lsort -unique [lmap shape $shapes {lindex $shape 5}]]
-  if {[llength $shapes] == 0} {
-    puts "IR FAIL: no wire of $net_name lands on a pad's supply pin"
+  set feeds [feed_pads $net]
+  set loose [lsearch -all -inline -index 5 -exact $feeds ""]
+  if {[llength $feeds] == 0 || [llength $loose] > 0} {
+    puts "IR FAIL: $net_name has [llength $feeds] supply port shapes, [llength $loose] of them on no pad"
     exit 1
   }
-
-  # the solver feeds a net at its block pins, so existing pins become plain wires and the feed shapes the only pins
-  set wire [odb::dbSWire_create $net ROUTED]
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-      }
-      odb::dbBPin_destroy $bpin
-    }
-  }
-  set bterm [lindex [$net getBTerms] 0]
-  if {$bterm eq ""} {
-    set bterm [odb::dbBTerm_create $net ${net_name}_feed]
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-  }
-  $bpin setPlacementStatus FIRM
-  puts "$net_name fed at [llength $shapes] shapes on [llength $pads] pads ($::env(IR_FEED))"
+  puts "$net_name fed at [llength $feeds] ports on [join [lsort -unique [lmap feed $feeds {lindex $feed 5}]] {, }]"
 
   # centres of the feed shapes in um, in the form of sign-off's power.sources
-  set feeds [open $out/[string tolower $net_name].feeds.tsv w]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1 pad
-    puts $feeds [format "%s\t%.3f\t%.3f\t%s" [$layer getName] [expr {($x0 + $x1) / 2.0 / $dbu}] \
+  set table [open $out/[string tolower $net_name].feeds.tsv w]
+  foreach feed $feeds {
+    lassign $feed layer x0 y0 x1 y1 pad
+    puts $table [format "%s\t%.3f\t%.3f\t%s" $layer [expr {($x0 + $x1) / 2.0 / $dbu}] \
       [expr {($y0 + $y1) / 2.0 / $dbu}] $pad]
   }
-  close $feeds
+  close $table
 
   set voltages $out/[string tolower $net_name].voltage.csv
   file delete $voltages
@@ -167,7 +130,8 @@ foreach net_name {VDD VSS} {
     set drop [expr {abs([lindex $fields $column_volts] - ($net_name eq "VDD" ? $supply_volts : 0.0))}]
     if {$drop > $worst} {
       set worst $drop
-      set worst_at "$name ([lindex $fields $column_x], [lindex $fields $column_y])"
+      set worst_at [format "%s (%.2f, %.2f um)" [string map {\\ {}} $name] [lindex $fields $column_x] \
+        [lindex $fields $column_y]]
     }
   }
   close $stream
@@ -177,15 +141,17 @@ foreach net_name {VDD VSS} {
   }
   set drop_pct [expr {100.0 * $worst / $supply_volts}]
   set verdict [expr {$drop_pct <= $limit_pct ? "pass" : "fail"}]
-  puts [format "drop %s %.2f mV %.3f%% of %.2f V, limit %.2f%%, at %s: %s" \
+  set line [format "drop %s: %.2f mV, %.3f%% of %.2f V, limit %.2f%%, worst at %s: %s" \
     $net_name [expr {$worst * 1e3}] $drop_pct $supply_volts $limit_pct $worst_at $verdict]
+  puts $line
+  puts $report $line
   if {$verdict eq "fail"} {
     set failed 1
   }
 }
 
-if {$failed} {
-  puts "IR FAIL"
-  exit 1
-}
-puts "IR PASS"
+set verdict [expr {$failed ? "IR FAIL" : "IR PASS"}]
+puts $report $verdict
+close $report
+puts $verdict
+exit $failed

@@ -2,7 +2,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(IR_DIR)
 file mkdir $out
 
-foreach input [list $::env(IR_DB) $::env(IR_SDC) $::env(IR_VCD)] {
+foreach input [list $::env(IR_DB) $::env(IR_SPEF) $::env(IR_SDC) $::env(IR_VCD)] {
   if {![file readable $input]} {
     puts "POWER FAIL: cannot read $input"
     exit 1
@@ -19,12 +19,10 @@ read_db $::env(IR_DB)
 read_sdc $::env(IR_SDC)
 
 # parasitics
-if {$::env(IR_SPEF) ne ""} {
-  read_spef $::env(IR_SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+# The power is judged at the typical corner, whose extraction keeps the nominal capacitance (C_UNIT 1 PF) while the
+# slow and fast files scale it, so the unit goes into the report.
+read_spef $::env(IR_SPEF)
+set capacitance_unit [lrange [exec grep -m1 {^\*C_UNIT} $::env(IR_SPEF)] 1 end]
 
 # activity
 # Every pin without a toggle in the file would silently take the default activity, so the share of pins that the file
@@ -47,7 +45,8 @@ foreach inst [get_cells *] {
   }
 }
 set annotated_pct [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
-puts [format "activity: %d of %d pins annotated from %s (%.1f%%)" $annotated $pins $::env(IR_VCD) $annotated_pct]
+set activity [format "activity: %d of %d pins annotated from %s (%.1f%%)" $annotated $pins $::env(IR_VCD) $annotated_pct]
+puts $activity
 if {$annotated_pct < 95.0} {
   puts [format "POWER FAIL: the activity file annotates only %.1f%% of the pins (scope %s)" $annotated_pct $::env(IR_SCOPE)]
   exit 1
@@ -78,7 +77,15 @@ foreach inst [get_cells *] {
   puts $table [join [list [[sta::sta_to_db_inst $inst] getName] $cell {*}$watts $grid] \t]
 }
 close $table
-puts [format "power: core %.2f mW, pads %.2f mW, typical corner, activity of %s" \
-  [expr {$core_watts * 1e3}] [expr {$pad_watts * 1e3}] [file tail $::env(IR_VCD)]]
+set report [open $::env(IR_REPORT) a]
+puts $report $activity
+foreach line [list \
+  "parasitics: $::env(IR_SPEF), C_UNIT $capacitance_unit" \
+  [format "power: %.2f mW on the core grid, %.2f mW in the pads, %.2f mW in all, typical corner" \
+    [expr {$core_watts * 1e3}] [expr {$pad_watts * 1e3}] [expr {($core_watts + $pad_watts) * 1e3}]]] {
+  puts $line
+  puts $report $line
+}
+close $report
 puts "POWER DONE"
 

@@ -1,21 +1,28 @@
-IR_DB ?= $(BUILD)/place/rockjumper.odb
-IR_SPEF ?=
+IR_DB ?= $(BUILD)/final/rockjumper.odb
+IR_SPEF ?= $(BUILD)/final/rockjumper.spef
 IR_DIR ?= $(BUILD)/power
-IR_FEED ?= pads
 IR_CURRENT_SCALE ?= 1
 IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/rockjumper.limits.toml)
 SHIFT_STEPS ?= 300
 SHIFT_SEED ?= 1
 SHIFT_VCD ?= $(IR_DIR)/shift/shift.vcd
 SHIFT_SCOPE ?= shift_tb/dut
+SHIFT_WORKLOAD = shift, random data through all six chains for $(SHIFT_STEPS) steps at the shift rate
 FUNC_VCD ?= $(IR_DIR)/func/func.vcd
 FUNC_SCOPE ?= replay_tb/dut
 FUNC_TEST ?= +test=workload
+FUNC_WORKLOAD = func, the bench's $(patsubst +%,%,$(FUNC_TEST)) run replayed on the netlist
 
 .PHONY: shift-vcd func-vcd ir-shift ir-func
 
+# the routed database and its extraction are read, never built here
+ir_inputs = for file in "$(IR_DB)" "$(IR_SPEF)" $(1); do \
+  test -s "$$file" || { echo "IR FAIL: input '$$file' is missing or empty"; exit 1; }; \
+done
+
 # random data through all six chains, on the netlist whose chains the flush has just checked
 shift-vcd:
+	@$(call ir_inputs,$(SCAN_CHAINS))
 	$(MAKE) scan-flush SCAN_DB=$(IR_DB) SCAN_SIM_DIR=$(IR_DIR)/scan_sim
 	@mkdir -p $(IR_DIR)/shift $(dir $(SHIFT_VCD))
 	iverilog -g2012 -s shift_tb -I $(IR_DIR)/scan_sim -o $(IR_DIR)/shift/shift_tb.vvp tests/power/shift_tb.v \
@@ -28,6 +35,7 @@ shift-vcd:
 # Verilator takes an hour over the flat netlist's one large evaluation file, while the RTL bench builds in minutes. The
 # bond pads' inout pins would be driven from input ports there, so the RTL's pad models take them as inputs.
 func-vcd:
+	@$(call ir_inputs)
 	$(MAKE) scan-flush SCAN_DB=$(IR_DB) SCAN_SIM_DIR=$(IR_DIR)/scan_sim
 	@mkdir -p $(IR_DIR)/func $(dir $(FUNC_VCD))
 	sed 's/^  inout pad;$$/  input pad;/' $(IR_DIR)/scan_sim/models.v > $(IR_DIR)/func/models.v
@@ -47,19 +55,27 @@ func-vcd:
 	grep -q "^REPLAY PASS" $(IR_DIR)/func/replay.log
 
 # power in one session and the grid in another, which reads no Liberty; each fails unless it prints its last line
-ir_drop = mkdir -p $(4); rm -f $(4)/instances.tsv; \
-  export IR_DB=$(IR_DB) IR_DIR=$(4); \
+# $(4)/summary.rpt states the workload's power, the drop on each rail and where the worst drop lies
+ir_drop = mkdir -p $(4); rm -f $(4)/instances.tsv $(4)/summary.rpt; \
+  $(call ir_inputs,$(1) $(3)); \
+  echo "workload: $(5)" > $(4)/summary.rpt; \
+  $(6) \
+  export IR_DB=$(IR_DB) IR_DIR=$(4) IR_REPORT=$(4)/summary.rpt; \
   IR_SPEF=$(IR_SPEF) IR_VCD=$(1) IR_SCOPE=$(2) IR_SDC=$(3) $(OPENROAD) flow/power_report.tcl > $(4)/power.log 2>&1 || true; \
-  grep -E "^(activity|power|POWER FAIL)|Error" $(4)/power.log; \
+  grep -E "^(activity|parasitics|power|POWER FAIL)|Error" $(4)/power.log; \
   grep -q "^POWER DONE" $(4)/power.log || { echo "IR FAIL: no power figure"; exit 1; }; \
-  IR_FEED=$(IR_FEED) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_CURRENT_SCALE=$(IR_CURRENT_SCALE) \
-    $(OPENROAD) flow/ir_drop.tcl > $(4)/ir.log 2>&1 || true; \
+  IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_CURRENT_SCALE=$(IR_CURRENT_SCALE) $(OPENROAD) flow/ir_drop.tcl > $(4)/ir.log 2>&1 || true; \
   grep -E "^(grid|resistances|VDD fed|VSS fed|drop|IR )|Error" $(4)/ir.log; \
   if grep -E "PSM-007[123]" $(4)/ir.log; then echo "IR FAIL: the solver placed sources of its own"; exit 1; fi; \
   grep -q "^IR PASS" $(4)/ir.log || { grep -q "^IR FAIL" $(4)/ir.log || echo "IR FAIL: the check did not finish"; exit 1; }
 
+# share of flops that change per shift pulse, over the window of the dump
+shift_toggles = python3 tests/power/shift_toggles.py --vcd $(SHIFT_VCD) --netlist $(IR_DIR)/scan_sim/netlist.v \
+  --chains $(SCAN_CHAINS) --steps $(SHIFT_STEPS) | tee $(IR_DIR)/ir_shift/toggles.rpt; \
+  grep "^shift toggles" $(IR_DIR)/ir_shift/toggles.rpt >> $(IR_DIR)/ir_shift/summary.rpt;
+
 ir-shift: $(if $(filter command line,$(origin SHIFT_VCD)),,shift-vcd)
-	@$(call ir_drop,$(SHIFT_VCD),$(SHIFT_SCOPE),constraints/shift.sdc,$(IR_DIR)/ir_shift)
+	@$(call ir_drop,$(SHIFT_VCD),$(SHIFT_SCOPE),constraints/shift.sdc,$(IR_DIR)/ir_shift,$(SHIFT_WORKLOAD),$(shift_toggles))
 
 ir-func: $(if $(filter command line,$(origin FUNC_VCD)),,func-vcd)
-	@$(call ir_drop,$(FUNC_VCD),$(FUNC_SCOPE),constraints/func.sdc,$(IR_DIR)/ir_func)
+	@$(call ir_drop,$(FUNC_VCD),$(FUNC_SCOPE),constraints/func.sdc,$(IR_DIR)/ir_func,$(FUNC_WORKLOAD))

@@ -135,13 +135,22 @@ module shift_tb;
     #(2 * PERIOD);
 
     // fill every chain with random data before the window opens
-    for (step = 0; step < LONGEST + 8; step = step + 1) begin
-      shift_step;
-    end
+    // The dump opens in the last fill step's low phase, so that the window's first group 0 edge is a change in the
+    // file and not one of its initial values.
+    fork
+      for (step = 0; step < LONGEST + 8; step = step + 1) begin
+        shift_step;
+      end
+      begin
+        wait (step == LONGEST + 7);
+        repeat (3) @(negedge core_clk);
+        #(PERIOD / 4);
+        $dumpfile(vcd_file);
+        $dumpvars(2, dut);
+      end
+    join
 
     // window of random shift steps
-    $dumpfile(vcd_file);
-    $dumpvars(2, dut);
     window_start = $realtime;
     toggles = 0;
     unknown = 0;
