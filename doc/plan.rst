@@ -812,6 +812,38 @@ VSS pads on all four sides into a core ring on TopMetal1 and TopMetal2, with ver
 horizontal TopMetal2 straps. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins
 and join TopMetal1. Signals use Metal1 to Metal5 only.
 
+Both workloads are measured on the routed database at the typical corner (1.2 V, 25 C), with the
+extraction at nominal capacitance. The grid is fed at the supply ports on the bond pads of the
+supply pads, and the pads' own current is left off the core grid. In the shift mode every register
+is clocked once in each shift step of three core cycles, and random data through all six chains
+changes about half of them on each pulse of their group.
+
+.. list-table:: Workloads on the routed database of run 016
+   :header-rows: 1
+
+   * - workload
+     - registers changing per pulse
+     - core grid (mW)
+     - pads (mW)
+     - VDD drop
+     - VSS drop
+   * - func, sustained link rate
+     - \-
+     - 92.65
+     - 27.62
+     - 9.41 mV (0.785%)
+     - 9.79 mV (0.816%)
+   * - shift, random data
+     - 50.4%
+     - 64.16
+     - 38.23
+     - 4.88 mV (0.407%)
+     - 5.07 mV (0.423%)
+
+The func workload is the higher one, and its worst rail (VSS) reaches about half the limit of 1.6%.
+The worst drop of both workloads lies in the channel between banks 2 and 3, beside the pin edge of
+bank 2, at about (1300 to 1345, 902 to 906) um.
+
 Floorplan
 =========
 
