@@ -829,10 +829,10 @@ changes about half of them on each pulse of their group.
      - VSS drop
    * - func, sustained link rate
      - \-
-     - 92.65
-     - 27.62
-     - 9.41 mV (0.785%)
-     - 9.79 mV (0.816%)
+     - 94.08
+     - 27.63
+     - 9.58 mV (0.798%)
+     - 9.96 mV (0.830%)
    * - shift, random data
      - 50.4%
      - 64.16
@@ -841,6 +841,7 @@ changes about half of them on each pulse of their group.
      - 5.07 mV (0.423%)
 
 The func workload is the higher one, and its worst rail (VSS) reaches about half the limit of 1.6%.
+The sign-off reads the same workload on the same database at 92.65 mW and 0.816%.
 The worst drop of both workloads lies in the channel between banks 2 and 3, beside the pin edge of
 bank 2, at about (1300 to 1345, 902 to 906) um.
 

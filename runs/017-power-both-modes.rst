@@ -41,12 +41,24 @@ The routed shift power is 1.8 times the placed figure, since the clock tree and 
 were missing at placement. The pads draw more in shift than in func, from the scan outputs that
 toggle into their 10 pF loads, but their current stays off the core grid.
 
+The func run is ``make ir-func THREADS=2`` on the same copies. The bench's workload run on the RTL
+passes (``FIGURE link_rate_pct 100.00``), and its pin stimulus replayed on the final netlist gives
+the same 2,080 records over 115,349 ns::
+
+   activity: 154149 of 155080 pins annotated from build/func/func/func.vcd (99.4%)
+   power: 94.08 mW on the core grid, 27.63 mW in the pads, 121.71 mW in all, typical corner
+   drop VDD: 9.58 mV, 0.798% of 1.20 V, limit 1.60%, worst at clkbuf_5_8_0_u_core.g_lane[2].u_centroid_lane.clk (1336.56, 902.07 um): pass
+   drop VSS: 9.96 mV, 0.830% of 1.20 V, limit 1.60%, worst at FILLER_143_2010 (1344.96, 906.36 um): pass
+
+The replay reads 1.5% more core power than the sign-off's own simulation of the same workload.
+
 =====================  ==========  ==========  =====  ================  ================
 workload               core grid   pads        all    VDD drop          VSS drop
                        (mW)        (mW)        (mW)
 =====================  ==========  ==========  =====  ================  ================
 shift, placed (012)    35.9        \-          \-     0.131%            0.117%
 shift, routed (016)    64.16       38.23       102.4  4.88 mV, 0.407%   5.07 mV, 0.423%
+func, routed (016)     94.08       27.63       121.7  9.58 mV, 0.798%   9.96 mV, 0.830%
 func, sign-off (016)   92.65       27.62       120.3  9.41 mV, 0.785%   9.79 mV, 0.816%
 =====================  ==========  ==========  =====  ================  ================
 
@@ -63,5 +75,6 @@ missing database, an empty ``IR_SPEF`` and a missing VCD each stopped the target
 ran, and the detailed route's database, which has no supply ports, stopped the drop script with
 ``IR FAIL: VDD has 0 supply port shapes``.
 
-Current density was not judged, and the shift workload was measured at the typical corner only, as
-the sign-off measures power.
+Current density was not judged, and both workloads were measured at the typical corner only, as the
+sign-off measures power. The func run took about three hours on two shared cores, most of it in
+compiling the bench, whose C++ lands in one 43 MB file with two output groups.
