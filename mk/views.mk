@@ -93,11 +93,14 @@ views-chains: views-inputs
 	rm -rf $(VIEWS)/chains
 	$(VIEWS_ENV) SCAN_CHAINS=$(VIEWS_CHAINS) $(OPENROAD_PYTHON) flow/views/chains.py
 
-# the grid and power targets of the own checks, on the final database with its typical extraction
+# the power and drop targets of the own checks, on the final database with its typical extraction; one
+# workload at a time, since both simulate the chains in the same folder first
 views-ir: views-files
 	rm -rf $(VIEWS)/ir $(VIEWS_WORK)/ir
-	$(MAKE) ir-func ir-shift IR_DB=$(FINAL_DIR)/rockjumper.odb IR_SPEF=$(VIEWS)/spef/rockjumper_typ.spef \
-	  IR_DIR=$(VIEWS_WORK)/ir SCAN_CHAINS=$(VIEWS_CHAINS)
+	for workload in $(VIEW_WORKLOADS); do \
+	  $(MAKE) -j1 ir-$$workload IR_DB=$(FINAL_DIR)/rockjumper.odb IR_SPEF=$(VIEWS)/spef/rockjumper_typ.spef \
+	    IR_DIR=$(VIEWS_WORK)/ir SCAN_CHAINS=$(VIEWS_CHAINS) || exit 1; \
+	done
 	for workload in $(VIEW_WORKLOADS); do \
 	  mkdir -p $(VIEWS)/ir/$$workload; \
 	  cp $(addprefix $(VIEWS_WORK)/ir/ir_$$workload/,power.rpt power.log ir.log) $(VIEWS)/ir/$$workload/; \
