@@ -1,0 +1,615 @@
+======================
+rockjumper integration
+======================
+
+rockjumper is a flat IHP SG13G2 chip of |die| with 76 pads: 56 signal pads, 12 core supply pads
+and 8 I/O supply pads. The core runs at 1.2 V and the pad ring at 3.3 V. The chip takes clusters on
+a 16-bit link with a forwarded 100 MHz clock, sends fragment records on a 16-bit port with a
+forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock of 137.5 MHz comes
+from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
+
+The ports, frames and registers are specified in the interface document, which this document does
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 016 or
+from the hand-off views (``make views``) of run 016's final database, and where a figure has not been
+measured, that is stated.
+
+Pinout
+======
+
+Pads are numbered counterclockwise from the southwest corner, as seen from above onto the die, so
+the south side runs west to east, the east side south to north, the north side east to west and the
+west side north to south. Every bond pad is 70 x 70 um on TopMetal2, with its centre |bond_inset|
+from the die edge. The bond pad centres of all 76 pads are in the pad file of the views
+(``pads/rockjumper_pads.csv``), which also gives each pad's side, cell, net and supply.
+
+Inputs are sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA and spi_miso is sg13g2_IOPadTriOut16mA. Every
+signal pad switches at the I/O supply, IOVDD against IOVSS, and is fed from the I/O rails that run
+through the whole ring by abutment, so the north side, which has no I/O supply pad, draws its I/O
+supply through the ring.
+
+.. list-table:: South side, west to east
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - pads
+     - pad
+     - cell
+     - function
+   * - 1 to 4
+     - IOVDD, VDD, VSS, IOVSS
+     - supply pads
+     - I/O and core supply
+   * - 5
+     - spi_clk
+     - sg13g2_IOPadIn
+     - SPI clock, mode 0, up to 10 MHz, low between frames
+   * - 6
+     - spi_cs_n
+     - sg13g2_IOPadIn
+     - SPI select, active low
+   * - 7
+     - spi_mosi
+     - sg13g2_IOPadIn
+     - SPI data into the chip
+   * - 8
+     - core_clk
+     - sg13g2_IOPadIn
+     - core clock, 137.5 MHz
+   * - 9
+     - spi_miso
+     - sg13g2_IOPadTriOut16mA
+     - SPI data out, driven only while spi_cs_n is low
+   * - 10
+     - rst_n
+     - sg13g2_IOPadIn
+     - chip reset, active low, asynchronous
+   * - 11
+     - scan_en
+     - sg13g2_IOPadIn
+     - scan shift enable, held low outside scan shift
+   * - 12 to 15
+     - IOVDD, VDD, VSS, IOVSS
+     - supply pads
+     - I/O and core supply
+
+.. list-table:: East side, south to north
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - pads
+     - pad
+     - cell
+     - function
+   * - 16 to 23
+     - out_data[0] to out_data[7]
+     - sg13g2_IOPadOut16mA
+     - record half, low byte
+   * - 24
+     - out_clk
+     - sg13g2_IOPadOut16mA
+     - forwarded output clock, core_clk divided by 2
+   * - 25
+     - out_start
+     - sg13g2_IOPadOut16mA
+     - high with the high half of a record
+   * - 26 to 33
+     - out_data[8] to out_data[15]
+     - sg13g2_IOPadOut16mA
+     - record half, high byte
+   * - 34 to 37
+     - VDD, VSS, IOVDD, IOVSS
+     - supply pads
+     - core and I/O supply
+
+.. list-table:: North side, east to west
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - pads
+     - pad
+     - cell
+     - function
+   * - 38 to 41
+     - VSS, VDD, VSS, VDD
+     - supply pads
+     - core supply
+   * - 42 to 47
+     - scan_out[5] to scan_out[0]
+     - sg13g2_IOPadOut16mA
+     - scan chain outputs, low unless shifting in test mode
+   * - 48 to 53
+     - scan_in[5] to scan_in[0]
+     - sg13g2_IOPadIn
+     - scan chain inputs
+
+.. list-table:: West side, north to south
+   :header-rows: 1
+   :widths: 10 22 26 42
+
+   * - pads
+     - pad
+     - cell
+     - function
+   * - 54 to 61
+     - link_data[15] to link_data[8]
+     - sg13g2_IOPadIn
+     - link word, high byte
+   * - 62
+     - link_start
+     - sg13g2_IOPadIn
+     - high with header word 0 of a cluster or marker
+   * - 63
+     - link_clk
+     - sg13g2_IOPadIn
+     - forwarded link clock, 100 MHz
+   * - 64
+     - link_valid
+     - sg13g2_IOPadIn
+     - the word on link_data counts
+   * - 65 to 72
+     - link_data[7] to link_data[0]
+     - sg13g2_IOPadIn
+     - link word, low byte
+   * - 73 to 76
+     - IOVSS, IOVDD, VSS, VDD
+     - supply pads
+     - I/O and core supply
+
+The northeast corner of the core is kept clear for a process monitor and its ESD clamp, so the north
+side's pads sit west of it and its supply pads at its east end.
+
+Supplies
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - cells
+     - sides
+     - voltage (typical, range of the timing corners)
+   * - VDD, core
+     - 6
+     - sg13g2_IOPadVdd
+     - south 2, north 2, east 1, west 1
+     - 1.2 V, 1.08 to 1.32 V
+   * - VSS, core ground
+     - 6
+     - sg13g2_IOPadVss
+     - south 2, north 2, east 1, west 1
+     - 0 V
+   * - IOVDD, pad ring
+     - 4
+     - sg13g2_IOPadIOVdd
+     - south 2, east 1, west 1
+     - 3.3 V, 3.0 to 3.6 V
+   * - IOVSS, pad ring ground
+     - 4
+     - sg13g2_IOPadIOVss
+     - south 2, east 1, west 1
+     - 0 V
+
+Each supply net is a port of the chip on the bond pads of its supply pads. The core supply enters a
+core ring on TopMetal1 and TopMetal2, and the static drop figures below take every core supply pad
+as bonded and fed.
+
+Power is given at the typical corner for the two workloads of the specification. The functional
+workload is the sustained link-rate run of wide three-fragment clusters. The shift workload is scan
+shift with random data through all six chains. The current drawn from VDD is the core's share of the
+power divided by 1.2 V. The pads' share is given by the Liberty as one figure for both of their
+supplies, so the IOVDD current is not separated from it and is not given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - workload
+     - power
+     - of it in the pads
+     - VDD current
+     - worst static drop (limit 1.6%)
+   * - functional
+     - |func_power|
+     - |func_pad_power|
+     - |func_current|
+     - |func_drop|
+   * - scan shift
+     - |shift_power|
+     - |shift_pad_power|
+     - |shift_current|
+     - |shift_drop|
+
+The functional workload is the higher one, and the core supply is sized for it. The drop
+limit of the specification is 2% of the supply at 1.25 times the higher workload, which is 1.6% at
+its own power. The functional figures are the sign-off's, which feeds each rail at the bond pads of
+its six supply pads. The shift figures come from the project's own power and drop script on the same
+database, which feeds each rail at the supply pins of every pad, through the ring's supply bus taken
+as ideal, so its drop is lower than the sign-off's would be at the same current. The shift workload
+is 300 shift steps of random data at the 21.8182 ns step. In both workloads the worst drop lies
+|drop_place|, in the channel of the bank column between banks 2 and 3, where their port registers
+and clock buffers sit.
+
+Board loads and drive
+=====================
+
+The port budgets below hold for these board conditions, which the constraints of every mode state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pins
+     - board condition
+     - note
+   * - out_clk, out_start, out_data, scan_out
+     - 10 pF load
+     - The output pads' Liberty limit is about 2.1 pF, while their delay tables reach 15 pF, so the
+       pad pins are listed as exceptions to the capacitance limit in the sign-off configuration.
+   * - spi_miso
+     - 8 pF load
+     - A short trace to one SPI controller input. The tri-state pad's tables end at 10 pF, and its
+       bond pad adds 0.25 pF.
+   * - every input
+     - 0.5 ns transition
+     - The inputs are given a transition at the pad, not a driving cell. A slower edge at a pad adds
+       to the input's delay and is not covered by the margins below.
+
+The sign-off's limits take 8 pF on every other port. A board load above these figures, or a slower
+input edge, needs the timing to be checked again with the Liberty model or the timing reports of the
+views.
+
+Clocks and timing at the pins
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - clock
+     - period
+     - pin
+     - use
+   * - core_clk
+     - 7.2727 ns
+     - input, south
+     - The core clock. It runs in every mode, and the shift clocks of the scan mode are taken from it.
+   * - link_clk
+     - 10 ns
+     - input, west
+     - Forwarded by the link sender with its data. Asynchronous to core_clk.
+   * - out_clk
+     - 14.5455 ns
+     - output, east
+     - core_clk divided by 2, forwarded with the output port. It runs whenever core_clk runs and rst_n
+       is high.
+   * - spi_clk
+     - 100 ns (10 MHz at most)
+     - input, south
+     - Runs only inside a frame and is low between frames. Asynchronous to core_clk.
+
+The chip's pins have the following windows. Each window is the budget that the constraints and the
+sign-off hold the chip to. The margin is the worst slack at those pins in the func mode over the
+three corners, so that a margin is the time by which the board may exceed the window before the chip
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 19 19
+
+   * - pins
+     - window at the pins
+     - setup margin
+     - hold margin
+   * - link_valid, link_start, link_data
+     - The sender changes them from 1.0 ns to 4.5 ns after a rising edge of link_clk, and the chip
+       samples them on the next rising edge.
+     - |link_setup|
+     - |link_hold|
+   * - out_start, out_data
+     - Launched by the rising edge of out_clk and valid from at most 8.0 ns after it (6.5 ns before
+       the next rising edge) until at least that next rising edge, where the receiver captures.
+     - |out_setup|
+     - |out_hold|
+   * - spi_cs_n, spi_mosi
+     - The master changes them at most 40 ns after a falling edge of spi_clk, and the chip samples
+       spi_mosi on the rising edge.
+     - |spi_setup|
+     - |spi_hold|
+   * - spi_miso
+     - Changed after each falling edge of spi_clk and valid at most 40 ns after it.
+     - |miso_setup|
+     - |miso_hold|
+
+The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
+it from the hold margin. The margins come from the timing reports of the views, with the constraints
+as they stand, which load spi_miso with 8 pF where the sign-off of run 016 took 10 pF.
+
+Reset
+=====
+
+rst_n resets the whole chip. It is asserted asynchronously and must be held low for at least
+100 ns. Its release is taken through a synchronizer in each clock domain, and the path from the pin
+is bounded to 7.0 ns, which it meets with |rst_setup| to spare. After rst_n rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - port
+     - first access
+   * - link
+     - The first cluster whose link_start comes 8 or more link_clk cycles after rst_n rises. Words
+       before the first link_start are discarded without being counted.
+   * - SPI
+     - A frame that starts 200 ns or more after rst_n rises. Every register reads its reset value.
+   * - output
+     - Idle, with out_start and out_data low, until the first crossing closes.
+
+The two reset bits of CONTROL reset the core datapath and the link receiver alone. They are levels,
+set and cleared by SPI writes, and their effect is specified in the interface document.
+
+SPI access
+==========
+
+SPI runs in mode 0. A frame is 32 bits, most significant first, while spi_cs_n is low: bit 31 is 1
+for a write and 0 for a read, bits 30 to 24 hold the register address, and bits 15 to 0 hold the
+write data or, in a read, return the register's value. spi_cs_n falls at least half a spi_clk period
+before the first rising edge, rises at least half a period after the last, and stays high for at
+least 200 ns between frames. A write takes effect within 8 core cycles of its 32nd rising edge, so
+core_clk must run for a write to take effect. The register map, the counters and the outcome of
+requests that meet are specified in the interface document.
+
+Test mode and scan
+==================
+
+Entering test mode
+------------------
+
+Test mode is set by an SPI write of 1 to TEST_MODE (address 0x0F), the frame 0x8F000001. The chip
+then switches the link, SPI and output registers onto the group clocks, every internal reset comes
+from rst_n alone, and the SPI logic takes no further frame. Test mode is left only through rst_n,
+which also returns every register to its reset value.
+
+1. Hold rst_n low for at least 100 ns with core_clk running, and raise it.
+2. At least 200 ns later, send the frame 0x8F000001 on SPI.
+3. Keep core_clk running for at least 8 further core cycles, then stop it low.
+
+rst_n is held high from here to the end of the test.
+
+Chains
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 34 24
+
+   * - chain
+     - scan_in
+     - scan_out
+     - length
+     - shift clocks, first to last cell
+     - lockup latch
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - |chain0|
+     - shift_clk0
+     - none
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - |chain1|
+     - shift_clk0
+     - none
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - |chain2|
+     - shift_clk1, then shift_clk0
+     - u_scan_lockup_2
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - |chain3|
+     - shift_clk1, then shift_clk0
+     - u_scan_lockup_3
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - |chain4|
+     - shift_clk2, then shift_clk1
+     - u_scan_lockup_4
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - |chain5|
+     - shift_clk2, then shift_clk1
+     - u_scan_lockup_5
+
+The chain file of the views (``chains/rockjumper_chains.txt``) lists each chain's cells in shift
+order, the first cell next to scan_in, by their names in the netlist. A lockup latch holds a bit
+across a change of shift clock and adds no shift step.
+
+Shift
+-----
+
+In shift core_clk runs free at 7.2727 ns, and one tester step of 21.8182 ns (45.8 MHz) is three core
+pulses. The first pulse of a step clocks group 0 (shift_clk0), the second group 1 and the third
+group 2. The chip's phase counter is held at 0 while scan_en is low, so the first core pulse after
+scan_en rises is always group 0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - pin
+     - tester timing in each step
+     - setup margin
+     - hold margin
+   * - scan_in[c]
+     - Applied from 0 to 9 ns after the core_clk rising edge of its chain's first group, and held
+       until the same group's edge of the next step.
+     - |scan_in_setup|
+     - |scan_in_hold|
+   * - scan_out[c]
+     - Valid from 9 ns before the next edge of its chain's last group until that edge. The chain
+       flush simulation strobes it 12.8 ns after the group's edge.
+     - |scan_out_setup|
+     - |scan_out_hold|
+   * - functional inputs
+     - Held steady. They are not sampled while shifting.
+     -
+     -
+   * - functional outputs
+     - Not strobed.
+     -
+     -
+
+The margins are the worst slack of the shift mode over the three corners, with the edges taken at
+core_clk's pin.
+
+The first group is group c/2 (0, 0, 1, 1, 2, 2 for chains 0 to 5), and the last group is 0 for
+chains 0 to 3 and 1 for chains 4 and 5. A load takes |longest_chain| steps, the length of the
+longest chain, which is |load_time| at the 21.8182 ns step. In a shorter chain the first bits of each
+load pass through to its scan_out.
+
+scan_out shows its chain's last cell whenever test mode is set, so the first bit of an unload is
+strobed before the first shift pulse. Outside test mode scan_out is held low.
+
+Changing scan_en and capture
+----------------------------
+
+The tester holds core_clk low for at least two core periods before and after every change of
+scan_en, and changes scan_en within 9 ns of the last rising edge before the change. scan_en then
+has |scan_en_setup| of setup and |scan_en_hold| of hold margin. A pattern
+runs as follows:
+
+1. Shift the pattern in with scan_en high, strobing the unload of the previous pattern on scan_out.
+2. Stop core_clk low, and after two core periods lower scan_en.
+3. After two further core periods, give two core_clk pulses at 7.2727 ns, the launch and the
+   capture pulse, which clock every register at core speed.
+4. Stop core_clk low, and after two core periods raise scan_en.
+5. After two further core periods, strobe the first unload bit on scan_out and start the next
+   shift.
+
+The functional inputs are applied before the launch pulse and held through the capture pulse, and
+only changed while shifting. The functional outputs are not strobed in capture, and the captured
+state is read through scan_out only. The bench run test=scan and the chain flush simulation
+(``make scan-flush``) follow this sequence.
+
+Hand-off views
+==============
+
+``make views``, run after ``make gds``, writes the views of the final database into
+``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``rockjumper.gds``
+     - the GDS with seal ring and fill that the sign-off judges
+   * - ``netlist/rockjumper.v``, ``netlist/rockjumper_power.v``
+     - the final netlist, without and with supply connections
+   * - ``spef/rockjumper_{slow,typ,fast}.spef``
+     - parasitics of each corner, the sign-off's extraction with its capacitance factor
+   * - ``sdc/rockjumper_{func,capture,shift}.sdc``
+     - the constraints of each mode with propagated clocks, as the sign-off reads them
+   * - ``liberty/rockjumper_{slow,typ,fast}.lib``
+     - a timing model of the chip in the func mode, one corner at a time
+   * - ``lef/rockjumper.lef``
+     - abstract with the die outline, the bond pads as pins on TopMetal2 and obstructions
+   * - ``pads/rockjumper_pads.csv``
+     - every pad in ring order with side, cell, bond pad centre, net and supply
+   * - ``chains/rockjumper_chains.txt``
+     - the six chains with their ports, clocks, lengths, lockup latches and cells in shift order
+   * - ``timing/MODE/CORNER/``
+     - setup, hold, recovery and removal summaries, margins at the pins, worst paths and
+       electrical checks
+   * - ``ir/{func,shift}/``
+     - power and static drop on each rail with the place of the worst drop, for each workload
+
+The Liberty model has no arcs to out_start and out_data, which are launched by the divided clock
+(half_clk), and its out_clk arcs refer to out_clk itself. The output port's timing is therefore
+taken from the timing reports.
+
+Open items
+==========
+
+The chip is not signed off. These items of run 016 are open, and each affects integration or test as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - item
+     - figure (run 016)
+     - effect
+   * - setup, slow corner
+     - -1.285 ns in func and capture on 34 endpoints, fragment_commit's read of the next fill counter.
+       -0.078 ns in shift on one endpoint.
+     - The core does not reach 137.5 MHz at the slow corner. The typical and fast corners meet it
+       (setup +1.662 ns and +2.209 ns).
+   * - hold
+     - -0.020 ns in func at the fast corner at bank 0's data inputs, 4 endpoints. -0.097 ns in
+       capture and shift at the slow corner into a synchronizer's first stage.
+     - Not visible at the pins.
+   * - slew and capacitance
+     - 60 pins over the slew limit at the slow corner, worst 3.44 ns against 2.51 ns. spi_miso's pad
+       at 10.25 pF against its 10 pF table with the 10 pF board load of run 016, and 18 buffers over
+       300 fF.
+     - spi_miso is now constrained at 8 pF. The other misses are inside the core.
+   * - clock slew, port skew
+     - One clock pin at 243 ps at the typical corner (150 ps allowed). In shift the half_clk divider
+       is clocked 2.35 ns ahead of group 2's mean at the slow corner.
+     - None at the pins.
+   * - gate-level scan bench
+     - test=scan on the final netlist: the bench's own chain check finds no chain, not yet
+       diagnosed.
+     - The chain flush simulation (``make scan-flush``) passes on the final netlist at scan input
+       delays of 0 and 9 ns, and ``make views`` checks every chain's connections in the database.
+   * - metal density
+     - 5 windows of 800 um under 25% Metal2 and 3 under 25% Metal3.
+     - The GDS is not yet DRC clean.
+   * - top layer count
+     - The sign-off counts the 56 port nets' bond pads on TopMetal2 as signal routing.
+     - A fault of the check. Signals are routed on Metal2 to Metal5 only.
+
+.. |die| replace:: 1945 x 2505 um (run 016)
+.. |bond_inset| replace:: 105 um (run 016)
+.. |func_power| replace:: 120.3 mW (run 016)
+.. |func_pad_power| replace:: 27.6 mW (run 016)
+.. |func_current| replace:: 77 mA (run 016)
+.. |func_drop| replace:: VSS 0.816% (9.79 mV), VDD 0.785% (9.41 mV) (run 016)
+.. |shift_power| replace:: 102.4 mW (run 016)
+.. |shift_pad_power| replace:: 38.2 mW (run 016)
+.. |shift_current| replace:: 53 mA (run 016)
+.. |shift_drop| replace:: VSS 0.296% (3.56 mV), VDD 0.295% (3.54 mV) (run 016)
+.. |link_setup| replace:: 3.87 ns (run 016)
+.. |link_hold| replace:: 0.19 ns (run 016)
+.. |out_setup| replace:: 4.40 ns (run 016)
+.. |out_hold| replace:: 0.31 ns (run 016)
+.. |spi_setup| replace:: 8.99 ns (run 016)
+.. |spi_hold| replace:: 0.09 ns (run 016)
+.. |miso_setup| replace:: 3.02 ns (run 016)
+.. |miso_hold| replace:: 0.86 ns (run 016)
+.. |rst_setup| replace:: 4.07 ns (run 016)
+.. |chain0| replace:: 1,309 (run 016)
+.. |chain1| replace:: 1,309 (run 016)
+.. |chain2| replace:: 1,308 (run 016)
+.. |chain3| replace:: 1,307 (run 016)
+.. |chain4| replace:: 1,309 (run 016)
+.. |chain5| replace:: 1,308 (run 016)
+.. |longest_chain| replace:: 1,309 (run 016)
+.. |scan_in_setup| replace:: 8.46 ns (run 016)
+.. |scan_in_hold| replace:: 0.46 ns (run 016)
+.. |scan_out_setup| replace:: 2.26 ns (run 016)
+.. |scan_out_hold| replace:: 3.00 ns (run 016)
+.. |scan_en_setup| replace:: 4.24 ns (run 016)
+.. |scan_en_hold| replace:: 0.20 ns (run 016)
+.. |load_time| replace:: 28.56 us (run 016)
+.. |drop_place| replace:: near (1340, 905) um (run 016)
