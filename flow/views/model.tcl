@@ -29,9 +29,9 @@ read_sdc $constraints
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(VIEWS_DIR)/spef/rockjumper_$corner.spef
 set model $out/rockjumper_$corner.lib
-write_timing_model -library_name rockjumper_$corner -cell_name rockjumper $model
+write_timing_model -library_name rockjumper_$corner -cell_name rockjumper $model.tmp
 
-set stream [open $model]
+set stream [open $model.tmp]
 set pins [regexp -all {\n    pin\("} [read $stream]]
 close $stream
 puts "model pins: $pins"
@@ -39,4 +39,5 @@ if {$pins != 60} {
   puts "MODEL FAIL: 56 signal pins and four supplies expected"
   exit 1
 }
+file rename -force $model.tmp $model
 puts "MODEL DONE $corner"
