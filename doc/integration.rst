@@ -155,8 +155,8 @@ supply through the ring.
      - supply pads
      - I/O and core supply
 
-The northeast corner of the core is kept clear for a process monitor and its ESD clamp, so the north
-side's pads sit west of it and its supply pads at its east end.
+The northeast corner of the core is kept clear for a process monitor and its ESD clamp. The north
+side's scan pads sit west of it, and its supply pads at its east end.
 
 Supplies
 ========
@@ -245,7 +245,7 @@ The port budgets below hold for these board conditions, which the constraints of
    * - out_clk, out_start, out_data, scan_out
      - 10 pF load
      - The output pads' Liberty limit is about 2.1 pF, while their delay tables reach 15 pF, so the
-       pad pins are listed as exceptions to the capacitance limit in the sign-off configuration.
+       pad pins are listed as exceptions to the pads' limits in the sign-off configuration.
    * - spi_miso
      - 8 pF load
      - A short trace to one SPI controller input. The tri-state pad's tables end at 10 pF, and its
@@ -258,6 +258,10 @@ The port budgets below hold for these board conditions, which the constraints of
 The sign-off's limits take 8 pF on every other port. A board load above these figures, or a slower
 input edge, needs the timing to be checked again with the Liberty model or the timing reports of the
 views.
+
+At these loads an output pad's edge takes |out_edge| from 10% to 90% at the slow, typical and fast
+corners, and spi_miso's |miso_edge|. Both exceed the pads' Liberty limit of 1.2 ns, and the
+sign-off holds these pad pins to the range of their delay tables instead.
 
 Clocks and timing at the pins
 =============================
@@ -612,4 +616,6 @@ stated.
 .. |scan_en_setup| replace:: 4.24 ns (run 016)
 .. |scan_en_hold| replace:: 0.20 ns (run 016)
 .. |load_time| replace:: 28.56 us (run 016)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 016)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 016)
 .. |drop_place| replace:: near (1340, 905) um (run 016)
