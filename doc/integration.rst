@@ -225,7 +225,8 @@ limit of the specification is 2% of the supply at 1.25 times the higher workload
 its own power. The functional figures are the sign-off's, which feeds each rail at the bond pads of
 its six supply pads. The shift figures come from the project's own power and drop script on the same
 database, which feeds each rail at the supply pins of every pad, through the ring's supply bus taken
-as ideal, so its drop is lower than the sign-off's would be at the same current. The shift workload
+as ideal, so its drop is lower than the sign-off's would be at the same current. On the functional
+workload that script reads |func_own_drop|. The shift workload
 is 300 shift steps of random data at the 21.8182 ns step. In both workloads the worst drop lies
 |drop_place|, in the channel of the bank column between banks 2 and 3, where their port registers
 and clock buffers sit.
@@ -618,4 +619,5 @@ stated.
 .. |load_time| replace:: 28.56 us (run 016)
 .. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 016)
 .. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 016)
+.. |func_own_drop| replace:: 94.1 mW in the core and VSS 0.647% (7.77 mV) (run 016)
 .. |drop_place| replace:: near (1340, 905) um (run 016)
