@@ -1,4 +1,4 @@
-Run 017: what the routing check counts above Metal5
+Run 021: what the routing check counts above Metal5
 ===================================================
 
 Run 016's sign-off failed the routing check's top_layer item, which holds every signal net to

@@ -1,7 +1,7 @@
-Run 017: power and drop of both workloads on the routed chip
+Run 022: power and drop of both workloads on the routed chip
 ============================================================
 
-Run 017 measures the shift workload on the routed database of run 016, beside the func workload that
+Run 022 measures the shift workload on the routed database of run 016, beside the func workload that
 the sign-off judges. Until now ``make ir-shift`` had read only the placed database of run 012, with
 placement parasitics, no clock tree and the grid fed at every pad's core-side supply pins, and gave
 35.9 mW and a drop of 0.131% (VDD) and 0.117% (VSS). The sign-off's func figure of run 016 was
