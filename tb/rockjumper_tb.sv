@@ -2187,8 +2187,11 @@ module rockjumper_tb;
 
   // scan shift with random data
   int shift_steps = 2400;
-  bit shift_in[6][$];
-  bit shift_out[6][$];
+
+  // one word of all six chains per shift step; Verilator 5.046 mixes up an unpacked array of queues,
+  // so that a chain's bits were read from the other chains' queues
+  logic [5:0] shift_in[$];
+  logic [5:0] shift_out[$];
 
   task automatic stop_core(input int periods);
     @(negedge core_clk);
@@ -2204,20 +2207,17 @@ module rockjumper_tb;
   task automatic shift(input int steps, input bit record);
     scan_in = 6'($urandom);
     if (record)
-      for (int c = 0; c < 6; c++)
-        shift_in[c].push_back(scan_in[c]);
+      shift_in.push_back(scan_in);
     run_core();
     for (int s = 0; s < steps; s++) begin
       repeat (3)
         @(posedge core_clk);
       @(negedge core_clk);
       if (record)
-        for (int c = 0; c < 6; c++)
-          shift_out[c].push_back(scan_out[c]);
+        shift_out.push_back(scan_out);
       scan_in = 6'($urandom);
       if (record)
-        for (int c = 0; c < 6; c++)
-          shift_in[c].push_back(scan_in[c]);
+        shift_in.push_back(scan_in);
     end
     stop_core(2);
   endtask
@@ -2231,20 +2231,20 @@ module rockjumper_tb;
       int length;
       bit found;
       any = 0;
-      foreach (shift_out[c][t])
-        any |= shift_out[c][t];
+      for (int t = 0; t < shift_out.size(); t++)
+        any |= shift_out[t][c];
       if (!any) begin
         $display("scan chain %0d: scan_out stayed low (chains not stitched)", c);
         continue;
       end
       stitched++;
       found = 0;
-      for (length = 0; length + 64 < shift_out[c].size() && !found; length++)
+      for (length = 0; length + 64 < shift_out.size() && !found; length++)
         for (int polarity = 0; polarity < 2 && !found; polarity++) begin
           bit match;
           match = 1;
-          for (int t = length; t < shift_out[c].size() && match; t++)
-            match = shift_out[c][t] == (shift_in[c][t-length] ^ 1'(polarity));
+          for (int t = length; t < shift_out.size() && match; t++)
+            match = shift_out[t][c] === (shift_in[t-length][c] ^ 1'(polarity));
           if (match) begin
             found = 1;
             $display("scan chain %0d: flush through %0d shift steps, polarity %0d", c, length, polarity);
