@@ -200,10 +200,25 @@ $(BUILD)/final/rockjumper.gds: $(BUILD)/gds/key | $(BUILD)/final/rockjumper.odb
 	klayout -b -r flow/fill.py -rd input=$(@D)/unfilled.gds -rd output=$(@D)/filled.gds 2>&1 | tee $(@D)/fill.log
 	mv $(@D)/filled.gds $@
 
-# sign-off reads the paths of the default build
+# Sign-off reads the paths of the default build. The project's own checks follow on the final database
+# whatever the command found, and the target fails if either fails.
+FINAL = $(BUILD)/final
+.PHONY: final-checks
 signoff: gds
 	test "$(BUILD)" = build/flow
-	signoff run signoff/rockjumper.toml
+	status=0; \
+	signoff run signoff/rockjumper.toml --record || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+final-checks:
+	status=0; \
+	$(MAKE) check-skew check-hold-share CHECK_DB=$(FINAL)/rockjumper.odb CHECK_DIR=$(FINAL)/checks \
+	  SPEF_SLOW=$(FINAL)/rockjumper_slow.spef SPEF_FAST=$(FINAL)/rockjumper_fast.spef || status=1; \
+	$(MAKE) scan-flush-final || status=1; \
+	$(MAKE) ir-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 include ci.mk
 include $(wildcard mk/*.mk)

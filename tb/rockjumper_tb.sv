@@ -2188,8 +2188,8 @@ module rockjumper_tb;
   // scan shift with random data
   int shift_steps = 2400;
 
-  // one word of all six chains per shift step; Verilator 5.046 mixes up an unpacked array of queues,
-  // so that a chain's bits were read from the other chains' queues
+  // one word of all six chains per shift step; the check with one queue per chain, filled step by step,
+  // found no chain under Verilator 5.046 even on intact chains
   logic [5:0] shift_in[$];
   logic [5:0] shift_out[$];
 
