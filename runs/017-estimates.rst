@@ -9,21 +9,21 @@ fitted RC below, the flow's own extraction after detailed route (the kit's rules
 the sign-off (the same extraction with capacitance scaled by 1.12). Load capacitance in fF and
 stage delay in ns:
 
-==========================  ==============  ======  ======  =====  ========  ======  ======  =====  ========
-pin                         cell            C grt   C fit   C rcx  C signoff  d grt  d fit   d rcx  d signoff
-==========================  ==============  ======  ======  =====  ========  ======  ======  =====  ========
-base[1] Q                   sdfrbpq_1         51      51      50      49     0.531   0.531   0.543   0.521
-_62186_/Y                   nand2_1           30      30      28      29     0.311   0.312   0.409   0.302
-place11217/X                buf_2            263     293     314     342     0.694   0.660   0.753   0.880
-_63170_/Y                   inv_1              4       4       4       4     0.207   0.256   0.227   0.256
-place9792/X                 buf_4            186     266     274     303     0.314   0.347   0.420   0.369
-place9780/X                 buf_2             57      59      55      56     0.370   0.473   0.488   0.484
-_63806_/Y                   a21oi_1           54      64      65      73     0.650   0.739   0.551   0.828
-_63814_/Y                   o21ai_1           48      74      86      95     0.712   0.973   1.373   1.172
-_63815_/Y                   nor2_2            80     124     142     159     0.675   1.002   0.950   1.269
-place8776/X                 buf_8             54      88      90     100     0.231   0.256   0.246   0.246
-path slack                                                                   +0.383  -0.533  -0.878  -1.285
-==========================  ==============  ======  ======  =====  ========  ======  ======  =====  ========
+============  =========  =====  =====  =====  =========  ======  ======  ======  =========
+pin           cell       C grt  C fit  C rcx  C signoff  d grt   d fit   d rcx   d signoff
+============  =========  =====  =====  =====  =========  ======  ======  ======  =========
+base[1] Q     sdfrbpq_1  51     51     50     49         0.531   0.531   0.543   0.521
+_62186_/Y     nand2_1    30     30     28     29         0.311   0.312   0.409   0.302
+place11217/X  buf_2      263    293    314    342        0.694   0.660   0.753   0.880
+_63170_/Y     inv_1      4      4      4      4          0.207   0.256   0.227   0.256
+place9792/X   buf_4      186    266    274    303        0.314   0.347   0.420   0.369
+place9780/X   buf_2      57     59     55     56         0.370   0.473   0.488   0.484
+_63806_/Y     a21oi_1    54     64     65     73         0.650   0.739   0.551   0.828
+_63814_/Y     o21ai_1    48     74     86     95         0.712   0.973   1.373   1.172
+_63815_/Y     nor2_2     80     124    142    159        0.675   1.002   0.950   1.269
+place8776/X   buf_8      54     88     90     100        0.231   0.256   0.246   0.246
+path slack                                               +0.383  -0.533  -0.878  -1.285
+============  =========  =====  =====  =====  =========  ======  ======  ======  =========
 
 The nets that lost the most are long ones on Metal4 and Metal5 (``_63815_`` is 595 um, half on each,
 in global route as in detailed route). ``flow/fit_layer_rc.py`` fits capacitance and resistance per

@@ -27,9 +27,14 @@ ci     2026-12-23  8796532, CI placement               place                   -
 012    2026-12-23  scan chains stitched, scan_out      place                   +0.147     0          \-    \-        \-   787,139      60.6%
                    gated by test mode
 013    2026-12-23  clock tree, test-mode hold repair   cts                     +0.221     0          [+]   \-        \-   871,444      \-
-014    2026-12-23  global route with repair            global route            -0.005     -0.005     [+]   0         \-   \-          \-
+014    2026-12-23  global route with repair            global route            -0.005     -0.005     [+]   0         \-   \-           \-
 015    2026-12-23  detailed route, GDS, full sign-off  sign-off (FAIL)         -0.396     \-         [+]   0         625  890,410      \-
 016    2026-12-23  fixes of run 015, second sign-off   sign-off (FAIL)         -1.285     -9.95      [+]   0         8    890,300      \-
+017    2026-12-23  layer RC fitted to the extraction,  final, sign-off part    +0.380     0          [+]   0         \-   \-           60.6% [#]
+                   next read index registered
+018    2026-12-23  clock trees for skew in every mode  global route            -0.086     \-         [+]   0         \-   \-           \-
+019    2026-12-23  closure flow: trees, routed repair  sign-off                [#]        \-         [#]   0         [#]  \-           60.6% [#]
+                   in the chain, gap fill
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -52,3 +57,12 @@ at the slow corner. Run 007 added 890 hold buffers, 1.66% of the cell area.
 
 Commit 545be16 holds rst_n high in the capture mode. On the database of run 006 the capture mode then
 read WNS +0.01 ns, TNS 0 (slow corner, placement parasitics, ideal clocks), against -2.28 ns before.
+
+[#] Runs 017 and 019 are timed by the sign-off with extracted parasitics and utilization is that
+of placement. Run 017 is without the routed repair: setup +0.380 ns func, -0.632 ns capture, +0.910
+ns shift at the slow corner; hold -0.152 ns (slow) and -0.069 ns (fast) at SRAM data inputs. Run 018
+is on run 016's placement with the platform's layer RC. Run 019's sign-off figures, every mode at
+the slow and fast corners, are in its record (019-closure-flow.rst) and in signoff.csv. Runs 020 to
+022 are checks on copies of run 016 (routed repair, the top-layer count, both workloads' power) and
+are recorded without a row.
+

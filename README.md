@@ -11,71 +11,67 @@ off flat as the level `rockjumper`, so the flat timing of the sign-off is the ch
 ![routed rockjumper, run 016](runs/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review findings with the test or run that covers
+[doc/interface.rst](doc/interface.rst), the board and test view is in
+[doc/integration.rst](doc/integration.rst), and the review findings with the test or run that covers
 each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The chip has been taken from RTL through scan stitching, clock
-tree, routing, fill and seal ring to a GDS, and the whole sign-off has run on it twice. The second
-run (run 016, flow of commit bd5ca4e) passed 20 checks, among them LVS, equivalence, the drop on
-each rail, the grid, crossings, power, coverage and mutants. Setup (-1.285 ns at the slow corner,
-34 endpoints), small hold misses, slew and capacitance, two clock items, one gate-level bench run and
-eight fill-density windows remain, each listed in signoff/pending with its figure and reason.
-`SIGNOFF FAIL` stands because run 016 also found four pending rows of run 015 under which nothing
-failed any more; they are removed, so the next run reads OPEN unless something new fails.
+The design is **not signed off**. Run 019 took the RTL of 4f44c5f through the whole flow with the
+routed repair stage in the chain, and the sign-off ran on its GDS (flow of a4842b2, sign-off
+configuration and pending list of the commit that records it). Setup and hold are met in all three
+modes at the slow, typical and fast corners. Open are two removal misses of 25 ps at the half_clk
+reset synchronizer, one port-skew item in the shift mode, the project's own skew check in the
+capture mode, and the sign-off's `top_layer` count of the bond pads, listed with the reason 'tool:'.
+Each stands in signoff/pending with its figure and cause. The sign-off's last line for run 019 is
+given below the table.
 
-**RTL freeze.** The RTL is frozen at commit ab2045c. Later RTL changes need a reason from a report,
-a review or a failing test, and coverage runs in CI.
+**RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
+path: the next read index of the ordered buffer is a register of its own (4f44c5f).
 
-Figures come from the runs named in each row (runs/runs.rst). Runs 013 to 016 used the RTL of
-ab2045c. Run 016 used the flow of bd5ca4e, runs 013 to 015 that of ce1cf3d.
+Figures come from the runs named in each row (runs/runs.rst and the records in runs/).
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 137.5 MHz, setup at the slow corner with 5% OCV and 0.22 ns uncertainty, every mode | sign-off, extracted: -1.285 ns (34 endpoints) in func and capture, -0.078 ns in shift. Flow: +0.228 ns after the tree, +0.060 ns after global route | run 016 |
-| within 5% of the period at placement (-0.36 ns) | -0.012 ns placed, stitched chains and scan flops in | run 016 |
-| hold in every mode at the slow and fast corners | func -0.020 ns (fast, bank 0 data inputs); capture and shift -0.097 ns (slow, one synchronizer input) | run 016 |
-| skew 0.6 ns per domain and per shift group | func: met at both corners. Capture and shift at the slow corner: 0.799 ns (group 0: FIFO clock hung early, SPI registers behind their test mux) | `make check-skew`, run 013 |
-| hold buffers under 8% of cell area, both modes | 1.39% | run 016 clock tree |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,016 logic cells at synthesis (43,160 by the sign-off's count, buffers and ties included), NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of ab2045c; run 016; first synthesis |
-| core 1.5 times as tall as wide at 53% | core 1185.60 x 1780.38 um, 52.9% at the floorplan, 60.7% placed | `flow/check_targets.py`, run 016 |
-| 76 pads, sides as planned | die 1945 x 2505 um (4.87 mm2); west 23, east 22, south 15, north 16 | `flow/check_targets.py` |
-| link rate of the sustained workload at least 99% | 100% | `signoff run --only bench` |
-| six chains within 5%, crossings later to earlier through lockup latches | 1,308 to 1,309 cells; chains 2 and 3 cross 1 to 0, chains 4 and 5 cross 2 to 1; flush, capture and unload pass at 0 and 9 ns | `make scan-flush`, run 012 and CI |
-| static drop 1.6% per rail at the higher workload | func workload 120.3 mW: 0.816% (9.79 mV). Shift workload 35.9 mW: 0.131% VDD, 0.117% VSS at placement | run 016; `make ir-shift` on run 012 |
-| DRC and LVS clean, with seal ring and fill | LVS passes. DRC: 5 windows under 25% Metal2 and 3 under 25% Metal3 | run 016 |
-| signals on Metal1 to Metal5 | routed on Metal2 to Metal5, router clean, no antenna violation; the sign-off counts the 56 port nets' bond pads on TopMetal2 | run 016 |
-| no control output unknown after reset | PASS, 6,515 checks | `make xcheck` |
-| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); lines 99.8%, branches 99.2% | `signoff run --only coverage,mutants` |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | func +0.293 ns, capture +0.279 ns, shift +0.873 ns (slow); +1.76 / +1.37 / +2.82 ns typical; +2.24 / +1.98 / +3.16 ns fast | sign-off, run 019 |
+| hold in every mode at the slow and fast corners | +0.049 ns slow, +0.042 ns typical, +0.036 ns fast, in each mode | sign-off, run 019 |
+| recovery and removal | removal -0.025 ns (fast) and -0.009 ns (typical) into the half_clk reset synchronizer, 2 endpoints, func mode | sign-off, run 019 |
+| skew 0.6 ns per domain and per shift group | func and shift met at both corners; capture at the slow corner 0.721 ns (link test tap late after routing). Sign-off port skew: shift_clk0 0.743 ns against 0.655 ns at spi_miso's register | `make final-checks`, sign-off, run 019 |
+| hold buffers under 8% of cell area, both modes | 1.56% after the tree, 2.19% routed (run 017) | runs 019, 017 |
+| slew, capacitance, fanout | met in every mode and corner | sign-off, run 019 |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
+| core 1.5 times as tall as wide at 53% | core 1188.48 x 1784.16 um, 60.6% placed | run 019 |
+| 76 pads, sides as planned | die 1945 x 2505 um; west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
+| link rate of the sustained workload at least 99% | 100% | sign-off bench, run 019 |
+| six chains within 5%, crossings through lockup latches | 1,307 to 1,309 cells; flush, capture and unload pass at 0 and 9 ns on the placed and the routed netlist; gate-level test=scan passes on run 016's netlist with the corrected bench check | `make scan-flush-final`, run 016 |
+| static drop 1.6% per rail at each workload's own power | func 120.3 mW: 0.816% (run 016 sign-off). Shift 102.4 mW, 50.4% of flops toggling per pulse: 0.407% VDD, 0.423% VSS (routed, run 022 on run 016) | runs 016, 022 |
+| DRC and LVS clean, with seal ring and fill | run 016: LVS passes. Gap fill: 0 density markers on run 016's GDS (38.1% lowest Metal2 window) | runs 016, 021's fill check |
+| signals on Metal1 to Metal5 | no signal wire or via above Metal5; the sign-off counts the 56 port pins on the bond pads | run 021 |
+| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off, run 016 and run 019 |
 
 What is closed:
-- specification, interface and review table; bit-exact Python reference model with 23 unit tests;
-- Murphi models of the ordered buffer (messages, and the commit and reader pipeline), no error at
-  4,987,540 and 1,129,993 states (`make model`, outside CI);
-- RTL of every unit at full size, frozen at ab2045c; the self-checking testbench passes all ten runs,
-  coverage and mutants meet their bars, and the four-state check passes;
-- placement within 5% of the period on the designed floorplan; six stitched chains with their flush,
-  capture and unload simulation; shift groups assigned from register counts (design review R9);
-- clock trees with test-mode hold repair, global and detailed routing, GDS with seal ring and fill,
-  and two whole sign-off runs, the second with its pending list.
+- specification, interface, integration notes and review table; bit-exact Python reference model;
+  Murphi models of the ordered buffer (`make model`, outside CI);
+- RTL of every unit at full size; the self-checking testbench, coverage, mutants and the four-state
+  check pass;
+- placement, clock trees with skew within 0.6 ns in the func and shift modes, global and detailed
+  routing, the routed repair stage in the chain (two rounds, three modes), GDS with seal ring and gap
+  fill, and the hand-off views (`make views`);
+- setup and hold in every mode at every corner, slew, capacitance and fanout, at sign-off.
 
 What is open (signoff/pending):
-- setup -1.285 ns at the slow corner on fragment_commit's read of the next fill counter, which
-  global route still met (+0.060 ns); the routed repair stage (`make eco`) exists but stops in the
-  detailed router (DRT-1010), so the misses of routed parasitics are not yet repaired;
-- hold -0.020 ns at bank 0's data inputs and -0.097 ns into a synchronizer in the test modes; slew
-  and capacitance misses at the slow corner;
-- spi_miso's tri-state pad: 10 pF of board load and the bond pad's own 0.25 pF exceed its 10 pF
-  table;
-- port skew in the shift mode (half_clk divider) and one clock slew at the typical corner; skew in
-  the capture and shift modes at the slow corner (own script);
-- gate-level test=scan: the bench's chain check finds no chain in the final netlist, not yet
-  diagnosed, while the chain flush simulation passes;
-- eight 800 um windows of the core under 25% Metal2 or Metal3 density;
-- the sign-off's `top_layer` item counts the bond pads' TopMetal2 of the 56 port nets, which carry
-  no routed wire above Metal5 (listed with the reason 'tool:');
-- three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant.
+- removal -0.025 ns at the half_clk reset synchronizer (func, fast corner): the routed repair leaves
+  core_clk to half_clk crossings out of its two-corner sessions; a repair of them one corner at a time
+  is the next step;
+- port skew in the shift mode at spi_miso's register (0.743 ns against 0.655 ns), and the own skew
+  check in the capture mode (0.721 ns), both from test-clock taps that routing made late;
+- the `top_layer` item, which counts the 56 signal ports' bond pads on TopMetal2 ('tool:', run 021);
+- the capture and shift multicycle and false paths on the functional inputs and scan_en rest on the
+  tester rule, applied by the bench's stimulus but not checked by an assertion;
+- `flow/check_targets.py` stops on a routed database (wire bounding boxes), so the target check runs
+  on the placed database only;
+- three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
+- the layout picture is still run 016's.
 
 ## Building and testing
 
@@ -90,11 +86,12 @@ database, the early sign-off run on it (`signoff run --early`), the floorplan an
 (`make xcheck`). From a clean clone it took 9 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
-`global_route`, `detail_route`, `final` and `gds`, and `make eco`, the routed repair, which is not yet
-in the chain since it stops in the detailed router. Each saves a database under build/flow/
+`global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database under build/flow/
 and reruns only when the content of its inputs changes; `THREADS=N` pins the thread count, which is
-part of every stage's key (the runs above used 8). `make signoff` builds the GDS and runs the whole
-sign-off. Own checks: `make check-skew` and `make check-hold-share` (on CHECK_DB), `make ir-shift`
+part of every stage's key (run 019 used 6). `make signoff` builds the GDS, runs the whole sign-off
+with `--record` and then `make final-checks` (skew and hold share on the final database, the chain
+flush on the routed netlist, the shift workload's drop and the four-state check). `make views` then
+writes the hand-off views under build/flow/views. Own checks: `make check-skew` and `make check-hold-share` (on CHECK_DB), `make ir-shift`
 (the shift workload's drop), `make scan-flush`, `make xcheck`. `make model` runs the Murphi models
 (rumur), and `python3 -m unittest discover -s model` the reference model's tests.
 
