@@ -309,6 +309,15 @@ Verification
      - The scan stage drives the SCE pins through an AND of scan_en and the test-mode register.
      - test=scan on the final netlist (gatesim), which toggles scan_en in the func mode; it failed in
        run 015.
+   * - V5
+     - The bench's chain check kept one queue of bits per chain, filled step by step. Under Verilator
+       5.046 it found no chain on the routed netlist of run 016, whose six chains the flush simulation
+       and a trace of the netlist showed intact.
+     - minor for test
+     - The check keeps one six-bit word of all chains per shift step and compares each chain with its
+       own scan_in bit, with plain loops.
+     - test=scan on the final netlist (gatesim), 20 of 20 runs in run 019; with one bit of chain 3
+       flipped in a reduced harness it fails chain 3 alone.
 
 After the first full sign-off run
 =================================

@@ -43,7 +43,7 @@ Figures come from the runs named in each row (runs/runs.rst and the records in r
 | core 1.5 times as tall as wide at 53% | core 1188.48 x 1784.16 um, 60.6% placed | run 019 |
 | 76 pads, sides as planned | die 1945 x 2505 um; west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
 | link rate of the sustained workload at least 99% | 100% | sign-off bench, run 019 |
-| six chains within 5%, crossings through lockup latches | 1,307 to 1,309 cells; flush, capture and unload pass at 0 and 9 ns on the placed and the routed netlist; gate-level test=scan passes on run 016's netlist with the corrected bench check | `make scan-flush-final`, run 016 |
+| six chains within 5%, crossings through lockup latches | 1,307 to 1,309 cells; flush, capture and unload pass at 0 and 9 ns on the placed and the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final` on run 016, sign-off run 019 |
 | static drop 1.6% per rail at each workload's own power | func 120.3 mW: 0.816% (run 016 sign-off). Shift 102.4 mW, 50.4% of flops toggling per pulse: 0.407% VDD, 0.423% VSS (routed, run 022 on run 016) | runs 016, 022 |
 | DRC and LVS clean, with seal ring and fill | run 016: LVS passes. Gap fill: 0 density markers on run 016's GDS (38.1% lowest Metal2 window) | runs 016, 021's fill check |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5; the sign-off counts the 56 port pins on the bond pads | run 021 |
