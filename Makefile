@@ -213,8 +213,10 @@ signoff: gds
 
 final-checks:
 	status=0; \
-	$(MAKE) check-skew check-hold-share CHECK_DB=$(FINAL)/rockjumper.odb CHECK_DIR=$(FINAL)/checks \
-	  SPEF_SLOW=$(FINAL)/rockjumper_slow.spef SPEF_FAST=$(FINAL)/rockjumper_fast.spef || status=1; \
+	for check in check-skew check-hold-share; do \
+	  $(MAKE) $$check CHECK_DB=$(FINAL)/rockjumper.odb CHECK_DIR=$(FINAL)/checks \
+	    SPEF_SLOW=$(FINAL)/rockjumper_slow.spef SPEF_FAST=$(FINAL)/rockjumper_fast.spef || status=1; \
+	done; \
 	$(MAKE) scan-flush-final || status=1; \
 	$(MAKE) ir-shift || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -36,15 +36,15 @@ Figures come from the runs named in each row (runs/runs.rst and the records in r
 | setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | func +0.293 ns, capture +0.279 ns, shift +0.873 ns (slow); +1.76 / +1.37 / +2.82 ns typical; +2.24 / +1.98 / +3.16 ns fast | sign-off, run 019 |
 | hold in every mode at the slow and fast corners | +0.049 ns slow, +0.042 ns typical, +0.036 ns fast, in each mode | sign-off, run 019 |
 | recovery and removal | removal -0.025 ns (fast) and -0.009 ns (typical) into the half_clk reset synchronizer, 2 endpoints, func mode | sign-off, run 019 |
-| skew 0.6 ns per domain and per shift group | func and shift met at both corners; capture at the slow corner 0.721 ns (link test tap late after routing). Sign-off port skew: shift_clk0 0.743 ns against 0.655 ns at spi_miso's register | `make final-checks`, sign-off, run 019 |
-| hold buffers under 8% of cell area, both modes | 1.56% after the tree, 2.19% routed (run 017) | runs 019, 017 |
+| skew 0.6 ns per domain and per shift group | func met at both corners, capture and shift at the fast corner; at the slow corner capture 0.721 ns and shift group 0 0.684 ns (link test tap late after routing). Sign-off port skew: shift_clk0 0.743 ns against 0.655 ns at spi_miso's register | `make final-checks`, sign-off, run 019 |
+| hold buffers under 8% of cell area, both modes | 2.45% routed (1,360 delay cells, 22,208 of 906,603 um2) | `make check-hold-share`, run 019 |
 | slew, capacitance, fanout | met in every mode and corner | sign-off, run 019 |
 | about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
 | core 1.5 times as tall as wide at 53% | core 1188.48 x 1784.16 um, 60.6% placed | run 019 |
 | 76 pads, sides as planned | die 1945 x 2505 um; west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
 | link rate of the sustained workload at least 99% | 100% | sign-off bench, run 019 |
 | six chains within 5%, crossings through lockup latches | 1,307 to 1,309 cells; flush, capture and unload pass at 0 and 9 ns on the placed and the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final` on run 016, sign-off run 019 |
-| static drop 1.6% per rail at each workload's own power | func 120.3 mW: 0.816% (run 016 sign-off). Shift 102.4 mW, 50.4% of flops toggling per pulse: 0.407% VDD, 0.423% VSS (routed, run 022 on run 016) | runs 016, 022 |
+| static drop 1.6% per rail at each workload's own power | func workload: 0.64% VDD (7.66 mV), 0.63% VSS (7.62 mV) at sign-off. Shift 103.3 mW (typical corner, routed, extracted), 50.4% of chain flops toggling per pulse: 0.355% VDD, 0.315% VSS | sign-off and `make ir-shift`, run 019 |
 | DRC and LVS clean, with seal ring and fill | run 016: LVS passes. Gap fill: 0 density markers on run 016's GDS (38.1% lowest Metal2 window) | runs 016, 021's fill check |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5; the sign-off counts the 56 port pins on the bond pads | run 021 |
 | mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off, run 016 and run 019 |
@@ -64,14 +64,17 @@ What is open (signoff/pending):
   core_clk to half_clk crossings out of its two-corner sessions; a repair of them one corner at a time
   is the next step;
 - port skew in the shift mode at spi_miso's register (0.743 ns against 0.655 ns), and the own skew
-  check in the capture mode (0.721 ns), both from test-clock taps that routing made late;
+  check at the slow corner in the capture mode (0.721 ns) and the shift mode (0.684 ns), both from
+  test-clock taps that routing made late;
 - the `top_layer` item, which counts the 56 signal ports' bond pads on TopMetal2 ('tool:', run 021);
 - the capture and shift multicycle and false paths on the functional inputs and scan_en rest on the
   tester rule, applied by the bench's stimulus but not checked by an assertion;
 - `flow/check_targets.py` stops on a routed database (wire bounding boxes), so the target check runs
   on the placed database only;
 - three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
-- the layout picture is still run 016's.
+- the layout picture is still run 016's, and `make views` has run on run 016's final database only
+  (175 minutes on two threads, most of it compiling the func workload's bench);
+- release 1.0 is not cut, since the chip is not signed off.
 
 ## Building and testing
 
