@@ -49,3 +49,48 @@ margin. A repair of these crossings in a session of one corner is the next step.
 The fill reached 51.2% Metal2 and 55.0% Metal3 over the die (``fill.log``), with Activ at 37.8%.
 
 The sign-off figures of this run are in runs/runs.rst and runs/signoff.csv.
+
+Sign-off
+--------
+
+``signoff run signoff/rockjumper.toml --record`` on run 019 took the pending list of run 017, so its
+verdict counts the rows under which nothing failed any more (capacitance, func hold) as failures;
+those rows are replaced. Worst slack by mode and corner (ns):
+
+=======  =============  ===========  =============  ===========  =============  ===========
+mode     setup slow     hold slow    setup typical  hold typ.    setup fast     hold fast
+=======  =============  ===========  =============  ===========  =============  ===========
+func     +0.293         +0.049       +1.762         +0.042       +2.243         +0.036
+capture  +0.279         +0.049       +1.375         +0.042       +1.979         +0.036
+shift    +0.873         +0.049       +2.816         +0.042       +3.158         +0.036
+=======  =============  ===========  =============  ===========  =============  ===========
+
+The flow's own timing had read func hold -0.030 ns (slow) and -0.069 ns (fast); the sign-off's
+standard-cell views read them met, as the routed repair's record found (0.02 to 0.14 ns between the
+two). What is left::
+
+   fail removal/func/fast_1p32V_m40C: -0.024682 ns (at least 0), u_core.u_control_registers.core_reset$_DFFE_PN0P_/Q
+        to u_core.u_clock_control.u_half_reset_sync.q$_DFF_PN0_/RESET_B; 2 of 7849 endpoints miss
+   fail port_skew/shift/slow_1p08V_125C/shift_clk0: 0.74325 ns (at most 0.65454),
+        u_core.u_spi_slave.spi_miso$_DFF_NN0_/CLK at 3.775, mean 3.031; 1 of 2827 port registers over
+   fail top_layer: 56 nets above Metal5: core_clk on TopMetal2 at 969.000 105.000 um, ...
+
+Slew, capacitance and fanout pass in every mode and corner, as do LVS, equivalence, gatesim (20 of
+20 runs, with the corrected chain check of design review V5), crossings, grid, power and the drop
+(0.64% VDD, 0.63% VSS), mutants and coverage. ``make final-checks``: the chain flush on the routed
+netlist and the shift workload (103.3 mW, 50.4% of chain flops toggling per pulse, 0.355% and 0.315%
+drop) pass, as does the hold share (2.45%) and the four-state check. The skew check fails at the slow
+corner in the capture mode (0.721 ns) and the shift mode (0.684 ns, group 0), from the link test
+tap, whose 237 registers routing made late (3.71 ns against 3.15 to 3.25 ns for the group trees).
+
+DRC passes on the GDS with the gap fill (no density window left; 933 markers inside black boxes,
+where a bond pad meets its I/O cell, not counted, as in run 016). The run took 25 minutes::
+
+   SIGNOFF FAIL rockjumper (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=43846 die_area_um2=4.8722e+06 core_area_um2=2.1204e+06 cell_area_um2=9.066e+05
+   wire_length_um=2.8845e+06 power_mw=124.08 period_ns=7.2727 setup_slack_ns=0.27933 hold_slack_ns=-0.024682
+
+The electrical failure and one of the slack failures are the stale rows of run 017's pending list;
+the hold slack figure is the removal miss. With the list of this commit the same database reads
+OPEN on the removal, port-skew and top-layer rows.

@@ -33,7 +33,7 @@ ci     2026-12-23  8796532, CI placement               place                   -
 017    2026-12-23  layer RC fitted to the extraction,  final, sign-off part    +0.380     0          [+]   0         \-   \-           60.6% [#]
                    next read index registered
 018    2026-12-23  clock trees for skew in every mode  global route            -0.086     \-         [+]   0         \-   \-           \-
-019    2026-12-23  closure flow: trees, routed repair  sign-off                [#]        \-         [#]   0         [#]  \-           60.6% [#]
+019    2026-12-23  closure flow: trees, routed repair  sign-off (FAIL)         +0.279     0          [#]   0         0    906,600      60.6% [#]
                    in the chain, gap fill
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
@@ -61,8 +61,9 @@ read WNS +0.01 ns, TNS 0 (slow corner, placement parasitics, ideal clocks), agai
 [#] Runs 017 and 019 are timed by the sign-off with extracted parasitics and utilization is that
 of placement. Run 017 is without the routed repair: setup +0.380 ns func, -0.632 ns capture, +0.910
 ns shift at the slow corner; hold -0.152 ns (slow) and -0.069 ns (fast) at SRAM data inputs. Run 018
-is on run 016's placement with the platform's layer RC. Run 019's sign-off figures, every mode at
-the slow and fast corners, are in its record (019-closure-flow.rst) and in signoff.csv. Runs 020 to
+is on run 016's placement with the platform's layer RC. Run 019's WNS is the worst of the three modes
+(capture); its hold is met in every mode, with two removal misses of up to -0.025 ns, and its
+figures for every mode and corner are in its record (019-closure-flow.rst) and in signoff.csv. Runs 020 to
 022 are checks on copies of run 016 (routed repair, the top-layer count, both workloads' power) and
 are recorded without a row.
 

@@ -23,8 +23,13 @@ configuration and pending list of the commit that records it). Setup and hold ar
 modes at the slow, typical and fast corners. Open are two removal misses of 25 ps at the half_clk
 reset synchronizer, one port-skew item in the shift mode, the project's own skew check in the
 capture mode, and the sign-off's `top_layer` count of the bond pads, listed with the reason 'tool:'.
-Each stands in signoff/pending with its figure and cause. The sign-off's last line for run 019 is
-given below the table.
+Each stands in signoff/pending with its figure and cause. The sign-off of run 019 ended with
+
+    SIGNOFF FAIL rockjumper (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing
+
+where the electrical failure and one slack failure are rows of the earlier pending list under which
+nothing failed any more; the list of this commit replaces them. DRC, LVS, equivalence, gatesim, the
+drop, the grid, crossings, coverage and mutants pass.
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f).
@@ -39,15 +44,15 @@ Figures come from the runs named in each row (runs/runs.rst and the records in r
 | skew 0.6 ns per domain and per shift group | func met at both corners, capture and shift at the fast corner; at the slow corner capture 0.721 ns and shift group 0 0.684 ns (link test tap late after routing). Sign-off port skew: shift_clk0 0.743 ns against 0.655 ns at spi_miso's register | `make final-checks`, sign-off, run 019 |
 | hold buffers under 8% of cell area, both modes | 2.45% routed (1,360 delay cells, 22,208 of 906,603 um2) | `make check-hold-share`, run 019 |
 | slew, capacitance, fanout | met in every mode and corner | sign-off, run 019 |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 906,600 um2 routed, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
 | core 1.5 times as tall as wide at 53% | core 1188.48 x 1784.16 um, 60.6% placed | run 019 |
-| 76 pads, sides as planned | die 1945 x 2505 um; west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
+| 76 pads, sides as planned | die 1945 x 2505 um (4.872 mm2, goal met); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
 | link rate of the sustained workload at least 99% | 100% | sign-off bench, run 019 |
 | six chains within 5%, crossings through lockup latches | 1,307 to 1,309 cells; flush, capture and unload pass at 0 and 9 ns on the placed and the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final` on run 016, sign-off run 019 |
 | static drop 1.6% per rail at each workload's own power | func workload: 0.64% VDD (7.66 mV), 0.63% VSS (7.62 mV) at sign-off. Shift 103.3 mW (typical corner, routed, extracted), 50.4% of chain flops toggling per pulse: 0.355% VDD, 0.315% VSS | sign-off and `make ir-shift`, run 019 |
-| DRC and LVS clean, with seal ring and fill | run 016: LVS passes. Gap fill: 0 density markers on run 016's GDS (38.1% lowest Metal2 window) | runs 016, 021's fill check |
+| DRC and LVS clean, with seal ring and fill | both pass, density included (gap fill: Metal2 51.2%, Metal3 55.0% over the die) | sign-off, run 019 |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5; the sign-off counts the 56 port pins on the bond pads | run 021 |
-| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off, run 016 and run 019 |
+| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off, run 019 |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
@@ -86,7 +91,7 @@ It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,m
 through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
-(`make xcheck`). From a clean clone it took 9 minutes.
+(`make xcheck`). From a clean clone of this session's work it took 8 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database under build/flow/
