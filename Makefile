@@ -137,7 +137,7 @@ INPUTS_eco = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/eco.
   $(SDC_FILES) $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc)
 SETTINGS_eco = DONT_USE_CELLS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_ITERATIONS EXTRACT_CUT_OHMS EXTRACT_RULES \
   EXTRACT_CAP_SCALE ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_LIMIT \
-  ECO_DELAY_SETUP_SLACK ECO_SLEW_BUFFER FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN SDC
+  ECO_DELAY_SETUP_SLACK ECO_SLEW_BUFFER ECO_CROSSING_CORNERS ECO_CROSSING_HOLD_MARGIN FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN SDC
 INPUTS_final = $(BUILD)/eco/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
   $(SDC_FILES)
 INPUTS_gds = $(BUILD)/final/key flow/stream.py flow/fill.py
@@ -153,8 +153,9 @@ $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/globa
 	  flow/detail_route.tcl
 	grep "^Total wire length =" $(@D)/detail_route.log | tail -1 >> $(@D)/detail_route.rpt
 
-# The routed database is repaired in one round a mode, each on a fresh extraction, and the nets that the
-# rounds touched are then routed in one detailed route. Each mode and corner is timed in a session of its own.
+# The routed database is repaired in one round a mode, each on a fresh extraction, then the crossings between
+# core_clk and half_clk at one corner a session, and the nets that the rounds touched are routed in one detailed
+# route. Each mode and corner is timed in a session of its own.
 eco_step = ECO_STEP=$(1) STAGE_DIR=$(@D) INPUT_DB=$(2) OUTPUT_DB=$(@D)/round.odb SPEF_PREFIX=$(@D)/$(3) \
   $(OPENROAD) -log $(@D)/$(4).log flow/eco.tcl
 $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper.odb
@@ -166,6 +167,12 @@ $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper
 	    SDC=constraints/$$mode.sdc MODE=$$mode \
 	      $(call eco_step,repair,$(@D)/round.odb,round,repair_$${mode}_$$round); \
 	    $(call check_constraints,$(@D)/repair_$${mode}_$$round.log); \
+	  done; \
+	  for corner in $(ECO_CROSSING_CORNERS); do \
+	    $(call eco_step,extract,$(@D)/round.odb,round,extract_crossings_$${corner}_$$round); \
+	    SDC=constraints/func.sdc MODE=func ECO_CORNER=$$corner \
+	      $(call eco_step,repair,$(@D)/round.odb,round,repair_crossings_$${corner}_$$round); \
+	    $(call check_constraints,$(@D)/repair_crossings_$${corner}_$$round.log); \
 	  done; \
 	  $(call eco_step,route,$(@D)/round.odb,round,route_$$round); \
 	  sed "s/^/round $$round /" $(@D)/route.rpt >> $(@D)/eco.rpt; \
@@ -217,6 +224,10 @@ final-checks:
 	  $(MAKE) $$check CHECK_DB=$(FINAL)/rockjumper.odb CHECK_DIR=$(FINAL)/checks \
 	    SPEF_SLOW=$(FINAL)/rockjumper_slow.spef SPEF_FAST=$(FINAL)/rockjumper_fast.spef || status=1; \
 	done; \
+	openroad -no_init -no_splash -exit -python -threads $(THREADS) flow/check_targets.py \
+	  --floorplan $(BUILD)/floorplan/rockjumper.odb $(FINAL)/rockjumper.odb > $(FINAL)/checks/targets.log 2>&1 \
+	  || status=1; \
+	grep -E "^(FAIL|[0-9]+ failed)" $(FINAL)/checks/targets.log || echo "FAIL targets: no result"; \
 	$(MAKE) scan-flush-final || status=1; \
 	$(MAKE) ir-shift || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -17,9 +17,6 @@ create_clock -name spi_clk -period 100.0 [get_ports spi_clk]
 set_case_analysis 0 [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
 set_case_analysis 0 [get_ports scan_en]
 
-# the mux arcs carry no select condition, so the timer would pass the group clock beside link_clk and spi_clk; the test inputs are cut
-set_disable_timing -from A1 -to X [get_cells u_core.u_clock_control.u_link_clk_mux.u_cell]
-set_disable_timing -from A1 -to X [get_cells u_core.u_clock_control.u_spi_clk_mux.u_cell]
 
 source $constraints/common.tcl
 

@@ -807,8 +807,10 @@ Timing exceptions
 Every exception of the three modes is listed below. A path exception's count is the number of
 endpoints that its -from, -to and -through select, counted by OpenSTA on run 016's final database
 with the mode's case analysis and no false or multicycle path applied. A case analysis counts the
-pins that lose their constant value without it, and a disabled arc the register clock pins behind
-its mux. The setup and hold commands of one pair select the same endpoints and are given in one row.
+pins that lose their constant value without it. The func mode once also disabled the test inputs of
+the link_clk and spi_clk muxes. The case analysis on the mux selects already blocks them, since the
+same clocks, worst slacks and electrical misses were read on run 019's final database with and
+without those two commands, so they were removed. The setup and hold commands of one pair select the same endpoints and are given in one row.
 
 .. list-table::
    :header-rows: 1
@@ -830,12 +832,6 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
      - 14
      - as above
      - mode definition
-   * - func
-     - disabled arc A1 to X of the link_clk and spi_clk test muxes
-     - 237, 50
-     - the mux arcs carry no select condition, so the group clock would pass beside link_clk and
-       spi_clk
-     - the case analysis above, which holds each mux select at 0
    * - func
      - max delay 7.0 ns from rst_n, no hold check
      - 38
@@ -906,7 +902,8 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
      - multicycle 3 (setup) and 2 (hold) from scan_en, by the launching clock
      - 7,855
      - core_clk is held low for two core periods around each scan_en change
-     - tester rule
+     - tester rule, asserted in the testbench in test mode (every scan_en change and every core_clk
+       rise)
    * - shift
      - multicycle 2 (setup) and 2 (hold) from the functional inputs, by the launching clock
      - 22
@@ -922,7 +919,9 @@ The path exceptions select 16,354 endpoints in all, counting each command of a p
 figure that sign-off records. Every false and multicycle path of the table is needed, since its
 endpoints fail setup without it (scan_en by up to 10.1 ns, the functional ports by up to 16.5 ns,
 scan_in by 5.6 ns). The tester rules are those of the test mode section, and the testbenches follow
-them in their stimulus (test=scan and the chain flush).
+them in their stimulus (test=scan and the chain flush). Only the scan_en rule is also asserted in
+the testbench. The rules on the functional inputs, rst_n and the strobes rest on the test program,
+with no assertion.
 
 Power and IR budget
 -------------------

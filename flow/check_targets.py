@@ -119,6 +119,28 @@ def check_core(targets, block, flow):
                    f"core {um(block, core.dx()):.1f} x {um(block, core.dy()):.1f} um, aspect {aspect:.3f} (target {ASPECT})")
 
 
+def wire_crosses(wire, box):
+    # the wire's own bounding box does not reach Python, so its segments are read point by point
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        kind = decoder.next()
+        if kind == odb.dbWireDecoder.END_DECODE:
+            return False
+        if kind in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            last = None
+        elif kind in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if kind == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            start = last if last is not None else point
+            segment = odb.Rect(min(start[0], point[0]), min(start[1], point[1]),
+                               max(start[0], point[0]), max(start[1], point[1]))
+            if overlaps(segment, box):
+                return True
+            last = point
+
+
 def check_keepout(targets, block, flow):
     core = block.getCoreArea()
     keepout = keepout_of(core)
@@ -134,8 +156,7 @@ def check_keepout(targets, block, flow):
     for net in block.getNets():
         for swire in net.getSWires():
             wired += [net.getName() for wire in swire.getWires() if overlaps(wire, keepout)]
-        wire = net.getWire()
-        if wire is not None and wire.getBBox() is not None and overlaps(wire.getBBox(), keepout):
+        if net.getWire() is not None and wire_crosses(net.getWire(), keepout):
             wired.append(net.getName())
     targets.expect(not wired, "no strap or signal wire crosses the keep-out" + (f" ({sorted(set(wired))[0]})" if wired else ""))
 

@@ -138,7 +138,7 @@ proc nearest_net {iterm nets} {
 # A pin goes on the tree net below a root whose arrival lies nearest the target, with 0.02 ns for every 100 um of
 # wire to the pin and 0.13 ns for each tap buffer on a long wire (see below). With sinks given, the target is their
 # mean latency behind the pin, measured from where the pin hangs now.
-proc hang {iterm root target {sinks {}}} {
+proc hang {iterm root target {sinks {}} {with_root 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pin [get_pins [$iterm getName]]
   set offset 0.0
@@ -146,10 +146,10 @@ proc hang {iterm root target {sinks {}}} {
     set offset [expr {[mean_latency $sinks] - [latency $pin]}]
   }
 
-  # A tap that comes late costs more than an early one, which delay cells can make up. The root is left out, since
-  # a weak gate or mux drives it.
+  # A tap that comes late costs more than an early one, which delay cells can make up. The root, which a weak gate or
+  # mux drives, is left out unless asked for.
   set best ""
-  foreach net [lrange [tree_nets $root] 1 end] {
+  foreach net [lrange [tree_nets $root] [expr {$with_root ? 0 : 1}] end] {
     set driver [$net getFirstOutput]
     if {[load_count $net] >= 8 || [string match tap_* [[$driver getInst] getName]] \
       || [$driver getInst] eq [$iterm getInst]} {

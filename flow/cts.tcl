@@ -162,6 +162,48 @@ foreach name $clock_nets {
 }
 puts "registers given a leaf of their own: $branch_registers"
 
+# trees behind the test clock muxes
+# In test mode a tap from a group tree drives each mux, so the tree behind a mux must be shallower than the group's
+# own by the tap's delay. The builder repeats a trunk about every 190 um, and the link registers, which reach from
+# the link receiver to its counters beside the control registers (1640 um), sat eight buffers deep behind their mux
+# and 0.53 ns after the gated registers at the slow corner (run 019). Trunk repeaters with a single load are taken
+# out of these trees, since a buf_16 drives 600 um of wire well within the slew limit.
+set repeaters 0
+foreach mux [get_cells u_core.u_clock_control.u_*_clk_mux.u_cell] {
+  set root [[sta::sta_to_db_pin [get_pins [get_full_name $mux]/X]] getNet]
+  foreach net [lrange [tree_nets $root] 1 end] {
+    set repeater [[$net getFirstOutput] getInst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![string match clkbuf_* [$repeater getName]] || [llength $loads] != 1
+        || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set upstream [[$repeater findITerm A] getNet]
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $upstream
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    incr repeaters
+  }
+}
+puts "trunk repeaters taken out behind the test clock muxes: $repeaters"
+
+# A register clocked on the falling edge hangs behind an inverter, and the core clock pad falls 0.8 ns slower than
+# it rises at the slow corner, so spi_miso's register came 0.74 ns after the mean of its group's port registers in
+# the shift mode (run 019). Such an inverter hangs on the mux output itself.
+foreach mux [get_cells u_core.u_clock_control.u_*_clk_mux.u_cell] {
+  set root [[sta::sta_to_db_pin [get_pins [get_full_name $mux]/X]] getNet]
+  foreach net [lrange [tree_nets $root] 1 end] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $root
+        puts "[[$iterm getInst] getName] hung on [$root getName]"
+      }
+    }
+  }
+}
+
 detailed_placement
 write_db $::env(STAGE_DIR)/tree.odb
 

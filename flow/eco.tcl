@@ -52,9 +52,11 @@ if {$step eq "extract"} {
 # repair round of one mode
 if {$step eq "repair"} {
   puts "nets renamed apart from instances: [rename_nets]"
-  define_corners slow fast
-  read_corner slow 1
-  read_corner fast 1
+  set corners [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : {slow fast}}]
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner $corner 1
+  }
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
@@ -71,19 +73,21 @@ if {$step eq "repair"} {
   # and placement estimates miss the detours around the SRAMs. They come after the last edit ahead of the
   # repair, or the repair stops with EST-0104.
   estimate_parasitics -global_routing
-  foreach corner {slow fast} {
+  foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
   }
 
   # With both corners loaded out_clk mixes their latencies, the output ports read setup misses that neither
   # corner has alone, and repair_timing stops with a crash on them (run 019), so their setup is judged one
   # corner at a time after the route.
-  if {$::env(MODE) in {func capture}} {
+  set both [expr {[llength $corners] > 1}]
+  if {$both && $::env(MODE) in {func capture}} {
     set_false_path -setup -to [get_ports {out_start out_data[*]}]
   }
 
-  # as after the tree, output hold and the half_clk crossings are judged one corner at a time
-  if {$::env(MODE) eq "func"} {
+  # As after the tree, output hold and the half_clk crossings are judged one corner at a time. A session of
+  # one corner repairs them after the rounds of both corners.
+  if {$both && $::env(MODE) eq "func"} {
     set_false_path -hold -to [get_ports {out_start out_data[*]}]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks half_clk]
     set_false_path -hold -from [get_clocks half_clk] -to [get_clocks core_clk]
@@ -128,7 +132,9 @@ if {$step eq "repair"} {
       lappend diode_nets $net
     }
   }
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  if {$both} {
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  }
   foreach net $diode_nets {
     $net setDoNotTouch 0
   }
@@ -137,15 +143,16 @@ if {$step eq "repair"} {
   # With both corners in one session, a generated shift clock takes the slow corner's latency up to its
   # gate at the fast corner too, which reads shift setup 0.3 ns short of a session of one corner. Shift
   # takes hold repair only, and its setup is judged one corner at a time after the route.
-  if {$::env(MODE) ne "shift"} {
+  if {$both && $::env(MODE) ne "shift"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -max_iterations $::env(GRT_MAX_ITERATIONS)
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_margin [expr {$both ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_CROSSING_HOLD_MARGIN)}]
+  repair_timing -hold -hold_margin $hold_margin
 
   # leftover hold endpoints
   # a few that repair_timing leaves get a delay cell in front, where setup has room for it
-  set margin [expr {$::env(ECO_HOLD_MARGIN) - 1e-6}]
+  set margin [expr {$hold_margin - 1e-6}]
   set leftover [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   puts "hold endpoints left: [llength $leftover]"
   if {[llength $leftover] <= $::env(ECO_DELAY_LIMIT)} {

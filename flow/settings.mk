@@ -135,3 +135,7 @@ export ECO_DELAY_LIMIT = 20
 export ECO_DELAY_SETUP_SLACK = 1.0
 # drives a net whose routed length leaves its own driver over the slew limit
 export ECO_SLEW_BUFFER = sg13g2_buf_4
+
+# hold and removal between core_clk and half_clk, one corner a session, fast first as after the tree
+export ECO_CROSSING_CORNERS = fast slow
+export ECO_CROSSING_HOLD_MARGIN = 0.03

@@ -851,6 +851,23 @@ module rockjumper_tb;
       fail($sformatf("scan_out %b outside test mode", scan_out));
   end
 
+  // tester rule behind the shift mode's multicycle on scan_en
+  // in test mode core_clk stays low for two core periods on each side of a scan_en change
+  real core_rise_time = -1.0e9;
+  real scan_en_change_time = -1.0e9;
+
+  always @(posedge core_clk) begin
+    if (shadow_test_mode && $realtime - scan_en_change_time < 2.0 * core_period - 0.001)
+      fail($sformatf("core_clk rose %0.3f ns after scan_en changed", $realtime - scan_en_change_time));
+    core_rise_time = $realtime;
+  end
+
+  always @(scan_en) begin
+    if (shadow_test_mode && $realtime - core_rise_time < 2.0 * core_period - 0.001)
+      fail($sformatf("scan_en changed %0.3f ns after core_clk rose", $realtime - core_rise_time));
+    scan_en_change_time = $realtime;
+  end
+
   // spi master, mode 0
   event spi_edge32;
   real spi_edge32_time = 0.0;
