@@ -126,7 +126,7 @@ $(BUILD)/global_route/rockjumper.odb: $(BUILD)/global_route/key | $(BUILD)/cts/r
 	$(call corner_reports,global_route)
 
 # routing and tape-out
-.PHONY: detail_route eco final gds signoff
+.PHONY: detail_route eco final gds signoff picture
 detail_route: $(BUILD)/detail_route/rockjumper.odb
 eco: $(BUILD)/eco/rockjumper.odb
 final: $(BUILD)/final/rockjumper.odb
@@ -194,6 +194,12 @@ $(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/eco/rockjumper.odb
 	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(call check_constraints,$(@D)/final.log)
 	$(call corner_reports,$(@D)/rockjumper_$$corner.spef)
+
+# layout picture of the final database, cells coloured by unit
+picture: $(BUILD)/final/layout.png
+$(BUILD)/final/layout.png: $(BUILD)/final/rockjumper.odb flow/picture.py flow/picture_render.py
+	PICTURE_DB=$< PICTURE_JSON=$(@D)/layout.json $(OPENROAD_PYTHON) flow/picture.py
+	$(PYTHON_EXE) flow/picture_render.py $(@D)/layout.json $@ 600
 
 # the seal ring comes from the kit's generator, sized to the die; its width parameter runs along y
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz

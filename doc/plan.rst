@@ -597,6 +597,26 @@ stay on their own clocks in the func mode. Every crossing between clock domains 
 Gray-coded FIFO pointers, the Gray-coded link-domain counters, a wrapped two-flop synchronizer, or a
 register that is held stable while the other side takes it (the SPI write request and read value).
 
+Clock trees
+-----------
+
+Each group gate drives a tree of its own. The trees are built together and then balanced by buffers
+at the root of the earlier groups until their mean latencies lie within 0.1 ns. The SRAM clock pins
+are hung on their group's tree where they reach its mean latency, and so are leaf buffers whose
+registers miss that mean by more than 0.15 ns. The shift-phase counter sits ahead of the gates and is
+brought to the gated registers' latency by delay cells and buffers. The half_clk divider and its
+mux sit among the half_clk registers, so that the half_clk tree is short, and the divider is hung on
+the group 2 tree up to 0.45 ns ahead of the gated registers.
+
+In test mode the link, SPI and half_clk registers take a group clock through their test mux. The
+mux's test input is hung on its group's tree where the registers behind the mux reach the gated
+registers' mean latency. A tree behind a mux must therefore be shallower than the group's own by the
+delay of the tap, so its trunk repeaters with a single load are taken out. The link tree is the
+deepest of them, since the link receiver's counters sit beside the control registers that read
+them, 1640 um from the receiver. A register clocked on the falling edge (spi_miso) hangs behind an
+inverter on the mux output itself, because the core clock pad falls about 0.8 ns slower than it
+rises at the slow corner.
+
 Test mode and scan
 ==================
 
@@ -1004,6 +1024,9 @@ as tall as wide, at 53% utilization of standard cells and macros.
      - the 80 um strip east of the column, beside the east pads
    * - spi_slave, control_registers, clock_control
      - south centre, beside the south pads
+   * - half_clk divider, its test mux and the half_clk reset synchronizer
+     - among the output serializer's half_clk registers, where the clock tree stage moves them from
+       the clock control
 
 .. list-table::
    :header-rows: 1
