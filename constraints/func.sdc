@@ -17,6 +17,10 @@ create_clock -name spi_clk -period 100.0 [get_ports spi_clk]
 set_case_analysis 0 [get_pins u_core.u_control_registers.u_test_mode_reg/Q]
 set_case_analysis 0 [get_ports scan_en]
 
+# The mux arcs carry no select condition, so without these lines check_timing reads 286 register clock pins
+# with both link_clk or spi_clk and the group clock. The test inputs are cut.
+set_disable_timing -from A1 -to X [get_cells u_core.u_clock_control.u_link_clk_mux.u_cell]
+set_disable_timing -from A1 -to X [get_cells u_core.u_clock_control.u_spi_clk_mux.u_cell]
 
 source $constraints/common.tcl
 

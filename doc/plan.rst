@@ -827,10 +827,8 @@ Timing exceptions
 Every exception of the three modes is listed below. A path exception's count is the number of
 endpoints that its -from, -to and -through select, counted by OpenSTA on run 016's final database
 with the mode's case analysis and no false or multicycle path applied. A case analysis counts the
-pins that lose their constant value without it. The func mode once also disabled the test inputs of
-the link_clk and spi_clk muxes. The case analysis on the mux selects already blocks them, since the
-same clocks, worst slacks and electrical misses were read on run 019's final database with and
-without those two commands, so they were removed. The setup and hold commands of one pair select the same endpoints and are given in one row.
+pins that lose their constant value without it, and a disabled arc the register clock pins behind
+its mux. The setup and hold commands of one pair select the same endpoints and are given in one row.
 
 .. list-table::
    :header-rows: 1
@@ -852,6 +850,14 @@ without those two commands, so they were removed. The setup and hold commands of
      - 14
      - as above
      - mode definition
+   * - func
+     - disabled arc A1 to X of the link_clk and spi_clk test muxes
+     - 237, 50
+     - the mux arcs carry no select condition, so the group clock would pass beside link_clk and
+       spi_clk
+     - the case analysis above, which holds each mux select at 0. On run 019's final database the
+       timing was the same without the two arcs disabled, but check_timing then reads 286 register
+       clock pins with two clocks
    * - func
      - max delay 7.0 ns from rst_n, no hold check
      - 38
