@@ -9,8 +9,8 @@ forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock o
 from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
 
 The ports, frames and registers are specified in the interface document, which this document does
-not repeat. Measured figures name the run that made them. They come from the sign-off of run 016 or
-from the hand-off views (``make views``) of run 016's final database, and where a figure has not been
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 024 or
+from the hand-off views (``make views``) of run 024's final database, and where a figure has not been
 measured, that is stated.
 
 Pinout
@@ -223,13 +223,13 @@ supplies, so the IOVDD current is not separated from it and is not given.
 The functional workload is the higher one, and the core supply is sized for it. The drop
 limit of the specification is 2% of the supply at 1.25 times the higher workload, which is 1.6% at
 its own power. The functional figures are the sign-off's, which feeds each rail at the bond pads of
-its six supply pads. The shift figures come from the project's own power and drop script on the same
-database, which feeds each rail at the supply pins of every pad, through the ring's supply bus taken
-as ideal, so its drop is lower than the sign-off's would be at the same current. On the functional
-workload that script reads |func_own_drop|. The shift workload
-is 300 shift steps of random data at the 21.8182 ns step. In both workloads the worst drop lies
-|drop_place|, in the channel of the bank column between banks 2 and 3, where their port registers
-and clock buffers sit.
+its six supply pads. The shift figures and the pads' share come from the project's own power and
+drop script on the same database, which feeds each rail at the supply pins of every pad, through the
+ring's supply bus taken as ideal. On the functional workload that script reads |func_own_drop|. The
+shift workload is 300 shift steps of random data at the 21.8182 ns step. The functional workload's
+worst drop lies |drop_place|, in the channel of the bank column between banks 0 and 1, where their
+port registers and clock buffers sit. The shift workload's worst drop is about half as large, and
+the views' IR reports give its place.
 
 Board loads and drive
 =====================
@@ -328,7 +328,7 @@ fails.
 
 The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
 it from the hold margin. The margins come from the timing reports of the views, with the constraints
-as they stand, which load spi_miso with 8 pF where the sign-off of run 016 took 10 pF.
+as they stand, with spi_miso loaded with 8 pF as in the sign-off.
 
 Reset
 =====
@@ -544,80 +544,49 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. These items of run 016 are open, and each affects integration or test as
-stated.
+The chip is not signed off. The sign-off of run 024 passes every group but routing, where its
+``top_layer`` item counts the 56 signal ports' bond pads on TopMetal2 as signal routing. The signal
+nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad without a
+wire, so the item has no effect on integration. It stands in the pending list with the reason
+'tool:'.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
+The capture and shift mode exceptions on the functional inputs, rst_n and the strobes rest on the
+tester rules of the scan section. Only the rule on scan_en is asserted in the testbench.
 
-   * - item
-     - figure (run 016)
-     - effect
-   * - setup, slow corner
-     - -1.285 ns in func and capture on 34 endpoints, fragment_commit's read of the next fill counter.
-       -0.078 ns in shift on one endpoint.
-     - The core does not reach 137.5 MHz at the slow corner. The typical and fast corners meet it
-       (setup +1.662 ns and +2.209 ns).
-   * - hold
-     - -0.020 ns in func at the fast corner at bank 0's data inputs, 4 endpoints. -0.097 ns in
-       capture and shift at the slow corner into a synchronizer's first stage.
-     - Not visible at the pins.
-   * - slew and capacitance
-     - 60 pins over the slew limit at the slow corner, worst 3.44 ns against 2.51 ns. spi_miso's pad
-       at 10.25 pF against its 10 pF table with the 10 pF board load of run 016, and 18 buffers over
-       300 fF.
-     - spi_miso is now constrained at 8 pF. The other misses are inside the core.
-   * - clock slew, port skew
-     - One clock pin at 243 ps at the typical corner (150 ps allowed). In shift the half_clk divider
-       is clocked 2.35 ns ahead of group 2's mean at the slow corner.
-     - None at the pins.
-   * - gate-level scan bench
-     - test=scan on the final netlist: the bench's own chain check finds no chain, not yet
-       diagnosed.
-     - The chain flush simulation (``make scan-flush``) passes on the final netlist at scan input
-       delays of 0 and 9 ns, and ``make views`` checks every chain's connections in the database.
-   * - metal density
-     - 5 windows of 800 um under 25% Metal2 and 3 under 25% Metal3.
-     - The GDS is not yet DRC clean.
-   * - top layer count
-     - The sign-off counts the 56 port nets' bond pads on TopMetal2 as signal routing.
-     - A fault of the check. Signals are routed on Metal2 to Metal5 only.
-
-.. |die| replace:: 1945 x 2505 um (run 016)
-.. |bond_inset| replace:: 105 um (run 016)
-.. |func_power| replace:: 120.3 mW (run 016)
-.. |func_pad_power| replace:: 27.6 mW (run 016)
-.. |func_current| replace:: 77 mA (run 016)
-.. |func_drop| replace:: VSS 0.816% (9.79 mV), VDD 0.785% (9.41 mV) (run 016)
-.. |shift_power| replace:: 102.4 mW (run 016)
-.. |shift_pad_power| replace:: 38.2 mW (run 016)
-.. |shift_current| replace:: 53 mA (run 016)
-.. |shift_drop| replace:: VSS 0.296% (3.56 mV), VDD 0.295% (3.54 mV) (run 016)
-.. |link_setup| replace:: 3.87 ns (run 016)
-.. |link_hold| replace:: 0.19 ns (run 016)
-.. |out_setup| replace:: 4.40 ns (run 016)
-.. |out_hold| replace:: 0.31 ns (run 016)
-.. |spi_setup| replace:: 8.99 ns (run 016)
-.. |spi_hold| replace:: 0.09 ns (run 016)
-.. |miso_setup| replace:: 3.02 ns (run 016)
-.. |miso_hold| replace:: 0.86 ns (run 016)
-.. |rst_setup| replace:: 4.07 ns (run 016)
-.. |chain0| replace:: 1,309 (run 016)
-.. |chain1| replace:: 1,309 (run 016)
-.. |chain2| replace:: 1,308 (run 016)
-.. |chain3| replace:: 1,307 (run 016)
-.. |chain4| replace:: 1,309 (run 016)
-.. |chain5| replace:: 1,308 (run 016)
-.. |longest_chain| replace:: 1,309 (run 016)
-.. |scan_in_setup| replace:: 8.46 ns (run 016)
-.. |scan_in_hold| replace:: 0.46 ns (run 016)
-.. |scan_out_setup| replace:: 2.26 ns (run 016)
-.. |scan_out_hold| replace:: 3.00 ns (run 016)
-.. |scan_en_setup| replace:: 4.24 ns (run 016)
-.. |scan_en_hold| replace:: 0.20 ns (run 016)
-.. |load_time| replace:: 28.56 us (run 016)
-.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 016)
-.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 016)
-.. |func_own_drop| replace:: 94.1 mW in the core and VSS 0.647% (7.77 mV) (run 016)
-.. |drop_place| replace:: near (1340, 905) um (run 016)
+.. |die| replace:: 1945 x 2505 um (run 024)
+.. |bond_inset| replace:: 105 um (run 024)
+.. |func_power| replace:: 123.9 mW (run 024)
+.. |func_pad_power| replace:: 27.6 mW (run 024)
+.. |func_current| replace:: 80 mA (run 024)
+.. |func_drop| replace:: VSS 0.632% (7.58 mV), VDD 0.636% (7.63 mV) (run 024)
+.. |shift_power| replace:: 103.3 mW (run 024)
+.. |shift_pad_power| replace:: 37.7 mW (run 024)
+.. |shift_current| replace:: 55 mA (run 024)
+.. |shift_drop| replace:: VSS 0.348% (4.18 mV), VDD 0.351% (4.21 mV) (run 024)
+.. |link_setup| replace:: 4.02 ns (run 024)
+.. |link_hold| replace:: 0.12 ns (run 024)
+.. |out_setup| replace:: 4.44 ns (run 024)
+.. |out_hold| replace:: 0.24 ns (run 024)
+.. |spi_setup| replace:: 8.78 ns (run 024)
+.. |spi_hold| replace:: 0.07 ns (run 024)
+.. |miso_setup| replace:: 2.92 ns (run 024)
+.. |miso_hold| replace:: 0.87 ns (run 024)
+.. |rst_setup| replace:: 4.37 ns (run 024)
+.. |chain0| replace:: 1,310 (run 024)
+.. |chain1| replace:: 1,309 (run 024)
+.. |chain2| replace:: 1,309 (run 024)
+.. |chain3| replace:: 1,309 (run 024)
+.. |chain4| replace:: 1,310 (run 024)
+.. |chain5| replace:: 1,309 (run 024)
+.. |longest_chain| replace:: 1,310 (run 024)
+.. |scan_in_setup| replace:: 7.72 ns (run 024)
+.. |scan_in_hold| replace:: 0.79 ns (run 024)
+.. |scan_out_setup| replace:: 3.69 ns (run 024)
+.. |scan_out_hold| replace:: 2.57 ns (run 024)
+.. |scan_en_setup| replace:: 3.11 ns (run 024)
+.. |scan_en_hold| replace:: 0.88 ns (run 024)
+.. |load_time| replace:: 28.58 us (run 024)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 024)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 024)
+.. |func_own_drop| replace:: 97.7 mW in the core and VSS 0.643% (7.71 mV) (run 024)
+.. |drop_place| replace:: near (1250, 530) um (run 024)

@@ -35,6 +35,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 018    2026-12-23  clock trees for skew in every mode  global route            -0.086     \-         [+]   0         \-   \-           \-
 019    2026-12-23  closure flow: trees, routed repair  sign-off (FAIL)         +0.279     0          [#]   0         0    906,600      60.6% [#]
                    in the chain, gap fill
+023    2026-12-23  shallow trees behind the test       sign-off (FAIL [$])     +0.237     0          [#]   0         0    907,120      60.6% [#]
+                   muxes, crossing repair sessions
+024    2026-12-23  322b45b, clean checkout, release    sign-off (OPEN)         +0.237     0          [#]   0         0    907,120      60.6% [#]
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -67,3 +70,7 @@ figures for every mode and corner are in its record (019-closure-flow.rst) and i
 022 are checks on copies of run 016 (routed repair, the top-layer count, both workloads' power) and
 are recorded without a row.
 
+[$] Run 023's two failures are rows of the pending list under which nothing failed any more. Runs 023
+and 024 read the same figures: setup +0.237 ns (func and capture) and +0.815 ns (shift) at the slow
+corner, hold +0.045 ns at the fast corner, removal +0.246 ns. Their records are
+023-test-taps-crossings.rst and 024-release.rst, and run 024's sign-off figures are in signoff.csv.
