@@ -550,8 +550,9 @@ nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts it
 wire, so the item has no effect on integration. It stands in the pending list with the reason
 'tool:'.
 
-The capture and shift mode exceptions on the functional inputs, rst_n and the strobes rest on the
-tester rules of the scan section. Only the rule on scan_en is asserted in the testbench.
+The capture and shift mode exceptions on rst_n and the strobes rest on the tester rules of the scan
+section without an assertion. The rules on scan_en and the functional inputs are asserted in the
+testbench.
 
 .. |die| replace:: 1945 x 2505 um (run 024)
 .. |bond_inset| replace:: 105 um (run 024)

@@ -898,7 +898,8 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
      - multicycle 2 (setup) and 2 (hold) from the functional inputs
      - 22
      - inputs are applied before the launch pulse and held through the capture pulse
-     - tester rule
+     - tester rule, asserted in the testbench in test mode (no change from two core periods after
+       scan_en falls until it rises)
    * - capture
      - false path to the functional outputs
      - 19
@@ -934,7 +935,7 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
      - multicycle 2 (setup) and 2 (hold) from the functional inputs, by the launching clock
      - 22
      - inputs are held through a shift step and reach only D pins that scan_en deselects
-     - tester rule
+     - tester rule, asserted in the testbench in test mode (no change while scan_en is high)
    * - shift
      - false path to the functional outputs
      - 19
@@ -945,9 +946,10 @@ The path exceptions select 16,354 endpoints in all, counting each command of a p
 figure that sign-off records. Every false and multicycle path of the table is needed, since its
 endpoints fail setup without it (scan_en by up to 10.1 ns, the functional ports by up to 16.5 ns,
 scan_in by 5.6 ns). The tester rules are those of the test mode section, and the testbenches follow
-them in their stimulus (test=scan and the chain flush). Only the scan_en rule is also asserted in
-the testbench. The rules on the functional inputs, rst_n and the strobes rest on the test program,
-with no assertion.
+them in their stimulus (test=scan and the chain flush). The rules on scan_en and on the functional
+inputs are also asserted in the testbench, except in the run that drives the front end in shift
+steps, whose link words follow core_clk on purpose. The rules on rst_n and the strobes rest on the
+test program, with no assertion.
 
 Power and IR budget
 -------------------

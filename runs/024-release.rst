@@ -69,3 +69,18 @@ folder are trusted after the interruption; the routed repair stage's folder is p
 
 Run 023 (853f916) had been started at 13:24 and finished its sign-off at 14:40, and CI failed on
 that commit at the constraint check, which is why run 024 repeats it.
+
+After the release
+-----------------
+
+A testbench assertion on the functional inputs in test mode followed the release (no change while
+scan_en is high, nor from two core periods after scan_en falls until it rises, except in the run that
+drives the front end in shift steps). ``signoff run --only bench`` passed 15 of 15 runs with it, and
+with a ``link_data`` change inserted after the capture pulses of test=scan it failed::
+
+   fail run/test=scan,seed=7: BENCH FAIL, after: ERROR at 102786.1 ns: functional input changed in
+   test mode after the capture pulses began
+
+The scan_en assertion of release 1.0 was likewise seen to fail with scan_en raised one core period
+before core_clk restarted (``ERROR at 50376.8 ns: core_clk rose 10.907 ns after scan_en changed``).
+Gate-level runs of the new assertion were not made.

@@ -868,6 +868,27 @@ module rockjumper_tb;
     scan_en_change_time = $realtime;
   end
 
+  // tester rules behind the test-mode multicycles on the functional inputs
+  // In test mode they hold while shifting and from two core periods after scan_en falls until it rises.
+  // The front end's run in shift steps drives the link on core_clk on purpose and is left out.
+  real scan_en_fall_time = -1.0e9;
+  bit capture_window = 0;
+
+  always @(scan_en) begin
+    capture_window = shadow_test_mode && !scan_en;
+    if (!scan_en)
+      scan_en_fall_time = $realtime;
+  end
+
+  always @(negedge shadow_test_mode)
+    capture_window = 0;
+
+  always @(link_valid or link_start or link_data or spi_cs_n or spi_mosi)
+    if (shadow_test_mode && !link_on_core
+        && (scan_en || (capture_window && $realtime - scan_en_fall_time >= 2.0 * core_period - 0.001)))
+      fail($sformatf("functional input changed in test mode %s",
+                     scan_en ? "while shifting" : "after the capture pulses began"));
+
   // spi master, mode 0
   event spi_edge32;
   real spi_edge32_time = 0.0;

@@ -75,8 +75,10 @@ What is closed:
 
 What is open:
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
-- the capture and shift exceptions on the functional inputs, rst_n and the strobes rest on the tester
-  rules without an assertion; the rule on scan_en is asserted in the testbench;
+- the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
+  assertion. The rules on scan_en (in release 1.0) and on the functional inputs (added after it, a
+  testbench change only, whose bench passed 15 of 15 runs in `signoff run --only bench`) are asserted
+  in the testbench;
 - the three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
 - the flow reads the kit's standard-cell Liberty of libs.ref, while the sign-off reads the OpenROAD
   platform's copy; the flow's worst slacks read 0.02 to 0.14 ns below the sign-off's.
@@ -84,7 +86,8 @@ What is open:
 ## Release 1.0
 
 Release 1.0 is commit 322b45b, tagged `v1.0`. Its clean-checkout `make signoff` is run 024, which
-produced the figures above; the commits after it add the run records, the picture and this README.
+produced the figures above. The commits after it add the run records, the picture, this README and
+the testbench assertion on the functional inputs in test mode, which changes no design file.
 The chip is not signed off, for this one row of signoff/pending:
 
 | row | figure | cause |
