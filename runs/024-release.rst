@@ -58,14 +58,15 @@ Hand-off views
 
 ``make views THREADS=4`` ran on this build from 15:44 and was stopped during its last part, the
 shift workload's IR report, at 17:12, when a ``make picture THREADS=2`` started in the same build
-folder was found to be rebuilding the routed repair stage, because the thread count is part of every
-stage's key. Both were stopped before the repair stage had written a database, so the final
-database, netlists, SPEF and GDS are those of the sign-off. The shift IR report was then rerun with
+folder was found to be rebuilding the stages from the clock tree on, because the thread count is
+part of every stage's key. By then it had rewritten the detailed route's database and the repair
+stage's working database, but not the repair stage's output or anything of the final stage, so the
+final database, netlists, SPEF and GDS are those of the sign-off (written at 15:32 and 15:39). The shift IR report was then rerun with
 ``make ir-shift`` and the same settings as ``views-ir``, its reports copied into the views folder as
 ``views-ir`` copies them, and the manifest written with the loop of the ``views`` target: 59 files,
 none missing or empty. The layout picture (runs/layout.png) was drawn with flow/picture.py and
 flow/picture_render.py directly on the final database. Only the final stage's outputs of this build
-folder are trusted after the interruption; the routed repair stage's folder is partly overwritten.
+folder are trusted after the interruption; the earlier stages' folders are partly overwritten.
 
 Run 023 (853f916) had been started at 13:24 and finished its sign-off at 14:40, and CI failed on
 that commit at the constraint check, which is why run 024 repeats it.
