@@ -123,14 +123,14 @@ class Macros:
         return Box(box.xMin() - self.halo_other, box.yMin() - south,
                         box.xMax() + self.halo_other, box.yMax() + north)
 
+    # The halo is kept as a placement blockage and by the rows alone. OpenDB stores an instance halo as one box,
+    # which cannot be wider below than above, and pdngen applies it unmirrored, so on an MX bank the pin edge got
+    # the 20 um margin, and the rails of rows next to the macros lost their via stacks to the TopMetal1 straps.
     def halo(self, inst):
         outer = self.halo_box(inst)
         core = self.core
         odb.dbBlockage_create(self.block, max(outer.xMin(), core.xMin()), max(outer.yMin(), core.yMin()),
                                          min(outer.xMax(), core.xMax()), min(outer.yMax(), core.yMax()))
-        box = inst.getBBox()
-        odb.dbBox_create(inst, box.xMin() - outer.xMin(), box.yMin() - outer.yMin(),
-                         outer.xMax() - box.xMax(), outer.yMax() - box.yMax())
 
     # no cells, signal wires or straps at the keep-out
     def keepout_blockages(self, keepout):
