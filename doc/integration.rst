@@ -295,23 +295,21 @@ script's for the shift workload. The LEF's limits are those of the SG13G2 Proces
 section 2.15, for 11 years at 105 C. The kit gives no limit at 125 C, so the figures below do not
 cover operation at the slow corner's temperature.
 
-The worst ratio of current to limit on each layer, over both rails (run 025, 1.25 times the power):
-
-.. list-table::
+.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 027, 1.25 times the power)
    :header-rows: 1
    :widths: 22 39 39
 
    * - layer
-     - functional workload (96.6 mW in the core)
-     - shift workload (64.8 mW in the core)
+     - functional workload (96.7 mW in the core)
+     - shift workload (64.9 mW in the core)
    * - Metal1
-     - 2.07 (fail)
-     - 0.76
+     - 0.952
+     - 0.626
    * - Via1 to Via4
-     - 0.067
-     - 0.026
+     - 0.032
+     - 0.019
    * - Metal2
-     - 0.077
+     - 0.073
      - 0.045
    * - Metal3 to Metal5
      - 0.085
@@ -321,7 +319,7 @@ The worst ratio of current to limit on each layer, over both rails (run 025, 1.2
      - 0.031
    * - TopMetal1
      - 0.057
-     - 0.037
+     - 0.038
    * - TopVia2
      - 0.035
      - 0.023
@@ -329,16 +327,14 @@ The worst ratio of current to limit on each layer, over both rails (run 025, 1.2
      - 0.079
      - 0.052
 
-The Metal1 miss is the VDD followpin rail at y = 900.9 um, in the lowest row of the channel of the
-second bank pair from the south. It crosses the bank column from x = 1040.8 to 1591.2 um with no via to
-the grid, so the cells of that row are fed along 550 um of 0.44 um rail, which carries up to
-0.538 mA (ratio 1.22 on the rail, 2.07 where its current passes a cell's 0.26 um pin). 35 rail
-segments exceed the limit, all on that rail. On VSS the worst segment is the 0.25 um pin of a buffer
-(place10233) beside the rail at y = 897.1 um, at 0.42 mA (ratio 1.69), while that rail stays at 0.96.
-The miss is open, and the grid is to be joined to the rows of the bank channels.
+The worst Metal1 segment is a cell's 0.26 um supply pin on the VDD rail of the first row above bank 7,
+in the strip east of the bank column, at 0.248 mA. The rails of that strip reach the grid at the core
+ring and at the last VDD strap over the banks, 97 um apart, since a further VDD strap would overlap
+the VSS ring. Every rail beside a bank or the FIFO has a via stack at each TopMetal1 strap that it
+crosses.
 
 At 1.25 times the functional power the six VDD pads carry 4.0 to 25.3 mA (100.7 mA in all) and the
-six VSS pads 5.3 to 21.7 mA; at the shift workload 2.6 to 16.8 mA and 3.5 to 14.4 mA (67.5 mA in
+six VSS pads 5.3 to 21.7 mA (run 027); at the shift workload 2.6 to 16.8 mA and 3.5 to 14.4 mA (67.5 mA in
 all, run 025). The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
 pad currents are reported and not judged. Electromigration of signal nets (AC) is not analysed.
 
@@ -665,8 +661,8 @@ The capture and shift mode exceptions on rst_n and the strobes rest on the teste
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the
 testbench.
 
-.. |decap_total| replace:: 900 pF (20,523 x 39.1 fF and 4,977 x 19.6 fF, run 026)
-.. |decap_area| replace:: 296,780 um2 (run 026)
+.. |decap_total| replace:: 900 pF (20,527 x 39.1 fF and 4,969 x 19.6 fF, run 027)
+.. |decap_area| replace:: 296,772 um2 (run 027)
 .. |switched_cap| replace:: 488 pF (the 96.6 mW that the sign-off's drop solve draws from the core grid, run 025)
 .. |droop| replace:: 54% (run 025)
 .. |spare_groups| replace:: 40 (run 026)

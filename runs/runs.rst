@@ -42,6 +42,8 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    Liberty, on a new machine           and drop
 026    2026-12-24  3e9adba, clean clone, ungated       sign-off (OPEN)         +0.101     0          [%]   0         0    909,245      60.6% [#]
                    delay matched on the routed trees
+027    2026-12-24  969dd10, clean clone, empty build,  sign-off (OPEN),        +0.086     0          [%]   0         0    910,890      60.6% [#]
+                   rails beside the macros joined      own skew check fails
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -86,4 +88,6 @@ the sign-off only power and drop were run on it; its own skew check (0.682 ns) a
 check (Metal1 ratio 2.07) failed (025-base-layers.rst). Run 026 reuses the stages of its clone's
 first build of a992dcd up to detailed routing, whose keys 3e9adba leaves unchanged. Its WNS is the
 sign-off's (func and capture, slow corner), with hold +0.022 ns (test modes, fast) and area the
-sign-off's cell area; its figures are in 026-release-1.1.rst and signoff.csv.
+sign-off's cell area; its figures are in 026-release-1.1.rst. Run 027's WNS is the sign-off's (func and capture, slow
+corner), with hold +0.027 ns (test modes, fast) and area the sign-off's cell area; its figures are in
+027-channel-rails.rst and signoff.csv.

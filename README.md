@@ -8,9 +8,9 @@ core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO a
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
 off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![rockjumper after routing, run 025: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
+![rockjumper after routing, run 027: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
 
-The picture shows run 025's final database (`make picture`, flow/picture.py): the FIFO at the
+The picture shows run 027's final database (`make picture`, flow/picture.py): the FIFO at the
 northwest, the eight banks along the east, the keep-out at the northeast, and the cells coloured by
 unit (link receiver red, FIFO logic pink, assembler orange, valley scan yellow, splitter green,
 lanes cyan, fragment commit blue, crossbar purple, reader magenta, serializer maroon, SPI brown,
@@ -26,61 +26,54 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Run 026, `make signoff THREADS=8` of 3e9adba in a clean clone with
-the locked limits beside it, ended with
+The design is **not signed off**. Run 027, `make signoff THREADS=8` of 969dd10 in a clean clone with
+the locked limits beside it and an empty build folder, ended with
 
     SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
 The open item is `top_layer`, which counts the bond-pad pins of the 56 signal ports on TopMetal2 as
 signal routing. No signal net has a wire or via above Metal5, which `flow/check_targets.py` checks on
 the final database, and each bond pad abuts its I/O pad without a wire (runs/021-top-layer.rst). It
-stands in signoff/pending with the reason 'tool:'. The faults group, new in this release, passed 4 of
-4: the floorplan targets, hold share, skew and current-density checks each passed on a copy of the
-project and failed on its planted fault.
+stands in signoff/pending with the reason 'tool:'. The faults group passed 4 of 4: the floorplan
+targets, hold share, skew and current-density checks each passed on a copy of the project and failed
+on its planted fault.
 
-Release 1.1 adds decap cells (25,500, 900 pF) and 40 spare groups (600 cells) to the base layers,
+Release 1.1 adds decap cells (25,496, 900 pF) and 40 spare groups (600 cells) to the base layers,
 a current-density check of the grid (`make check-em`), the own checks as planted faults of the
-sign-off, and implementation with the standard-cell Liberty that the sign-off reads. Of the own checks
-of `make final-checks` on run 026's final database, the skew, hold share, target, chain flush,
-shift workload and four-state checks passed, and `make check-em` failed, with the same figures as on
-run 025's database, so `make signoff` exited with status 2:
+sign-off, and implementation with the standard-cell Liberty that the sign-off reads. In run 027 every
+rail beside a bank or the FIFO is joined to the grid (969dd10), which cleared the current-density miss
+of runs 025 and 026 and cut the sign-off's worst drop from 1.176% to 0.48%. Of the own checks of `make
+final-checks` on run 027's final database, one failed:
 
-- one VDD followpin rail in a channel of the bank column carries up to 0.538 mA against its 0.44 mA
-  limit at 1.25 times the functional power, since it crosses the column over 550 um with no via to
-  the grid. On VSS a cell pin beside the rail of the same channel reads 1.69 (0.42 mA on its
-  0.25 um), the rail itself 0.96. Every other layer of either rail stays within 0.09 of its limit,
-  and the shift workload passes on every layer (Metal1 0.76). This stands in
-  signoff/pending as the row `check-em`, and the grid is to be joined to the rows of the bank
-  channels, which rebuilds every stage from the power grid on.
-
-Run 026 reused its clone's stages up to detailed routing, built from an empty build folder by
-a992dcd, whose inputs to them 3e9adba leaves unchanged (identical stage keys). Its routed repair,
-final stage, GDS and sign-off were rebuilt from 3e9adba. `make views` was still running beside it
-when this was written, so release 1.1 has no hand-off views yet.
+- the skew check in the capture mode at the slow corner. The five falling-edge sinks of core_clk
+  spread 0.643 ns against 0.6 ns: the SPI output register at 3.583 ns, on the spi_clk tree behind its
+  test clock mux, and the group 1 lockup latches at 4.227 ns. Run 026 read 0.503 ns on the same
+  sinks, with the latches at 4.103 ns and the register at 3.600 ns. Every other domain, shift group, mode
+  and corner passes (func core_clk 0.382 ns). This stands in signoff/pending as the row `check-skew`.
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
 changes no RTL.
 
-Figures come from run 026 (runs/026-release-1.1.rst, runs/signoff.csv) where the row says so, and
-otherwise from run 024, release 1.0 (runs/024-release.rst).
+Figures come from run 027 of 969dd10 (runs/027-channel-rails.rst, runs/signoff.csv) where the row says
+so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
 
 | target (specification) | measured | source |
 |---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 026: func +0.101 ns, capture +0.101 ns, shift +0.127 ns (slow); +1.75 / +1.75 / +2.35 ns typical; +2.25 / +2.25 / +2.84 ns fast | sign-off |
-| hold in every mode at the slow and fast corners | run 026: +0.064 ns slow, +0.063 ns typical, +0.043 ns fast (func), +0.022 ns fast (capture, shift) | sign-off |
-| recovery and removal | run 026: recovery +1.001 ns (slow), removal +0.322 ns (func, fast) | sign-off |
-| skew 0.6 ns per domain and per shift group | run 026, slow corner: func and capture 0.525 ns, shift groups 0.206 / 0.130 / 0.273 ns; 0.343 ns at the fast corner. Sign-off port skew: capture 0.068 ns (0.5 allowed), shift_clk2 0.423 ns (0.655 allowed) | `make final-checks`, sign-off |
-| hold buffers under 8% of cell area, both modes | run 026: 1.95% routed (1,073 delay cells, 17,522 of 900,608 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 027: func +0.086 ns, capture +0.086 ns, shift +0.546 ns (slow); +1.62 / +1.62 / +2.37 ns typical; +2.16 / +2.16 / +2.84 ns fast | sign-off |
+| hold in every mode at the slow and fast corners | run 027: +0.060 ns slow, +0.048 ns typical, +0.038 ns fast (func), +0.027 ns fast (capture, shift) | sign-off |
+| recovery and removal | run 027: recovery +1.139 ns (slow), removal +0.261 ns (func, fast) | sign-off |
+| skew 0.6 ns per domain and per shift group | run 027, slow corner: core_clk 0.382 ns (func) and 0.468 ns (capture), shift groups 0.220 / 0.102 / 0.277 ns; 0.291 ns at the fast corner; **capture core_clk falling edge 0.643 ns, fail**. Sign-off port skew: capture 0.210 ns (0.5 allowed), shift_clk2 0.384 ns (0.655 allowed) | `make final-checks`, sign-off |
+| hold buffers under 8% of cell area, both modes | run 027: 2.11% routed (1,167 delay cells, 19,057 of 902,254 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
 | slew, capacitance, fanout | met in every mode and corner | sign-off |
 | about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 907,120 um2 routed, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
 | core 1.5 times as tall as wide at 53% | core 1188.5 x 1784.2 um (aspect 1.501), 52.9% at the floorplan | `flow/check_targets.py` |
 | 76 pads, sides as planned | die 1945 x 2505 um (4.872 mm2, goal met); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
 | link rate of the sustained workload at least 99% | 100% | sign-off bench |
 | six chains within 5%, crossings through lockup latches | 1,309 to 1,310 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final`, sign-off |
-| static drop 1.6% per rail at each workload's own power | run 026: func workload 124.3 mW, worst 1.176% (14.1 mV); shift 103.0 mW, 50.4% of chain flops toggling per pulse, 0.530% VDD, 0.394% VSS | sign-off, `make ir-shift` |
-| DRC and LVS clean, with seal ring and fill | run 026: both pass, density included, with the decap and spare cells | sign-off |
-| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 026: Metal1 ratio 2.07 on VDD (1.22 on the rail itself) in one bank-channel row, every other layer 0.09 or less; shift workload 0.76 at most | `make check-em` |
+| static drop 1.6% per rail at each workload's own power | run 027: func workload 124.3 mW, worst 0.48% VDD (5.79 mV), 0.44% VSS; shift 103.0 mW, 50.4% of chain flops toggling per pulse, 0.307% VDD, 0.274% VSS | sign-off, `make ir-shift` |
+| DRC and LVS clean, with seal ring and fill | run 027: both pass, density included, with the decap and spare cells | sign-off |
+| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 027: Metal1 ratio 0.952 (a cell pin on VDD above bank 7), every other layer 0.09 or less; shift workload 0.63 at most | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
 | mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off |
 
@@ -90,23 +83,26 @@ What is closed:
 - RTL of every unit at full size; the self-checking testbench, coverage, mutants and the four-state
   check pass;
 - placement, clock trees, global and detailed routing, the routed repair stage, GDS with seal ring
-  and fill; every sign-off item but `top_layer` in run 026, the faults group included;
-- decap cells placed ahead of detailed routing (25,500, 900 pF, 296,780 um2), which routed with no
+  and fill; every sign-off item but `top_layer` in run 027, the faults group included;
+- decap cells placed ahead of detailed routing (25,496, 900 pF, 296,772 um2), which routed with no
   DRC marker, and 40 spare groups (600 cells, 1.5% of the placed cells) kept out of the chains and
   the repair, with DRC, LVS, equivalence, structure and crossings passing;
-- every own check of `make final-checks` on run 026's final database but `check-em`: skew, hold
-  share, floorplan and scan targets, chain flush, shift workload (0.530% VDD, 0.394% VSS at 103.0 mW)
-  and the four-state check;
-- CI (`make -j3 ci`) passed from a clean clone of 3e9adba in 774 s, run beside run 026's routed
-  repair.
+- every own check of `make final-checks` on run 027's final database but one skew reading: hold
+  share, floorplan and scan targets, chain flush, shift workload (0.307% VDD, 0.274% VSS at
+  103.0 mW), current density and the four-state check, and the skew check in every other domain,
+  mode and corner;
+- CI (`make -j3 ci`) passed from a clean clone of 969dd10 in about 16 minutes, run beside run 027's
+  first stages.
 
 What is open:
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
-- the current density of one VDD rail in a bank channel (`check-em` in signoff/pending, above);
-- release 1.1's hand-off views (`make views` on run 026's build had not finished);
+- the falling-edge skew of core_clk in the capture mode, 0.643 ns (`check-skew` in signoff/pending,
+  above);
+- release 1.1's hand-off views (`make views` on run 027's build had not finished when this was
+  written);
 - with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
-  timing-kit-liberty`), run 026's database misses setup by 18 ps at the slow corner in every mode and
-  test-mode hold by 7 ps at the fast corner; the chip is signed off with revision 0.1.3;
+  timing-kit-liberty`), run 027's database meets setup (+0.061 ns at the slow corner) and misses
+  test-mode hold by 2 ps at the fast corner; the chip is signed off with revision 0.1.3;
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
 - the three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
@@ -117,22 +113,24 @@ What is open:
 
 ## Releases
 
-Releases are named by commit. Each was built by `make signoff THREADS=8` in a clean clone. Release
-1.0's build folder started empty, and its views came from `make views` on that build. Release 1.1's
-clone reused the stages up to detailed routing that it had built from an empty folder for the
-previous commit, whose keys are unchanged, and its views are not finished.
+Releases are named by commit. Each was built by `make signoff THREADS=8` in a clean clone. The
+builds of 1.0 and of 1.1 at 969dd10 started from an empty build folder. The first build of 1.1, at
+3e9adba, reused the stages up to detailed routing that its clone had built for the previous commit,
+whose keys are unchanged. Release 1.0's views came from `make views` on its build; release 1.1 has no
+complete set of views yet.
 
 | release | commit | sign-off run | last line of the sign-off | what changed |
 |---|---|---|---|---|
 | 1.0 | 322b45b | run 024, 2026-12-23 | SIGNOFF OPEN rockjumper (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record | first full release |
-| 1.1 | 3e9adba | run 026, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | decap cells and spare groups in the base layers, the grid's current-density check, own checks as sign-off faults, the flow on the sign-off's standard-cell Liberty, the row under the keep-out, the ungated registers' delay matched on the routed trees |
+| 1.1, first build | 3e9adba | run 026, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | decap cells and spare groups in the base layers, the grid's current-density check, own checks as sign-off faults, the flow on the sign-off's standard-cell Liberty, the row under the keep-out, the ungated registers' delay matched on the routed trees; the current-density check failed |
+| 1.1 | 969dd10 | run 027, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | every rail beside a bank or the FIFO joined to the grid; the current-density check passes, the skew check fails on core_clk's falling edge in the capture mode |
 
 The chip is not signed off, for these rows of signoff/pending:
 
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-em (own check) | Metal1 ratio 2.07 (1.22 on the rail's own width), 35 VDD rail segments over the limit, run 025 | the VDD rail at y = 900.9 um crosses the bank column with no via to the grid over 550 um |
+| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, is clocked 0.64 ns ahead of the group 1 lockup latches; not yet examined in the clock tree stage |
 
 ## Building and testing
 
@@ -144,7 +142,7 @@ It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,m
 through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
-(`make xcheck`). From a clean clone of c93e43e it took 6 minutes.
+(`make xcheck`). From a clean clone of 969dd10 it took about 16 minutes beside a flow run.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
