@@ -33,6 +33,47 @@ if {[info exists ::env(TEST_CLOCK_TAPS)]} {
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # falling-edge registers behind the muxes
+  # The taps match the rising source edge. The core clock pad falls 0.8 ns slower than it rises, and behind the
+  # inverter of spi_miso's register the tree passes the opposite edges to those of the gated trees, so in capture
+  # that register's falling-edge clock came 0.64 ns ahead of the lockup latches' at the slow corner (run 027).
+  # Buffers ahead of its inverter bring it to the latches' mean. A delay cell overshot by 0.24 ns, and buffers
+  # track the tree between the corners. Both arrivals include the falling source edge's time, and the register's
+  # active edge rises at its pin.
+  set latch_arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set enable [$inst findITerm GATE_N]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      lappend latch_arrivals [get_property [get_pins [$enable getName]] arrival_max_fall]
+    }
+  }
+  set latch_mean [expr {[tcl::mathop::+ {*}$latch_arrivals] / [llength $latch_arrivals]}]
+  proc rising_mean {pins} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  foreach mux [get_cells u_core.u_clock_control.u_*_clk_mux.u_cell] {
+    set root [[sta::sta_to_db_pin [get_pins [get_full_name $mux]/X]] getNet]
+    foreach iterm [$root getITerms] {
+      set inverter [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_inv* [[$inverter getMaster] getName]]} {
+        continue
+      }
+      set registers [lmap name [sinks_below [[$inverter findITerm Y] getNet]] {get_pins $name}]
+      set buffers 0
+      while {$buffers < 8 && $latch_mean - [rising_mean $registers] > 0.06} {
+        insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins [get_pins [$inverter getName]/A] \
+          -buffer_name falling_delay -net_name falling_delay_net
+        estimate_parasitics -placement
+        incr buffers
+      }
+      puts [format "%s: %d buffers, falling edge at %.3f ns, lockup latches at %.3f ns" [$inverter getName] \
+        $buffers [rising_mean $registers] $latch_mean]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # hold in a test mode at one corner
