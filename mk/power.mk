@@ -34,6 +34,8 @@ shift-vcd:
 # the bench's workload run on the RTL gives the pins' stimulus, which is replayed on the netlist in Icarus
 # Verilator takes an hour over the flat netlist's one large evaluation file, while the RTL bench builds in minutes. The
 # bond pads' inout pins would be driven from input ports there, so the RTL's pad models take them as inputs.
+# The bench's test sequence becomes one coroutine of about 530,000 lines, which gcc had not compiled at -O1 after
+# 80 minutes; at -O0 the build takes 2 minutes and the workload run 6 seconds.
 func-vcd:
 	@$(call ir_inputs)
 	$(MAKE) scan-flush SCAN_DB=$(IR_DB) SCAN_SIM_DIR=$(IR_DIR)/scan_sim
@@ -43,7 +45,7 @@ func-vcd:
 	  --output-groups $(THREADS) --output-split-cfuncs 1000 -Mdir $(IR_DIR)/func/obj -o bench \
 	  $$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
 	  tests/power/port_dump.sv tests/scan/sram_models.v $(IR_DIR)/func/models.v > $(IR_DIR)/func/verilate.log 2>&1
-	$(MAKE) -s -C $(IR_DIR)/func/obj -f Vrockjumper_tb.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	$(MAKE) -s -C $(IR_DIR)/func/obj -f Vrockjumper_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
 	  > $(IR_DIR)/func/compile.log 2>&1
 	$(IR_DIR)/func/obj/bench +verilator+seed+1 $(FUNC_TEST) +period_ns=7.2727 +ports_vcd=$(IR_DIR)/func/ports.vcd \
 	  | tee $(IR_DIR)/func/bench.log
