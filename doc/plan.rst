@@ -615,7 +615,11 @@ delay of the tap, so its trunk repeaters with a single load are taken out. The l
 deepest of them, since the link receiver's counters sit beside the control registers that read
 them, 1640 um from the receiver. A register clocked on the falling edge (spi_miso) hangs behind an
 inverter on the mux output itself, because the core clock pad falls about 0.8 ns slower than it
-rises at the slow corner.
+rises at the slow corner. The test tap is matched for the rising edge, and below the inverter the
+register's active edge passes the tree as a rising edge, while the lockup latches see the slower
+falling edge through their group trees. Buffers ahead of the inverter therefore bring the register to
+the latches' mean falling-edge arrival in the capture mode, which also delays it by about 0.5 ns in
+the func mode.
 
 Test mode and scan
 ==================

@@ -44,6 +44,8 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    delay matched on the routed trees
 027    2026-12-24  969dd10, clean clone, empty build,  sign-off (OPEN),        +0.086     0          [%]   0         0    910,890      60.6% [#]
                    rails beside the macros joined      own skew check fails
+028    2026-12-24  3cce200, clean clone, empty build,  global route [&]        +0.052     0          [&]   0         \-   \-           \-
+                   spi_miso's falling edge buffered
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -91,3 +93,7 @@ sign-off's (func and capture, slow corner), with hold +0.022 ns (test modes, fas
 sign-off's cell area; its figures are in 026-release-1.1.rst. Run 027's WNS is the sign-off's (func and capture, slow
 corner), with hold +0.027 ns (test modes, fast) and area the sign-off's cell area; its figures are in
 027-channel-rails.rst and signoff.csv.
+
+[&] Run 028 is the global route stage's own timing (placement parasitics of the routed guides, one
+corner a session): setup +0.052 ns and hold +0.016 ns at the slow corner, hold +0.006 ns at the fast
+corner. Its later stages were not finished when the row was written (028-falling-edge-skew.rst).

@@ -1,0 +1,82 @@
+Run 028: spi_miso's falling edge brought to the lockup latches
+==============================================================
+
+Run 028 builds 3cce200 in a clean clone with the locked limits beside it and an empty build folder.
+The clone was made at dec26bc and ``make place THREADS=8`` ran first (14:16 to 14:22 UTC). The clone
+was then moved to 3cce200, which changes only flow/cts_test_modes.tcl, and ``make signoff THREADS=8``
+started at 14:53. The synthesis to placement stages were not redone, since their inputs' content was
+the same. The run had reached the routed repair (ECO stage) when this record was written, so it has no
+sign-off yet.
+
+Falling-edge skew in capture
+----------------------------
+
+Run 027's own skew check failed in one reading, the falling-edge sinks of core_clk in the capture
+mode at the slow corner::
+
+   core_clk fall      5     3.583     4.005     4.227     0.643  fail
+         3.583 u_core.u_spi_slave.spi_miso$_DFF_NN0_/CLK
+         4.227 u_scan_lockup_3/GATE_N
+
+In capture the SPI registers take core_clk through their test clock mux, whose test input is hung on
+a group tree where the 49 registers behind the mux meet the gated registers' mean latency. That tap
+is matched for the rising source edge. spi_miso's register is clocked on the falling edge through an
+inverter on the mux output, so its active edge passes the tree below the inverter as a rising edge,
+while the lockup latches of groups 1 and 2 see the pad's slower falling edge through the gates and
+buffers of their trees. The register therefore opened 0.4 to 0.6 ns ahead of the latches. The same
+gap was in run 027's clock tree stage (0.521 ns with placement parasitics), so it is no effect of
+routing.
+
+3cce200 adds a step to the capture session of the clock tree stage, after the test clock taps. It
+takes the mean falling-edge arrival of the lockup latches' GATE_N pins and inserts sg13g2_buf_4 ahead
+of each inverter on a test clock mux output until the registers behind it come within 0.06 ns of that
+mean. A delay cell, tried first on run 027's clock tree database, moved the register by 0.70 ns and
+overshot by 0.24 ns. In run 028 the step printed::
+
+   _65424__13815: 4 buffers, falling edge at 7.925 ns, lockup latches at 7.919 ns
+
+The buffers also delay spi_miso's register in the func mode, where it is alone in its set, by 0.50 ns
+at the slow corner (1.479 ns in run 027 and 1.975 ns in run 028 at global route). Run 027's views give
+spi_miso 3.20 ns of setup margin at the slow corner, so about 2.7 ns are expected to remain.
+
+Readings
+--------
+
+``make check-skew`` on the clock tree and global route databases (slow corner; placement or
+global-route parasitics as named), the falling-edge set of core_clk in capture:
+
+============================================  ============  =========  ======  ======
+database                                      SPI register  latches    spread  result
+============================================  ============  =========  ======  ======
+run 027 clock tree, placement                 3.823         4.24-4.34  0.521   pass
+run 027 clock tree with the step, placement   4.323         4.24-4.34  0.105   pass
+run 027 global route                          3.744         4.68-4.78  1.036   fail
+run 028 global route                          4.240         4.68-4.78  0.540   pass
+run 027 final, extracted                      3.583         3.99-4.23  0.643   fail
+============================================  ============  =========  ======  ======
+
+The global-route estimate overstates the long clock wires, which the router takes to Metal4 and
+Metal5, so every spread there is wider than on the routed database (the rising-edge set of core_clk
+reads 0.99 ns at global route in both runs and 0.468 ns routed in run 027). The fast corner read 0.486
+ns at global route in run 028. Global route otherwise repeats run 027: setup +0.052 ns and hold
++0.016 ns at the slow corner, setup +2.080 ns and hold +0.006 ns at the fast corner (placement
+parasitics of the routed guides, one corner a session), with 46,361 cells against 46,358.
+
+Views on run 027's build
+------------------------
+
+``make views`` had not finished on run 027's build in its session, because the functional workload's
+RTL bench was still being compiled at -O1 after 80 minutes. Verilator emits the bench's test sequence
+as one coroutine of about 530,000 lines in one file. d4fcc84 compiles that bench at -O0, which takes
+2 min 20 s, and the workload run then takes 6 s and prints BENCH PASS. With that change ``make views``
+ran on run 027's final database in one session from 15:11 to 16:31 UTC (cores 8 to 14, beside run 028)
+and ended with ``VIEWS DONE: 61 files in build/flow/views``. Its own drop runs read 124.99 mW and
+0.486% VDD for the func workload and 103.04 mW and 0.307% VDD for shift. These views are run 027's;
+release 1.1's views come from run 028's build.
+
+Not done
+--------
+
+Run 028's detailed route, routed repair, sign-off, ``make final-checks`` and views were not finished
+in this record's session. Whether the routed falling-edge spread meets 0.6 ns is therefore not yet
+measured, and the check-skew row of signoff/pending stays.

@@ -51,6 +51,13 @@ final-checks` on run 027's final database, one failed:
   sinks, with the latches at 4.103 ns and the register at 3.600 ns. Every other domain, shift group, mode
   and corner passes (func core_clk 0.382 ns). This stands in signoff/pending as the row `check-skew`.
 
+The register's active edge passes its tree as a rising edge behind an inverter, while the latches see
+the pad's slower falling edge, and the test clock tap is matched for the rising edge only. 3cce200
+inserts buffers ahead of that inverter in the clock tree stage until the register meets the latches'
+mean (runs/028-falling-edge-skew.rst). In run 028, a clean clone of 3cce200, the spread at global
+route fell from run 027's 1.036 ns to 0.540 ns (global-route parasitics, which overstate the clock
+wires). Run 028's routed database, sign-off and own checks were not finished when this was written.
+
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
 changes no RTL.
@@ -98,8 +105,10 @@ What is open:
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
 - the falling-edge skew of core_clk in the capture mode, 0.643 ns (`check-skew` in signoff/pending,
   above);
-- release 1.1's hand-off views (`make views` on run 027's build had not finished when this was
-  written);
+- release 1.1's hand-off views. With the functional workload's bench compiled at -O0 (d4fcc84),
+  `make views` ran on run 027's build in one session of 80 minutes and ended with `VIEWS DONE: 61
+  files`; the views of the release build (run 028) are not made yet, and the port margins, power and
+  chain figures of doc/integration.rst are still run 024's;
 - with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
   timing-kit-liberty`), run 027's database meets setup (+0.061 ns at the slow corner) and misses
   test-mode hold by 2 ps at the fast corner; the chip is signed off with revision 0.1.3;
@@ -130,7 +139,7 @@ The chip is not signed off, for these rows of signoff/pending:
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, is clocked 0.64 ns ahead of the group 1 lockup latches; not yet examined in the clock tree stage |
+| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter, and run 028's routed reading is not made yet |
 
 ## Building and testing
 
