@@ -53,7 +53,15 @@ run 027 clock tree with the step, placement   4.323         4.24-4.34  0.105   p
 run 027 global route                          3.744         4.68-4.78  1.036   fail
 run 028 global route                          4.240         4.68-4.78  0.540   pass
 run 027 final, extracted                      3.583         3.99-4.23  0.643   fail
+run 028 detailed route, extracted             4.075         3.99-4.24  0.254   pass
 ============================================  ============  =========  ======  ======
+
+Run 028's detailed route database was extracted in a copy with the routed repair's own extraction
+step (flow/eco.tcl, ECO_STEP=extract) and checked before the repair rounds, which do not change the
+clock trees apart from the delay ahead of the shift-phase counter. There the falling-edge set reads
+0.254 ns at the slow corner and 0.236 ns at the fast corner, and the rising-edge set of core_clk
+0.453 ns and 0.295 ns (run 027 final: 0.468 ns and 0.291 ns). The final database's reading, which
+``make final-checks`` makes, is still to come.
 
 The global-route estimate overstates the long clock wires, which the router takes to Metal4 and
 Metal5, so every spread there is wider than on the routed database (the rising-edge set of core_clk
@@ -77,6 +85,6 @@ release 1.1's views come from run 028's build.
 Not done
 --------
 
-Run 028's detailed route, routed repair, sign-off, ``make final-checks`` and views were not finished
-in this record's session. Whether the routed falling-edge spread meets 0.6 ns is therefore not yet
-measured, and the check-skew row of signoff/pending stays.
+Run 028's routed repair, sign-off, ``make final-checks`` and views were not finished in this record's
+session. The falling-edge spread is measured on the detailed route database only, so the check-skew
+row of signoff/pending stays until ``make final-checks`` passes on the final database.

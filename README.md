@@ -56,7 +56,9 @@ the pad's slower falling edge, and the test clock tap is matched for the rising 
 inserts buffers ahead of that inverter in the clock tree stage until the register meets the latches'
 mean (runs/028-falling-edge-skew.rst). In run 028, a clean clone of 3cce200, the spread at global
 route fell from run 027's 1.036 ns to 0.540 ns (global-route parasitics, which overstate the clock
-wires). Run 028's routed database, sign-off and own checks were not finished when this was written.
+wires), and on its detailed route database, extracted in a copy, to 0.254 ns (0.236 ns fast). Run
+028's routed repair, sign-off and own checks on the final database were not finished when this was
+written.
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
@@ -139,7 +141,7 @@ The chip is not signed off, for these rows of signoff/pending:
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter, and run 028's routed reading is not made yet |
+| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter; run 028 reads 0.254 ns on its detailed route database, and the final database's reading is not made yet |
 
 ## Building and testing
 
