@@ -70,6 +70,18 @@ ns at global route in run 028. Global route otherwise repeats run 027: setup +0.
 +0.016 ns at the slow corner, setup +2.080 ns and hold +0.006 ns at the fast corner (placement
 parasitics of the routed guides, one corner a session), with 46,361 cells against 46,358.
 
+The routed repair's first round read, in its own sessions (slow corner unless named, run 027 in
+parentheses)::
+
+   ungated registers 0.234 ns after the gated mean, 0.619 ns a delay cell, 0 of 5 taken out
+   func before: setup WNS 0.058 ns (0.063), hold WNS 0.041 ns (0.037)
+   capture before: setup WNS 0.063 ns (0.085), hold WNS 0.029 ns (0.030)
+   shift after: setup WNS -0.264 ns (-0.299), hold WNS 0.003 ns (0.030)
+   crossings fast after: hold WNS 0.038 ns (0.034)
+
+These are the repair sessions' own figures with the round's extraction; run 027's shift setup read
+-0.299 ns there and +0.546 ns in the sign-off.
+
 Views on run 027's build
 ------------------------
 
