@@ -38,9 +38,12 @@ if {[info exists ::env(TEST_CLOCK_TAPS)]} {
   # The taps match the rising source edge. The core clock pad falls 0.8 ns slower than it rises, and behind the
   # inverter of spi_miso's register the tree passes the opposite edges to those of the gated trees, so in capture
   # that register's falling-edge clock came 0.64 ns ahead of the lockup latches' at the slow corner (run 027).
-  # Buffers ahead of its inverter bring it to the latches' mean. A delay cell overshot by 0.24 ns, and buffers
-  # track the tree between the corners. Both arrivals include the falling source edge's time, and the register's
-  # active edge rises at its pin.
+  # Buffers ahead of its inverter bring it to within 0.3 ns, half the skew limit, of the latches' mean. A delay
+  # cell overshot by 0.24 ns, and buffers track the tree between the corners. Both arrivals include the falling
+  # source edge's time, and the register's active edge rises at its pin. Each buffer also delays the register in
+  # the shift mode, where the sign-off's port skew reads it against the other port registers of shift_clk0
+  # (0.655 ns allowed): four buffers, which matched the latches' mean, took it to 0.747 ns there (run 028), so the
+  # step stops at the fewest buffers that meet the capture-mode bound.
   set latch_arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     set enable [$inst findITerm GATE_N]
@@ -62,7 +65,8 @@ if {[info exists ::env(TEST_CLOCK_TAPS)]} {
       }
       set registers [lmap name [sinks_below [[$inverter findITerm Y] getNet]] {get_pins $name}]
       set buffers 0
-      while {$buffers < 8 && $latch_mean - [rising_mean $registers] > 0.06} {
+      while {$buffers < 8 && $latch_mean - [rising_mean $registers] > 0.3} {
+        puts [format "%s: %d buffers, falling edge at %.3f ns" [$inverter getName] $buffers [rising_mean $registers]]
         insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins [get_pins [$inverter getName]/A] \
           -buffer_name falling_delay -net_name falling_delay_net
         estimate_parasitics -placement
