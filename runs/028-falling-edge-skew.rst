@@ -5,8 +5,17 @@ Run 028 builds 3cce200 in a clean clone with the locked limits beside it and an 
 The clone was made at dec26bc and ``make place THREADS=8`` ran first (14:16 to 14:22 UTC). The clone
 was then moved to 3cce200, which changes only flow/cts_test_modes.tcl, and ``make signoff THREADS=8``
 started at 14:53. The synthesis to placement stages were not redone, since their inputs' content was
-the same. The run had reached the routed repair (ECO stage) when this record was written, so it has no
-sign-off yet.
+the same. That session ended in the routed repair's second round (17:15), after round 1 had been
+written to the stage's database but before the stage finished. In the next session the clone was
+moved to baa5ac5, which changes no stage's key (the stage keys were recomputed and none changed), the
+stage's partial database was removed so that make could not take it for a finished stage, and ``make
+signoff THREADS=8`` ran again from 17:48 to 20:51 UTC: the whole routed repair again (its first round
+repeated the earlier session's figures to the printed digit), the final and GDS stages, the sign-off
+and ``make final-checks``.
+
+The sign-off failed on one item, the shift-mode port skew of shift_clk0, which the buffers of this
+run caused; f396a7b uses fewer of them (below, and run 029). Every own check of ``make final-checks``
+passed, the capture-mode falling-edge skew included (0.260 ns).
 
 Falling-edge skew in capture
 ----------------------------
@@ -94,9 +103,71 @@ and ended with ``VIEWS DONE: 61 files in build/flow/views``. Its own drop runs r
 0.486% VDD for the func workload and 103.04 mW and 0.307% VDD for shift. These views are run 027's;
 release 1.1's views come from run 028's build.
 
+Sign-off
+--------
+
+The last line of ``signoff run signoff/rockjumper.toml --record``::
+
+   SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, record
+
+and the failed item of the clocks group::
+
+   fail port_skew/shift/slow_1p08V_125C/shift_clk0: 0.74694 ns (at most 0.65454),
+        u_core.u_spi_slave.spi_miso$_DFF_NN0_/CLK at 3.879, mean 3.132; 1 of 2827 port registers over
+
+The same item read 0.554 ns at the typical and 0.404 ns at the fast corner. In the shift mode spi_miso's
+register is one of the 2,827 port registers of shift_clk0, and the sign-off sets its clock arrival
+beside theirs. The four buffers ahead of its inverter delay it in every mode, by about 0.49 ns on the
+final database (the capture-mode falling-edge arrival went from 3.583 ns in run 027 to 4.075 ns), so
+the register that run 027 had about 0.25 ns from the mean came 0.747 ns from it. The own skew check
+reads that register in a set of its own (the falling-edge sinks of shift_clk0) and does not see this;
+only the sign-off's port skew compares it with the rising-edge registers of its clock.
+
+The two bounds leave a window for the delay ahead of the inverter: at least 0.06 ns, so that the
+capture-mode falling-edge set (latches 3.985 to 4.246 ns here) stays under 0.6 ns, and at most about
+0.41 ns, so that shift_clk0's port skew stays under 0.655 ns. f396a7b stops the step at the fewest
+buffers that bring the register within 0.3 ns, half the skew limit, of the latches' mean; in run 029's
+clock tree stage that is two buffers::
+
+   _65424__13815: 0 buffers, falling edge at 7.459 ns
+   _65424__13815: 1 buffers, falling edge at 7.608 ns
+   _65424__13815: 2 buffers, falling edge at 7.715 ns, lockup latches at 7.919 ns
+
+With two buffers about 0.25 ns of run 028's delay goes, which should leave the capture-mode falling
+set near 0.41 ns and shift_clk0's port skew near 0.50 ns at the slow corner; run 029 is to show it.
+
+Every other item passed. Slow-corner setup: func and capture +0.062 ns (a bank 2 SRAM output into
+its read register), shift +0.574 ns; spi_miso's output +2.685 ns (run 027 views: 3.20 ns, so the
+buffers cost it 0.5 ns as expected). Fast-corner hold: func +0.035 ns, capture and shift +0.026 ns.
+Power 124.3 mW on the workload; static drop 0.482% VDD (5.79 mV), 0.443% VSS; DRC, LVS, antenna, the
+faults group (4 of 4) and the other 29 clock items passed. The top_layer item is open for the reason in
+signoff/pending, as in every run since 021. runs/signoff.csv was not taken from this run, since it
+is not a release.
+
+Own checks on the final database
+--------------------------------
+
+``make final-checks``, run by ``make signoff`` after the sign-off, passed every check:
+
+- ``check-skew``, each mode at the slow and fast corners; capture-mode falling edge of core_clk
+  0.260 ns slow (SPI register 4.075 ns, latches 3.985 to 4.246 ns) and 0.238 ns fast; rising edge
+  0.454 ns slow and 0.297 ns fast; shift groups 0.111, 0.288 and 0.201 ns slow;
+- ``check-hold-share``: 1,166 delay cells, 19,040 of 902,377 um2, 2.11%;
+- floorplan and scan targets, 0 failed; the scan flush of every chain; ``make ir-shift``: 0.307% VDD,
+  0.274% VSS, with 50.4% of the chain flops toggling per pulse;
+- ``check-em``: Metal1 ratio 0.952 on VDD for the func workload, every other layer and cut 0.085 or
+  less; 0.626 at most for the shift workload; the supply pads' currents printed and not judged, as
+  the kit states no rating;
+- the four-state check of the controls after reset.
+
+The reading of the capture-mode falling edge was first made by hand in a scratch folder with the
+same command and the final database's SPEF files (0.260 ns slow, 0.238 ns fast), and ``make
+final-checks`` repeated it.
+
+``make views`` ran on this build on cores 8 to 14 from 19:57 UTC, beside the sign-off.
+
 Not done
 --------
 
-Run 028's routed repair, sign-off, ``make final-checks`` and views were not finished in this record's
-session. The falling-edge spread is measured on the detailed route database only, so the check-skew
-row of signoff/pending stays until ``make final-checks`` passes on the final database.
+The run is no release. Its check-skew reading passes, but the sign-off failed, and the release build
+is run 029 (f396a7b, two buffers).

@@ -44,8 +44,10 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    delay matched on the routed trees
 027    2026-12-24  969dd10, clean clone, empty build,  sign-off (OPEN),        +0.086     0          [%]   0         0    910,890      60.6% [#]
                    rails beside the macros joined      own skew check fails
-028    2026-12-24  3cce200, clean clone, empty build,  global route [&]        +0.052     0          [&]   0         \-   \-           \-
-                   spi_miso's falling edge buffered
+028    2026-12-24  3cce200, clean clone, empty build,  sign-off (FAIL),        +0.062     0          [&]   0         0    911,014      60.6% [#]
+                   spi_miso's falling edge buffered    shift port skew
+029    2026-12-24  f396a7b, run 028's placement, two   detailed route [&]      +0.053     0          [&]   0         \-   \-           \-
+                   buffers ahead of spi_miso's clock
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -94,6 +96,10 @@ sign-off's cell area; its figures are in 026-release-1.1.rst. Run 027's WNS is t
 corner), with hold +0.027 ns (test modes, fast) and area the sign-off's cell area; its figures are in
 027-channel-rails.rst and signoff.csv.
 
-[&] Run 028 is the global route stage's own timing (placement parasitics of the routed guides, one
-corner a session): setup +0.052 ns and hold +0.016 ns at the slow corner, hold +0.006 ns at the fast
-corner. Its later stages were not finished when the row was written (028-falling-edge-skew.rst).
+[&] Run 028's WNS is the sign-off's (func and capture, slow corner), with hold +0.026 ns (test modes,
+fast) and area the sign-off's cell area. Its sign-off failed on shift_clk0's port skew (0.747 ns, 0.655
+ns allowed) and its own checks passed (028-falling-edge-skew.rst). Run 029 reuses run 028's stages up to
+placement, whose keys f396a7b leaves unchanged, and was in detailed routing when the row was written;
+its WNS is the global route stage's own (hold +0.016 ns slow, +0.006 ns fast, placement parasitics of
+the routed guides, one corner a session). Its global route has overflow 0 and reads the capture-mode falling edge at 0.762 ns with global-route
+parasitics, 0.22 ns wider than run 028 there, as the two buffers fewer predict.

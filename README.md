@@ -54,11 +54,17 @@ final-checks` on run 027's final database, one failed:
 The register's active edge passes its tree as a rising edge behind an inverter, while the latches see
 the pad's slower falling edge, and the test clock tap is matched for the rising edge only. 3cce200
 inserts buffers ahead of that inverter in the clock tree stage until the register meets the latches'
-mean (runs/028-falling-edge-skew.rst). In run 028, a clean clone of 3cce200, the spread at global
-route fell from run 027's 1.036 ns to 0.540 ns (global-route parasitics, which overstate the clock
-wires), and on its detailed route database, extracted in a copy, to 0.254 ns (0.236 ns fast). Run
-028's routed repair, sign-off and own checks on the final database were not finished when this was
-written.
+mean (runs/028-falling-edge-skew.rst). Run 028, a clean clone of 3cce200, took four buffers. Its own
+checks all passed on the final database, the capture-mode falling edge at 0.260 ns (0.238 ns fast),
+but its sign-off ended
+
+    SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, record
+
+on one item: the port skew of shift_clk0 in the shift mode, 0.747 ns against 0.655 ns, since the
+buffers delay spi_miso's register in every mode and the sign-off sets it beside the 2,826 other port
+registers of that clock. f396a7b stops at the fewest buffers that bring the register within 0.3 ns of
+the latches' mean, two in run 029, which should leave about 0.41 ns in capture and 0.50 ns in shift.
+Run 029 reuses run 028's stages up to placement and was in detailed routing when this was written.
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
@@ -72,7 +78,7 @@ so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
 | setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 027: func +0.086 ns, capture +0.086 ns, shift +0.546 ns (slow); +1.62 / +1.62 / +2.37 ns typical; +2.16 / +2.16 / +2.84 ns fast | sign-off |
 | hold in every mode at the slow and fast corners | run 027: +0.060 ns slow, +0.048 ns typical, +0.038 ns fast (func), +0.027 ns fast (capture, shift) | sign-off |
 | recovery and removal | run 027: recovery +1.139 ns (slow), removal +0.261 ns (func, fast) | sign-off |
-| skew 0.6 ns per domain and per shift group | run 027, slow corner: core_clk 0.382 ns (func) and 0.468 ns (capture), shift groups 0.220 / 0.102 / 0.277 ns; 0.291 ns at the fast corner; **capture core_clk falling edge 0.643 ns, fail**. Sign-off port skew: capture 0.210 ns (0.5 allowed), shift_clk2 0.384 ns (0.655 allowed) | `make final-checks`, sign-off |
+| skew 0.6 ns per domain and per shift group | run 027, slow corner: core_clk 0.382 ns (func) and 0.468 ns (capture), shift groups 0.220 / 0.102 / 0.277 ns; 0.291 ns at the fast corner; **capture core_clk falling edge 0.643 ns, fail**. Sign-off port skew: capture 0.210 ns (0.5 allowed), shift_clk2 0.384 ns (0.655 allowed). Run 028: capture falling edge 0.260 ns, every own reading passes; **sign-off port skew of shift_clk0 0.747 ns (0.655 allowed), fail** | `make final-checks`, sign-off |
 | hold buffers under 8% of cell area, both modes | run 027: 2.11% routed (1,167 delay cells, 19,057 of 902,254 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
 | slew, capacitance, fanout | met in every mode and corner | sign-off |
 | about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 907,120 um2 routed, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
@@ -105,12 +111,12 @@ What is closed:
 
 What is open:
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
-- the falling-edge skew of core_clk in the capture mode, 0.643 ns (`check-skew` in signoff/pending,
-  above);
+- the falling-edge skew of core_clk in the capture mode, 0.643 ns in run 027 (`check-skew` in
+  signoff/pending, above), and the shift-mode port skew that run 028's fix for it broke; run 029 of
+  f396a7b is to close both;
 - release 1.1's hand-off views. With the functional workload's bench compiled at -O0 (d4fcc84),
   `make views` ran on run 027's build in one session of 80 minutes and ended with `VIEWS DONE: 61
-  files`; the views of the release build (run 028) are not made yet, and the port margins, power and
-  chain figures of doc/integration.rst are still run 024's;
+  files`; the views of the release build (run 029) are not made yet;
 - with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
   timing-kit-liberty`), run 027's database meets setup (+0.061 ns at the slow corner) and misses
   test-mode hold by 2 ps at the fast corner; the chip is signed off with revision 0.1.3;
@@ -141,7 +147,7 @@ The chip is not signed off, for these rows of signoff/pending:
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter; run 028 reads 0.254 ns on its detailed route database, and the final database's reading is not made yet |
+| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter; run 028 reads 0.260 ns on its final database, but the four buffers took shift_clk0's port skew in the sign-off to 0.747 ns (0.655 ns allowed); f396a7b uses two, and run 029 is not finished |
 
 ## Building and testing
 
