@@ -173,6 +173,8 @@ $(BUILD)/detail_route/rockjumper.odb: $(BUILD)/detail_route/key | $(BUILD)/globa
 	  flow/detail_route.tcl
 	grep "^Total wire length =" $(@D)/detail_route.log | tail -1 >> $(@D)/detail_route.rpt
 
+# The route step writes the stage's database, which is moved back to round.odb at once, so that the stage's
+# database appears only when every round and report is done and a stage cut off between rounds is redone whole.
 # The delay ahead of the ungated registers is matched to the routed trees first. The routed database is then
 # repaired in one round a mode, each on a fresh extraction, then the crossings between
 # core_clk and half_clk at one corner a session, and the nets that the rounds touched are routed in one detailed
@@ -200,18 +202,20 @@ $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper
 	  done; \
 	  $(call eco_step,route,$(@D)/round.odb,round,route_$$round); \
 	  sed "s/^/round $$round /" $(@D)/route.rpt >> $(@D)/eco.rpt; \
-	  cp $@ $(@D)/round.odb; \
+	  mv $@ $(@D)/round.odb; \
 	done
-	$(call eco_step,extract,$@,rockjumper,extract)
+	$(call eco_step,extract,$(@D)/round.odb,rockjumper,extract)
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(@D)/$$mode; \
 	  for corner in slow fast; do \
-	    STAGE_DIR=$(@D)/$$mode INPUT_DB=$@ CORNER=$$corner SDC=constraints/$$mode.sdc \
+	    STAGE_DIR=$(@D)/$$mode INPUT_DB=$(@D)/round.odb CORNER=$$corner SDC=constraints/$$mode.sdc \
 	      PARASITICS=$(@D)/rockjumper_$$corner.spef $(OPENROAD) -log $(@D)/$$mode/timing_$$corner.log \
 	      flow/corner_report.tcl; \
 	    sed "s/^/$$mode /" $(@D)/$$mode/timing_$$corner.rpt >> $(@D)/eco.rpt; \
 	  done; \
 	done
+	cp $(@D)/round.odb $@.tmp
+	mv $@.tmp $@
 	cat $(@D)/eco.rpt
 
 $(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/eco/rockjumper.odb
