@@ -164,7 +164,12 @@ The reading of the capture-mode falling edge was first made by hand in a scratch
 same command and the final database's SPEF files (0.260 ns slow, 0.238 ns fast), and ``make
 final-checks`` repeated it.
 
-``make views`` ran on this build on cores 8 to 14 from 19:57 UTC, beside the sign-off.
+``make views`` ran on this build on cores 8 to 14 from 19:57 to 21:22 UTC, beside the sign-off and
+``make final-checks``, and ended with ``VIEWS DONE: 61 files in build/flow/views``. Its own drop runs
+read 125.00 mW and 0.486% VDD (5.83 mV) for the func workload and 103.04 mW and 0.307% VDD for shift.
+The views' port margins over the three corners: link inputs setup 3.92 ns, hold 0.12 ns; outputs
+3.94 / 0.20 ns; SPI inputs 9.34 / 0.09 ns; spi_miso 2.69 / 0.87 ns; scan_in 8.33 / 0.48 ns; scan_out
+2.76 / 2.82 ns; scan_en 3.09 / 1.05 ns. doc/integration.rst takes its figures from these views.
 
 Not done
 --------

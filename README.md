@@ -116,7 +116,9 @@ What is open:
   f396a7b is to close both;
 - release 1.1's hand-off views. With the functional workload's bench compiled at -O0 (d4fcc84),
   `make views` ran on run 027's build in one session of 80 minutes and ended with `VIEWS DONE: 61
-  files`; the views of the release build (run 029) are not made yet;
+  files`, and again on run 028's build (19:57 to 21:22 UTC, beside its sign-off), from which
+  doc/integration.rst now takes its port margins, power, drop, chain and pad figures; the views of
+  the release build (run 029) are not made yet;
 - with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
   timing-kit-liberty`), run 027's database meets setup (+0.061 ns at the slow corner) and misses
   test-mode hold by 2 ps at the fast corner; the chip is signed off with revision 0.1.3;
