@@ -618,8 +618,11 @@ inverter on the mux output itself, because the core clock pad falls about 0.8 ns
 rises at the slow corner. The test tap is matched for the rising edge, and below the inverter the
 register's active edge passes the tree as a rising edge, while the lockup latches see the slower
 falling edge through their group trees. Buffers ahead of the inverter therefore bring the register to
-the latches' mean falling-edge arrival in the capture mode, which also delays it by about 0.5 ns in
-the func mode.
+within 0.3 ns, half the skew limit, of the latches' mean falling-edge arrival in the capture mode. The
+step takes the fewest buffers that do so, since they delay the register in every mode: in the shift
+mode it is one of shift_clk0's port registers, whose port skew may not exceed 0.655 ns, and four
+buffers, which matched the latches' mean, took it to 0.747 ns (run 028). Two buffers delay it by about
+0.25 ns in the func and shift modes.
 
 Test mode and scan
 ==================
