@@ -621,8 +621,8 @@ falling edge through their group trees. Buffers ahead of the inverter therefore 
 within 0.3 ns, half the skew limit, of the latches' mean falling-edge arrival in the capture mode. The
 step takes the fewest buffers that do so, since they delay the register in every mode: in the shift
 mode it is one of shift_clk0's port registers, whose port skew may not exceed 0.655 ns, and four
-buffers, which matched the latches' mean, took it to 0.747 ns (run 028). Two buffers delay it by about
-0.25 ns in the func and shift modes.
+buffers, which matched the latches' mean, took it to 0.747 ns (run 028). Two buffers delay it by 0.26 ns
+at the clock tree stage (run 029, placement parasitics).
 
 Test mode and scan
 ==================
