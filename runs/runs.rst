@@ -46,7 +46,7 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    rails beside the macros joined      own skew check fails
 028    2026-12-24  3cce200, clean clone, empty build,  sign-off (FAIL),        +0.062     0          [&]   0         0    911,014      60.6% [#]
                    spi_miso's falling edge buffered    shift port skew
-029    2026-12-24  f396a7b, run 028's placement, two   detailed route [&]      +0.053     0          [&]   0         \-   \-           \-
+029    2026-12-24  f396a7b, run 028's placement, two   routed repair [&]       +0.053     0          [&]   0         \-   \-           \-
                    buffers ahead of spi_miso's clock
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
@@ -102,4 +102,5 @@ ns allowed) and its own checks passed (028-falling-edge-skew.rst). Run 029 reuse
 placement, whose keys f396a7b leaves unchanged, and was in detailed routing when the row was written;
 its WNS is the global route stage's own (hold +0.016 ns slow, +0.006 ns fast, placement parasitics of
 the routed guides, one corner a session). Its global route has overflow 0 and reads the capture-mode falling edge at 0.762 ns with global-route
-parasitics, 0.22 ns wider than run 028 there, as the two buffers fewer predict.
+parasitics, 0.22 ns wider than run 028 there, as the two buffers fewer predict, and 0.381 ns on its
+detailed route database extracted in a copy (029-two-buffers.rst).

@@ -64,7 +64,10 @@ on one item: the port skew of shift_clk0 in the shift mode, 0.747 ns against 0.6
 buffers delay spi_miso's register in every mode and the sign-off sets it beside the 2,826 other port
 registers of that clock. f396a7b stops at the fewest buffers that bring the register within 0.3 ns of
 the latches' mean, two in run 029, which should leave about 0.41 ns in capture and 0.50 ns in shift.
-Run 029 reuses run 028's stages up to placement and was in detailed routing when this was written.
+Run 029 reuses run 028's stages up to placement. On its detailed route database, extracted in a copy,
+the capture-mode falling edge reads 0.381 ns (0.297 ns fast) and spi_miso's register clocks 0.214 ns
+earlier than in run 028, so about 0.53 ns is expected for shift_clk0's port skew; the run was in the
+routed repair stage when this was written, with no sign-off yet (runs/029-two-buffers.rst).
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
