@@ -47,6 +47,21 @@ The register's clock arrives 0.214 ns earlier than in run 028, on the same trees
 sign-off read the register 0.747 ns from shift_clk0's mean in run 028, so about 0.53 ns is expected
 in run 029 against 0.655 ns; the sign-off's figure is to come.
 
+The routed repair's first round read (slow corner, run 028 in parentheses)::
+
+   ungated registers 0.249 ns after the gated mean, 0.619 ns a delay cell, 0 of 5 taken out
+   func after: setup WNS 0.059 ns (0.058), hold WNS 0.035 ns (0.041)
+   capture after: setup WNS 0.064 ns (0.063), hold WNS 0.032 ns (0.029)
+   shift after: setup WNS -0.540 ns (-0.264), hold WNS 0.032 ns (0.003)
+
+The repair session's shift setup is read with both corners loaded, where a generated shift clock
+takes the slow corner's latency to its gate at the fast corner too (flow/eco.tcl), so the stage judges
+shift setup one corner at a time after the route. A session of the slow corner alone on a copy of
+the round's database and extraction, taken after the shift repair (flow/corner_report.tcl), read
+shift setup +0.299 ns and hold +0.032 ns. Its worst path is the one the sign-off of run 028 named,
+u_core.u_charge_splitter.delay_crossing[1] to u_core.u_fragment_commit.fill_now[4], 0.27 ns shorter of
+slack than there (+0.574 ns); no path through spi_miso's register is among its five worst.
+
 Not done
 --------
 
