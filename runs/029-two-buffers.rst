@@ -59,8 +59,8 @@ takes the slow corner's latency to its gate at the fast corner too (flow/eco.tcl
 shift setup one corner at a time after the route. A session of the slow corner alone on a copy of
 the round's database and extraction, taken after the shift repair (flow/corner_report.tcl), read
 shift setup +0.299 ns and hold +0.032 ns. Its worst path is the one the sign-off of run 028 named,
-u_core.u_charge_splitter.delay_crossing[1] to u_core.u_fragment_commit.fill_now[4], 0.27 ns shorter of
-slack than there (+0.574 ns); no path through spi_miso's register is among its five worst.
+u_core.u_charge_splitter.delay_crossing[1] to u_core.u_fragment_commit.fill_now[4], with 0.27 ns
+less slack than there (+0.574 ns); no path through spi_miso's register is among its five worst.
 
 Not done
 --------
