@@ -46,8 +46,8 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    rails beside the macros joined      own skew check fails
 028    2026-12-24  3cce200, clean clone, empty build,  sign-off (FAIL),        +0.062     0          [&]   0         0    911,014      60.6% [#]
                    spi_miso's falling edge buffered    shift port skew
-029    2026-12-24  f396a7b, run 028's placement, two   routed repair [&]       +0.053     0          [&]   0         \-   \-           \-
-                   buffers ahead of spi_miso's clock
+029    2026-12-24  f396a7b, run 028's placement, two   sign-off (OPEN),        +0.064     0          [&]   0         0    910,887      60.6% [#]
+                   buffers ahead of spi_miso's clock   release 1.1
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -99,8 +99,9 @@ corner), with hold +0.027 ns (test modes, fast) and area the sign-off's cell are
 [&] Run 028's WNS is the sign-off's (func and capture, slow corner), with hold +0.026 ns (test modes,
 fast) and area the sign-off's cell area. Its sign-off failed on shift_clk0's port skew (0.747 ns, 0.655
 ns allowed) and its own checks passed (028-falling-edge-skew.rst). Run 029 reuses run 028's stages up to
-placement, whose keys f396a7b leaves unchanged, and was in detailed routing when the row was written;
-its WNS is the global route stage's own (hold +0.016 ns slow, +0.006 ns fast, placement parasitics of
-the routed guides, one corner a session). Its global route has overflow 0 and reads the capture-mode falling edge at 0.762 ns with global-route
-parasitics, 0.22 ns wider than run 028 there, as the two buffers fewer predict, and 0.381 ns on its
-detailed route database extracted in a copy (029-two-buffers.rst).
+placement, whose keys f396a7b leaves unchanged. Its routed repair, final stage and sign-off ran after
+the clone was brought to b258886, which adds records, documents and the routed repair's new recipe
+and changes no stage key. Its WNS is the sign-off's (func and
+capture, slow corner), with hold +0.033 ns (every mode, fast) and area the sign-off's cell area. Its
+sign-off is open on the top-layer item alone and its own checks passed, the capture-mode falling edge
+at 0.386 ns (029-two-buffers.rst). Its figures are in signoff.csv.
