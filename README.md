@@ -8,9 +8,9 @@ core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO a
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
 off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![rockjumper after routing, run 027: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
+![rockjumper after routing, run 029: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
 
-The picture shows run 027's final database (`make picture`, flow/picture.py): the FIFO at the
+The picture shows run 029's final database (`make picture`, flow/picture.py): the FIFO at the
 northwest, the eight banks along the east, the keep-out at the northeast, and the cells coloured by
 unit (link receiver red, FIFO logic pink, assembler orange, valley scan yellow, splitter green,
 lanes cyan, fragment commit blue, crossbar purple, reader magenta, serializer maroon, SPI brown,
@@ -26,74 +26,62 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Run 027, `make signoff THREADS=8` of 969dd10 in a clean clone with
-the locked limits beside it and an empty build folder, ended with
+The design is **not signed off**. Release 1.1 is run 029, `make signoff THREADS=8` in a clean clone
+with the locked limits beside it. Its stages up to placement were copied from run 028's build of
+3cce200, since f396a7b leaves their keys unchanged, and the clock tree to detailed route stages were
+built at f396a7b. The routed repair, final stage and sign-off ran after the clone was brought to
+b258886, which adds records, documents and the routed repair's new recipe and changes no stage key.
+The sign-off ended with
 
     SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
-The open item is `top_layer`, which counts the bond-pad pins of the 56 signal ports on TopMetal2 as
-signal routing. No signal net has a wire or via above Metal5, which `flow/check_targets.py` checks on
-the final database, and each bond pad abuts its I/O pad without a wire (runs/021-top-layer.rst). It
-stands in signoff/pending with the reason 'tool:'. The faults group passed 4 of 4: the floorplan
-targets, hold share, skew and current-density checks each passed on a copy of the project and failed
-on its planted fault.
+and every own check of `make final-checks` passed on the final database. The open item is
+`top_layer`, which counts the bond-pad pins of the 56 signal ports on TopMetal2 as signal routing. No
+signal net has a wire or via above Metal5, which `flow/check_targets.py` checks on the final
+database, and each bond pad abuts its I/O pad without a wire (runs/021-top-layer.rst). It stands in
+signoff/pending with the reason 'tool:'. The faults group passed 4 of 4: the floorplan targets, hold
+share, skew and current-density checks each passed on a copy of the project and failed on its
+planted fault.
 
 Release 1.1 adds decap cells (25,496, 900 pF) and 40 spare groups (600 cells) to the base layers,
 a current-density check of the grid (`make check-em`), the own checks as planted faults of the
-sign-off, and implementation with the standard-cell Liberty that the sign-off reads. In run 027 every
-rail beside a bank or the FIFO is joined to the grid (969dd10), which cleared the current-density miss
-of runs 025 and 026 and cut the sign-off's worst drop from 1.176% to 0.48%. Of the own checks of `make
-final-checks` on run 027's final database, one failed:
-
-- the skew check in the capture mode at the slow corner. The five falling-edge sinks of core_clk
-  spread 0.643 ns against 0.6 ns: the SPI output register at 3.583 ns, on the spi_clk tree behind its
-  test clock mux, and the group 1 lockup latches at 4.227 ns. Run 026 read 0.503 ns on the same
-  sinks, with the latches at 4.103 ns and the register at 3.600 ns. Every other domain, shift group, mode
-  and corner passes (func core_clk 0.382 ns). This stands in signoff/pending as the row `check-skew`.
-
-The register's active edge passes its tree as a rising edge behind an inverter, while the latches see
-the pad's slower falling edge, and the test clock tap is matched for the rising edge only. 3cce200
-inserts buffers ahead of that inverter in the clock tree stage until the register meets the latches'
-mean (runs/028-falling-edge-skew.rst). Run 028, a clean clone of 3cce200, took four buffers. Its own
-checks all passed on the final database, the capture-mode falling edge at 0.260 ns (0.238 ns fast),
-but its sign-off ended
-
-    SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, record
-
-on one item: the port skew of shift_clk0 in the shift mode, 0.747 ns against 0.655 ns, since the
-buffers delay spi_miso's register in every mode and the sign-off sets it beside the 2,826 other port
-registers of that clock. f396a7b stops at the fewest buffers that bring the register within 0.3 ns of
-the latches' mean, two in run 029, which should leave about 0.41 ns in capture and 0.50 ns in shift.
-Run 029 reuses run 028's stages up to placement. On its detailed route database, extracted in a copy,
-the capture-mode falling edge reads 0.381 ns (0.297 ns fast) and spi_miso's register clocks 0.214 ns
-earlier than in run 028, so about 0.53 ns is expected for shift_clk0's port skew; the run was in the
-routed repair stage when this was written, with no sign-off yet (runs/029-two-buffers.rst).
+sign-off, and implementation with the standard-cell Liberty that the sign-off reads. Run 027 (969dd10)
+joined every rail beside a bank or the FIFO to the grid, which cleared the current-density miss of
+runs 025 and 026 and cut the sign-off's worst drop from 1.176% to 0.48%, but its own skew check read
+0.643 ns (0.6 ns allowed) on core_clk's falling-edge sinks in the capture mode. The SPI output
+register, whose active edge passes its tree as a rising edge behind an inverter, was clocked 0.64 ns
+ahead of the group 1 lockup latches, which see the pad's slower falling edge. The clock tree stage
+now inserts buffers ahead of that inverter, and stops at the fewest that bring the register within
+0.3 ns of the latches' mean (3cce200, f396a7b). With four buffers (run 028) the sign-off's port skew
+of shift_clk0 failed at 0.747 ns, since the buffers delay the register in every mode. With two (run
+029) the capture-mode falling edge reads 0.386 ns (0.298 ns fast) and shift_clk0's port skew 0.556
+ns against 0.655 ns (runs/028-falling-edge-skew.rst, runs/029-two-buffers.rst).
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
 changes no RTL.
 
-Figures come from run 027 of 969dd10 (runs/027-channel-rails.rst, runs/signoff.csv) where the row says
+Figures come from run 029 at b258886 (runs/029-two-buffers.rst, runs/signoff.csv) where the row says
 so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
 
 | target (specification) | measured | source |
 |---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 027: func +0.086 ns, capture +0.086 ns, shift +0.546 ns (slow); +1.62 / +1.62 / +2.37 ns typical; +2.16 / +2.16 / +2.84 ns fast | sign-off |
-| hold in every mode at the slow and fast corners | run 027: +0.060 ns slow, +0.048 ns typical, +0.038 ns fast (func), +0.027 ns fast (capture, shift) | sign-off |
-| recovery and removal | run 027: recovery +1.139 ns (slow), removal +0.261 ns (func, fast) | sign-off |
-| skew 0.6 ns per domain and per shift group | run 027, slow corner: core_clk 0.382 ns (func) and 0.468 ns (capture), shift groups 0.220 / 0.102 / 0.277 ns; 0.291 ns at the fast corner; **capture core_clk falling edge 0.643 ns, fail**. Sign-off port skew: capture 0.210 ns (0.5 allowed), shift_clk2 0.384 ns (0.655 allowed). Run 028: capture falling edge 0.260 ns, every own reading passes; **sign-off port skew of shift_clk0 0.747 ns (0.655 allowed), fail** | `make final-checks`, sign-off |
-| hold buffers under 8% of cell area, both modes | run 027: 2.11% routed (1,167 delay cells, 19,057 of 902,254 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
-| slew, capacitance, fanout | met in every mode and corner | sign-off |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 907,120 um2 routed, NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 029: func +0.064 ns, capture +0.064 ns, shift +0.294 ns (slow); +1.58 / +1.58 / +2.50 ns typical; +2.13 / +2.13 / +2.93 ns fast | sign-off |
+| hold in every mode at the slow and fast corners | run 029: +0.034 ns slow, +0.036 ns typical, +0.033 ns fast (worst of the three modes) | sign-off |
+| recovery and removal | run 029: recovery +1.163 ns (slow), removal +0.252 ns (func, fast) | sign-off |
+| skew 0.6 ns per domain and per shift group | run 029, slow corner: core_clk 0.394 ns (func), 0.457 ns (capture) and its falling edge 0.386 ns (capture), shift groups 0.190 / 0.109 / 0.277 ns; 0.309 ns at most at the fast corner. Sign-off port skew: capture 0.195 ns (0.5 allowed), shift_clk0 0.556 ns (0.655 allowed) | `make final-checks`, sign-off |
+| hold buffers under 8% of cell area, both modes | run 029: 2.11% routed (1,166 delay cells, 19,040 of 902,250 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
+| slew, capacitance, fanout | run 029: met in every mode and corner | sign-off |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 910,887 um2 routed (run 029), NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis; sign-off |
 | core 1.5 times as tall as wide at 53% | core 1188.5 x 1784.2 um (aspect 1.501), 52.9% at the floorplan | `flow/check_targets.py` |
 | 76 pads, sides as planned | die 1945 x 2505 um (4.872 mm2, goal met); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
-| link rate of the sustained workload at least 99% | 100% | sign-off bench |
-| six chains within 5%, crossings through lockup latches | 1,309 to 1,310 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final`, sign-off |
-| static drop 1.6% per rail at each workload's own power | run 027: func workload 124.3 mW, worst 0.48% VDD (5.79 mV), 0.44% VSS; shift 103.0 mW, 50.4% of chain flops toggling per pulse, 0.307% VDD, 0.274% VSS | sign-off, `make ir-shift` |
-| DRC and LVS clean, with seal ring and fill | run 027: both pass, density included, with the decap and spare cells | sign-off |
-| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 027: Metal1 ratio 0.952 (a cell pin on VDD above bank 7), every other layer 0.09 or less; shift workload 0.63 at most | `make check-em` |
+| link rate of the sustained workload at least 99% | run 029: 100% | sign-off bench |
+| six chains within 5%, crossings through lockup latches | run 029: 1,309 to 1,310 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final`, sign-off |
+| static drop 1.6% per rail at each workload's own power | run 029: func workload 124.3 mW, worst 0.483% VDD (5.79 mV), 0.442% VSS; shift 103.0 mW, 50.4% of chain flops toggling per pulse, 0.307% VDD, 0.273% VSS | sign-off, `make ir-shift` |
+| DRC and LVS clean, with seal ring and fill | run 029: both pass, density included, with the decap and spare cells | sign-off |
+| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 029: Metal1 ratio 0.952 (a cell pin on VDD above bank 7), every other layer 0.09 or less; shift workload 0.63 at most | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
-| mutants 85% (control 70%), coverage 90% | 28 of 30 (17 of 20 control); coverage passes | sign-off |
+| mutants 85% (control 70%), coverage 90% | run 029: 28 of 30 (17 of 20 control); lines 100%, branches 99.7% | sign-off |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
@@ -101,30 +89,22 @@ What is closed:
 - RTL of every unit at full size; the self-checking testbench, coverage, mutants and the four-state
   check pass;
 - placement, clock trees, global and detailed routing, the routed repair stage, GDS with seal ring
-  and fill; every sign-off item but `top_layer` in run 027, the faults group included;
+  and fill; every sign-off item but `top_layer` in run 029, the clocks and faults groups included;
 - decap cells placed ahead of detailed routing (25,496, 900 pF, 296,772 um2), which routed with no
   DRC marker, and 40 spare groups (600 cells, 1.5% of the placed cells) kept out of the chains and
   the repair, with DRC, LVS, equivalence, structure and crossings passing;
-- every own check of `make final-checks` on run 027's final database but one skew reading: hold
-  share, floorplan and scan targets, chain flush, shift workload (0.307% VDD, 0.274% VSS at
-  103.0 mW), current density and the four-state check, and the skew check in every other domain,
-  mode and corner;
-- CI (`make -j3 ci`) passed from a clean clone of 969dd10 in about 16 minutes, run beside run 027's
-  first stages.
+- every own check of `make final-checks` on run 029's final database: skew in every domain, mode
+  and corner, hold share, floorplan and scan targets, chain flush, shift workload (0.307% VDD, 0.273%
+  VSS at 103.0 mW), current density and the four-state check;
+- release 1.1's hand-off views: `make views` on run 029's build ended with `VIEWS DONE: 61 files`
+  (00:12 to 01:37 UTC, beside its sign-off), and doc/integration.rst takes its port margins, power,
+  drop, chain and pad figures from them;
+- with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
+  timing-kit-liberty`), run 029's final database meets setup (+0.039 ns at the slow corner) and hold
+  (+0.009 ns) in every mode at both corners; the chip is signed off with revision 0.1.3.
 
 What is open:
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
-- the falling-edge skew of core_clk in the capture mode, 0.643 ns in run 027 (`check-skew` in
-  signoff/pending, above), and the shift-mode port skew that run 028's fix for it broke; run 029 of
-  f396a7b is to close both;
-- release 1.1's hand-off views. With the functional workload's bench compiled at -O0 (d4fcc84),
-  `make views` ran on run 027's build in one session of 80 minutes and ended with `VIEWS DONE: 61
-  files`, and again on run 028's build (19:57 to 21:22 UTC, beside its sign-off), from which
-  doc/integration.rst now takes its port margins, power, drop, chain and pad figures; the views of
-  the release build (run 029) are not made yet;
-- with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
-  timing-kit-liberty`), run 027's database meets setup (+0.061 ns at the slow corner) and misses
-  test-mode hold by 2 ps at the fast corner; the chip is signed off with revision 0.1.3;
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
 - the three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
@@ -138,21 +118,21 @@ What is open:
 Releases are named by commit. Each was built by `make signoff THREADS=8` in a clean clone. The
 builds of 1.0 and of 1.1 at 969dd10 started from an empty build folder. The first build of 1.1, at
 3e9adba, reused the stages up to detailed routing that its clone had built for the previous commit,
-whose keys are unchanged. Release 1.0's views came from `make views` on its build; release 1.1 has no
-complete set of views yet.
+whose keys are unchanged, and release 1.1 at b258886 reused run 028's stages up to placement in the
+same way. The views of 1.0 and of 1.1 at b258886 came from `make views` on their builds.
 
 | release | commit | sign-off run | last line of the sign-off | what changed |
 |---|---|---|---|---|
 | 1.0 | 322b45b | run 024, 2026-12-23 | SIGNOFF OPEN rockjumper (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record | first full release |
 | 1.1, first build | 3e9adba | run 026, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | decap cells and spare groups in the base layers, the grid's current-density check, own checks as sign-off faults, the flow on the sign-off's standard-cell Liberty, the row under the keep-out, the ungated registers' delay matched on the routed trees; the current-density check failed |
-| 1.1 | 969dd10 | run 027, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | every rail beside a bank or the FIFO joined to the grid; the current-density check passes, the skew check fails on core_clk's falling edge in the capture mode |
+| 1.1, second build | 969dd10 | run 027, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | every rail beside a bank or the FIFO joined to the grid; the current-density check passes, the skew check fails on core_clk's falling edge in the capture mode |
+| 1.1 | b258886 | run 029, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | two buffers ahead of the SPI output register's clock inverter (f396a7b); every own check passes |
 
-The chip is not signed off, for these rows of signoff/pending:
+The chip is not signed off, for this row of signoff/pending:
 
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-skew (own check) | capture mode, slow corner: core_clk's five falling-edge sinks spread 0.643 ns (limit 0.6 ns), run 027 | the SPI output register, put on core_clk by its test clock mux, was clocked 0.64 ns ahead of the group 1 lockup latches, since its tap is matched for the rising edge; 3cce200 delays its inverter; run 028 reads 0.260 ns on its final database, but the four buffers took shift_clk0's port skew in the sign-off to 0.747 ns (0.655 ns allowed); f396a7b uses two, and run 029 is not finished |
 
 ## Building and testing
 
