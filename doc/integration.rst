@@ -9,11 +9,9 @@ forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock o
 from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
 
 The ports, frames and registers are specified in the interface document, which this document does
-not repeat. Measured figures name the run that made them. They come from the sign-off of run 028 or
-from the hand-off views (``make views``) of run 028's final database, and where a figure has not been
-measured, that is stated. Run 028's sign-off failed one item, the shift-mode port skew of shift_clk0
-(0.747 ns against 0.655 ns), on spi_miso's register; its port margins and power are those of a build
-that is not signed off.
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 029,
+release 1.1, or from the hand-off views (``make views``) of run 029's final database, and where a
+figure has not been measured, that is stated.
 
 Pinout
 ======
@@ -297,7 +295,7 @@ script's for the shift workload. The LEF's limits are those of the SG13G2 Proces
 section 2.15, for 11 years at 105 C. The kit gives no limit at 125 C, so the figures below do not
 cover operation at the slow corner's temperature.
 
-.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 028, 1.25 times the power)
+.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 029, 1.25 times the power)
    :header-rows: 1
    :widths: 22 39 39
 
@@ -337,7 +335,7 @@ crosses.
 
 At 1.25 times the functional power the six VDD pads carry 4.0 to 25.3 mA (100.7 mA in all) and the
 six VSS pads 5.3 to 21.7 mA; at the shift workload 2.6 to 16.8 mA and 3.5 to 14.4 mA (67.6 mA in
-all), run 028. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
+all), run 029. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
 pad currents are reported and not judged. Electromigration of signal nets (AC) is not analysed.
 
 Board loads and drive
@@ -653,8 +651,7 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 028 fails the shift-mode port skew of shift_clk0
-(above), which run 029 of f396a7b is to close, and otherwise passes every group but routing, where its
+The chip is not signed off. The sign-off of run 029 passes every group but routing, where its
 ``top_layer`` item counts the 56 signal ports' bond pads on TopMetal2 as signal routing. The signal
 nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad without a
 wire, so the item has no effect on integration. It stands in the pending list with the reason
@@ -664,48 +661,48 @@ The capture and shift mode exceptions on rst_n and the strobes rest on the teste
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the
 testbench.
 
-.. |decap_total| replace:: 900 pF (20,526 x 39.1 fF and 4,971 x 19.6 fF, run 028)
-.. |decap_area| replace:: 296,774 um2 (run 028)
-.. |switched_cap| replace:: 488 pF (the 96.7 mW that the sign-off's drop solve draws from the core grid, run 028)
-.. |droop| replace:: 54% (run 028)
-.. |spare_groups| replace:: 40 (run 028)
-.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 028)
-.. |spare_share| replace:: 1.5% of the 39,512 standard cells of the global placement (run 028)
-.. |spare_area| replace:: 8,637 um2 (run 028)
-.. |die| replace:: 1945 x 2505 um (run 028)
-.. |bond_inset| replace:: 105 um (run 028)
-.. |func_power| replace:: 124.3 mW (run 028)
-.. |func_pad_power| replace:: 27.6 mW (run 028)
-.. |func_current| replace:: 81 mA (run 028)
-.. |func_drop| replace:: VSS 0.443% (5.31 mV), VDD 0.482% (5.79 mV) (run 028)
-.. |shift_power| replace:: 103.0 mW (run 028)
-.. |shift_pad_power| replace:: 38.2 mW (run 028)
-.. |shift_current| replace:: 54 mA (run 028)
-.. |shift_drop| replace:: VSS 0.274% (3.29 mV), VDD 0.307% (3.68 mV) (run 028)
-.. |link_setup| replace:: 3.92 ns (run 028)
-.. |link_hold| replace:: 0.12 ns (run 028)
-.. |out_setup| replace:: 3.94 ns (run 028)
-.. |out_hold| replace:: 0.20 ns (run 028)
-.. |spi_setup| replace:: 9.34 ns (run 028)
-.. |spi_hold| replace:: 0.09 ns (run 028)
-.. |miso_setup| replace:: 2.69 ns (run 028)
-.. |miso_hold| replace:: 0.87 ns (run 028)
-.. |rst_setup| replace:: 4.31 ns (run 028)
-.. |chain0| replace:: 1,310 (run 028)
-.. |chain1| replace:: 1,309 (run 028)
-.. |chain2| replace:: 1,309 (run 028)
-.. |chain3| replace:: 1,309 (run 028)
-.. |chain4| replace:: 1,310 (run 028)
-.. |chain5| replace:: 1,309 (run 028)
-.. |longest_chain| replace:: 1,310 (run 028)
-.. |scan_in_setup| replace:: 8.33 ns (run 028)
-.. |scan_in_hold| replace:: 0.48 ns (run 028)
-.. |scan_out_setup| replace:: 2.76 ns (run 028)
-.. |scan_out_hold| replace:: 2.82 ns (run 028)
-.. |scan_en_setup| replace:: 3.09 ns (run 028)
-.. |scan_en_hold| replace:: 1.05 ns (run 028)
-.. |load_time| replace:: 28.58 us (run 028)
-.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 028)
-.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 028)
-.. |func_own_drop| replace:: 97.4 mW in the core and VDD 0.486% (5.83 mV) (run 028)
-.. |drop_place| replace:: near (610, 1544) um (run 028)
+.. |decap_total| replace:: 900 pF (20,527 x 39.1 fF and 4,969 x 19.6 fF, run 029)
+.. |decap_area| replace:: 296,772 um2 (run 029)
+.. |switched_cap| replace:: 488 pF (the 96.7 mW that the sign-off's drop solve draws from the core grid, run 029)
+.. |droop| replace:: 54% (run 029)
+.. |spare_groups| replace:: 40 (run 029)
+.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 029)
+.. |spare_share| replace:: 1.5% of the 39,512 standard cells of the global placement (run 029)
+.. |spare_area| replace:: 8,637 um2 (run 029)
+.. |die| replace:: 1945 x 2505 um (run 029)
+.. |bond_inset| replace:: 105 um (run 029)
+.. |func_power| replace:: 124.3 mW (run 029)
+.. |func_pad_power| replace:: 27.6 mW (run 029)
+.. |func_current| replace:: 81 mA (run 029)
+.. |func_drop| replace:: VSS 0.442% (5.31 mV), VDD 0.483% (5.79 mV) (run 029)
+.. |shift_power| replace:: 103.0 mW (run 029)
+.. |shift_pad_power| replace:: 38.2 mW (run 029)
+.. |shift_current| replace:: 54 mA (run 029)
+.. |shift_drop| replace:: VSS 0.273% (3.28 mV), VDD 0.307% (3.68 mV) (run 029)
+.. |link_setup| replace:: 3.88 ns (run 029)
+.. |link_hold| replace:: 0.12 ns (run 029)
+.. |out_setup| replace:: 3.93 ns (run 029)
+.. |out_hold| replace:: 0.20 ns (run 029)
+.. |spi_setup| replace:: 9.07 ns (run 029)
+.. |spi_hold| replace:: 0.09 ns (run 029)
+.. |miso_setup| replace:: 3.00 ns (run 029)
+.. |miso_hold| replace:: 0.87 ns (run 029)
+.. |rst_setup| replace:: 4.25 ns (run 029)
+.. |chain0| replace:: 1,310 (run 029)
+.. |chain1| replace:: 1,309 (run 029)
+.. |chain2| replace:: 1,309 (run 029)
+.. |chain3| replace:: 1,309 (run 029)
+.. |chain4| replace:: 1,310 (run 029)
+.. |chain5| replace:: 1,309 (run 029)
+.. |longest_chain| replace:: 1,310 (run 029)
+.. |scan_in_setup| replace:: 8.35 ns (run 029)
+.. |scan_in_hold| replace:: 0.47 ns (run 029)
+.. |scan_out_setup| replace:: 2.80 ns (run 029)
+.. |scan_out_hold| replace:: 2.81 ns (run 029)
+.. |scan_en_setup| replace:: 2.75 ns (run 029)
+.. |scan_en_hold| replace:: 0.81 ns (run 029)
+.. |load_time| replace:: 28.58 us (run 029)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 029)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 029)
+.. |func_own_drop| replace:: 97.4 mW in the core and VDD 0.486% (5.83 mV) (run 029)
+.. |drop_place| replace:: near (610, 1544) um (run 029)

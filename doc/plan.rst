@@ -622,7 +622,9 @@ within 0.3 ns, half the skew limit, of the latches' mean falling-edge arrival in
 step takes the fewest buffers that do so, since they delay the register in every mode: in the shift
 mode it is one of shift_clk0's port registers, whose port skew may not exceed 0.655 ns, and four
 buffers, which matched the latches' mean, took it to 0.747 ns (run 028). Two buffers delay it by 0.26 ns
-at the clock tree stage (run 029, placement parasitics).
+at the clock tree stage (run 029, placement parasitics). On run 029's final database the capture-mode
+falling-edge sinks spread 0.386 ns, and the sign-off reads the register 0.556 ns from shift_clk0's
+mean.
 
 Test mode and scan
 ==================
