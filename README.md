@@ -144,7 +144,7 @@ It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,m
 through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
-(`make xcheck`). From a clean clone of 969dd10 it took about 16 minutes beside a flow run.
+(`make xcheck`). With an empty HOME, `.ci/run` passed from a clean clone of 748bf67 in 13 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
