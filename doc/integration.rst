@@ -393,8 +393,9 @@ Clocks and timing at the pins
    * - out_clk
      - 14.5455 ns
      - output, east
-     - core_clk divided by 2, forwarded with the output port. It runs whenever core_clk runs and rst_n
-       is high.
+     - core_clk divided by 2, forwarded with the output port. In the func mode it runs whenever
+       core_clk runs and rst_n is high. In test mode it is group clock 2 (core_clk in capture, one
+       pulse in three in shift).
    * - spi_clk
      - 100 ns (10 MHz at most)
      - input, south
@@ -451,8 +452,8 @@ is bounded to 7.0 ns, which it meets with |rst_setup| to spare. After rst_n rise
    * - port
      - first access
    * - link
-     - The first cluster whose link_start comes 8 or more link_clk cycles after rst_n rises. Words
-       before the first link_start are discarded without being counted.
+     - The first cluster whose link_start comes at the 8th or a later rising edge of link_clk after
+       rst_n rises. Words before the first link_start are discarded without being counted.
    * - SPI
      - A frame that starts 200 ns or more after rst_n rises. Every register reads its reset value.
    * - output

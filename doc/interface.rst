@@ -133,7 +133,8 @@ Link
 
 The sender changes link_valid, link_start and link_data between 1.0 ns and 4.5 ns after a rising edge
 of link_clk at its pin, and the chip samples them on the next rising edge. A word counts only while
-link_valid is high, and any number of invalid cycles may lie between words.
+link_valid is high, and any number of invalid cycles may lie between words. link_clk may stop between
+clusters once it has risen 8 times after a cluster's last word.
 
 A cluster is header word 0, header word 1 and then ceil(w/2) data words for a width w of 1 to 16.
 link_start is high with header word 0 and low with every other word. An empty-crossing marker is the
@@ -179,7 +180,8 @@ IDLE_LIMIT cycles, the link may resume at any crossing.
      - amplitude of strip 2k+1, ignored in the last word of an odd width
 
 A cluster that runs past channel 1023 is clipped and counted in CLIPPED. Bad framing is repaired and
-counted in LINK_REPAIRS, once for each of these events:
+counted in LINK_REPAIRS, once for each of the events below. A header with a width above 16 that cuts
+an open cluster short is both of the first two events. Such a header counts twice.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +220,8 @@ A record is sent in two consecutive out_clk cycles:
 Records may follow back to back, with out_start high in every second cycle. While no record is
 sent, out_start and out_data are 0. Each crossing that holds fragments is sent as its crossing record
 followed by its fragment records, crossings in increasing order modulo 256. The record formats are
-given in the plan. out_clk runs whenever core_clk runs and rst_n is high.
+given in the plan. In the func mode out_clk runs whenever core_clk runs and rst_n is high. In test
+mode out_clk is group clock 2 (core_clk in capture, one pulse in three in shift).
 
 out_start and out_data are launched by the rising edge of half_clk that also raises out_clk at its
 pin, and the receiver captures them on the next rising edge of out_clk. Each word is valid at the
@@ -253,7 +256,7 @@ A frame has 32 bits, most significant first, while spi_cs_n is low:
      - 0
    * - 15:0
      - write data (ignored in a read)
-     - read data (0 in a write)
+     - read data, in a write too (the value before the write)
 
 A write is applied when the 32nd bit is sampled and takes effect within 8 core cycles. A frame with
 fewer than 32 rising edges is ignored, and a frame with more is outside this specification. A read
@@ -303,7 +306,8 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - IDLE_LIMIT
      - RW
      - 0x03E8
-     - [15:0] core cycles without an accepted commit before everything up to H closes, 0 disables
+     - [15:0] core cycles without an accepted commit before everything up to H closes. 0 disables
+       the idle close, and a value at or below the running count acts at once
    * - 0x05
      - STATUS
      - R
@@ -348,7 +352,7 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - RECORDS
      - R, write clears
      - 0x0000
-     - crossing and fragment records passed to the output serializer
+     - crossing and fragment records sent
    * - 0x17
      - CLIPPED
      - R, write clears
@@ -365,8 +369,8 @@ Counters
 Counters are 16 bits and wrap. Any write to a counter's address clears it, whatever the data.
 CLIPPED counts a clipped cluster at the assembler, also when the cluster is dropped later.
 WINDOW_DROPS counts dropped markers as well as clusters. A four-fragment cluster issued as two slices
-counts once in CLUSTERS. RECORDS counts a record when the crossing reader passes it to the output
-serializer, so a record that a reset discards there has been counted and not sent.
+counts once in CLUSTERS. RECORDS counts a record when its low half is sent, so a record that a reset
+cuts or discards is not counted.
 
 The core-domain counters (0x12 to 0x17) are read as they stand in one core cycle of the turnaround
 byte. LINK_REPAIRS and FIFO_DROPS are kept in the link domain and passed to the core in Gray code, so
@@ -424,8 +428,8 @@ Requests that meet
        cluster that the assembler has begun to read counts once in PARTIAL_DROPS.
    * - link receiver
      - link_start of a cluster and the end of a reset
-     - A cluster whose link_start comes 8 or more link cycles after the reset ends is accepted. An
-       earlier one is accepted whole or discarded whole, and not counted.
+     - A cluster whose link_start comes at the 8th or a later rising edge of link_clk after the reset
+       ends is accepted. An earlier one is accepted whole or discarded whole, and not counted.
    * - FIFO space
      - a header word 0 and the read side freeing entries
      - The order is free: the space check uses the synchronized read pointer, which may not yet show
@@ -456,9 +460,9 @@ spi_clk edge of that frame.
      - first access accepted
    * - rst_n (at least 100 ns low)
      - link
-     - The first cluster whose link_start comes 8 or more link cycles after rst_n rises. Words before
-       the first link_start are discarded without being counted. The first accepted cluster
-       restarts the window at its own crossing.
+     - The first cluster whose link_start comes at the 8th or a later rising edge of link_clk after
+       rst_n rises. Words before the first link_start are discarded without being counted. The first
+       accepted cluster restarts the window at its own crossing.
    * -
      - SPI
      - A frame that starts 200 ns or more after rst_n rises, a write in its first frame included.
@@ -468,9 +472,9 @@ spi_clk edge of that frame.
      - Idle (out_start and out_data 0) until the first crossing closes.
    * - CORE_RESET
      - link
-     - As after rst_n, counted from the end of the reset. The buffer is empty and remembers no
-       crossing, so the first cluster is accepted whatever its crossing, and the window follows the
-       link from it.
+     - As after rst_n, counted from the end of the reset. The buffer is empty (STATUS reads 0x0100)
+       and remembers no crossing, so the first cluster is accepted whatever its crossing, and the
+       window follows the link from it.
    * -
      - SPI
      - Not reset. Frames are taken during and after the reset, the clearing write included.

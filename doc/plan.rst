@@ -535,11 +535,12 @@ has.
 The FIFO's read side (core_clk) is released first. The write side's synchronizer is reset by the read
 side's reset, so the write side is released two link cycles later. The read side's release takes at
 most three core cycles (22 ns) after the reset ends and the write side's at most three link cycles
-(30 ns) after that. With the receiver's input register this is under 8 link cycles, so a cluster
-whose link_start comes 8 or more link cycles after the end of the last reset is accepted. A cluster
-that starts earlier is accepted whole or discarded whole. rst_n ends at its rising edge, and a reset
-bit ends when its clearing write takes effect, within 8 core cycles of the 32nd rising spi_clk edge of
-that frame. The first SPI frame may start 200 ns after rst_n rises.
+(30 ns) after that. With the receiver's input register this takes fewer than 8 rising edges of
+link_clk, so a cluster whose link_start comes at the 8th or a later rising edge of link_clk after the
+end of the last reset is accepted. A cluster that starts earlier is accepted whole or discarded
+whole. rst_n ends at its rising edge, and a reset bit ends when its clearing write takes effect,
+within 8 core cycles of the 32nd rising spi_clk edge of that frame. The first SPI frame may start
+200 ns after rst_n rises.
 
 In test mode every internal reset comes from rst_n alone. The reset bits and spi_cs_n are gated off
 and the synchronizers bypassed, so that no scanned register can reset others during shift or
