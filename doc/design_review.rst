@@ -5,8 +5,8 @@ Design review
 The findings of the design review of the plan against the requirements are listed below. Each was
 shown with a concrete failing case, and the plan was changed as stated. A second review of
 the specification found three more cases, listed after the first table, and the model checking of
-the ordered buffer found five, listed after it. Faults found by the
-verification and by the first full sign-off runs close the document. Bench runs are named as
+the ordered buffer found five, listed after it. Faults found by the verification, by the first full
+sign-off runs and in release 1.1 close the document. Bench runs are named as
 ``test=<run>`` of the top-level testbench. The model tests are in ``model/test_model.py`` and the
 directed cases in ``tests/cases``. Flow checks are named by their script or make target, and flow
 results by their run number. Where the covering test or run does not exist yet, it is marked as
@@ -340,3 +340,72 @@ After the first full sign-off run
        scan outputs keep 10 pF on the 16 mA output pads, whose tables reach 15 pF.
      - The electrical check of the sign-off in every mode, with the constraints loading spi_miso at
        8 pF.
+
+Release 1.1
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A sustained overrun with IDLE_LIMIT = 0 stores clusters of crossing n + 256 in crossing n. With
+       four one-strip clusters per crossing at full link rate (0.417 records per link word), once the
+       link is 64 crossings ahead of R every cluster is dropped. A dropped cluster moves neither H nor
+       the closing, so crossings H - 3 to H stay open, and when the 8-bit IDs come round their
+       clusters are accepted into them: the crossing record with ID 88 carries three fragments of the
+       link's crossing 344 and four of crossing 600.
+     - serious
+     - The window follows the newest crossing N, dropped ones included. A cluster ahead of the window
+       raises N, and latency closes crossings R to min(H, N - L), so the window keeps closing and
+       draining in an overrun and every dropped cluster counts in WINDOW_DROPS.
+     - see runs/030
+   * - F2
+     - Above L = 32, late crossings push the newest crossing out of the window. With L = 63 and one
+       cluster per crossing, well below the port bound, crossing 101 sent before 100 lies at offset
+       64 and is dropped, 100 raises H, and every later crossing again lies at offset 64 and is
+       dropped (WINDOW_DROPS 193 of 400 with IDLE_LIMIT = 0). For L from 33 to 62 the newest crossing
+       after 64 - L late ones is lost.
+     - serious
+     - Closing follows N as in F1, so late clusters do not hold the window back. A cluster ahead of
+       the window while crossing R is still open waits at the assembler until the crossings before
+       it have closed and been sent, and then goes on into the window.
+     - see runs/030
+   * - F3
+     - The RTL hands a record to half_clk one out_clk period earlier than the netlist. In simulation
+       half_clk rises a delta after the core_clk edge, so the serializer takes the record pointer and
+       record that crossing_reader writes at that same edge, while the netlist takes the values from
+       before it. The first record of the worked example after rst_n starts two core cycles later in
+       the netlist than in the RTL.
+     - minor
+     - crossing_reader publishes its record write pointer only at core_clk edges at which half_clk
+       falls, and the serializer takes a record on the first rising edge of half_clk at least one
+       core cycle after its publication.
+     - see runs/030
+   * - F4
+     - CORE_RESET and LINK_RESET can step the counters that they keep. The link side's reset clears
+       the receiver's input register, framing state, commit pointer and the FIFO write side's read
+       pointer at slightly different times, asynchronously to link_clk, so a link_clk edge in that
+       interval counts a repair or a FIFO drop that never happened, or leaves a counter partly
+       incremented. The core-domain counters take their events from registers that CORE_RESET clears,
+       through a path that no timing check bounds. RTL simulation cannot show it.
+     - minor
+     - The reset bits act 8 core cycles after the write that sets them takes effect. The core-domain
+       counters' events are masked by the register that applies CORE_RESET, and the link-domain
+       counters' by a link_clk synchronizer of the reset request, in place before the link side's
+       reset is asserted.
+     - see runs/030
+   * - F5
+     - The SPI inputs are constrained with 40 ns against the rising edge of spi_clk, which leaves
+       60 ns to the sampling edge instead of the 10 ns of the interface (40 ns after the falling
+       edge), so the sign-off has never checked the documented window.
+     - constraint
+     - spi_cs_n and spi_mosi are timed 90 ns after the rising edge. The path from spi_cs_n to
+       spi_miso's enable is timed by the select rule: spi_cs_n falls at least half a period before
+       the first rising edge and spi_miso must be valid 40 ns before it, which leaves 10 ns.
+     - see runs/030

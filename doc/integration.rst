@@ -425,12 +425,13 @@ fails.
      - |out_setup|
      - |out_hold|
    * - spi_cs_n, spi_mosi
-     - The master changes them at most 40 ns after a falling edge of spi_clk, and the chip samples
-       spi_mosi on the rising edge.
+     - The master changes them at most 40 ns after a falling edge of spi_clk (90 ns after the rising
+       edge at 10 MHz), and the chip samples spi_mosi on the rising edge.
      - |spi_setup|
      - |spi_hold|
    * - spi_miso
-     - Changed after each falling edge of spi_clk and valid at most 40 ns after it.
+     - Driven low from at most 10 ns after spi_cs_n falls, then changed after each falling edge of
+       spi_clk and valid at most 40 ns after it.
      - |miso_setup|
      - |miso_hold|
 
@@ -460,7 +461,9 @@ is bounded to 7.0 ns, which it meets with |rst_setup| to spare. After rst_n rise
      - Idle, with out_start and out_data low, until the first crossing closes.
 
 The two reset bits of CONTROL reset the core datapath and the link receiver alone. They are levels,
-set and cleared by SPI writes, and their effect is specified in the interface document.
+set and cleared by SPI writes, and a reset acts 8 core cycles after the write that sets its bit takes
+effect, so core_clk must run for it to act. Their effect, and the counters that they keep, are
+specified in the interface document.
 
 SPI access
 ==========

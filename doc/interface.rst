@@ -150,6 +150,14 @@ be dropped until the window catches up. After such a pause the link may resume u
 crossings after its last crossing without a drop. Once the buffer has also stayed empty for a further
 IDLE_LIMIT cycles, the link may resume at any crossing.
 
+A crossing is closed, and then sent, once a crossing at least L later has reached the buffer, whether
+its clusters were accepted or dropped, but closing never passes the highest accepted crossing. While
+the output port is overrun, clusters that lie outside the window of 64 crossings from the read
+pointer are dropped and counted in WINDOW_DROPS, and the buffer keeps closing and sending crossings
+as the link runs on. A cluster 64 to 191 crossings ahead of the read pointer that arrives while the
+oldest crossing in the buffer is still open waits at the assembler, with the link's later words held
+in the FIFO, until the crossings before it have been closed and sent.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 15 65
@@ -233,7 +241,8 @@ SPI
 
 SPI runs in mode 0. spi_clk is low between frames, the chip samples spi_mosi on each rising edge of
 spi_clk and changes spi_miso after each falling edge. The master changes spi_mosi and spi_cs_n at
-most 40 ns after a falling edge of spi_clk, and spi_miso is valid at most 40 ns after a falling edge.
+most 40 ns after a falling edge of spi_clk (90 ns after the rising edge at 10 MHz), and spi_miso is
+valid at most 40 ns after a falling edge.
 spi_cs_n falls at least half a period before the first rising edge of spi_clk, rises at least half a
 period after the last, and stays high for at least 200 ns between frames.
 
@@ -262,9 +271,9 @@ A write is applied when the 32nd bit is sampled and takes effect within 8 core c
 fewer than 32 rising edges is ignored, and a frame with more is outside this specification. A read
 takes the register's value in the core domain during bits 23:16 and shifts it out in bits 15:0,
 driving each bit after the falling edge before the rising edge on which it is sampled. spi_miso is
-driven low from the falling edge of spi_cs_n until the data bits, and is not driven while spi_cs_n
-is high. The frame logic is reset while spi_cs_n is high and released by its falling edge, so the
-first rising edge of a frame samples bit 31.
+driven low from at most 10 ns after the falling edge of spi_cs_n until the data bits, and is not
+driven while spi_cs_n is high. The frame logic is reset while spi_cs_n is high and released by its
+falling edge, so the first rising edge of a frame samples bit 31.
 
 Registers
 =========
@@ -291,7 +300,7 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - RW
      - 0x0000
      - bit 0 CORE_RESET (core datapath held in reset while 1), bit 1 LINK_RESET (link receiver held
-       in reset while 1)
+       in reset while 1). A reset acts 8 core cycles after the write that sets its bit takes effect
    * - 0x02
      - DEPTH
      - RW
@@ -360,7 +369,7 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - clusters clipped at channel 1023
 
 Settings, control bits and counters are reset by rst_n only. CORE_RESET and LINK_RESET are levels,
-so a reset lasts from the write that sets the bit to the write that clears it, at least one frame.
+so a reset lasts until the write that clears the bit, at least one frame.
 Setting TEST_MODE switches the SPI logic onto a test clock, so no further frame is taken until rst_n.
 
 Counters
@@ -371,6 +380,11 @@ CLIPPED counts a clipped cluster at the assembler, also when the cluster is drop
 WINDOW_DROPS counts dropped markers as well as clusters. A four-fragment cluster issued as two slices
 counts once in CLUSTERS. RECORDS counts a record when its low half is sent, so a record that a reset
 cuts or discards is not counted.
+
+While CORE_RESET is asserted the core-domain counters take no event, and while CORE_RESET or
+LINK_RESET holds the link receiver in reset, LINK_REPAIRS and FIFO_DROPS take none. A reset bit
+therefore changes no counter, except that PARTIAL_DROPS counts the assembler's partial cluster at
+LINK_RESET.
 
 The core-domain counters (0x12 to 0x17) are read as they stand in one core cycle of the turnaround
 byte. LINK_REPAIRS and FIFO_DROPS are kept in the link domain and passed to the core in Gray code, so
@@ -397,9 +411,9 @@ Requests that meet
      - a commit and the reader's clear
      - They cannot meet. The reader clears fill[R] only when crossing R is closed, and a closed
        crossing takes no commit. A second slice is no exception, because closing holds while it is
-       pending. The only other crossing on that counter is R + 64, which is at offset 64 in that
-       cycle and is dropped. It can be accepted only from the next cycle, when R has advanced and the
-       counter is clear.
+       pending. The only other crossing on that counter is R + 64, which lies ahead of the window. It
+       is held at the assembler while R is open and otherwise dropped at the commit, so it can reach
+       the counter only after R has advanced and the counter is clear.
    * - R, H and empty
      - an accepted commit of crossing c and the reader passing H
      - The commit is judged against the state at the start of the cycle, when the buffer is not

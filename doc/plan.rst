@@ -330,6 +330,9 @@ fragment_commit owns all ordering state:
      - read pointer, the oldest crossing in the window (8 bits)
    * - H
      - highest committed crossing, held as the offset H - R (0 to 63)
+   * - N
+     - newest crossing seen at commit, accepted or dropped ahead of the window, held as the offset
+       N - R (0 to 191). N is never below H
    * - fill[64]
      - slots taken per crossing, 0 to 32
    * - overflow[64]
@@ -341,8 +344,9 @@ fragment_commit owns all ordering state:
    * - idle count
      - core cycles since the last accepted slice or since the buffer became empty
 
-The latency L is the LATENCY register, where a written 0 acts as 1. Crossing IDs, R, H and last are
-compared modulo 256.
+The latency L is the LATENCY register, where a written 0 acts as 1. Crossing IDs, R, H, N and last
+are compared modulo 256. Crossing c lies at the offset o = (c - R) mod 256 from the window. It is in
+the window for o from 0 to 63, ahead of it for o from 64 to 191, and behind it for o from 192 to 255.
 
 Commit
 ------
@@ -351,27 +355,45 @@ A cluster or a marker of crossing c is judged at commit as follows.
 
 1. If the buffer is empty and last_valid is set and (last - c) mod 256 < 64, the cluster is stale and
    is dropped.
-2. If the buffer is empty otherwise, the cluster is accepted and restarts the window. H becomes c and
-   R becomes (c - min(L-1, 63-L)) mod 256, but no earlier crossing than last + 1 while last_valid is
-   set. The buffer is no longer empty.
-3. If the buffer is not empty, the offset is o = (c - R) mod 256. The cluster is dropped if o >= 64 or
-   crossing c is closed. Otherwise it is accepted, and H becomes c if o > H - R.
+2. If the buffer is empty otherwise, the cluster is accepted and restarts the window. H and N become c
+   and R becomes (c - min(L-1, 63-L)) mod 256, but no earlier crossing than last + 1 while last_valid
+   is set. The buffer is no longer empty.
+3. If the buffer is not empty and c lies ahead of or behind the window, the cluster is dropped. A
+   cluster ahead of the window makes c the new N if o > N - R, which closes crossings as described
+   under Closing. If c lies in the window, the cluster is dropped when crossing c is closed.
+   Otherwise it is accepted, H becomes c if o > H - R, and N becomes c if o > N - R.
 
 Every dropped cluster or marker counts once in WINDOW_DROPS. An accepted cluster of n fragments takes
 slots fill[c] to fill[c]+n-1 in left-to-right order. Fragments that fall on slot 32 or above are
 dropped and each counts in SLOT_DROPS, overflow[c] is set, and fill[c] becomes min(32, fill[c] + n).
 Every accepted slice restarts the idle count. Accepted clusters, markers excluded, count in CLUSTERS.
 
-A marker is accepted exactly like a cluster with no fragments. It raises H, closes the crossings that
-H leaves behind and restarts the idle count, so a link that sends only markers for a stretch of
-crossings still keeps the window moving with it. Without markers, a cluster for crossing 0 followed
-by one for crossing 70 leaves H at 0, and crossing 70 falls 73 crossings past R = 253 and is dropped.
+A marker is accepted exactly like a cluster with no fragments. It raises H and N, closes the
+crossings that fall L behind it and restarts the idle count, so a link that sends only markers for a
+stretch of crossings still keeps the window moving with it. Without markers, after a cluster for
+crossing 0 has restarted the window at R = 253 (L = 4), a cluster for crossing 70 lies ahead of the
+window and waits at the assembler until crossing 0 has been closed and sent, and a cluster for
+crossing 200 lies behind the window and is dropped.
 
 fill[c] is updated by read, add and write back in the cycle of the commit, and the bank write
 follows in the next cycle. No cluster is ever between reserving its slots and writing them while a
 later commit is judged. With NUM_LANES = 3 the second slice of a four-fragment cluster follows the
 decision of the first and takes the next slots. It restarts the idle count like the first, and
 closing holds until it has been stored (see Closing).
+
+Clusters ahead of the window
+----------------------------
+
+A cluster or marker whose crossing lies ahead of the window while the buffer is not empty and crossing
+R is still open waits at the cluster assembler. The clusters behind it wait too, and the link's words
+are held in the FIFO, so the link order is kept. Once every earlier cluster has been committed,
+fragment_commit takes the waiting crossing c as N, which closes crossings R to min(H, c - L). The
+reader sends them and R advances. The waiting cluster goes on once its crossing lies in the window or
+the buffer has become empty, and it is then judged at the commit like any other.
+
+A cluster that reaches the assembler while crossing R is already closed does not wait. The reader is
+then behind the link, as in an overrun of the output port, and the cluster goes on and is dropped at
+the commit if it lies outside the window.
 
 Restart guard
 -------------
@@ -386,8 +408,8 @@ crossings that have already been sent:
   Above it the reach is cut so that c may itself be a late cluster: the link's newest crossing is
   then at most L-1 crossings above c, and the crossing after it must still fall inside the window.
   With L = 40 a restart at crossing 70 places R at 47, and crossing 101 lies at offset 54. Placed 39
-  crossings below, at 31, R would leave 101 at offset 70, and every cluster would be dropped until
-  the idle close.
+  crossings below, at 31, R would leave 101 at offset 70, ahead of the window, and the link would
+  wait at the assembler until crossings 31 to 61 had been closed and passed.
 * R is never placed at last or before it, so a restart soon after the last crossing passed cannot
   send a crossing twice. With L = 4 and last = 20, a restart at crossing 22 places R at 21, not 19.
 
@@ -398,13 +420,14 @@ last_valid.
 Closing
 -------
 
-Crossing c in the window is closed when (H - c) mod 256 >= L. When the idle count reaches IDLE_LIMIT,
-every crossing up to H is closed. An IDLE_LIMIT of 0 disables the idle close and the forgetting of
-the guard. Closing never runs past H, because H is held as an offset from R. A closed crossing stays
-closed when L is raised.
+Crossing c in the window is closed by latency when (N - c) mod 256 >= L, and closing never runs past
+H, so crossings R to min(H, N - L) are closed. Since a cluster dropped ahead of the window still
+raises N, crossings keep closing while the link runs past the window. When the idle count reaches
+IDLE_LIMIT, every crossing up to H is closed. An IDLE_LIMIT of 0 disables the idle close and the
+forgetting of the guard. A closed crossing stays closed when L is raised.
 
 Closing, by latency or by the idle count, holds from the first slice of an accepted two-slice cluster
-until its second slice is stored. Otherwise a LATENCY write or a late raise of H between the two
+until its second slice is stored. Otherwise a LATENCY write or a late raise of N between the two
 slices could close the crossing, and the second slice would be stored into a crossing whose count
 the reader may already have taken.
 
@@ -440,6 +463,12 @@ Lane writes have priority at a bank, and a blocked read is retried in the next c
 least two cycles apart with four or more lanes, so a read is blocked at most once in a row, and at
 most twice with NUM_LANES = 3.
 
+Records pass to the output serializer through a record FIFO of four entries. crossing_reader moves
+its published write pointer only at core_clk edges at which half_clk falls, and the serializer takes
+a record on the first rising edge of half_clk at least one core cycle after its publication. The
+serializer therefore samples a pointer and a record that have been stable for a core cycle, and the
+RTL and the netlist start every record at the same core cycle.
+
 Throughput
 ==========
 
@@ -452,9 +481,13 @@ k*(2 + ceil(w/2)) link words. At full link rate it runs without drops when
 
 ``(k*f + 1) / (k*(2 + ceil(w/2))) <= 0.344``.
 
-Short bursts above the bound are absorbed by the window. A sustained excess fills it, and the
-clusters that then fall outside it are dropped and counted in WINDOW_DROPS, which is specified
-behaviour.
+Short bursts above the bound are absorbed by the window. In a sustained excess the reader falls
+behind and the link runs ahead of the read pointer. Clusters that then lie outside the window are
+dropped and counted in WINDOW_DROPS, which is specified behaviour. A cluster dropped ahead of the
+window still raises N, so the crossings behind it keep closing by latency and the window keeps
+closing and draining with the link. The buffer empties and restarts as the link runs on, and every
+crossing record carries the clusters of its own crossing only. Crossing R is closed while the
+reader is behind, so no cluster waits at the assembler and the FIFO does not fill.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +544,9 @@ domain that it reaches. No port accepts a transfer while the logic behind it is 
        are kept.
      - one SPI frame
      - The bit is a level set by one frame and cleared by the next, so it stays set at least 32
-       spi_clk periods plus the 200 ns gap (3.4 us at 10 MHz). That is over 460 core cycles and 340
-       link cycles, against the two cycles of each synchronizer. Assertion needs no clock.
+       spi_clk periods plus the 200 ns gap (3.4 us at 10 MHz). Less the 8 core cycles before the
+       reset acts, that is over 450 core cycles and 330 link cycles, against the two cycles of each
+       synchronizer.
    * - LINK_RESET (CONTROL bit 1)
      - The link receiver's framing and both FIFO sides. The assembler returns to the start of a
        cluster and counts PARTIAL_DROPS if it was inside one. The splitter, lanes and ordered buffer
@@ -526,6 +560,14 @@ domain that it reaches. No port accepts a transfer while the logic behind it is 
      - The frame logic is reset asynchronously and released directly by the falling edge of spi_cs_n,
        timed as recovery against spi_clk. 200 ns is longer than the 8 core cycles (58 ns) in which a
        write is taken into the core, so a request is never overwritten before it is used.
+
+CORE_RESET and LINK_RESET are applied by a register in the core domain 8 core cycles (58 ns) after
+the write that sets them takes effect. The counters are reset by rst_n alone, and while CORE_RESET
+or LINK_RESET is asserted they take no event from the logic that it clears. The core-domain counters'
+events are masked by the register that applies CORE_RESET. LINK_REPAIRS and FIFO_DROPS are masked in
+the link domain by a link_clk synchronizer of the reset request, which is in place before the link
+side's reset is asserted (three link cycles, 30 ns, against 58 ns). The assembler is not cleared by
+LINK_RESET, so its partial cluster still counts in PARTIAL_DROPS.
 
 Clusters and records that are in the FIFO or the datapath when a reset reaches them are lost without
 being counted, except for the assembler's partial cluster at LINK_RESET. A record that is being sent
@@ -815,8 +857,13 @@ uncertainty and derates.
        and pad
      - half_clk registers beside the pads, data launched with out_clk
    * - SPI
-     - 40 ns input and output delay against spi_clk
-     - none needed
+     - spi_cs_n and spi_mosi 90 ns after the rising edge of spi_clk (40 ns after the falling edge),
+       10 ns before the next rising edge. spi_miso launched on the falling edge and needed 40 ns
+       before the rising edge, so 10 ns. spi_cs_n to spi_miso's enable also 10 ns, since spi_cs_n
+       falls at least half a period before the first rising edge and spi_miso must be valid 40 ns
+       before it
+     - the path from spi_cs_n to spi_miso's enable is timed by the select rule, not between the two
+       port delays
    * - scan pads
      - 9 ns against the clock pin, timed against a 21.8 ns shift clock: scan_in arrives at 9.0 + 0.99 + 0.3 =
        10.3 ns and is needed by 21.8 + 1.71 - 0.25 - 0.22 = 23.1 ns
