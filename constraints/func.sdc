@@ -35,11 +35,17 @@ set_output_delay -clock out_clk -max 6.5 $output_port
 set_output_delay -clock out_clk -min 0.0 $output_port
 
 # spi
+# the master changes spi_cs_n and spi_mosi up to 40 ns after a falling edge of spi_clk, which is 90 ns after the rising edge
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_clk -max 40.0 $spi_inputs
+set_input_delay -clock spi_clk -max 90.0 $spi_inputs
 set_input_delay -clock spi_clk -min 0.0 $spi_inputs
 set_output_delay -clock spi_clk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
+
+# spi_cs_n falls at least half a period before the first rising edge of a frame, and spi_miso must be valid 40 ns
+# before that edge, so the enable path has 10 ns. The bound counts from the 90 ns input delay to the edge after next,
+# less the 40 ns output delay: 90 + 10 + 40 = 140 ns.
+set_max_delay 140.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # reset
 # rst_n is asynchronous to every clock and released through a synchronizer in each domain, so its paths are bounded but have no hold check

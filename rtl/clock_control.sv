@@ -14,6 +14,7 @@ module clock_control
   output logic       link_clock,
   output logic       spi_clock,
   output logic       half_clk,
+  output logic       half_phase,
   output logic       scan_enable_shift,
   output logic       control_rst_n,
   output logic       core_rst_n,
@@ -22,7 +23,9 @@ module clock_control
   output logic       link_counter_rst_n,
   output logic       spi_rst_n,
   output logic       spi_frame_rst_n,
-  output logic       half_rst_n
+  output logic       half_rst_n,
+  output logic       core_quiet,
+  output logic       link_count_enable
 );
 
   // shift phase counter
@@ -54,13 +57,17 @@ module clock_control
   end
 
   // half clock divider and test muxes
+  // half_phase copies the divider for the core logic, so that the divider's output drives only the
+  // clock mux. It is high in the core cycle that ends with a falling edge of half_clk.
   logic half_divider;
 
   always_ff @(posedge group_clk[GROUP_OUTPUT_SERIALIZER] or negedge control_rst_n) begin
     if (!control_rst_n) begin
       half_divider <= 1'b0;
+      half_phase <= 1'b0;
     end else begin
       half_divider <= ~half_divider;
+      half_phase <= ~half_phase;
     end
   end
 
@@ -85,14 +92,51 @@ module clock_control
     .clk         (spi_clock)
   );
 
+  // reset bits applied after a delay
+  // The kept counters must stop taking events before logic that a reset bit clears starts to
+  // clear. Core-domain counters are masked by core_applied itself. The link-domain counters are
+  // masked through a link_clk synchronizer of the request, which settles within three link cycles,
+  // so the bits reach the reset sources eight core cycles after they are set.
+  logic       reset_pending;
+  logic [2:0] reset_delay;
+  logic       core_applied;
+  logic       fifo_applied;
+
+  always_ff @(posedge group_clk[GROUP_CONTROL] or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      reset_pending <= 1'b0;
+      reset_delay <= '0;
+      core_applied <= 1'b0;
+      fifo_applied <= 1'b0;
+    end else begin
+      reset_pending <= (core_reset | link_reset) & ~test_mode;
+      if (!reset_pending) begin
+        reset_delay <= '0;
+      end else if (reset_delay != 3'd7) begin
+        reset_delay <= reset_delay + 3'd1;
+      end
+      core_applied <= core_reset & (reset_delay >= 3'd6);
+      fifo_applied <= (core_reset | link_reset) & (reset_delay >= 3'd6);
+    end
+  end
+
+  assign core_quiet = core_applied;
+
+  synchronizer u_link_count_sync (
+    .clk   (link_clock),
+    .rst_n (rst_n),
+    .d     (~reset_pending),
+    .q     (link_count_enable)
+  );
+
   // reset sources
   // in test mode the scanned reset bits and spi_cs_n are gated off, so no
   // shifted or captured value can reset a register
   logic core_source_n;
   logic fifo_source_n;
 
-  assign core_source_n = rst_n & ~(core_reset & ~test_mode);
-  assign fifo_source_n = rst_n & ~((core_reset | link_reset) & ~test_mode);
+  assign core_source_n = rst_n & ~(core_applied & ~test_mode);
+  assign fifo_source_n = rst_n & ~(fifo_applied & ~test_mode);
 
   // reset synchronizers
   logic control_sync_n;

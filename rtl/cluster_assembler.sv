@@ -7,6 +7,10 @@ module cluster_assembler (
   output logic         entry_ready,
   output logic         cl_valid,
   input  logic         cl_ready,
+  input  logic         window_wait,
+  output logic         next_pending,
+  output logic [7:0]   next_crossing,
+  output logic         cluster_issued,
   output logic [7:0]   cl_crossing,
   output logic [9:0]   cl_start,
   output logic [4:0]   cl_width,
@@ -53,10 +57,22 @@ module cluster_assembler (
 
   // a header waits until the previous cluster has left, so that clusters, markers
   // included, reach fragment_commit at least two cycles apart
-  assign entry_ready = fifo_running & (in_cluster | ~cl_valid);
+  logic cluster_ready;
+  logic issue;
+
+  assign entry_ready = fifo_running & (in_cluster | ~cluster_ready);
   assign take = entry_valid & entry_ready;
   assign take_header = take & ~in_cluster;
   assign take_data = take & in_cluster;
+
+  // a complete cluster is offered unless the ordered buffer holds it back
+  assign cl_valid = cluster_ready & ~window_wait;
+  assign issue = cl_valid & cl_ready;
+
+  // Next cycle's cluster, for the buffer's hold decision. A cluster that leaves in this cycle still
+  // counts, which keeps the hold register's input off the path through the hold itself.
+  assign next_pending = take_header | (in_cluster & fifo_running) | cluster_ready;
+  assign next_crossing = take_header ? header_crossing : cl_crossing;
 
   // strip masking beyond the kept width
   logic [31:0] data_masked;
@@ -78,14 +94,14 @@ module cluster_assembler (
       entries_left <= '0;
       entry_index <= '0;
       clip_flag <= 1'b0;
-      cl_valid <= 1'b0;
+      cluster_ready <= 1'b0;
       cl_crossing <= '0;
       cl_start <= '0;
       cl_width <= '0;
       cl_strips <= '0;
     end else begin
-      if (cl_valid && cl_ready) begin
-        cl_valid <= 1'b0;
+      if (issue) begin
+        cluster_ready <= 1'b0;
       end
 
       if (!fifo_running) begin
@@ -99,7 +115,7 @@ module cluster_assembler (
         entries_left <= header_entries;
         entry_index <= '0;
         in_cluster <= header_entries != 3'd0;
-        cl_valid <= header_entries == 3'd0;
+        cluster_ready <= header_entries == 3'd0;
       end else if (take_data) begin
         for (int k = 0; k < 4; k++) begin
           if (entry_index == 2'(k)) begin
@@ -110,7 +126,7 @@ module cluster_assembler (
         entry_index <= entry_index + 2'd1;
         if (entries_left == 3'd1) begin
           in_cluster <= 1'b0;
-          cl_valid <= 1'b1;
+          cluster_ready <= 1'b1;
         end
       end
     end
@@ -121,9 +137,11 @@ module cluster_assembler (
     if (!rst_n) begin
       partial_drop <= 1'b0;
       clipped <= 1'b0;
+      cluster_issued <= 1'b0;
     end else begin
       partial_drop <= ~fifo_running & in_cluster;
-      clipped <= cl_valid & cl_ready & clip_flag;
+      clipped <= issue & clip_flag;
+      cluster_issued <= issue;
     end
   end
 

@@ -23,7 +23,8 @@ module control_registers
   input  logic [2:0]  slot_drop_count,
   input  logic        cluster_accepted,
   input  logic        record_sent,
-  input  logic        clipped
+  input  logic        clipped,
+  input  logic        core_quiet
 );
 
   // spi requests
@@ -184,12 +185,16 @@ module control_registers
   end
 
   // core domain counters
+  // masked while CORE_RESET is applied, since the reset clears their sources but not the counters
+  logic        counting;
   logic [15:0] partial_drops;
   logic [15:0] window_drops;
   logic [15:0] slot_drops;
   logic [15:0] clusters;
   logic [15:0] records;
   logic [15:0] clipped_count;
+
+  assign counting = ~core_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,12 +205,12 @@ module control_registers
       records <= '0;
       clipped_count <= '0;
     end else begin
-      partial_drops <= (clear[2] ? 16'd0 : partial_drops) + 16'(partial_drop);
-      window_drops <= (clear[3] ? 16'd0 : window_drops) + 16'(window_drop);
-      slot_drops <= (clear[4] ? 16'd0 : slot_drops) + 16'(slot_drop_count);
-      clusters <= (clear[5] ? 16'd0 : clusters) + 16'(cluster_accepted);
-      records <= (clear[6] ? 16'd0 : records) + 16'(record_sent);
-      clipped_count <= (clear[7] ? 16'd0 : clipped_count) + 16'(clipped);
+      partial_drops <= (clear[2] ? 16'd0 : partial_drops) + 16'(partial_drop & counting);
+      window_drops <= (clear[3] ? 16'd0 : window_drops) + 16'(window_drop & counting);
+      slot_drops <= (clear[4] ? 16'd0 : slot_drops) + 16'(counting ? slot_drop_count : 3'd0);
+      clusters <= (clear[5] ? 16'd0 : clusters) + 16'(cluster_accepted & counting);
+      records <= (clear[6] ? 16'd0 : records) + 16'(record_sent & counting);
+      clipped_count <= (clear[7] ? 16'd0 : clipped_count) + 16'(clipped & counting);
     end
   end
 

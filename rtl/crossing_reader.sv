@@ -3,6 +3,7 @@ module crossing_reader #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        half_phase,
 
   input  logic        head_valid,
   input  logic [5:0]  head_count,
@@ -112,8 +113,21 @@ module crossing_reader #(
     end
   end
 
+  // The serializer samples the pointer on half_clk, which rises with a core edge. The pointer moves
+  // only at edges where half_clk falls, so that the sample is the same in simulation, where half_clk
+  // follows the divider's update, and in the netlist, where the tree balances it with core_clk.
+  logic [POINTER_WIDTH-1:0] published_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      published_pointer <= '0;
+    end else if (half_phase) begin
+      published_pointer <= write_pointer;
+    end
+  end
+
   assign record_word = entry[record_read_pointer[POINTER_WIDTH-2:0]];
-  assign record_write_pointer = write_pointer;
+  assign record_write_pointer = published_pointer;
 
   // the serializer pointer changes at most once in four core cycles
   always_ff @(posedge clk or negedge rst_n) begin

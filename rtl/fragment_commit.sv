@@ -14,6 +14,11 @@ module fragment_commit #(
   input  logic [5:0]                latency,
   input  logic [15:0]               idle_limit,
 
+  input  logic                      next_pending,
+  input  logic [7:0]                next_crossing,
+  input  logic                      cluster_issued,
+  output logic                      window_wait,
+
   output logic                      head_valid,
   output logic [5:0]                head_count,
   output logic                      head_overflow,
@@ -88,6 +93,7 @@ module fragment_commit #(
   logic [7:0]                    base;
   logic [5:0]                    high_offset;
   logic [6:0]                    closed_count;
+  logic [7:0]                    newest_offset;
   logic [WINDOW-1:0][5:0]        fill;
   logic [WINDOW-1:0]             overflow;
   logic [7:0]                    last;
@@ -131,6 +137,7 @@ module fragment_commit #(
   logic        accept;
   logic        accept_first;
   logic        raise_high;
+  logic        drop_ahead;
 
   assign offset = stepped ? offset_step : offset_stay;
   assign behind_last = stepped ? behind_step : behind_stay;
@@ -140,6 +147,7 @@ module fragment_commit #(
   assign accept = slice_valid & (slice_first ? decision : follow);
   assign accept_first = accept & slice_first;
   assign raise_high = offset[5:0] > high_offset;
+  assign drop_ahead = slice_valid & slice_first & ~empty & (offset[7] ^ offset[6]);
   assign emptying = ~empty & advance & (high_offset == '0) & ~accept_first;
 
   // restart after empty
@@ -203,7 +211,12 @@ module fragment_commit #(
   logic       idle_close;
   logic       idle_forget;
 
-  assign latency_boundary = (high_offset >= latency_value) ? 7'(high_offset - latency_value) + 7'd1 : 7'd0;
+  logic [7:0] newest_boundary;
+
+  assign newest_boundary = newest_offset - 8'(latency_value) + 8'd1;
+  assign latency_boundary = (newest_offset < 8'(latency_value)) ? 7'd0 :
+                            (newest_boundary > 8'(high_offset) + 8'd1) ? 7'(high_offset) + 7'd1 :
+                            7'(newest_boundary);
   assign closed_latency = (latency_boundary > closed_count) ? latency_boundary : closed_count;
   assign hold_close = accept_first & ~slice_last;
   assign closed_latency_next = hold_close ? closed_count - 7'(advance) : closed_latency - 7'(advance);
@@ -216,6 +229,31 @@ module fragment_commit #(
   logic [5:0] offset_next;
 
   assign offset_next = offset[5:0] - 6'(advance);
+
+  // Newest crossing seen, as an offset from the read pointer. Besides accepted commits it takes a
+  // cluster dropped ahead of the window and a cluster held at the assembler, so that closing follows
+  // the link even while nothing can be accepted.
+  logic       announce;
+  logic [7:0] held_distance;
+  logic [7:0] newest_candidate;
+  logic       raise_newest;
+
+  assign newest_candidate = announce ? held_distance : offset;
+  assign raise_newest = (announce | drop_ahead | (accept_first & raise_high)) & (newest_candidate > newest_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_offset <= '0;
+    end else if (empty) begin
+      if (accept_first) begin
+        newest_offset <= reach;
+      end
+    end else if (raise_newest) begin
+      newest_offset <= newest_candidate - 8'(advance);
+    end else begin
+      newest_offset <= newest_offset - 8'(advance);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,6 +331,33 @@ module fragment_commit #(
       end else if (idle_count != '1) begin
         idle_count <= idle_count + 16'd1;
       end
+    end
+  end
+
+  // hold of a cluster ahead of the window
+  // A cluster ahead of the window while crossing R is still open waits at the assembler, because it
+  // closes the crossings whose slots it needs. Once the clusters before it are committed it is taken
+  // as the newest crossing, and it goes on when the reader has freed its slot. With R already closed
+  // the reader is behind, and the cluster goes on to be dropped. The decision is taken a cycle ahead,
+  // from the assembler's next crossing and the read pointer after this cycle's advance.
+  logic [7:0] next_distance;
+  logic       next_ahead;
+  logic [4:0] in_flight;
+
+  assign next_distance = next_crossing - base - 8'(advance);
+  assign next_ahead = next_distance[7] ^ next_distance[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wait <= 1'b0;
+      held_distance <= '0;
+      in_flight <= '0;
+      announce <= 1'b0;
+    end else begin
+      window_wait <= next_pending & ~empty & next_ahead & (window_wait | (closed_count == '0));
+      held_distance <= next_distance;
+      in_flight <= in_flight + 5'(cluster_issued) - 5'(slice_valid & slice_last);
+      announce <= window_wait & (in_flight == '0);
     end
   end
 
@@ -415,6 +480,18 @@ module fragment_commit #(
     if (rst_n) begin
       assert (ahead == base[5:0] + 6'd1)
         else $error("next read index differs from the read pointer plus one");
+    end
+    if (rst_n && !empty) begin
+      assert (newest_offset >= 8'(high_offset) && newest_offset < 8'(3 * WINDOW))
+        else $error("newest crossing below the high crossing or out of range");
+    end
+    if (rst_n && announce) begin
+      assert (!slice_valid)
+        else $error("held crossing taken while a slice is at the commit");
+    end
+    if (rst_n) begin
+      assert (!(in_flight == '0 && slice_valid))
+        else $error("slice at the commit that the in-flight count does not hold");
     end
     if (rst_n && empty) begin
       assert (fill == '0 && overflow == '0)

@@ -2,6 +2,7 @@ module link_receiver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        counter_rst_n,
+  input  logic        count_enable,
   input  logic        link_valid,
   input  logic        link_start,
   input  logic [15:0] link_data,
@@ -191,6 +192,7 @@ module link_receiver (
 
   // two repairs can meet in one word (a bad header that cuts a cluster short), and the
   // gray output may move by one step per cycle, so the second repair is counted next cycle
+  // events are masked while a reset bit is set, since the reset clears their sources but not the counters
   always_ff @(posedge clk or negedge counter_rst_n) begin
     if (!counter_rst_n) begin
       repair_pulse <= '0;
@@ -201,8 +203,8 @@ module link_receiver (
       link_repairs_gray <= '0;
       fifo_drops_gray <= '0;
     end else begin
-      repair_pulse <= repair_events;
-      drop_pulse <= fifo_drop;
+      repair_pulse <= count_enable ? repair_events : 2'd0;
+      drop_pulse <= count_enable & fifo_drop;
       if (repair_total != 3'd0) begin
         link_repairs <= link_repairs + 16'd1;
         repair_backlog <= 2'(repair_total - 3'd1);

@@ -34,6 +34,9 @@ module rockjumper_core
   logic       spi_rst_n;
   logic       spi_frame_rst_n;
   logic       half_rst_n;
+  logic       half_phase;
+  logic       core_quiet;
+  logic       link_count_enable;
   logic       test_mode;
   logic       core_reset;
   logic       link_reset;
@@ -60,7 +63,10 @@ module rockjumper_core
     .link_counter_rst_n (link_counter_rst_n),
     .spi_rst_n          (spi_rst_n),
     .spi_frame_rst_n    (spi_frame_rst_n),
-    .half_rst_n         (half_rst_n)
+    .half_rst_n         (half_rst_n),
+    .half_phase         (half_phase),
+    .core_quiet         (core_quiet),
+    .link_count_enable  (link_count_enable)
   );
 
   assign out_clk = half_clk;
@@ -85,6 +91,7 @@ module rockjumper_core
     .clk               (link_clock),
     .rst_n             (link_rst_n),
     .counter_rst_n     (link_counter_rst_n),
+    .count_enable      (link_count_enable),
     .link_valid        (link_valid),
     .link_start        (link_start),
     .link_data         (link_data),
@@ -125,6 +132,10 @@ module rockjumper_core
   logic [127:0] cl_strips;
   logic         partial_drop;
   logic         clipped;
+  logic         window_wait;
+  logic         next_pending;
+  logic [7:0]   next_crossing;
+  logic         cluster_issued;
 
   cluster_assembler u_cluster_assembler (
     .clk          (group_clk[GROUP_CLUSTER_ASSEMBLER]),
@@ -135,7 +146,11 @@ module rockjumper_core
     .entry_ready  (entry_ready),
     .cl_valid     (cl_valid),
     .cl_ready     (cl_ready),
-    .cl_crossing  (cl_crossing),
+    .window_wait    (window_wait),
+    .next_pending   (next_pending),
+    .next_crossing  (next_crossing),
+    .cluster_issued (cluster_issued),
+    .cl_crossing    (cl_crossing),
     .cl_start     (cl_start),
     .cl_width     (cl_width),
     .cl_strips    (cl_strips),
@@ -256,6 +271,10 @@ module rockjumper_core
     .commit_records   (commit_records),
     .latency          (latency),
     .idle_limit       (idle_limit),
+    .next_pending     (next_pending),
+    .next_crossing    (next_crossing),
+    .cluster_issued   (cluster_issued),
+    .window_wait      (window_wait),
     .head_valid       (head_valid),
     .head_count       (head_count),
     .head_overflow    (head_overflow),
@@ -302,6 +321,7 @@ module rockjumper_core
   crossing_reader u_crossing_reader (
     .clk                  (group_clk[GROUP_CROSSING_READER]),
     .rst_n                (core_rst_n),
+    .half_phase           (half_phase),
     .head_valid           (head_valid),
     .head_count           (head_count),
     .head_overflow        (head_overflow),
@@ -374,7 +394,8 @@ module rockjumper_core
     .slot_drop_count   (slot_drop_count),
     .cluster_accepted  (cluster_accepted),
     .record_sent       (record_sent),
-    .clipped           (clipped)
+    .clipped           (clipped),
+    .core_quiet        (core_quiet)
   );
 
 endmodule

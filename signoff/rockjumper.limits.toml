@@ -74,10 +74,16 @@ name = ["out_start", "out_data*"]
 modes = ["func"]
 output_ns = [0.0, 6.5]
 
+# spi mode 0: the master changes spi_cs_n and spi_mosi at most 40 ns after a falling edge of spi_clk, which is
+# 90 ns after the rising edge at the 100 ns period; spi_miso is held to 40 ns before the rising edge
 [[timing.port]]
-name = ["spi_cs_n", "spi_mosi", "spi_miso"]
+name = ["spi_cs_n", "spi_mosi"]
 modes = ["func"]
-input_ns = [0.0, 40.0]
+input_ns = [0.0, 90.0]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
 output_ns = [0.0, 40.0]
 
 # scan pads, and any other port timed in a test mode: tester timing against the clock pin

@@ -60,11 +60,11 @@ from = ["rst_n", "u_core.u_clock_control.u_fifo_read_reset_sync.q"]
 modes = ["func"]
 reason = "asynchronous assertion and release through a two-flop synchronizer in each domain; the fifo write side follows the read side's reset"
 
-# gray pointers, link counters and spi request toggles
+# gray pointers, link counters, spi request toggles and the reset request that masks the link counters
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cluster_fifo.visible_gray", "u_core.u_cluster_fifo.read_gray", "u_core.u_cluster_fifo.read_address[8]", "u_core.u_link_receiver.link_repairs_gray", "u_core.u_link_receiver.fifo_drops_gray", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle"]
-reason = "single-bit changes (Gray code or a toggle) through two-flop synchronizers; synthesis merges the top Gray bit of the read pointer with its binary bit"
+from = ["u_core.u_cluster_fifo.visible_gray", "u_core.u_cluster_fifo.read_gray", "u_core.u_cluster_fifo.read_address[8]", "u_core.u_link_receiver.link_repairs_gray", "u_core.u_link_receiver.fifo_drops_gray", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle", "u_core.u_clock_control.reset_pending"]
+reason = "single-bit changes (Gray code, a toggle or a level held for at least a frame) through two-flop synchronizers; synthesis merges the top Gray bit of the read pointer with its binary bit"
 
 # spi address and data
 [[crossing]]
