@@ -2,8 +2,8 @@ PLACED_DB ?= $(BUILD)/place/rockjumper.odb
 FLOORPLAN_DB ?= $(BUILD)/floorplan/rockjumper.odb
 MODES := func capture shift
 
-.PHONY: ci ci-function ci-constraints ci-early ci-targets ci-scan ci-xcheck
-ci: ci-function ci-flow ci-constraints ci-early ci-targets ci-scan ci-xcheck
+.PHONY: ci ci-function ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets
+ci: ci-function ci-flow ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets
 
 ci-function:
 	signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -30,3 +30,6 @@ ci-scan: ci-flow
 
 ci-xcheck:
 	$(MAKE) xcheck
+
+ci-resets:
+	$(MAKE) check-reset-crossings

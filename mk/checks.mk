@@ -55,3 +55,10 @@ timing-kit-liberty:
 	    done; \
 	  done; \
 	done
+
+# rtl reset-domain crossings into the counters that rst_n alone clears, with the counters' masks held asserted
+RESET_CHECK_DIR ?= $(BUILD)/reset_crossings
+.PHONY: check-reset-crossings
+check-reset-crossings:
+	@mkdir -p $(RESET_CHECK_DIR)
+	@python3 flow/check_reset_crossings.py --out $(RESET_CHECK_DIR) | tee $(RESET_CHECK_DIR)/result.log
