@@ -47,6 +47,11 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 # less the 40 ns output delay: 90 + 10 + 40 = 140 ns.
 set_max_delay 140.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
+# By the same rule the first falling edge of spi_clk in a frame comes a whole period after spi_cs_n falls, so the
+# release of the frame reset is checked at the spi_miso register's falling edge one period later.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
+
 # reset
 # rst_n is asynchronous to every clock and released through a synchronizer in each domain, so its paths are bounded but have no hold check
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
