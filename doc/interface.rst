@@ -300,7 +300,8 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - RW
      - 0x0000
      - bit 0 CORE_RESET (core datapath held in reset while 1), bit 1 LINK_RESET (link receiver held
-       in reset while 1). A reset acts 8 core cycles after the write that sets its bit takes effect
+       in reset while 1). A reset acts 8 core cycles after the write that sets its bit takes effect,
+       or 1 core cycle after it when the other bit is already set
    * - 0x02
      - DEPTH
      - RW
@@ -381,10 +382,11 @@ WINDOW_DROPS counts dropped markers as well as clusters. A four-fragment cluster
 counts once in CLUSTERS. RECORDS counts a record when its low half is sent, so a record that a reset
 cuts or discards is not counted.
 
-While CORE_RESET is asserted the core-domain counters take no event, and while CORE_RESET or
-LINK_RESET holds the link receiver in reset, LINK_REPAIRS and FIFO_DROPS take none. A reset bit
-therefore changes no counter, except that PARTIAL_DROPS counts the assembler's partial cluster at
-LINK_RESET.
+While CORE_RESET acts the core-domain counters take no event, and an event of the last two core
+cycles before it acts may go uncounted. LINK_REPAIRS and FIFO_DROPS take no event from the write
+that sets CORE_RESET or LINK_RESET (within three link cycles of it) until the link receiver's reset
+ends. A reset bit therefore changes no counter, except that PARTIAL_DROPS counts the assembler's
+partial cluster at LINK_RESET.
 
 The core-domain counters (0x12 to 0x17) are read as they stand in one core cycle of the turnaround
 byte. LINK_REPAIRS and FIFO_DROPS are kept in the link domain and passed to the core in Gray code, so
