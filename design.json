@@ -65,7 +65,9 @@
       "+test=resets +seed=5",
       "+test=spi +seed=6",
       "+test=scan +seed=7",
-      "+test=directed +seed=8"
+      "+test=directed +seed=8",
+      "+test=overrun +seed=10",
+      "+test=late +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -575,6 +575,20 @@ module rockjumper_tb;
         model_last_valid = 0;
     end
 
+    // A crossing 64 to 191 ahead of the read pointer waits at the assembler while crossing R is open,
+    // becomes the newest crossing and closes the window behind it. The chip drops it instead when the
+    // reader is still sending a closed crossing at R.
+    if (!model_empty) begin
+      int ahead;
+      ahead = (crossing - model_read) & 255;
+      if (ahead >= WINDOW && ahead < 3 * WINDOW) begin
+        if (overload_mode == 0 && reader_lag() > 0)
+          ambiguous("the reader's progress", index);
+        while (!model_empty && ((crossing - model_read) & 255) >= latency)
+          model_emit(model_read);
+      end
+    end
+
     // window decision
     if (model_empty) begin
       if (model_last_valid && ((model_last - crossing) & 255) < WINDOW) begin
@@ -691,6 +705,69 @@ module rockjumper_tb;
     end
   endfunction
 
+  // clusters of one fragment each, followed by that record instead of the buffer model
+  // A crossing record is taken as the next crossing in output order with its ID, and every fragment
+  // behind it must come from a cluster sent for that crossing, counted without wrapping.
+  bit trace_mode = 0;
+  int trace_sent_crossing[logic [31:0]];
+  bit trace_output[logic [31:0]];
+  int trace_sent = 0;
+  int trace_crossing = -1;
+  int trace_faults = 0;
+
+  function automatic void trace_reset();
+    trace_sent_crossing.delete();
+    trace_output.delete();
+    trace_sent = 0;
+    trace_crossing = -1;
+    trace_faults = 0;
+  endfunction
+
+  function automatic void trace_fault(input string message);
+    trace_faults++;
+    if (trace_faults <= 3)
+      fail(message);
+  endfunction
+
+  function automatic void trace_cluster(input int crossing, input int start, input int values[$]);
+    int strips[STRIPS];
+    logic [31:0] records[4];
+    bit clipped;
+    for (int i = 0; i < STRIPS; i++)
+      strips[i] = (i < values.size()) ? values[i] : 0;
+    if (split_cluster(start, values.size(), strips, shadow_depth, records, clipped) != 1
+        || trace_sent_crossing.exists(records[0])) begin
+      fail($sformatf("bench: traced cluster of crossing %0d at %0d is not a fragment of its own", crossing, start));
+      return;
+    end
+    trace_sent_crossing[records[0]] = crossing;
+    trace_sent++;
+    push_word(1, 1, {3'd0, 5'(values.size()), 8'(crossing)}, -1, 0, 0);
+    push_word(1, 0, {6'd0, 10'(start)}, -1, 0, 0);
+    for (int k = 0; k < (values.size() + 1) / 2; k++)
+      push_word(1, 0, {8'(strips[2*k+1]), 8'(strips[2*k])}, -1, 0, 0);
+  endfunction
+
+  function automatic void trace_record(input logic [31:0] record);
+    int sent;
+    if (record[31]) begin
+      trace_crossing += 1 + ((int'(record[7:0]) - trace_crossing - 1) & 255);
+      return;
+    end
+    if (!trace_sent_crossing.exists(record)) begin
+      trace_fault($sformatf("fragment record %h (%s) in crossing %0d matches no cluster sent", record,
+                            record_text(record), trace_crossing));
+      return;
+    end
+    sent = trace_sent_crossing[record];
+    if (sent != trace_crossing)
+      trace_fault($sformatf("crossing record %0d, crossing %0d in output order, carries a fragment of a cluster sent for crossing %0d",
+                            trace_crossing & 255, trace_crossing, sent));
+    if (trace_output.exists(record))
+      trace_fault($sformatf("a cluster of crossing %0d came out twice", sent));
+    trace_output[record] = 1;
+  endfunction
+
   function automatic void monitor_record(input logic [31:0] record);
     records_seen++;
     last_record_time = $realtime;
@@ -708,6 +785,8 @@ module rockjumper_tb;
       monitor_pending = monitor_count;
       monitor_received = 0;
       monitor_crossing_time = $realtime;
+      if (trace_mode)
+        trace_record(record);
       if ((monitor_count == 0 || monitor_count > SLOTS) && !in_grace()) begin
         fail($sformatf("crossing record %h has fragment count %0d", record, monitor_count));
         monitor_pending = 0;
@@ -721,7 +800,9 @@ module rockjumper_tb;
       monitor_records[monitor_received] = record;
       monitor_received++;
       monitor_pending--;
-      if (monitor_pending == 0)
+      if (trace_mode)
+        trace_record(record);
+      else if (monitor_pending == 0)
         check_crossing();
     end
   endfunction
@@ -1364,7 +1445,7 @@ module rockjumper_tb;
     check_counters("slots");
     expect_register(REG_SLOT_DROPS, 9);
 
-    // window overflow at offset 64 from a fresh read pointer
+    // a crossing at offset 64 from a fresh read pointer closes the window behind it and restarts it
     void'(send_bumps(200, 1));
     send_idle(20);
     void'(send_bumps(1, 1));
@@ -1374,7 +1455,7 @@ module rockjumper_tb;
       send_paced_marker(c);
     flush("window edge");
     check_counters("window edge");
-    expect_register(REG_WINDOW_DROPS, 1);
+    expect_register(REG_WINDOW_DROPS, 0);
 
     // late clusters against the open and closed parts of the window
     for (int c = 20; c <= 30; c++)
@@ -1387,7 +1468,7 @@ module rockjumper_tb;
       send_paced_marker(c);
     flush("late clusters");
     check_counters("late clusters");
-    expect_register(REG_WINDOW_DROPS, 3);
+    expect_register(REG_WINDOW_DROPS, 2);
 
     // latency 0 acts as 1
     spi_write(REG_LATENCY, 0);
@@ -1396,7 +1477,7 @@ module rockjumper_tb;
     void'(send_bumps(60, 2));
     void'(send_bumps(61, 1));
     flush("latency 0");
-    expect_register(REG_WINDOW_DROPS, 3);
+    expect_register(REG_WINDOW_DROPS, 2);
 
     // restart after an idle close: the same crossing and an earlier one are stale
     spi_write(REG_LATENCY, 4);
@@ -1412,14 +1493,14 @@ module rockjumper_tb;
     flush("restart");
     expect_status(107, 1);
     check_counters("restart");
-    expect_register(REG_WINDOW_DROPS, 6);
+    expect_register(REG_WINDOW_DROPS, 5);
 
     // the wrap guard is forgotten after a further idle period
     #(2.0 * shadow_idle * core_period + 6000.0);
     void'(send_bumps(90, 2));
     flush("forgotten guard");
     expect_status(91, 1);
-    expect_register(REG_WINDOW_DROPS, 6);
+    expect_register(REG_WINDOW_DROPS, 5);
 
     // after reset with L = 4 a lower crossing than the first is accepted
     start_chip(IDLE_LIMIT_DEFAULT);
@@ -1619,6 +1700,94 @@ module rockjumper_tb;
     check_counters("fifo full");
   endtask
 
+  // close every open crossing, wait for the port to fall idle and compare the counters with the records
+  task automatic trace_finish(input string name, output int dropped);
+    int window_drops;
+    int fifo_drops;
+    int accepted;
+    int seen;
+    wait (link_queue.size() == 0);
+    #2000;
+    spi_write(REG_IDLE_LIMIT, 1);
+    #1000;
+    while ($realtime - last_record_time < 3000.0 || monitor_high_half || monitor_pending != 0)
+      #100;
+    seen = trace_output.size();
+    dropped = trace_sent - seen;
+    spi_read(REG_WINDOW_DROPS, window_drops);
+    spi_read(REG_FIFO_DROPS, fifo_drops);
+    spi_read(REG_CLUSTERS, accepted);
+    $display("%0.1f ns: %s: %0d clusters sent, %0d output, WINDOW_DROPS %0d", $realtime, name, trace_sent, seen,
+             window_drops);
+    if (trace_faults > 3)
+      fail($sformatf("%s: %0d fragment records out of place in all", name, trace_faults));
+    if (window_drops != dropped)
+      fail($sformatf("%s: WINDOW_DROPS reads %0d, but %0d clusters were not output", name, window_drops, dropped));
+    if (fifo_drops != 0)
+      fail($sformatf("%s: FIFO_DROPS reads %0d", name, fifo_drops));
+    if (accepted != seen)
+      fail($sformatf("%s: CLUSTERS reads %0d, but %0d clusters were output", name, accepted, seen));
+    trace_mode = 0;
+  endtask
+
+  // sustained overrun at full link rate, four one-strip clusters per crossing (5/12 records per link word)
+  task automatic run_overrun();
+    int limits[2] = '{0, 6000};
+    foreach (limits[p]) begin
+      string name;
+      int dropped;
+      name = $sformatf("overrun, IDLE_LIMIT %0d", limits[p]);
+      start_chip(limits[p]);
+      trace_reset();
+      trace_mode = 1;
+      for (int crossing = 0; crossing < 3000; crossing++)
+        for (int k = 4 * crossing; k < 4 * crossing + 4; k++)
+          trace_cluster(crossing, k % 1024, '{1 + k / 1024});
+      trace_finish(name, dropped);
+      if (dropped == 0)
+        fail($sformatf("%s: no cluster was dropped, the port was not overrun", name));
+    end
+  endtask
+
+  // One cluster per crossing, far below the port bound. jumps holds pairs of a crossing and a count:
+  // the crossing that follows the count is sent first, and the count of crossings before it follow late.
+  task automatic late_phase(input int latency, input int idle_limit, input int jumps[$]);
+    string name;
+    int crossing;
+    int dropped;
+    name = $sformatf("late crossings, LATENCY %0d, IDLE_LIMIT %0d", latency, idle_limit);
+    start_chip(idle_limit);
+    spi_write(REG_LATENCY, latency);
+    trace_reset();
+    trace_mode = 1;
+    crossing = 0;
+    while (crossing < 400) begin
+      int late;
+      late = 0;
+      for (int j = 0; j + 1 < jumps.size(); j += 2)
+        if (jumps[j] == crossing)
+          late = jumps[j+1];
+      send_idle(12);
+      trace_cluster(crossing + late, crossing + late, '{40, 90, 40});
+      for (int n = 0; n < late; n++) begin
+        if (n > 0)
+          send_idle(12);
+        trace_cluster(crossing + n, crossing + n, '{40, 90, 40});
+      end
+      crossing += late + 1;
+    end
+    trace_finish(name, dropped);
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
+  endtask
+
+  task automatic run_late();
+    late_phase(63, 0, '{100, 1});
+    late_phase(63, 1000, '{100, 1});
+    late_phase(40, 0, '{100, 24, 200, 25});
+    late_phase(33, 0, '{100, 31, 200, 32});
+  endtask
+
   // framing repairs on the link
   task automatic send_repairs(inout int crossing);
     int strips[STRIPS];
@@ -1684,6 +1853,57 @@ module rockjumper_tb;
     end
   endtask
 
+  // first record start after the bench arms the capture
+  bit start_armed = 0;
+  real start_time = 0.0;
+
+  always @(posedge out_start)
+    if (start_armed) begin
+      start_time = $realtime;
+      start_armed = 0;
+    end
+
+  // An IDLE_LIMIT write of 1 closes the open crossings as it is stored, the idle count being far above
+  // it. The frame starts 2 ns after a rising edge of out_clk (cycle 0), or one core cycle later with
+  // shift 1, so its 32nd spi_clk edge falls between core edges 433 and 434 (434 and 435). The write
+  // toggle passes the synchronizer at edges 434 and 435, the write is decoded at 436 and stored at 437,
+  // and the idle close sets the closed boundary at 438. The restart with L = 4 placed R three crossings
+  // below the cluster, so the reader skips three empty crossings at 439 to 441 and starts the crossing
+  // at 442. The crossing record enters the record FIFO after the three cycles of the bank read, at 445
+  // (446). The pointer is published at the next falling edge of half_clk, 447 in both cases, since the
+  // odd edges are falling ones and the edge at 445 still takes the old pointer. out_start rises at 448.
+  task automatic timed_close(input int shift, input int expected, input longint records_before);
+    real edge_time;
+    real period;
+    real cycles;
+    @(posedge core_clk);
+    period = $realtime;
+    @(posedge core_clk);
+    period = $realtime - period;
+    @(posedge out_clk);
+    edge_time = $realtime;
+    repeat (shift)
+      @(posedge core_clk);
+    #2.0;
+    if (records_seen != records_before)
+      fail("a record came out before the write that closes its crossing");
+    start_time = 0.0;
+    start_armed = 1;
+    spi_write(REG_IDLE_LIMIT, 1);
+    #1000;
+    start_armed = 0;
+    if (start_time == 0.0) begin
+      fail("no record within 1 us of the write that closes its crossing");
+      return;
+    end
+    cycles = (start_time - edge_time) / period;
+    $display("%0.3f ns: out_start rose %0.3f core cycles after the out_clk edge at %0.3f ns", start_time, cycles,
+             edge_time);
+    if (cycles < expected - 0.01 || cycles > expected + 0.01)
+      fail($sformatf("first record after the close started %0.3f core cycles after the out_clk edge, expected %0d",
+                     cycles, expected));
+  endtask
+
   task automatic run_directed();
     int crossing;
     int strips[STRIPS];
@@ -1691,6 +1911,19 @@ module rockjumper_tb;
     bit clipped;
     int count;
     start_chip(IDLE_LIMIT_DEFAULT);
+
+    // first record after a close by a register write, which RTL and netlist start in the same cycle
+    for (int shift = 0; shift < 2; shift++) begin
+      longint records_before;
+      spi_write(REG_IDLE_LIMIT, 0);
+      records_before = records_seen;
+      directed_cluster(10 + 140 * shift, 200, '{40, 90, 40});
+      wait_link_drained();
+      #2000;
+      timed_close(shift, 448, records_before);
+      flush($sformatf("close at shift %0d", shift));
+    end
+    spi_write(REG_IDLE_LIMIT, IDLE_LIMIT_DEFAULT);
     crossing = 4;
 
     // R2: shares use the fragments' peaks
@@ -2415,6 +2648,8 @@ module rockjumper_tb;
       "random": run_random();
       "window": run_window();
       "overload": run_overload();
+      "overrun": run_overrun();
+      "late": run_late();
       "directed": run_directed();
       "spi": run_spi();
       "resets": run_resets();
