@@ -231,7 +231,8 @@ def decode_record(record):
 # ordered buffer
 
 # Clusters commit in the order in which they complete on the link, and every closed crossing is
-# read out before the next commit. This matches the chip while the output port is not overrun.
+# read out before the next commit. This matches the chip while the output port is not overrun, and
+# a stopped reader stands for an overrun.
 @dataclass
 class OrderedBuffer:
     latency: int = LATENCY_RESET
@@ -239,10 +240,13 @@ class OrderedBuffer:
     empty: bool = True
     read_pointer: int = 0
     highest: int = 0
+    newest: int = 0
     closed: int = 0
     last: int = 0
     last_valid: bool = False
     idle_count: int = 0
+    holding: bool = False
+    reader_stopped: bool = False
     slots: dict = field(default_factory=dict)
     overflow: set = field(default_factory=set)
 
@@ -250,10 +254,12 @@ class OrderedBuffer:
         self.empty = True
         self.read_pointer = 0
         self.highest = 0
+        self.newest = 0
         self.closed = 0
         self.last = 0
         self.last_valid = False
         self.idle_count = 0
+        self.holding = False
         self.slots = {}
         self.overflow = set()
 
@@ -263,6 +269,13 @@ class OrderedBuffer:
     def offset(self, crossing):
         return (crossing - self.read_pointer) % IDS
 
+    def ahead(self, crossing):
+        return WINDOW <= self.offset(crossing) < IDS - WINDOW
+
+    def raise_newest(self, crossing):
+        if self.offset(crossing) > self.offset(self.newest):
+            self.newest = crossing
+
     # above L = 32 the reach is cut to 63 - L, so that the crossing after a late first cluster still fits
     def reach(self, crossing):
         latency = self.effective_latency()
@@ -271,6 +284,20 @@ class OrderedBuffer:
             reach = min(reach, (crossing - self.last - 1) % IDS)
         return reach
 
+    # a cluster ahead of the window while crossing R is open waits at the assembler, and its
+    # crossing is taken as N at once, until it lies in the window or the buffer is empty
+    def holds(self, crossing, counters, output):
+        if not self.holding:
+            if self.empty or self.closed > 0 or not self.ahead(crossing):
+                return False
+            self.holding = True
+            self.raise_newest(crossing)
+            self.close_by_latency(counters, output)
+
+        if self.empty or self.offset(crossing) < WINDOW:
+            self.holding = False
+        return self.holding
+
     def commit(self, crossing, records, counters, output):
         if self.empty:
             if self.last_valid and (self.last - crossing) % IDS < WINDOW:
@@ -278,16 +305,24 @@ class OrderedBuffer:
                 return False
 
             self.highest = crossing
+            self.newest = crossing
             self.read_pointer = (crossing - self.reach(crossing)) % IDS
             self.closed = 0
             self.empty = False
         else:
             offset = self.offset(crossing)
-            if offset >= WINDOW or offset < self.closed:
+            if offset >= WINDOW:
+                counters["WINDOW_DROPS"] += 1
+                if self.ahead(crossing):
+                    self.raise_newest(crossing)
+                    self.close_by_latency(counters, output)
+                return False
+            if offset < self.closed:
                 counters["WINDOW_DROPS"] += 1
                 return False
             if offset > self.offset(self.highest):
                 self.highest = crossing
+            self.raise_newest(crossing)
 
         stored = self.slots.setdefault(crossing, [])
         for record in records:
@@ -300,11 +335,12 @@ class OrderedBuffer:
         self.close_by_latency(counters, output)
         return True
 
-    # a raised latency never reopens a closed crossing
+    # closing follows N and never passes H, and a raised latency never reopens a closed crossing
     def close_by_latency(self, counters, output):
         if self.empty:
             return
-        self.closed = max(self.closed, self.offset(self.highest) - self.effective_latency() + 1)
+        boundary = min(self.offset(self.highest) + 1, self.offset(self.newest) - self.effective_latency() + 1)
+        self.closed = max(self.closed, boundary)
         self.drain(counters, output)
 
     def idle(self, cycles, counters, output):
@@ -323,7 +359,7 @@ class OrderedBuffer:
         self.idle_count = min(self.idle_count, self.idle_limit)
 
     def drain(self, counters, output):
-        while not self.empty and self.closed > 0:
+        while not self.reader_stopped and not self.empty and self.closed > 0:
             crossing = self.read_pointer
             stored = self.slots.pop(crossing, [])
             if stored:
@@ -346,6 +382,7 @@ class Chip:
     def __init__(self):
         self.receiver = LinkReceiver()
         self.buffer = OrderedBuffer()
+        self.waiting = []
         self.records = []
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.depth = DEPTH_RESET
@@ -356,6 +393,7 @@ class Chip:
         elif name == "latency":
             self.buffer.latency = value & 0x3F
             self.buffer.close_by_latency(self.counters, self.records)
+            self.release()
         elif name == "idle_limit":
             self.buffer.idle_limit = value & 0xFFFF
         else:
@@ -368,16 +406,32 @@ class Chip:
         if entries is not None:
             self.commit(assemble(entries))
 
+    # clusters behind a waiting one wait too, in link order
     def commit(self, cluster):
         if cluster.clipped:
             self.counters["CLIPPED"] += 1
-        records = cluster_records(cluster, self.depth)
-        accepted = self.buffer.commit(cluster.crossing, records, self.counters, self.records)
-        if accepted and cluster.width > 0:
-            self.counters["CLUSTERS"] += 1
+        self.waiting.append(cluster)
+        self.release()
+
+    def release(self):
+        while self.waiting and not self.buffer.holds(self.waiting[0].crossing, self.counters, self.records):
+            cluster = self.waiting.pop(0)
+            records = cluster_records(cluster, self.depth)
+            accepted = self.buffer.commit(cluster.crossing, records, self.counters, self.records)
+            if accepted and cluster.width > 0:
+                self.counters["CLUSTERS"] += 1
 
     def idle(self, cycles):
         self.buffer.idle(cycles, self.counters, self.records)
+        self.release()
+
+    def stop_reader(self):
+        self.buffer.reader_stopped = True
+
+    def start_reader(self):
+        self.buffer.reader_stopped = False
+        self.buffer.drain(self.counters, self.records)
+        self.release()
 
     def reset(self, kind):
         if kind not in ("link", "core", "chip"):
@@ -385,6 +439,7 @@ class Chip:
         self.receiver.reset()
         if kind in ("core", "chip"):
             self.buffer.reset()
+            self.waiting = []
         if kind == "chip":
             self.counters = dict.fromkeys(COUNTERS, 0)
             self.depth = DEPTH_RESET

@@ -18,8 +18,8 @@ def run(name):
     return model.run_case(model.load_case(CASES / name))
 
 
-def run_lines(*lines):
-    return model.run_case(model.parse_case(lines))
+def run_lines(*lines, chip=None):
+    return model.run_case(model.parse_case(lines), chip)
 
 
 class DirectedCases(unittest.TestCase):
@@ -105,10 +105,18 @@ class DirectedCases(unittest.TestCase):
         self.assertCounters(chip, CLUSTERS=2, RECORDS=4)
         self.assertEqual(chip.status(), 0x100 | 71)
 
-    def test_missing_markers_drop_crossing_70(self):
+    def test_missing_markers_crossing_70_waits(self):
         chip = run("markers_missing.txt")
-        self.assertEqual(chip.records, [crossing(0, 1), fragment(176, 100, 3)])
-        self.assertCounters(chip, WINDOW_DROPS=1, CLUSTERS=1, RECORDS=2)
+
+        # crossing 70 waits until crossing 0 is sent, then restarts the window at R = 67
+        self.assertEqual(chip.records, [
+            crossing(0, 1),
+            fragment(176, 100, 3),
+            crossing(70, 1),
+            fragment(176, 100, 3),
+        ])
+        self.assertCounters(chip, CLUSTERS=2, RECORDS=4)
+        self.assertEqual(chip.status(), 0x100 | 71)
 
     def test_restart_guard(self):
         chip = run("restart.txt")
@@ -159,6 +167,86 @@ class DirectedCases(unittest.TestCase):
             fragment(1608, 60, 2),
         ])
         self.assertCounters(chip, LINK_REPAIRS=3, CLUSTERS=3, RECORDS=6)
+
+
+def stream(crossings, strips=(50,)):
+    return [f"cluster {c % 256} {c} " + " ".join(str(a) for a in strips) for c in crossings]
+
+
+def sent(link_crossings, charge, width, centre=0):
+    expected = []
+    for c in link_crossings:
+        expected += [crossing(c % 256, 1), fragment((c + centre) * 16, charge, width)]
+    return expected
+
+
+# the start channel carries the link's crossing number, so a record shows whose clusters it holds
+class NewestCrossing(unittest.TestCase):
+    def assertOwnCrossings(self, records):
+        owners = []
+        for record in records:
+            fields = model.decode_record(record)
+            if fields["kind"] == "crossing":
+                owners.append((fields["id"], set()))
+            else:
+                owners[-1][1].add(fields["position"] // 16)
+        for identifier, starts in owners:
+            self.assertEqual({start % 256 for start in starts}, {identifier})
+            self.assertEqual(len(starts), 1, f"crossing {identifier} holds clusters of crossings {sorted(starts)}")
+
+    def test_late_crossing_at_latency_63(self):
+        order = list(range(100)) + [101, 100] + list(range(102, 400))
+        for idle_limit in (0, 1000):
+            with self.subTest(idle_limit=idle_limit):
+                chip = run_lines("latency 63", f"idle_limit {idle_limit}", *stream(order, strips=(40, 90, 40)))
+                chip.idle(1000)
+
+                self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+                self.assertEqual(chip.register("CLUSTERS"), 400)
+
+                # with IDLE_LIMIT 0 crossings 337 to 399 stay open, less than 63 behind crossing 399
+                last = 336 if idle_limit == 0 else 399
+                self.assertEqual(chip.records, sent(range(last + 1), 170, 3, centre=1))
+
+    def test_jump_waits_for_open_crossings(self):
+        chip = run_lines("idle_limit 0", *stream(list(range(4)) + list(range(100, 265))))
+
+        # crossing 100 waits until crossings 0 to 3 are sent and restarts the window at R = 97, so
+        # crossings 256 to 260 close in slots of their own
+        self.assertOwnCrossings(chip.records)
+        self.assertEqual(chip.records, sent(list(range(4)) + list(range(100, 261)), 50, 1))
+        self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+
+    def test_overrun_closes_behind_dropped_crossings(self):
+        chip = run_lines("idle_limit 0")
+        chip.stop_reader()
+        run_lines(*stream(range(400)), chip=chip)
+        self.assertEqual(chip.records, [])
+
+        # R = 253 closes at crossing 3 and the window fills to crossing 60. Crossings 61 to 188 are
+        # dropped ahead and close it up to H, and the IDs that come round find it closed
+        chip.start_reader()
+
+        # the link runs on and the window restarts at R = 141 (crossing 397)
+        run_lines(*stream(range(400, 700)), chip=chip)
+        self.assertOwnCrossings(chip.records)
+        self.assertEqual(chip.records, sent(list(range(61)) + list(range(400, 696)), 50, 1))
+        self.assertEqual(chip.register("WINDOW_DROPS"), 339)
+        self.assertEqual(chip.register("CLUSTERS"), 361)
+        self.assertEqual(chip.status(), 696 % 256)
+
+    def test_waiting_cluster_holds_the_link_behind_it(self):
+        chip = model.Chip()
+        chip.stop_reader()
+        run_lines(*stream([0, 100, 101]), chip=chip)
+        self.assertEqual(chip.records, [])
+        self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+        self.assertEqual(chip.register("CLUSTERS"), 1)
+
+        chip.start_reader()
+        chip.idle(1000)
+        self.assertEqual(chip.records, sent([0, 100, 101], 50, 1))
+        self.assertEqual(chip.register("WINDOW_DROPS"), 0)
 
 
 class Units(unittest.TestCase):
