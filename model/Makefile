@@ -2,6 +2,7 @@ RUMUR ?= rumur
 CC ?= cc
 BUILD ?= ../build/murphi
 TIME_LIMIT ?= 300
+THREADS ?= 4
 MODELS := buffer_messages buffer_pipeline
 
 .PHONY: all clean $(MODELS)
@@ -10,7 +11,7 @@ all: $(MODELS)
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
-	$(RUMUR) --threads 2 --output $@ $<
+	$(RUMUR) --threads $(THREADS) --pack-state off --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread

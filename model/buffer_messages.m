@@ -1,6 +1,7 @@
--- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 4 lanes
+-- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 4 lanes.
+-- Offsets 4 to 7 lie ahead of the window (64 to 191 in the design) and 8 to 11 behind it.
 const
-  CROSSINGS: 16;
+  CROSSINGS: 12;
   WINDOW: 4;
   SLOTS: 2;
   LANES: 2;
@@ -18,13 +19,19 @@ type
   count_t: 0..MAX_FRAGMENTS;
   late_t: 0..MAX_LATE;
   jump_t: 2..CROSSINGS - 1;
+  skip_t: 2..MAX_LATENCY;
+  step_t: 0..MAX_LATENCY;
+  seen_t: 0..CROSSINGS - WINDOW - 1;
   quiet_t: enum { QUIET_NONE, QUIET_CLOSED, QUIET_FORGOTTEN };
   reader_t: enum { READER_IDLE, READER_SENDING };
 
 var
-  -- link source and lanes
+  -- link source, assembler and lanes
   newest: crossing_t;
   source_started: boolean;
+  held: boolean;
+  held_crossing: crossing_t;
+  held_step: step_t;
   second_pending: boolean;
   second_crossing: crossing_t;
   second_count: count_t;
@@ -35,6 +42,7 @@ var
   empty: boolean;
   read_pointer: crossing_t;
   high_offset: offset_t;
+  seen_offset: seen_t;
   closed_count: boundary_t;
   fill: array [offset_t] of fill_t;
   overflow: array [offset_t] of boolean;
@@ -54,6 +62,7 @@ var
   owner: array [offset_t] of crossing_t;
   passed_valid: boolean;
   passed: crossing_t;
+  arrived: crossing_t;
   clean: boolean;
   allowance: allowance_t;
   quiet: quiet_t;
@@ -74,6 +83,11 @@ begin
   return c % WINDOW;
 end;
 
+function ahead(o: crossing_t): boolean;
+begin
+  return o >= WINDOW & o < CROSSINGS - WINDOW;
+end;
+
 function min(a: 0..2 * CROSSINGS; b: 0..2 * CROSSINGS): 0..2 * CROSSINGS;
 begin
   if a < b then return a; else return b; endif;
@@ -91,10 +105,11 @@ begin
   return reach_value;
 end;
 
+-- closing follows N and never passes H
 function latency_boundary(): boundary_t;
 begin
-  if high_offset >= latency then
-    return high_offset - latency + 1;
+  if seen_offset >= latency then
+    return min(high_offset + 1, seen_offset - latency + 1);
   else
     return 0;
   endif;
@@ -105,9 +120,12 @@ begin
   return !empty & (closed_count > 0 | closed_count < latency_boundary() | reader != READER_IDLE);
 end;
 
+-- no core reset follows, because from arbitrary traffic it reaches no state that the
+-- traffic cannot reach from the start
 procedure spoil();
 begin
   clean := false;
+  reset_used := true;
   source_started := false;
   undefine newest;
   undefine allowance;
@@ -139,7 +157,36 @@ begin
   empty := true;
   undefine read_pointer;
   undefine high_offset;
+  undefine seen_offset;
   undefine closed_count;
+  undefine arrived;
+end;
+
+procedure clear_held();
+begin
+  held := false;
+  undefine held_crossing;
+  undefine held_step;
+end;
+
+procedure raise_seen(c: crossing_t);
+begin
+  if forward(read_pointer, c) > seen_offset then
+    seen_offset := forward(read_pointer, c);
+  endif;
+end;
+
+-- newest crossing that has reached the commit, kept apart from N for the checks
+procedure note_arrival(c: crossing_t);
+begin
+  if !empty then
+    if isundefined(arrived) then
+      arrived := c;
+    elsif forward(read_pointer, c) < CROSSINGS - WINDOW
+          & forward(read_pointer, c) > forward(read_pointer, arrived) then
+      arrived := c;
+    endif;
+  endif;
 end;
 
 -- fragments of one slice take the next slots of their crossing
@@ -184,11 +231,18 @@ begin
       empty := false;
       read_pointer := behind(c, reach(c));
       high_offset := forward(read_pointer, c);
+      seen_offset := high_offset;
       closed_count := 0;
-    elsif forward(read_pointer, c) > high_offset then
-      high_offset := forward(read_pointer, c);
+    else
+      if forward(read_pointer, c) > high_offset then
+        high_offset := forward(read_pointer, c);
+      endif;
+      raise_seen(c);
     endif;
+  elsif !empty & ahead(forward(read_pointer, c)) then
+    raise_seen(c);
   endif;
+  note_arrival(c);
 
   first_count := min(count, LANES);
   if taken then
@@ -201,6 +255,21 @@ begin
     second_count := count - LANES;
     second_accepted := taken;
   endif;
+end;
+
+-- a first slice ahead of the window waits at the assembler while crossing R is open,
+-- and fragment_commit takes its crossing as N at once
+function waits(c: crossing_t): boolean;
+begin
+  return !empty & closed_count = 0 & ahead(forward(read_pointer, c));
+end;
+
+procedure hold(c: crossing_t);
+begin
+  held := true;
+  held_crossing := c;
+  raise_seen(c);
+  note_arrival(c);
 end;
 
 -- crossing IDs matter only relative to each other, so every state is rotated to put
@@ -226,6 +295,8 @@ begin
     k := newest;
   elsif second_pending & second_accepted then
     k := second_crossing;
+  elsif held then
+    k := held_crossing;
   else
     k := 0;
   endif;
@@ -233,9 +304,11 @@ begin
   if k != 0 then
     shift(newest, k);
     shift(second_crossing, k);
+    shift(held_crossing, k);
     shift(read_pointer, k);
     shift(last, k);
     shift(passed, k);
+    shift(arrived, k);
     for i: offset_t do
       old_fill[i] := fill[i];
       old_overflow[i] := overflow[i];
@@ -270,7 +343,7 @@ end;
 
 ruleset count: count_t do
   rule "cluster for the next crossing"
-    clean & !second_pending & !reader_busy() & count != 2
+    clean & !held & !second_pending & !reader_busy() & count != 2
   ==>
   var taken: boolean;
   var acquired: boolean;
@@ -281,38 +354,72 @@ ruleset count: count_t do
       newest := 0;
       source_started := true;
     endif;
-    taken := accept(newest);
-    acquired := empty & taken;
-    assert taken "next crossing dropped";
-    commit_first(newest, count);
-    after_clean_send(acquired, min(allowance + 1, latency));
+    if waits(newest) then
+      hold(newest);
+      held_step := 1;
+    else
+      taken := accept(newest);
+      acquired := empty & taken;
+      assert taken "next crossing dropped";
+      commit_first(newest, count);
+      after_clean_send(acquired, min(allowance + 1, latency));
+    endif;
     normalize();
   endrule;
 endruleset;
 
 ruleset late: late_t; count: count_t do
   rule "cluster for a late crossing"
-    clean & source_started & !second_pending & !reader_busy() & late < latency & count != 2
+    clean & source_started & !held & !second_pending & !reader_busy() & late < latency & count != 2
   ==>
   var c: crossing_t;
   var taken: boolean;
   var acquired: boolean;
   begin
     c := behind(newest, late);
-    taken := accept(c);
-    acquired := empty & taken;
-    if late < allowance then
-      assert taken "late cluster within the allowance dropped";
+    if waits(c) then
+      hold(c);
+      held_step := 0;
+    else
+      taken := accept(c);
+      acquired := empty & taken;
+      if late < allowance then
+        assert taken "late cluster within the allowance dropped";
+      endif;
+      commit_first(c, count);
+      after_clean_send(acquired, allowance);
     endif;
-    commit_first(c, count);
-    after_clean_send(acquired, allowance);
     normalize();
   endrule;
 endruleset;
 
+-- the crossings skipped are sent later as late clusters
+ruleset skip: skip_t; count: count_t do
+  rule "cluster ahead of late crossings"
+    clean & source_started & !held & !second_pending & !reader_busy() & skip <= latency & count != 2
+  ==>
+  var taken: boolean;
+  var acquired: boolean;
+  begin
+    newest := (newest + skip) % CROSSINGS;
+    if waits(newest) then
+      hold(newest);
+      held_step := skip;
+    else
+      taken := accept(newest);
+      acquired := empty & taken;
+      assert taken "cluster ahead of late crossings dropped";
+      commit_first(newest, count);
+      after_clean_send(acquired, min(allowance + skip, latency));
+    endif;
+    normalize();
+  endrule;
+endruleset;
+
+-- the link resumes after a pause only into an empty buffer, so this cluster never waits
 ruleset jump: jump_t; count: count_t do
   rule "cluster after a pause"
-    clean & source_started & !second_pending & !reader_busy() & count != 2
+    clean & source_started & !held & !second_pending & !reader_busy() & count != 2
     & ((quiet = QUIET_CLOSED & jump + latency - 1 <= CROSSINGS - WINDOW) | quiet = QUIET_FORGOTTEN)
   ==>
   var taken: boolean;
@@ -331,11 +438,35 @@ endruleset;
 -- traffic outside the envelope: any crossing, any time the lanes are free
 ruleset c: crossing_t; count: count_t do
   rule "cluster for any crossing"
-    !second_pending & count != 2
+    !held & !second_pending & count != 2
   ==>
   begin
     spoil();
-    commit_first(c, count);
+    if waits(c) then
+      hold(c);
+    else
+      commit_first(c, count);
+    endif;
+    normalize();
+  endrule;
+endruleset;
+
+-- the held cluster's size is chosen when it goes on, since nothing depends on it before
+ruleset count: count_t do
+  rule "held cluster goes on"
+    held & (empty | forward(read_pointer, held_crossing) < WINDOW) & count != 2
+  ==>
+  var taken: boolean;
+  var acquired: boolean;
+  begin
+    taken := accept(held_crossing);
+    acquired := empty & taken;
+    assert taken "held cluster dropped";
+    commit_first(held_crossing, count);
+    if clean then
+      after_clean_send(acquired, min(allowance + held_step, latency));
+    endif;
+    clear_held();
     normalize();
   endrule;
 endruleset;
@@ -425,6 +556,7 @@ begin
   else
     read_pointer := (read_pointer + 1) % CROSSINGS;
     high_offset := high_offset - 1;
+    seen_offset := seen_offset - 1;
     closed_count := closed_count - 1;
   endif;
 end;
@@ -494,13 +626,14 @@ begin
   normalize();
 endrule;
 
--- core reset of lanes, buffer and reader, once on a path so that the liveness
--- checks cannot reach an empty buffer through it alone
+-- core reset of the assembler, lanes, buffer and reader, once on a path so that the
+-- liveness checks cannot reach an empty buffer through it alone
 rule "core reset"
   !reset_used
 ==>
 begin
   reset_used := true;
+  clear_held();
   second_pending := false;
   undefine second_crossing;
   undefine second_count;
@@ -524,6 +657,7 @@ ruleset value: latency_t do
   begin
     undefine newest;
     source_started := false;
+    clear_held();
     second_pending := false;
     undefine second_crossing;
     undefine second_count;
@@ -545,6 +679,16 @@ endruleset;
 
 invariant "closing never passes the high crossing"
   empty | closed_count <= high_offset + 1;
+
+invariant "N never below H"
+  empty | seen_offset >= high_offset;
+
+-- once the latency close has run, every crossing up to H that lies L or more behind the
+-- newest crossing to reach the commit is closed
+invariant "closing follows the newest crossing"
+  empty | second_pending | closed_count < latency_boundary()
+  | closed_count >= high_offset + 1
+  | closed_count + latency >= forward(read_pointer, arrived) + 1;
 
 invariant "stored fragments belong to open window crossings"
   forall i: offset_t do

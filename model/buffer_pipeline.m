@@ -1,6 +1,8 @@
--- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 8 banks
+-- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 8 banks.
+-- Offsets 4 and 5 lie ahead of the window (64 to 191 in the design) and 6 and 7 behind it.
 const
   CROSSINGS: 8;
+  BEHIND: 6;
   WINDOW: 4;
   SLOTS: 4;
   BANKS: 4;
@@ -11,6 +13,7 @@ const
 type
   crossing_t: 0..CROSSINGS - 1;
   offset_t: 0..WINDOW - 1;
+  seen_t: 0..BEHIND - 1;
   boundary_t: 0..WINDOW;
   fill_t: 0..SLOTS;
   slot_t: 0..SLOTS - 1;
@@ -25,7 +28,9 @@ type
 var
   lanes: lanes_t;
 
-  -- lanes output
+  -- assembler and lanes output
+  held: boolean;
+  held_crossing: crossing_t;
   gap: gap_t;
   second_pending: boolean;
   second_crossing: crossing_t;
@@ -37,6 +42,7 @@ var
   empty: boolean;
   read_pointer: crossing_t;
   high_offset: offset_t;
+  seen_offset: seen_t;
   closed_count: boundary_t;
   fill: array [offset_t] of fill_t;
   overflow: array [offset_t] of boolean;
@@ -64,6 +70,7 @@ var
   -- checks only
   passed_valid: boolean;
   passed: crossing_t;
+  arrived: crossing_t;
 
 function forward(origin: crossing_t; target: crossing_t): crossing_t;
 begin
@@ -73,6 +80,11 @@ end;
 function index(c: crossing_t): offset_t;
 begin
   return c % WINDOW;
+end;
+
+function ahead(o: crossing_t): boolean;
+begin
+  return o >= WINDOW & o < BEHIND;
 end;
 
 function address(c: crossing_t; s: slot_t): address_t;
@@ -98,6 +110,29 @@ end;
 function closed(c: crossing_t): boolean;
 begin
   return !empty & forward(read_pointer, c) < closed_count;
+end;
+
+-- closing follows N and never passes H
+function latency_boundary(): boundary_t;
+begin
+  if seen_offset >= LATENCY then
+    return min(high_offset + 1, seen_offset - LATENCY + 1);
+  else
+    return 0;
+  endif;
+end;
+
+-- newest crossing that has reached the commit, kept apart from N for the checks
+procedure note_arrival(c: crossing_t);
+begin
+  if !empty then
+    if isundefined(arrived) then
+      arrived := c;
+    elsif forward(read_pointer, c) < BEHIND
+          & forward(read_pointer, c) > forward(read_pointer, arrived) then
+      arrived := c;
+    endif;
+  endif;
 end;
 
 function max_blocked(): run_t;
@@ -170,6 +205,13 @@ begin
     undefine second_crossing;
     undefine second_count;
     undefine second_accepted;
+  elsif cluster & !start_empty & start_closed = 0 & ahead(forward(read_pointer, c)) then
+    -- waits at the assembler while crossing R is open, and is taken as N at once
+    held := true;
+    held_crossing := c;
+    if forward(read_pointer, c) > seen_offset then
+      seen_offset := forward(read_pointer, c);
+    endif;
   elsif cluster then
     slice_valid := true;
     slice_crossing := c;
@@ -179,6 +221,9 @@ begin
     else
       o := forward(read_pointer, c);
       slice_accepted := o < WINDOW & o >= closed_count;
+      if !slice_accepted & ahead(o) & o > seen_offset then
+        seen_offset := o;
+      endif;
     endif;
     if count > lanes then
       second_pending := true;
@@ -200,9 +245,15 @@ begin
       empty := false;
       read_pointer := (slice_crossing + CROSSINGS - reach(slice_crossing)) % CROSSINGS;
       high_offset := forward(read_pointer, slice_crossing);
+      seen_offset := high_offset;
       closed_count := 0;
-    elsif forward(read_pointer, slice_crossing) > high_offset then
-      high_offset := forward(read_pointer, slice_crossing);
+    else
+      if forward(read_pointer, slice_crossing) > high_offset then
+        high_offset := forward(read_pointer, slice_crossing);
+      endif;
+      if forward(read_pointer, slice_crossing) > seen_offset then
+        seen_offset := forward(read_pointer, slice_crossing);
+      endif;
     endif;
     i := index(slice_crossing);
     for k: 0..MAX_FRAGMENTS - 1 do
@@ -220,6 +271,10 @@ begin
       endif;
     endfor;
     fill[i] := min(fill[i] + slice_count, SLOTS);
+  endif;
+
+  if cluster then
+    note_arrival(c);
   endif;
 
   -- reader, from the registers at the start of the cycle
@@ -308,20 +363,25 @@ begin
       empty := true;
       undefine read_pointer;
       undefine high_offset;
+      undefine seen_offset;
       undefine closed_count;
+      undefine arrived;
       clear_prefetch();
     else
       read_pointer := (read_pointer + 1) % CROSSINGS;
       high_offset := high_offset - 1;
+      seen_offset := seen_offset - 1;
       closed_count := closed_count - 1;
     endif;
   endif;
 
   -- closing. An expired idle count closes nothing in a cycle that accepts a slice,
-  -- because that slice's crossing may be the one the reader fetches next cycle.
+  -- because that slice's crossing may be the one the reader fetches next cycle. The latency
+  -- close holds in the cycle of an accepted first slice whose second slice follows, since a
+  -- raised N could otherwise close its crossing between the two.
   if !empty then
-    if high_offset >= LATENCY & closed_count < high_offset - LATENCY + 1 then
-      closed_count := high_offset - LATENCY + 1;
+    if !(accepted_now & second_pending) & closed_count < latency_boundary() then
+      closed_count := latency_boundary();
     endif;
     if expire & !accepted_before & !accepted_now then
       if !start_empty then
@@ -346,7 +406,7 @@ begin
     endif;
   endfor;
 
-  if cluster then
+  if cluster & !held then
     gap := 1;
   else
     gap := 2;
@@ -378,6 +438,8 @@ begin
     k := read_pointer;
   elsif last_valid then
     k := last;
+  elsif held then
+    k := held_crossing;
   else
     k := 0;
   endif;
@@ -386,6 +448,8 @@ begin
     shift(read_pointer, k);
     shift(last, k);
     shift(passed, k);
+    shift(arrived, k);
+    shift(held_crossing, k);
     shift(second_crossing, k);
     for i: offset_t do
       old_fill[i] := fill[i];
@@ -421,9 +485,23 @@ end;
 -- first slices at least two cycles apart, with clusters of 0, 1, 3 or 4 fragments
 ruleset c: crossing_t; count: count_t; stall: boolean; expire: boolean do
   rule "cycle with a new cluster"
-    !second_pending & gap = 2 & count != 2
+    !held & !second_pending & gap = 2 & count != 2
   ==>
   begin
+    cycle(true, c, count, stall, expire);
+    normalize();
+  endrule;
+endruleset;
+
+ruleset count: count_t; stall: boolean; expire: boolean do
+  rule "cycle with the held cluster"
+    held & gap = 2 & count != 2 & (empty | forward(read_pointer, held_crossing) < WINDOW)
+  ==>
+  var c: crossing_t;
+  begin
+    c := held_crossing;
+    held := false;
+    undefine held_crossing;
     cycle(true, c, count, stall, expire);
     normalize();
   endrule;
@@ -443,6 +521,8 @@ ruleset value: lanes_t do
   startstate
   begin
     lanes := value;
+    held := false;
+    undefine held_crossing;
     gap := 2;
     second_pending := false;
     undefine second_crossing;
@@ -452,6 +532,7 @@ ruleset value: lanes_t do
     empty := true;
     undefine read_pointer;
     undefine high_offset;
+    undefine seen_offset;
     undefine closed_count;
     for i: offset_t do
       fill[i] := 0;
@@ -471,11 +552,22 @@ ruleset value: lanes_t do
     clear_prefetch();
     passed_valid := false;
     undefine passed;
+    undefine arrived;
   endstartstate;
 endruleset;
 
 invariant "closing never passes the high crossing"
   empty | closed_count <= high_offset + 1;
+
+invariant "N never below H"
+  empty | seen_offset >= high_offset;
+
+-- every crossing up to H that lies L or more behind the newest crossing to reach the
+-- commit is closed by the end of the cycle
+invariant "closing follows the newest crossing"
+  empty | second_pending
+  | closed_count >= high_offset + 1
+  | closed_count + LATENCY >= forward(read_pointer, arrived) + 1;
 
 invariant "reader works only on a closed crossing"
   reader = READER_IDLE | (!empty & closed_count > 0);
