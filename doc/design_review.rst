@@ -187,7 +187,7 @@ Second review
      - serious
      - Restart guard: crossings last - 63 to last are stale and dropped, R is placed L - 1 crossings
        below the new crossing but never at or below last, and the guard is forgotten after IDLE_LIMIT
-       cycles of an empty buffer. The reach below the new crossing was cut for L above 32 (M1).
+       cycles of an empty buffer.
      - ``tests/cases/restart.txt`` in the model tests, test=window (restart after an idle close with
        late clusters of the same and an earlier crossing, and crossing 20 then 19 after a reset with
        L = 4), and the ordered buffer's Murphi models (make model).
@@ -214,8 +214,9 @@ plan under Protocol model checking.
        crossing 70 sets R = 31, crossing 101 falls at offset 70, and every cluster is dropped until
        the idle close.
      - serious
-     - R = c - min(L-1, 63-L), never at or below last while last_valid is set. The link rules state
-       that late clusters after a restart are accepted from min(L-1, 63-L) crossings below it.
+     - A cluster ahead of the window waits at the assembler while the window follows it (F2), so R
+       = c - (L-1) stands, never at or below last while last_valid is set. Until F2 the reach was
+       cut to min(L-1, 63-L), which dropped late clusters after a jump of L crossings.
      - Model test of the restart reach on ``tests/cases/restart_long_latency.txt``. test=window (core
        reset after crossing 100 with L = 40, then crossing 70 and 101 to 150, WINDOW_DROPS must read
        0). Message model (make model). Running the case file in test=directed is planned.

@@ -143,8 +143,8 @@ crossing order apart from clusters that arrive late.
 
 A late cluster is accepted while it is less than L crossings (the LATENCY setting) behind the newest
 crossing sent. After a reset, or when the link resumes after a pause that emptied the buffer, late
-clusters are accepted from min(L-1, 63-L) crossings below the first cluster that commits, so with L
-above 32 a cluster later than that is dropped and counted in WINDOW_DROPS. A jump in the crossing IDs
+clusters are accepted from L-1 crossings below the first cluster that commits, and a cluster later
+than that is dropped and counted in WINDOW_DROPS. A jump in the crossing IDs
 is a link fault unless the link has paused for at least IDLE_LIMIT core cycles, and clusters may then
 be dropped until the window catches up. After such a pause the link may resume up to 193 - L
 crossings after its last crossing without a drop. Once the buffer has also stayed empty for a further

@@ -356,7 +356,7 @@ A cluster or a marker of crossing c is judged at commit as follows.
 1. If the buffer is empty and last_valid is set and (last - c) mod 256 < 64, the cluster is stale and
    is dropped.
 2. If the buffer is empty otherwise, the cluster is accepted and restarts the window. H and N become c
-   and R becomes (c - min(L-1, 63-L)) mod 256, but no earlier crossing than last + 1 while last_valid
+   and R becomes (c - (L-1)) mod 256, but no earlier crossing than last + 1 while last_valid
    is set. The buffer is no longer empty.
 3. If the buffer is not empty and c lies ahead of or behind the window, the cluster is dropped. A
    cluster ahead of the window makes c the new N if o > N - R, which closes crossings as described
@@ -395,6 +395,10 @@ A cluster that reaches the assembler while crossing R is already closed does not
 then behind the link, as in an overrun of the output port, and the cluster goes on and is dropped at
 the commit if it lies outside the window.
 
+While the buffer is empty, a cluster also waits at the assembler until every earlier cluster has been
+committed, so that it is judged against the window that the first of them places on restarting. This
+costs one pass through the pipeline from the assembler to the commit at each restart.
+
 Restart guard
 -------------
 
@@ -403,13 +407,12 @@ follows the link after a reset or a pause. The guard keeps the restart from repe
 crossings that have already been sent:
 
 * A crossing from last - 63 to last has already been passed and is dropped as stale.
-* R is placed min(L-1, 63-L) crossings below c, so that clusters of the crossings before c that are
-  still on their way are accepted, as they would be in a running window. Up to L = 32 this is L-1.
-  Above it the reach is cut so that c may itself be a late cluster: the link's newest crossing is
-  then at most L-1 crossings above c, and the crossing after it must still fall inside the window.
-  With L = 40 a restart at crossing 70 places R at 47, and crossing 101 lies at offset 54. Placed 39
-  crossings below, at 31, R would leave 101 at offset 70, ahead of the window, and the link would
-  wait at the assembler until crossings 31 to 61 had been closed and passed.
+* R is placed L-1 crossings below c, so that clusters of the crossings before c that are still on
+  their way are accepted, as they would be in a running window. c may itself be a late cluster, and
+  the link's newer crossings then lie up to L-1 crossings above it, beyond the window for L above 32.
+  They wait at the assembler until the window has followed them. With L = 40 a restart at crossing
+  70 places R at 31, and crossing 101 lies at offset 70. It waits while crossings 31 to 61 are closed
+  and passed, and is then accepted.
 * R is never placed at last or before it, so a restart soon after the last crossing passed cannot
   send a crossing twice. With L = 4 and last = 20, a restart at crossing 22 places R at 21, not 19.
 
@@ -481,7 +484,8 @@ k*(2 + ceil(w/2)) link words. At full link rate it runs without drops when
 
 ``(k*f + 1) / (k*(2 + ceil(w/2))) <= 0.344``.
 
-Short bursts above the bound are absorbed by the window. In a sustained excess the reader falls
+Short bursts above the bound are absorbed by the window, whose 64 - L crossings beyond the L open ones
+hold closed crossings that the reader has still to send. In a sustained excess the reader falls
 behind and the link runs ahead of the read pointer. Clusters that then lie outside the window are
 dropped and counted in WINDOW_DROPS, which is specified behaviour. A cluster dropped ahead of the
 window still raises N, so the crossings behind it keep closing by latency and the window keeps
@@ -932,6 +936,18 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
      - requests cross as toggles through synchronizers, and address, data and read value are held
      - crossings check
    * - func
+     - max delay 140 ns from spi_cs_n to spi_miso
+     - 1
+     - spi_cs_n falls at least half a period before the first rising edge of spi_clk and spi_miso is
+       valid 40 ns before it, which leaves 10 ns from the 90 ns input delay (counted on run 030)
+     - bench frame-rule assertion on every frame
+   * - func
+     - multicycle 2 from spi_cs_n to the falling edge of spi_clk, hold 1
+     - 1
+     - the first falling edge in a frame comes a whole period after spi_cs_n falls, so the release of
+       the frame reset reaches the spi_miso register a period later (counted on run 030)
+     - bench frame-rule assertion on every frame
+   * - func
      - setup false path from scan_in
      - 6
      - scan_in reaches only SCD pins, which scan_en at 0 deselects
@@ -1304,8 +1320,8 @@ empty test after a same-cycle commit and the idle close suppressed by a slice ar
 ordered buffer section above. Three rules of the link had not been stated, and the models needed
 them to tell a fault from a drop. They are given under Link in the interface: a jump in the crossing
 IDs without a pause is a link fault, the link may resume only so far after an idle close and anywhere
-after the idle forget, and late clusters after a restart are accepted only from min(L-1, 63-L)
-crossings below the first one.
+after the idle forget, and late clusters after a restart are accepted only from L-1 crossings below
+the first one.
 
 Counterexamples
 ---------------
@@ -1320,7 +1336,9 @@ that the testbench cannot set, and are planned.
    into an empty buffer, the trace (L = 3, window 4) commits crossing 2 and resets the core. The first
    cluster after the reset is late by 1 and sets R two crossings below it, and the next crossing lies
    at offset 4, outside the window. With an in-order link H never advances, nothing closes, and every
-   cluster is dropped until the idle close. The fix is the restart reach min(L-1, 63-L). Test
+   cluster is dropped until the idle close. The fix was a restart reach of min(L-1, 63-L). Since a
+   cluster ahead of the window now waits at the assembler while the window follows it, the reach is
+   L-1 again, which also keeps every late cluster after a jump of L crossings. Test
    (test=window): L = 40, IDLE_LIMIT = 1000 and one cluster for each crossing from 60 to 100.
    CORE_RESET is asserted once the link has sent crossing 100, and after its release crossing 70 is
    sent first, then 101 to 150. WINDOW_DROPS must read 0, and crossings 70 and 101 to 150 must be

@@ -68,9 +68,7 @@ module fragment_commit #(
     end
   end
 
-  // latency and restart reach, registered from the control value, which is never 0. Above L = 32 the
-  // reach below a restarting crossing is held to 63 - L, so that the crossing after it
-  // still fits the window.
+  // latency and restart reach, registered from the control value, which is never 0
   logic [5:0] latency_value;
   logic [5:0] reach_limit;
 
@@ -80,11 +78,7 @@ module fragment_commit #(
       reach_limit <= '0;
     end else begin
       latency_value <= latency;
-      if (latency <= 6'(WINDOW / 2)) begin
-        reach_limit <= latency - 6'd1;
-      end else begin
-        reach_limit <= 6'(WINDOW - 1) - latency;
-      end
+      reach_limit <= latency - 6'd1;
     end
   end
 
@@ -238,8 +232,11 @@ module fragment_commit #(
   logic [7:0] newest_candidate;
   logic       raise_newest;
 
+  logic       held_ahead;
+
+  assign held_ahead = announce & (held_distance[7] ^ held_distance[6]);
   assign newest_candidate = announce ? held_distance : offset;
-  assign raise_newest = (announce | drop_ahead | (accept_first & raise_high)) & (newest_candidate > newest_offset);
+  assign raise_newest = (held_ahead | drop_ahead | (accept_first & raise_high)) & (newest_candidate > newest_offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,14 +335,18 @@ module fragment_commit #(
   // A cluster ahead of the window while crossing R is still open waits at the assembler, because it
   // closes the crossings whose slots it needs. Once the clusters before it are committed it is taken
   // as the newest crossing, and it goes on when the reader has freed its slot. With R already closed
-  // the reader is behind, and the cluster goes on to be dropped. The decision is taken a cycle ahead,
-  // from the assembler's next crossing and the read pointer after this cycle's advance.
+  // the reader is behind, and the cluster goes on to be dropped. While the buffer is empty, a cluster
+  // waits for the clusters on their way, so that it is judged against the window that they place.
+  // The decision is taken a cycle ahead, from the assembler's next crossing and the read pointer
+  // after this cycle's advance.
   logic [7:0] next_distance;
   logic       next_ahead;
   logic [4:0] in_flight;
+  logic       restarting;
 
   assign next_distance = next_crossing - base - 8'(advance);
   assign next_ahead = next_distance[7] ^ next_distance[6];
+  assign restarting = cluster_issued | (in_flight != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,7 +355,7 @@ module fragment_commit #(
       in_flight <= '0;
       announce <= 1'b0;
     end else begin
-      window_wait <= next_pending & ~empty & next_ahead & (window_wait | (closed_count == '0));
+      window_wait <= next_pending & (empty ? restarting : next_ahead & (window_wait | (closed_count == '0)));
       held_distance <= next_distance;
       in_flight <= in_flight + 5'(cluster_issued) - 5'(slice_valid & slice_last);
       announce <= window_wait & (in_flight == '0);

@@ -516,7 +516,7 @@ module rockjumper_tb;
   bit timing_free = 0;
 
   function automatic int restart_reach();
-    return (latency_effective() <= WINDOW / 2) ? latency_effective() - 1 : WINDOW - 1 - latency_effective();
+    return latency_effective() - 1;
   endfunction
 
   function automatic void ambiguous(input string what, input int index);
@@ -999,6 +999,22 @@ module rockjumper_tb;
     spi_mosi = 0;
     #(gap);
   endtask
+
+  // frame rule behind the func mode's bound and multicycle from spi_cs_n
+  // spi_cs_n falls at least half a period before the first rising edge of spi_clk in a frame
+  real spi_select_time = -1.0e9;
+  bit spi_first_edge = 0;
+
+  always @(negedge spi_cs_n) begin
+    spi_select_time = $realtime;
+    spi_first_edge = 1;
+  end
+
+  always @(posedge spi_clk) begin
+    if (spi_first_edge && !shadow_test_mode && $realtime - spi_select_time < SPI_HALF - 0.001)
+      fail($sformatf("spi_clk rose %0.3f ns after spi_cs_n fell", $realtime - spi_select_time));
+    spi_first_edge = 0;
+  end
 
   task automatic spi_write(input int address, input int data);
     logic [31:0] received;
