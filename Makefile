@@ -158,8 +158,8 @@ INPUTS_eco = $(BUILD)/detail_route/key flow/common.tcl flow/clocks.tcl flow/eco.
 SETTINGS_eco = DONT_USE_CELLS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_ITERATIONS EXTRACT_CUT_OHMS EXTRACT_RULES \
   EXTRACT_CAP_SCALE ECO_MODES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_LIMIT \
   ECO_DELAY_SETUP_SLACK ECO_SLEW_BUFFER ECO_CROSSING_CORNERS ECO_CROSSING_HOLD_MARGIN FILL_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS DRT_ANTENNA_MARGIN SDC
-INPUTS_final = $(BUILD)/eco/key flow/common.tcl flow/clocks.tcl flow/final.tcl flow/corner_report.tcl \
-  $(SDC_FILES)
+INPUTS_final = $(BUILD)/eco/key flow/common.tcl flow/clocks.tcl flow/antenna_eco.tcl flow/final.tcl \
+  flow/corner_report.tcl $(SDC_FILES)
 INPUTS_gds = $(BUILD)/final/key flow/stream.py flow/fill.py
 SETTINGS_final += SDC
 SETTINGS_gds = DESIGN MACROS BONDPAD_MASTER
@@ -218,8 +218,11 @@ $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper
 	mv $@.tmp $@
 	cat $(@D)/eco.rpt
 
+# nets that the diode rounds leave over an antenna ratio are cut by a buffer and routed again first
 $(BUILD)/final/rockjumper.odb: $(BUILD)/final/key | $(BUILD)/eco/rockjumper.odb
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/rockjumper.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/rockjumper.odb OUTPUT_DB=$(@D)/antenna.odb $(OPENROAD) \
+	  -log $(@D)/antenna.log flow/antenna_eco.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/antenna.odb $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(call check_constraints,$(@D)/final.log)
 	$(call corner_reports,$(@D)/rockjumper_$$corner.spef)
 	echo $(THREADS) > $(@D)/threads
