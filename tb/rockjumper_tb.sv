@@ -1765,32 +1765,63 @@ module rockjumper_tb;
     end
   endtask
 
-  // One cluster per crossing, far below the port bound. jumps holds pairs of a crossing and a count:
-  // the crossing that follows the count is sent first, and the count of crossings before it follow late.
-  task automatic late_phase(input int latency, input int idle_limit, input int jumps[$]);
-    string name;
+  // sending orders for the late runs, with two codes between crossings
+  localparam int PAUSE = -1;
+  localparam int AT_ONCE = -2;
+  typedef int crossing_order_t[$];
+
+  // Crossings first to last in order, except at a jump, given as a crossing and a count: the crossing
+  // that follows the count is sent first, and the count of crossings before it follow late.
+  function automatic crossing_order_t late_order(input int first, input int last, input int jumps[$]);
+    crossing_order_t order;
     int crossing;
-    int dropped;
-    name = $sformatf("late crossings, LATENCY %0d, IDLE_LIMIT %0d", latency, idle_limit);
-    start_chip(idle_limit);
-    spi_write(REG_LATENCY, latency);
-    trace_reset();
-    trace_mode = 1;
-    crossing = 0;
-    while (crossing < 400) begin
+    crossing = first;
+    while (crossing <= last) begin
       int late;
       late = 0;
       for (int j = 0; j + 1 < jumps.size(); j += 2)
         if (jumps[j] == crossing)
           late = jumps[j+1];
-      send_idle(12);
-      trace_cluster(crossing + late, crossing + late, '{40, 90, 40});
+      order.push_back(crossing + late);
       for (int n = 0; n < late; n++) begin
-        if (n > 0)
-          send_idle(12);
-        trace_cluster(crossing + n, crossing + n, '{40, 90, 40});
+        if (n == 0)
+          order.push_back(AT_ONCE);
+        order.push_back(crossing + n);
       end
       crossing += late + 1;
+    end
+    return order;
+  endfunction
+
+  // One cluster per crossing, far below the port bound, with 12 idle link cycles before each cluster
+  // unless AT_ONCE comes first. PAUSE lets the idle limit close every open crossing, and the buffer must
+  // then be empty with R just past the newest crossing sent.
+  task automatic late_phase(input string what, input int latency, input int idle_limit, input crossing_order_t order);
+    string name;
+    int dropped;
+    int newest;
+    bit gap;
+    name = $sformatf("%s, LATENCY %0d, IDLE_LIMIT %0d", what, latency, idle_limit);
+    start_chip(idle_limit);
+    spi_write(REG_LATENCY, latency);
+    trace_reset();
+    trace_mode = 1;
+    gap = 1;
+    newest = 0;
+    foreach (order[i]) begin
+      if (order[i] == AT_ONCE) begin
+        gap = 0;
+      end else if (order[i] == PAUSE) begin
+        wait_link_drained();
+        #(idle_limit * core_period + 2000.0);
+        expect_status((newest + 1) & 255, 1);
+      end else begin
+        if (gap)
+          send_idle(12);
+        trace_cluster(order[i], order[i], '{40, 90, 40});
+        newest = (order[i] > newest) ? order[i] : newest;
+        gap = 1;
+      end
     end
     trace_finish(name, dropped);
     if (dropped != 0)
@@ -1798,10 +1829,25 @@ module rockjumper_tb;
   endtask
 
   task automatic run_late();
-    late_phase(63, 0, '{100, 1});
-    late_phase(63, 1000, '{100, 1});
-    late_phase(40, 0, '{100, 24, 200, 25});
-    late_phase(33, 0, '{100, 31, 200, 32});
+    crossing_order_t restart;
+    late_phase("late crossings", 63, 0, late_order(0, 399, '{100, 1}));
+    late_phase("late crossings", 63, 1000, late_order(0, 399, '{100, 1}));
+    late_phase("late crossings", 40, 0, late_order(0, 399, '{100, 24, 200, 25}));
+    late_phase("late crossings", 33, 0, late_order(0, 399, '{100, 31, 200, 32}));
+
+    // jumps of L at L = 63 and 40, each followed by every crossing it skipped
+    late_phase("jump of 63", 63, 0, late_order(0, 250, '{100, 62}));
+    late_phase("jump of 63", 63, 1000, late_order(0, 250, '{100, 62}));
+    late_phase("jump of 40", 40, 0, late_order(0, 250, '{100, 39}));
+    late_phase("jump of 40", 40, 1000, late_order(0, 250, '{100, 39}));
+
+    // the jump of 40 onto a buffer that the idle limit has emptied, so that 139 restarts it with R at 100
+    restart = {late_order(0, 99, '{}), PAUSE, late_order(100, 250, '{100, 39})};
+    late_phase("idle close, then a jump of 40", 40, 1000, restart);
+
+    // restart at 150, with R at 111, then 181 at once, which lies beyond the window that 150 places
+    restart = {late_order(0, 99, '{}), PAUSE, 150, AT_ONCE, late_order(151, 250, '{151, 30})};
+    late_phase("restart, then beyond its window", 40, 1000, restart);
   endtask
 
   // framing repairs on the link
