@@ -48,6 +48,8 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    spi_miso's falling edge buffered    shift port skew
 029    2026-12-24  f396a7b, run 028's placement, two   sign-off (OPEN),        +0.064     0          [&]   0         0    910,887      60.6% [#]
                    buffers ahead of spi_miso's clock   release 1.1
+030    2026-12-25  f29301b, window, hand-over and      sign-off (FAIL),        +0.175     0          [@]   0         0    911,944      60.6% [#]
+                   reset repair, empty build           antenna, own checks
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -105,3 +107,8 @@ and changes no stage key. Its WNS is the sign-off's (func and
 capture, slow corner), with hold +0.033 ns (every mode, fast) and area the sign-off's cell area. Its
 sign-off is open on the top-layer item alone and its own checks passed, the capture-mode falling edge
 at 0.386 ns (029-two-buffers.rst). Its figures are in signoff.csv.
+
+[@] Run 030's WNS is the sign-off's (func and capture, slow corner), with hold +0.038 ns (func, typical)
+and area the sign-off's cell area. Its sign-off failed on the clone's bench of f29301b, whose window run
+still expected the old rule, and on one antenna net that diodes cannot clear. Its own skew (0.613 ns,
+capture) and current-density (Metal1 ratio 1.310) checks failed (030-window-repair.rst).
