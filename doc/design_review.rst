@@ -365,7 +365,9 @@ Release 1.1
      - The window follows the newest crossing N, dropped ones included. A cluster ahead of the window
        raises N, and latency closes crossings R to min(H, N - L), so the window keeps closing and
        draining in an overrun and every dropped cluster counts in WINDOW_DROPS.
-     - see runs/030
+     - test=overrun: crossings 0 to 2999 at full link rate with IDLE_LIMIT 0 and 6000, every fragment
+       in the record of the crossing it was sent for, WINDOW_DROPS equal to the clusters not output.
+       Reference model test, message and cycle models (closing follows the newest crossing)
    * - F2
      - Above L = 32, late crossings push the newest crossing out of the window. With L = 63 and one
        cluster per crossing, well below the port bound, crossing 101 sent before 100 lies at offset
@@ -376,7 +378,9 @@ Release 1.1
      - Closing follows N as in F1, so late clusters do not hold the window back. A cluster ahead of
        the window while crossing R is still open waits at the assembler until the crossings before
        it have closed and been sent, and then goes on into the window.
-     - see runs/030
+     - test=late: L = 63 with 101 before 100 (IDLE_LIMIT 0 and 1000), L = 40 and 33 with 64 - L and
+       more late crossings, jumps of L at L = 63 and 40, and two restarts after an idle close; nothing
+       may be dropped. Reference model tests and both Murphi models
    * - F3
      - The RTL hands a record to half_clk one out_clk period earlier than the netlist. In simulation
        half_clk rises a delta after the core_clk edge, so the serializer takes the record pointer and
@@ -387,7 +391,8 @@ Release 1.1
      - crossing_reader publishes its record write pointer only at core_clk edges at which half_clk
        falls, and the serializer takes a record on the first rising edge of half_clk at least one
        core cycle after its publication.
-     - see runs/030
+     - test=directed: out_start must rise 448 core cycles after a known closing write, for two frame
+       positions, on the RTL and on the gate-level netlists of the sign-off
    * - F4
      - CORE_RESET and LINK_RESET can step the counters that they keep. The link side's reset clears
        the receiver's input register, framing state, commit pointer and the FIFO write side's read
@@ -400,7 +405,8 @@ Release 1.1
        counters' events are masked by the register that applies CORE_RESET, and the link-domain
        counters' by a link_clk synchronizer of the reset request, in place before the link side's
        reset is asserted.
-     - see runs/030
+     - ``make check-reset-crossings`` (ci): no register cleared by CORE_RESET or LINK_RESET reaches a
+       kept counter with the masks held; release 1.1's RTL fails it with 12 crossings
    * - F5
      - The SPI inputs are constrained with 40 ns against the rising edge of spi_clk, which leaves
        60 ns to the sampling edge instead of the 10 ns of the interface (40 ns after the falling
@@ -409,4 +415,5 @@ Release 1.1
      - spi_cs_n and spi_mosi are timed 90 ns after the rising edge. The path from spi_cs_n to
        spi_miso's enable is timed by the select rule: spi_cs_n falls at least half a period before
        the first rising edge and spi_miso must be valid 40 ns before it, which leaves 10 ns.
-     - see runs/030
+     - The sign-off's port budgets (input_ns 0 to 90 ns for spi_cs_n and spi_mosi) and timing of the
+       func mode; the bench asserts the frame rule on every frame
