@@ -377,7 +377,9 @@ Release 1.1
      - serious
      - Closing follows N as in F1, so late clusters do not hold the window back. A cluster ahead of
        the window while crossing R is still open waits at the assembler until the crossings before
-       it have closed and been sent, and then goes on into the window.
+       it have closed and been sent, and then goes on into the window. A restart places R L - 1 below
+       the new crossing for every L, and while the buffer is empty a cluster waits for the clusters
+       before it, so that a jump of L crossings keeps every late cluster.
      - test=late: L = 63 with 101 before 100 (IDLE_LIMIT 0 and 1000), L = 40 and 33 with 64 - L and
        more late crossings, jumps of L at L = 63 and 40, and two restarts after an idle close; nothing
        may be dropped. Reference model tests and both Murphi models
