@@ -2,7 +2,7 @@ RUMUR ?= rumur
 CC ?= cc
 BUILD ?= ../build/murphi
 TIME_LIMIT ?= 300
-THREADS ?= 4
+THREADS ?= 2
 MODELS := buffer_messages buffer_pipeline
 
 .PHONY: all clean $(MODELS)

@@ -93,12 +93,11 @@ begin
   if a < b then return a; else return b; endif;
 end;
 
--- window start on reacquisition, limited to WINDOW - 1 - L behind the first cluster
--- so that the next crossing still fits when that cluster was a late one
+-- window start on reacquisition, never at or before the last crossing passed
 function reach(c: crossing_t): crossing_t;
 var reach_value: 0..CROSSINGS;
 begin
-  reach_value := min(latency - 1, WINDOW - 1 - latency);
+  reach_value := latency - 1;
   if last_valid then
     reach_value := min(reach_value, forward(last, c) - 1);
   endif;
@@ -257,8 +256,9 @@ begin
   endif;
 end;
 
--- a first slice ahead of the window waits at the assembler while crossing R is open,
--- and fragment_commit takes its crossing as N at once
+-- A first slice ahead of the window waits at the assembler while crossing R is open, and
+-- fragment_commit takes its crossing as N at once. A cluster commits as the link sends it, so no
+-- earlier cluster is ever on its way and the wait while the buffer restarts is always met.
 function waits(c: crossing_t): boolean;
 begin
   return !empty & closed_count = 0 & ahead(forward(read_pointer, c));
@@ -457,14 +457,14 @@ ruleset count: count_t do
     held & (empty | forward(read_pointer, held_crossing) < WINDOW) & count != 2
   ==>
   var taken: boolean;
-  var acquired: boolean;
   begin
     taken := accept(held_crossing);
-    acquired := empty & taken;
     assert taken "held cluster dropped";
     commit_first(held_crossing, count);
+
+    -- a restart here keeps the allowance, since the skipped crossings may still come late
     if clean then
-      after_clean_send(acquired, min(allowance + held_step, latency));
+      after_clean_send(false, min(allowance + held_step, latency));
     endif;
     clear_held();
     normalize();

@@ -100,7 +100,7 @@ end;
 function reach(c: crossing_t): crossing_t;
 var reach_value: 0..CROSSINGS;
 begin
-  reach_value := min(LATENCY - 1, WINDOW - 1 - LATENCY);
+  reach_value := LATENCY - 1;
   if last_valid then
     reach_value := min(reach_value, forward(last, c) - 1);
   endif;
@@ -206,7 +206,9 @@ begin
     undefine second_count;
     undefine second_accepted;
   elsif cluster & !start_empty & start_closed = 0 & ahead(forward(read_pointer, c)) then
-    -- waits at the assembler while crossing R is open, and is taken as N at once
+    -- Waits at the assembler while crossing R is open, and is taken as N at once. The model
+    -- decides this where the slice meets the commit, after every earlier cluster has committed,
+    -- so the wait while the buffer restarts is always met.
     held := true;
     held_crossing := c;
     if forward(read_pointer, c) > seen_offset then

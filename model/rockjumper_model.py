@@ -232,7 +232,8 @@ def decode_record(record):
 
 # Clusters commit in the order in which they complete on the link, and every closed crossing is
 # read out before the next commit. This matches the chip while the output port is not overrun, and
-# a stopped reader stands for an overrun.
+# a stopped reader stands for an overrun. No cluster is ever between the assembler and the commit
+# here, so the chip's wait at the assembler while the buffer restarts is always met already.
 @dataclass
 class OrderedBuffer:
     latency: int = LATENCY_RESET
@@ -276,10 +277,8 @@ class OrderedBuffer:
         if self.offset(crossing) > self.offset(self.newest):
             self.newest = crossing
 
-    # above L = 32 the reach is cut to 63 - L, so that the crossing after a late first cluster still fits
     def reach(self, crossing):
-        latency = self.effective_latency()
-        reach = min(latency - 1, WINDOW - 1 - latency)
+        reach = self.effective_latency() - 1
         if self.last_valid:
             reach = min(reach, (crossing - self.last - 1) % IDS)
         return reach

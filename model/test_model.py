@@ -127,19 +127,30 @@ class DirectedCases(unittest.TestCase):
         self.assertEqual(chip.records, expected)
         self.assertCounters(chip, WINDOW_DROPS=3, CLUSTERS=7, RECORDS=14)
 
-    def test_restart_reach_above_latency_32(self):
+    def test_restart_reach_at_latency_40(self):
         chip = run("restart_long_latency.txt")
 
-        # L = 40 reaches min(39, 23) = 23 crossings back: R = 70 - 23 = 47, then R = 132 - 23 = 109
-        sent = [(470, 47), (700, 70), (101, 101), (102, 102), (109, 109), (132, 132)]
+        # L = 40 reaches 39 crossings back, so crossing 70 places R at 31 and takes 47 and 46 late.
+        # Crossing 101 waits until 31 to 61 are closed and sent. The restart at 132 reaches only
+        # back to 103, the crossing after the last one passed.
+        sent = [(460, 46), (470, 47), (700, 70), (101, 101), (102, 102), (108, 108), (109, 109), (132, 132)]
         expected = []
         for start, identifier in sent:
             expected += [crossing(identifier, 1), fragment(start * 16, 50, 1)]
         self.assertEqual(chip.records, expected)
-
-        # crossings 46 and 108 lie 24 crossings below a restart and are dropped
-        self.assertCounters(chip, WINDOW_DROPS=2, CLUSTERS=7, RECORDS=12)
+        self.assertCounters(chip, CLUSTERS=9, RECORDS=16)
         self.assertEqual(chip.status(), 0x100 | 133)
+
+    def test_restart_reach_stops_after_last_crossing(self):
+        # the restart at 132 reaches back to 101 only, and crossing 100 is stale
+        chip = run_lines("latency 40", "cluster 100 100 50", "idle 1000",
+                         "cluster 132 132 50", "cluster 101 101 50", "cluster 100 110 50", "idle 1000")
+        self.assertEqual(chip.records, [
+            crossing(100, 1), fragment(1600, 50, 1),
+            crossing(101, 1), fragment(1616, 50, 1),
+            crossing(132, 1), fragment(2112, 50, 1),
+        ])
+        self.assertCounters(chip, WINDOW_DROPS=1, CLUSTERS=3, RECORDS=6)
 
     def test_slot_overflow(self):
         chip = run("slot_overflow.txt")
@@ -234,6 +245,21 @@ class NewestCrossing(unittest.TestCase):
         self.assertEqual(chip.register("WINDOW_DROPS"), 339)
         self.assertEqual(chip.register("CLUSTERS"), 361)
         self.assertEqual(chip.status(), 696 % 256)
+
+    # the held crossing closes every earlier one, and the emptied buffer restarts with R at the
+    # first skipped crossing, so that the skipped crossings can still come late
+    def test_late_crossings_after_a_jump_of_latency(self):
+        for latency in (40, 63):
+            with self.subTest(latency=latency):
+                jump = 99 + latency
+                order = list(range(100)) + [jump] + list(range(100, jump)) + list(range(jump + 1, jump + 100))
+                chip = run_lines(f"latency {latency}", *stream(order))
+                chip.idle(1000)
+
+                self.assertOwnCrossings(chip.records)
+                self.assertEqual(chip.records, sent(range(jump + 100), 50, 1))
+                self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+                self.assertEqual(chip.register("CLUSTERS"), jump + 100)
 
     def test_waiting_cluster_holds_the_link_behind_it(self):
         chip = model.Chip()
