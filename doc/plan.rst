@@ -1163,14 +1163,19 @@ Reference model
 ===============
 
 The reference model takes link words and gives the records and counters bit for bit. It models the
-ordered buffer at transaction level: clusters commit in the order in which they complete on the link,
-and every closed crossing is read out before the next commit, as the chip does while the output port
-is not overrun. Time enters only as idle gaps in core cycles, and the idle count restarts at the
-moment of an idle close. The chip's reader takes some time to empty the window, so a bench that needs
-the guard forgotten leaves at least twice IDLE_LIMIT plus that time, and a bench that needs it kept
-leaves less than twice IDLE_LIMIT. The model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither
-occurs without a FIFO that fills or a reset in the middle of the assembler's read. Its case files
-are in ``tests/cases`` and their format is described there.
+ordered buffer at transaction level: clusters commit in the order in which they complete on the
+link, and every closed crossing is read out before the next commit, as the chip does while the
+output port is not overrun. A cluster ahead of the window waits at the assembler as in the chip,
+with the clusters behind it in link order. No cluster is ever between the assembler and the commit
+in the model, so the wait while the buffer restarts is always met. A test can stop the reader and
+start it again, which stands for an overrun of the output port: closed crossings then stay in the
+window, and a cluster that meets a closed crossing R goes on to its commit. Time enters only as idle
+gaps in core cycles, and the idle count restarts at the moment of an idle close. The chip's reader
+takes some time to empty the window, so a bench that needs the guard forgotten leaves at least twice
+IDLE_LIMIT plus that time, and a bench that needs it kept leaves less than twice IDLE_LIMIT. The
+model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither occurs without a FIFO that fills or a
+reset in the middle of the assembler's read. Its case files are in ``tests/cases`` and their format
+is described there.
 
 Protocol model checking
 =======================
@@ -1182,12 +1187,17 @@ are rotated so that only the differences between crossing IDs are stored.
 The message model (``model/buffer_messages.m``) follows the buffer at the level of its messages:
 slices from the lanes, latency and idle closes, the idle forget, reads, LATENCY writes and core
 resets, in any interleaving. The link sends clusters of 0 (marker), 1 or 3 fragments, a
-three-fragment cluster as two slices on two lanes. It sends them for crossings in order, late, after
-a pause and, outside the envelope, for any crossing at any time. The reader sends the crossing record
-and the fragment records one step at a time and may fetch the next count while its last record goes
-out. Traffic is inside the envelope while the link keeps to the link rules of the interface and the
-reader has drained every closed crossing before the next cluster arrives. LATENCY writes and traffic
-outside these rules leave the envelope, and only the checks that hold for any traffic then apply.
+three-fragment cluster as two slices on two lanes. It sends them for crossings in order, late, up to
+L crossings ahead with the skipped ones sent late afterwards, after a pause and, outside the
+envelope, for any crossing at any time. A cluster ahead of the window waits at the assembler while
+crossing R is open, and a held cluster that restarts an emptied buffer keeps the late allowance of
+the crossings it skipped. The reader sends the crossing record and the fragment records one step at
+a time and may fetch the next count while its last record goes out. Traffic is inside the envelope
+while the link keeps to the link rules of the interface and the reader has drained every closed
+crossing before the next cluster arrives. LATENCY writes and traffic outside these rules leave the
+envelope, and only the checks that hold for any traffic then apply. A core reset comes once on a
+path and only inside the envelope, because from arbitrary traffic it reaches no state that the
+traffic cannot reach from the start.
 
 The cycle model (``model/buffer_pipeline.m``) follows fragment_commit, the bank port registers, the
 banks and crossing_reader cycle by cycle. The lanes present at most one slice a cycle, first slices
@@ -1196,6 +1206,7 @@ consecutive cycles. The fill counter is read, added to and written back in the c
 and the bank write follows in the next cycle. The reader skips an empty crossing in one cycle and
 otherwise reads one slot a cycle, and a lane write wins its bank. A full record FIFO may stall the
 reader in any cycle, and idle expiry may come in any cycle after a cycle without an accepted slice.
+A cluster ahead of the window waits while crossing R is open, and its crossing is taken as N at once.
 The start state chooses NUM_LANES = 3 or 4, so one run checks both.
 
 .. list-table::
@@ -1223,7 +1234,7 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
    * - fragments of a skipped crossing lost
      - a crossing skipped as empty holds no fragments
      - message
-   * - stored fragments belong to open crossings
+   * - stored fragments belong to open window crossings
      - no counter is set outside R to H or while the buffer is empty
      - message
    * - H - R stays a valid offset
@@ -1232,8 +1243,12 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
    * - prefetched count belongs to a closed crossing
      - a count fetched ahead is final
      - message
-   * - next crossing, late cluster, cluster after a pause
-     - inside the envelope none of them is dropped
+   * - next crossing, late cluster, cluster ahead of late crossings, cluster after a pause
+     - inside the envelope none of them is dropped, a late cluster while it lies within L-1 of the
+       newest crossing and, after an idle close or a reset, within the restart reach
+     - message
+   * - held cluster dropped
+     - a cluster that waited at the assembler is accepted when it goes on
      - message
    * - closed crossings drain, buffer returns to empty
      - liveness: from every state the reader can empty the closed prefix, and the buffer can return
@@ -1241,6 +1256,13 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
      - message
    * - crossing passed out of order
      - each crossing passed is 1 to 192 crossings after the previous one
+     - both
+   * - N never below H
+     - N - R is at least H - R while the buffer is not empty
+     - both
+   * - closing follows the newest crossing
+     - once the latency close has run, every crossing up to H that lies L or more behind the newest
+       crossing to reach the commit is closed
      - both
    * - closing never passes the high crossing
      - the closed prefix ends at H at most
@@ -1281,35 +1303,47 @@ the models.
      - rules fired
      - time (s)
    * - message
-     - 16 crossing IDs (256), window 4 (64), 2 slots (32), 2 lanes (3 or 4), L = 1 to 3
-     - 4,987,540
-     - 40,134,180
-     - 192
+     - 12 crossing IDs (256), window 4 (64), 2 slots (32), 2 lanes (3 or 4), L = 1 to 3
+     - 5,443,806
+     - 42,502,287
+     - 214
    * - cycle
      - 8 crossing IDs (256), window 4 (64), 4 slots (32), 4 banks (8), L = 2, NUM_LANES = 3 and 4
-     - 1,129,993
-     - 29,722,660
-     - 110
+     - 1,908,760
+     - 54,446,752
+     - 232
 
 Both pass with no error. The times are those of the last run with two threads, and over three runs
-the message model took 171 to 192 s and the cycle model 109 to 113 s, within the limit of 300 s
-per model.
+the message model took 214 to 217 s and the cycle model 232 s, within the limit of 300 s per model.
+About 130 s of the message model's time goes to the liveness checks after the search. Offsets 4 to 7
+lie ahead of the message model's window and 8 to 11 behind it. The cycle model has offsets 4 and 5
+ahead of the window and 6 and 7 behind it, so N runs at most five crossings past R there.
 
 What the models leave out
 -------------------------
 
 The link receiver, the FIFO and the front end are left out, and their timing enters only as the
-order and spacing of slices. Fragment records carry only the crossing that wrote them. The output
-serializer and the port rate are left out except for their backpressure, a stalled reader. The
-counters' values are not modelled, only whether a drop is counted (a window drop, or the overflow
-flag for a slot drop). The cycle model has a fixed L of 2 and no LATENCY writes, core resets or SPI
-access, which the message model covers, and the message model allows one core reset on a path.
-Idle expiry comes only after a cycle without an accepted slice, so an IDLE_LIMIT of 1 is outside the
-cycle model. The reader's liveness in the cycle model rests on the retry bound alone, since rumur's
-liveness check did not finish within the time limit at that size. A window of 4 with L up to 3
-covers the range of L against the window (1 to 63 against 64). Four banks cover the bank rule for
-four lanes, but not the eight banks and four rows of the design, whose slot arithmetic is left to
-the testbench.
+order and spacing of slices. The FIFO that holds the link's words while a cluster waits is left out
+with them, and so is an IDLE_LIMIT of 0, because the idle close may come whenever its rule allows.
+Fragment records carry only the crossing that wrote them. The output serializer and the port rate
+are left out except for their backpressure, a stalled reader. The counters' values are not modelled,
+only whether a drop is counted (a window drop, or the overflow flag for a slot drop). The cycle model
+has a fixed L of 2 and no LATENCY writes, core resets or SPI access, which the message model covers.
+At L = 2 and a window of 4 the restart reach L-1 equals the former cut to 3 - L, so only the message
+model tells the two reaches apart. Idle expiry comes only after a cycle without an accepted slice, so
+an IDLE_LIMIT of 1 is outside the cycle model. The reader's liveness in the cycle model rests on the
+retry bound alone, since rumur's liveness check did not finish within the time limit at that size. A
+window of 4 with L up to 3 covers the range of L against the window (1 to 63 against 64). Four banks
+cover the bank rule for four lanes, but not the eight banks and four rows of the design, whose slot
+arithmetic is left to the testbench.
+
+Both models decide the wait at the assembler where the cluster meets the commit, after every earlier
+cluster has been committed. The wait while the buffer restarts is therefore always met, and the
+stage between the assembler and the commit is left out. A copy of the cycle model with a two-cycle
+stage there, the restart wait and N taken once nothing is on its way reached 21.4 million states in
+40 minutes with two threads, with no error found and the search not finished. With the restart wait
+removed, that copy found after 695 states a cluster let into an empty buffer that met the window
+placed by the cluster ahead of it. The restart wait is left to the testbench (test=late).
 
 Decisions
 ---------
@@ -1321,7 +1355,9 @@ ordered buffer section above. Three rules of the link had not been stated, and t
 them to tell a fault from a drop. They are given under Link in the interface: a jump in the crossing
 IDs without a pause is a link fault, the link may resume only so far after an idle close and anywhere
 after the idle forget, and late clusters after a restart are accepted only from L-1 crossings below
-the first one.
+the first one. Once a cluster ahead of the window waited at the assembler, the message model showed
+that the reach cut to min(L-1, 63-L) dropped late clusters after a jump of L crossings, and the reach
+went back to L-1 (counterexample 1).
 
 Counterexamples
 ---------------
@@ -1338,7 +1374,11 @@ that the testbench cannot set, and are planned.
    at offset 4, outside the window. With an in-order link H never advances, nothing closes, and every
    cluster is dropped until the idle close. The fix was a restart reach of min(L-1, 63-L). Since a
    cluster ahead of the window now waits at the assembler while the window follows it, the reach is
-   L-1 again, which also keeps every late cluster after a jump of L crossings. Test
+   L-1 again. With the cut, the trace (L = 3) sends markers for crossings 0 and 1 and then crossing 4,
+   a jump of L. Crossing 4 waits, closes crossings 0 and 1, and restarts the emptied buffer at R = 4,
+   so crossing 3, sent late next, is dropped. With the reach of L-1, R is placed at 2 and crossing 3
+   is accepted. The testbench runs jumps of 63 at L = 63 and of 40 at L = 40, each followed by every
+   crossing it skipped (test=late). Test
    (test=window): L = 40, IDLE_LIMIT = 1000 and one cluster for each crossing from 60 to 100.
    CORE_RESET is asserted once the link has sent crossing 100, and after its release crossing 70 is
    sent first, then 101 to 150. WINDOW_DROPS must read 0, and crossings 70 and 101 to 150 must be
