@@ -168,8 +168,9 @@ Second review
      - The link sends a marker for every empty crossing, and a marker commits like a cluster without
        fragments: it raises H, closes the crossings behind it and restarts the idle count.
      - ``tests/cases/markers.txt`` (markers for crossings 1 to 69) and
-       ``tests/cases/markers_missing.txt`` in the model tests, and test=window (crossing 0, markers for
-       1 to 69, clusters from 70 with L = 8, nothing dropped).
+       ``tests/cases/markers_missing.txt`` in the model tests (since F1 and F2, crossing 70 waits for
+       crossing 0 to be sent and then restarts the window), and test=window (crossing 0, markers for 1
+       to 69, clusters from 70 with L = 8, nothing dropped).
    * - S2
      - scan_en arrives up to 9 ns after a core_clk edge, more than a core period, while the phase
        counter and group gates act on every core cycle. The change meets an uncertain edge, and the
