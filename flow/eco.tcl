@@ -277,7 +277,52 @@ if {$step eq "repair"} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # Decap cells fill most free sites, so a new cell can find none within reach. A decap cell next to each new
+  # cell then makes room, and the legalization is tried once more.
+  if {[catch {detailed_placement} message]} {
+    puts "legalization failed ($message), decap cells beside the new cells make room"
+    set decap_masters [dict keys $::env(DECAP_CELLS)]
+    set decaps {}
+    foreach inst $locked {
+      if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0} {
+        lappend decaps $inst
+      }
+    }
+    set removed [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $location [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest ""
+      set distance 0
+      foreach decap $decaps {
+        if {[dict exists $removed [$decap getName]]} {
+          continue
+        }
+        lassign [$decap getLocation] dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$nearest eq "" || $d < $distance} {
+          set nearest $decap
+          set distance $d
+        }
+      }
+      if {$nearest ne ""} {
+        dict set removed [$nearest getName] 1
+      }
+    }
+    set kept {}
+    foreach inst $locked {
+      if {[dict exists $removed [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      } else {
+        lappend kept $inst
+      }
+    }
+    set locked $kept
+    puts "decap cells removed: [dict size $removed]"
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
