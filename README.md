@@ -26,16 +26,44 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is run 029, `make signoff THREADS=8` in a clean clone
-with the locked limits beside it. Its stages up to placement were copied from run 028's build of
-3cce200, since f396a7b leaves their keys unchanged, and the clock tree to detailed route stages were
-built at f396a7b. The routed repair, final stage and sign-off ran after the clone was brought to
-b258886, which adds records, documents and the routed repair's new recipe and changes no stage key.
-The sign-off ended with
+The design is **not signed off**. Release 1.1 (run 029, b258886) is the last layout through the whole
+sign-off, and its RTL has five faults that are now repaired in the RTL, bench, models and documents:
+
+- a sustained overrun with IDLE_LIMIT 0 froze the ordered buffer's window and stored clusters of
+  crossing n + 256 in crossing n. The window now follows the newest crossing N, dropped ones
+  included, and closes crossings R to min(H, N - L) (2e3f4fa; test=overrun);
+- above L = 32 late crossings pushed the newest crossing out of the window, and at L = 63 one late
+  crossing stopped the buffer. A cluster ahead of the window while crossing R is open now waits at
+  the assembler until the window has followed it, a restart places R L - 1 below the new crossing
+  for every L, and while the buffer is empty a cluster waits for the clusters before it (2e3f4fa,
+  a3da0e9; test=late, reference model and Murphi models);
+- the RTL handed records to half_clk one out_clk period earlier than the netlist. crossing_reader now
+  publishes its record pointer only where half_clk falls (2e3f4fa; test=directed expects the first
+  record 448 core cycles after a known close on the RTL and on the netlists);
+- CORE_RESET and LINK_RESET could step the counters that they keep. The reset bits now act 8 core
+  cycles after they are set, behind masks of every kept counter (2e3f4fa; `make
+  check-reset-crossings`, in CI);
+- the SPI inputs were constrained 40 ns after the rising edge of spi_clk instead of 90 ns, and the
+  locked limits now require [0, 90] ns. func.sdc times them so, bounds spi_cs_n to spi_miso by the
+  frame rule (10 ns) and checks the frame reset's release at the first falling edge (2e3f4fa,
+  f29301b; the bench asserts the frame rule).
+
+Run 030 laid out f29301b from an empty build (runs/030-window-repair.rst). Its timing met every
+mode (setup +0.175 ns func and capture, +0.671 ns shift, hold +0.038 ns), with drop 0.646% and DRC,
+LVS, crossings and clocks passing. Its sign-off failed on its clone's bench, which still expected
+the old window rule, and on one antenna net that diodes cannot clear, which the final stage now
+cuts with a buffer (6d46168). Two own checks failed: the capture-mode skew of core_clk (0.613 ns,
+0.6 allowed) and the current density of one Metal1 piece above bank 7 (ratio 1.310). Run 031, the
+release candidate at a3da0e9 with the later flow changes, is being built; its routed repair first
+stopped on a hold buffer that found no free site, which 907171a answers. Until it ends, the figures
+below are release 1.1's.
+
+Release 1.1 is run 029, `make signoff THREADS=8` in a clean clone with the locked limits beside it.
+Its sign-off ended with
 
     SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
-and every own check of `make final-checks` passed on the final database. The open item is
+and every own check of `make final-checks` passed on its final database. The open item is
 `top_layer`, which counts the bond-pad pins of the 56 signal ports on TopMetal2 as signal routing. No
 signal net has a wire or via above Metal5, which `flow/check_targets.py` checks on the final
 database, and each bond pad abuts its I/O pad without a wire (runs/021-top-layer.rst). It stands in
@@ -59,7 +87,8 @@ ns against 0.655 ns (runs/028-falling-edge-skew.rst, runs/029-two-buffers.rst).
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
-changes no RTL.
+changes no RTL. The repair above changes fragment_commit, cluster_assembler, crossing_reader,
+clock_control, link_receiver, control_registers and rockjumper_core (2e3f4fa, a3da0e9).
 
 Figures come from run 029 at b258886 (runs/029-two-buffers.rst, runs/signoff.csv) where the row says
 so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
@@ -104,6 +133,15 @@ What is closed:
   (+0.009 ns) in every mode at both corners; the chip is signed off with revision 0.1.3.
 
 What is open:
+- the repaired design's layout and sign-off (run 031, being built); the figures of this page are
+  release 1.1's, whose RTL has the five faults above;
+- run 030's own skew check (capture, 0.613 ns) and current-density check (Metal1 ratio 1.310 in the
+  row above bank 7) failed; both are judged again on run 031;
+- doc/integration.rst's SPI port margins are run 029's `make views` figures, taken with the former
+  40 ns SPI input delay, and are refreshed only by `make views` on the repaired layout;
+- a kept link-domain counter can still miss or take one event when link_clk starts within the 8
+  core cycles between a reset bit's write and its action, before the mask's synchronizer has seen
+  a link_clk edge;
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
@@ -144,7 +182,8 @@ It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,m
 through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
-(`make xcheck`). With an empty HOME, `.ci/run` passed from a clean clone of 748bf67 in 13 minutes.
+(`make xcheck`), and the reset-crossing check of the kept counters (`make check-reset-crossings`). With
+an empty HOME, `.ci/run` passed from a clean clone of 9728aa9 in 8 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
