@@ -277,13 +277,13 @@ if {$step eq "repair"} {
       lappend locked $inst
     }
   }
-  # Decap cells fill most free sites, so a new cell can find none within reach. A decap cell next to each new
-  # cell then makes room, and the legalization is tried once more.
+  # Decap cells fill most free sites, so a new cell can find none within reach. The two decap cells nearest to
+  # each new cell then make room, and the legalization is tried once more.
   if {[catch {detailed_placement} message]} {
     puts "legalization failed ($message), decap cells beside the new cells make room"
     set decap_masters [dict keys $::env(DECAP_CELLS)]
     set decaps {}
-    foreach inst $locked {
+    foreach inst [$block getInsts] {
       if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0} {
         lappend decaps $inst
       }
@@ -294,32 +294,38 @@ if {$step eq "repair"} {
         continue
       }
       lassign [$inst getLocation] x y
-      set nearest ""
-      set distance 0
-      foreach decap $decaps {
-        if {[dict exists $removed [$decap getName]]} {
-          continue
+      foreach take {1 2} {
+        set nearest ""
+        set distance 0
+        foreach decap $decaps {
+          if {[dict exists $removed [$decap getName]]} {
+            continue
+          }
+          lassign [$decap getLocation] dx dy
+          set d [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$nearest eq "" || $d < $distance} {
+            set nearest $decap
+            set distance $d
+          }
         }
-        lassign [$decap getLocation] dx dy
-        set d [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$nearest eq "" || $d < $distance} {
-          set nearest $decap
-          set distance $d
+        if {$nearest ne ""} {
+          dict set removed [$nearest getName] $nearest
         }
       }
-      if {$nearest ne ""} {
-        dict set removed [$nearest getName] 1
-      }
+    }
+    if {[dict size $removed] == 0} {
+      error "legalization failed and no decap cell can make room"
     }
     set kept {}
     foreach inst $locked {
-      if {[dict exists $removed [$inst getName]]} {
-        odb::dbInst_destroy $inst
-      } else {
+      if {![dict exists $removed [$inst getName]]} {
         lappend kept $inst
       }
     }
     set locked $kept
+    foreach decap [dict values $removed] {
+      odb::dbInst_destroy $decap
+    }
     puts "decap cells removed: [dict size $removed]"
     detailed_placement
   }
