@@ -277,57 +277,12 @@ if {$step eq "repair"} {
       lappend locked $inst
     }
   }
-  # Decap cells fill most free sites, so a new cell can find none within reach. The two decap cells nearest to
-  # each new cell then make room, and the legalization is tried once more.
+  # Where decap cells and locked neighbours fill every site within the legalizer's usual reach, a new cell is
+  # placed once more with a wider reach (a hold buffer beside the FIFO's synchronizers in run 031 found its
+  # site 250 um away in the same row).
   if {[catch {detailed_placement} message]} {
-    puts "legalization failed ($message), decap cells beside the new cells make room"
-    set decap_masters [dict keys $::env(DECAP_CELLS)]
-    set decaps {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0} {
-        lappend decaps $inst
-      }
-    }
-    set removed [dict create]
-    foreach inst [$block getInsts] {
-      if {[dict exists $location [$inst getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      foreach take {1 2} {
-        set nearest ""
-        set distance 0
-        foreach decap $decaps {
-          if {[dict exists $removed [$decap getName]]} {
-            continue
-          }
-          lassign [$decap getLocation] dx dy
-          set d [expr {abs($dx - $x) + abs($dy - $y)}]
-          if {$nearest eq "" || $d < $distance} {
-            set nearest $decap
-            set distance $d
-          }
-        }
-        if {$nearest ne ""} {
-          dict set removed [$nearest getName] $nearest
-        }
-      }
-    }
-    if {[dict size $removed] == 0} {
-      error "legalization failed and no decap cell can make room"
-    }
-    set kept {}
-    foreach inst $locked {
-      if {![dict exists $removed [$inst getName]]} {
-        lappend kept $inst
-      }
-    }
-    set locked $kept
-    foreach decap [dict values $removed] {
-      odb::dbInst_destroy $decap
-    }
-    puts "decap cells removed: [dict size $removed]"
-    detailed_placement
+    puts "legalization failed ($message), tried again with a wider reach"
+    detailed_placement -max_displacement {3000 600}
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
