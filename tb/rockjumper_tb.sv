@@ -1828,6 +1828,110 @@ module rockjumper_tb;
       fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
   endtask
 
+  function automatic logic [31:0] trace_key(input int start, input int values[$]);
+    int strips[STRIPS];
+    logic [31:0] records[4];
+    bit clipped;
+    for (int i = 0; i < STRIPS; i++)
+      strips[i] = (i < values.size()) ? values[i] : 0;
+    void'(split_cluster(start, values.size(), strips, shadow_depth, records, clipped));
+    return records[0];
+  endfunction
+
+  // Clusters far ahead of the window are dropped while the reader is behind, but they still move the
+  // newest crossing, so a late cluster less than 8 below H but 8 or more below them is dropped.
+  task automatic ahead_drops();
+    string name;
+    int dropped;
+    logic [31:0] late_key;
+    name = "drops ahead of the window, LATENCY 8";
+    start_chip(0);
+    spi_write(REG_LATENCY, 8);
+    trace_reset();
+    trace_mode = 1;
+
+    // crossings 0 to 7 keep the reader busy for several microseconds once 8 to 15 close them
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 30; k++)
+        trace_cluster(c, 32 * c + k, '{40, 90, 40});
+    for (int c = 8; c < 16; c++)
+      trace_cluster(c, 300 + c, '{40, 90, 40});
+    send_idle(40);
+
+    // far ahead while the reader is behind
+    for (int n = 0; n < 8; n++)
+      trace_cluster(100 + n, 400 + n, '{40, 90, 40});
+
+    // Crossing 12 is dropped whether it meets the window closed or the buffer empty after the reader
+    // has passed 15, so the check holds however far the reader has got.
+    trace_cluster(12, 500, '{40, 90, 40});
+    late_key = trace_key(500, '{40, 90, 40});
+
+    trace_finish(name, dropped);
+    if (dropped != 9)
+      fail($sformatf("%s: %0d clusters dropped, expected the 8 ahead and the late one", name, dropped));
+    if (trace_output.exists(late_key))
+      fail($sformatf("%s: the late cluster of crossing 12 was output", name));
+  endtask
+
+  // A crossing 150 ahead of an open read pointer waits at the assembler, closes the window behind it
+  // and restarts the window once the reader has sent the closed crossings.
+  task automatic far_ahead_wait();
+    string name;
+    int dropped;
+    logic [31:0] far_key;
+    name = "150 crossings ahead, LATENCY 4";
+    start_chip(0);
+    spi_write(REG_LATENCY, 4);
+    trace_reset();
+    trace_mode = 1;
+    for (int c = 0; c <= 5; c++)
+      trace_cluster(c, 10 + c, '{40, 90, 40});
+    send_idle(300);
+    trace_cluster(152, 200, '{40, 90, 40});
+    far_key = trace_key(200, '{40, 90, 40});
+
+    // no idle close, so only the held crossing can close 2 to 5
+    wait_link_drained();
+    #5000;
+    if (trace_output.size() != 6)
+      fail($sformatf("%s: %0d of the 6 clusters before the held one were output", name, trace_output.size()));
+    expect_status(149, 0);
+
+    trace_finish(name, dropped);
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
+    if (!trace_output.exists(far_key))
+      fail($sformatf("%s: the cluster of crossing 152 was not output", name));
+  endtask
+
+  // A cluster of the crossing after the one the idle close drains, swept across the cycle in which the
+  // reader passes it, restarts the window at itself with L = 63, so that a second cluster of it that
+  // follows at once is still accepted.
+  task automatic restart_after_pass();
+    string name;
+    int dropped;
+    name = "restart as the reader passes, LATENCY 63";
+    start_chip(32);
+    spi_write(REG_LATENCY, 63);
+    trace_reset();
+    trace_mode = 1;
+    for (int k = 0; k < 80; k++) begin
+      int crossing;
+      crossing = 3 * k;
+      trace_cluster(crossing, 3 * k, '{40, 90, 40});
+      wait_link_drained();
+      #((40 + k) * core_period);
+      trace_cluster(crossing + 1, 3 * k + 1, '{40, 90, 40});
+      trace_cluster(crossing + 1, 3 * k + 2, '{40, 90, 40});
+      wait_link_drained();
+      #(120.0 * core_period);
+    end
+    trace_finish(name, dropped);
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
+  endtask
+
   task automatic run_late();
     crossing_order_t restart;
     late_phase("late crossings", 63, 0, late_order(0, 399, '{100, 1}));
@@ -1848,6 +1952,10 @@ module rockjumper_tb;
     // restart at 150, with R at 111, then 181 at once, which lies beyond the window that 150 places
     restart = {late_order(0, 99, '{}), PAUSE, 150, AT_ONCE, late_order(151, 250, '{151, 30})};
     late_phase("restart, then beyond its window", 40, 1000, restart);
+
+    ahead_drops();
+    far_ahead_wait();
+    restart_after_pass();
   endtask
 
   // framing repairs on the link
