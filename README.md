@@ -54,9 +54,10 @@ LVS, crossings and clocks passing. Its sign-off failed on its clone's bench, whi
 the old window rule, and on one antenna net that diodes cannot clear, which the final stage now
 cuts with a buffer (6d46168). Two own checks failed: the capture-mode skew of core_clk (0.613 ns,
 0.6 allowed) and the current density of one Metal1 piece above bank 7 (ratio 1.310). Run 031, the
-release candidate at a3da0e9 with the later flow changes, is being built; its routed repair first
-stopped on a hold buffer that found no free site, which 907171a answers. Until it ends, the figures
-below are release 1.1's.
+release candidate at a3da0e9 with the later flow changes, is being built. Its routed repair stopped
+on a hold buffer that found no free site (answered by 1d7e652) and on a net with an incomplete global
+route in its second round (caf367f), and runs again (runs/031-release-candidate.rst). Until it ends,
+the figures below are release 1.1's.
 
 Release 1.1 is run 029, `make signoff THREADS=8` in a clean clone with the locked limits beside it.
 Its sign-off ended with
@@ -183,7 +184,7 @@ through detailed placement (`make ci-flow`), the constraint check of every mode 
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
 (`make xcheck`), and the reset-crossing check of the kept counters (`make check-reset-crossings`). With
-an empty HOME, `.ci/run` passed from a clean clone of 9728aa9 in 8 minutes.
+an empty HOME, `.ci/run` passed from a clean clone of ce647f3 in 8 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
