@@ -436,8 +436,10 @@ fails.
      - |miso_hold|
 
 The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
-it from the hold margin. The margins come from the timing reports of the views, with the constraints
-as they stand, with spi_miso loaded with 8 pF as in the sign-off.
+it from the hold margin. The margins come from the timing reports of run 029's views, with spi_miso
+loaded with 8 pF as in the sign-off. Those views timed spi_cs_n and spi_mosi 40 ns after the rising
+edge of spi_clk, so their SPI margins are not taken against the window above, and the views of the
+repaired layout have not been made.
 
 Reset
 =====
