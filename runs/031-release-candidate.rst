@@ -40,3 +40,30 @@ The routed repair stopped three times before it ran through:
   The first round had met every mode, and the func mode read setup +0.117 ns and hold +0.030 ns
   after the first route. caf367f skips a repair that stops this way with a message and goes on with
   the round.
+* The third start (14:46, caf367f) ran through. The second round's electrical repair was skipped in
+  the func and capture modes with the message above, and the round's other repairs and its route
+  ran. The stage ended with 0 router DRC markers and 0 antenna violations in both rounds::
+
+     func slow: setup WNS 0.117 ns, TNS 0.000 ns, hold WNS 0.092 ns, TNS 0.000 ns
+     func fast: setup WNS 1.907 ns, TNS 0.000 ns, hold WNS 0.030 ns, TNS 0.000 ns
+     capture slow: setup WNS 0.117 ns, TNS 0.000 ns, hold WNS 0.129 ns, TNS 0.000 ns
+     capture fast: setup WNS 1.907 ns, TNS 0.000 ns, hold WNS 0.007 ns, TNS 0.000 ns
+     shift slow: setup WNS 0.549 ns, TNS 0.000 ns, hold WNS 0.129 ns, TNS 0.000 ns
+     shift fast: setup WNS 2.974 ns, TNS 0.000 ns, hold WNS 0.007 ns, TNS 0.000 ns
+
+The final stage's antenna step found no violation and only wrote the database. The GDS was written at
+15:23 UTC. The sign-off and the own checks then ran side by side, the current-density check after the
+sign-off, since it reads the sign-off's currents.
+
+Own checks
+----------
+
+The skew check failed: core_clk spreads 0.745 ns in the func and capture modes at the slow corner
+(0.6 ns allowed). The three group trees, balanced within 0.12 ns at the clock tree stage with
+placement parasitics (means 3.842, 3.722 and 3.807 ns), read 3.604, 3.160 and 3.703 ns on the
+extracted final database. Groups 0 and 2 have a balance buffer after their gate and group 1 has
+none, and the routed repair matches only the ungated registers to the gated mean (0.551 ns late,
+one of six delay cells taken out). Shift and the fast corner pass. The hold share is 2.37% (1,323
+delay cells, 21,604 of 910,725 um2). The floorplan and scan targets, the chain flush at 0 and 9 ns,
+the shift workload (50.4% of chain flops per pulse, drop 0.319% VDD and 0.279% VSS) and the
+four-state check passed.
