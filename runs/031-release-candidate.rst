@@ -67,3 +67,40 @@ one of six delay cells taken out). Shift and the fast corner pass. The hold shar
 delay cells, 21,604 of 910,725 um2). The floorplan and scan targets, the chain flush at 0 and 9 ns,
 the shift workload (50.4% of chain flops per pulse, drop 0.319% VDD and 0.279% VSS) and the
 four-state check passed.
+
+The current-density check, run after the sign-off, passed with a worst ratio of 0.650 (Metal1 on VDD,
+functional workload) and 0.404 (shift). Run 030 had read 1.310 in the row above bank 7.
+
+Sign-off
+--------
+
+The sign-off ran from 15:23 to 16:02 UTC and ended::
+
+   SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record
+
+The open item is ``top_layer`` ('tool:', 021-top-layer.rst). The failed item is one of the four
+planted faults::
+
+   error early_register: the command fails without the fault: make[1]: *** [mk/checks.mk:15: check-skew] Error 1
+
+Its check is ``make check-skew``, which fails on the design itself (above), so the fault cannot be told
+apart. Both stand in signoff/pending. The bench (12 runs, directed's first record at 448 core cycles
+included), gate-level runs (24 of 24), coverage (lines 100%, branches 99.7%), mutants (28 of 30, 18 of
+20 control), equivalence, crossings, DRC, LVS, antenna, grid, drop and every timing and clock item
+passed. Figures, against run 029 (release 1.1) and run 030:
+
+=========================================  ==========  ==========  ==========
+figure                                     run 029     run 030     run 031
+=========================================  ==========  ==========  ==========
+setup, func and capture, slow (ns)         +0.064      +0.175      +0.117
+setup, shift, slow (ns)                    +0.294      +0.671      +0.549
+hold, worst mode and corner (ns)           +0.033      +0.038      +0.007
+power, func workload (mW)                  124.3       124.8       125.2
+static drop, worst rail                    0.483%      0.646%      0.488%
+cell area (um2)                            910,887     911,944     919,362
+port skew, shift_clk0 (ns, 0.655 allowed)  0.556       \-          0.533
+own skew check, core_clk, slow (ns)        0.457       0.613       0.745
+=========================================  ==========  ==========  ==========
+
+The skew miss is the next work: the shift groups' trees need matching on the routed database, as the
+routed repair already matches the ungated registers. ``make views`` was not run on this build.

@@ -50,6 +50,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
                    buffers ahead of spi_miso's clock   release 1.1
 030    2026-12-25  f29301b, window, hand-over and      sign-off (FAIL),        +0.175     0          [@]   0         0    911,944      60.6% [#]
                    reset repair, empty build           antenna, own checks
+031    2026-12-25  caf367f (a3da0e9 to detailed        sign-off (FAIL),        +0.117     0          [@]   0         0    919,362      61.1% [#]
+                   route), reach L-1, restart wait,    faults; own skew check,
+                   antenna cut, routed repair retries  release 1.2
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -111,4 +114,8 @@ at 0.386 ns (029-two-buffers.rst). Its figures are in signoff.csv.
 [@] Run 030's WNS is the sign-off's (func and capture, slow corner), with hold +0.038 ns (func, typical)
 and area the sign-off's cell area. Its sign-off failed on the clone's bench of f29301b, whose window run
 still expected the old rule, and on one antenna net that diodes cannot clear. Its own skew (0.613 ns,
-capture) and current-density (Metal1 ratio 1.310) checks failed (030-window-repair.rst).
+capture) and current-density (Metal1 ratio 1.310) checks failed (030-window-repair.rst). Run 031's WNS is the sign-off's (func and capture, slow corner), with hold
++0.007 ns (capture and shift, fast) and area the sign-off's cell area. Its sign-off failed only on the
+planted skew fault, whose check fails on the design itself: its own skew check read 0.745 ns (func and
+capture, slow). Every other own check passed (031-release-candidate.rst); its figures are in
+signoff.csv.

@@ -8,9 +8,9 @@ core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO a
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
 off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![rockjumper after routing, run 029: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
+![rockjumper after routing, run 031: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
 
-The picture shows run 029's final database (`make picture`, flow/picture.py): the FIFO at the
+The picture shows run 031's final database (`make picture`, flow/picture.py): the FIFO at the
 northwest, the eight banks along the east, the keep-out at the northeast, and the cells coloured by
 unit (link receiver red, FIFO logic pink, assembler orange, valley scan yellow, splitter green,
 lanes cyan, fragment commit blue, crossbar purple, reader magenta, serializer maroon, SPI brown,
@@ -26,8 +26,11 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.1 (run 029, b258886) is the last layout through the whole
-sign-off, and its RTL has five faults that are now repaired in the RTL, bench, models and documents:
+The design is **not signed off**. Release 1.2 is run 031, `make signoff THREADS=8` in a clean clone
+with the locked limits beside it, from an empty build folder. Its stages up to detailed routing were
+built at a3da0e9, and the routed repair, final stage and sign-off at caf367f, which changes only the
+scripts of those stages, the bench and the documents (runs/031-release-candidate.rst). Release 1.2
+repairs five faults of release 1.1:
 
 - a sustained overrun with IDLE_LIMIT 0 froze the ordered buffer's window and stored clusters of
   crossing n + 256 in crossing n. The window now follows the newest crossing N, dropped ones
@@ -39,7 +42,7 @@ sign-off, and its RTL has five faults that are now repaired in the RTL, bench, m
   a3da0e9; test=late, reference model and Murphi models);
 - the RTL handed records to half_clk one out_clk period earlier than the netlist. crossing_reader now
   publishes its record pointer only where half_clk falls (2e3f4fa; test=directed expects the first
-  record 448 core cycles after a known close on the RTL and on the netlists);
+  record 448 core cycles after a known close, and passed on the RTL and both netlists);
 - CORE_RESET and LINK_RESET could step the counters that they keep. The reset bits now act 8 core
   cycles after they are set, behind masks of every kept counter (2e3f4fa; `make
   check-reset-crossings`, in CI);
@@ -48,114 +51,99 @@ sign-off, and its RTL has five faults that are now repaired in the RTL, bench, m
   frame rule (10 ns) and checks the frame reset's release at the first falling edge (2e3f4fa,
   f29301b; the bench asserts the frame rule).
 
-Run 030 laid out f29301b from an empty build (runs/030-window-repair.rst). Its timing met every
-mode (setup +0.175 ns func and capture, +0.671 ns shift, hold +0.038 ns), with drop 0.646% and DRC,
-LVS, crossings and clocks passing. Its sign-off failed on its clone's bench, which still expected
-the old window rule, and on one antenna net that diodes cannot clear, which the final stage now
-cuts with a buffer (6d46168). Two own checks failed: the capture-mode skew of core_clk (0.613 ns,
-0.6 allowed) and the current density of one Metal1 piece above bank 7 (ratio 1.310). Run 031, the
-release candidate at a3da0e9 with the later flow changes, is being built. Its routed repair stopped
-on a hold buffer that found no free site (answered by 1d7e652) and on a net with an incomplete global
-route in its second round (caf367f), and runs again (runs/031-release-candidate.rst). Until it ends,
-the figures below are release 1.1's.
+The sign-off ended with
 
-Release 1.1 is run 029, `make signoff THREADS=8` in a clean clone with the locked limits beside it.
-Its sign-off ended with
+    SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record
 
-    SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+Every timing, electrical, power, drop, DRC, LVS, crossing, clock and function item passed, mutants
+28 of 30 (18 of 20 control). The open item is `top_layer`, which counts the bond-pad pins of the 56
+signal ports on TopMetal2 as signal routing. No signal net has a wire or via above Metal5, which
+`flow/check_targets.py` checks on the final database, and each bond pad abuts its I/O pad without a
+wire (runs/021-top-layer.rst). It stands in signoff/pending with the reason 'tool:'. The failed item
+is the planted skew fault, whose check cannot pass without the fault either: `make final-checks`
+failed its skew check, since core_clk spreads 0.745 ns in the func and capture modes at the slow
+corner (0.6 ns allowed). The three shift groups' trees, balanced within 0.12 ns at the clock tree
+stage, read 3.604, 3.160 and 3.703 ns on the extracted final database, and nothing in the routed
+repair matches the groups after routing. Both stand in signoff/pending. Every other own check passed,
+the current-density check among them (worst ratio 0.650), which had failed on run 030.
 
-and every own check of `make final-checks` passed on its final database. The open item is
-`top_layer`, which counts the bond-pad pins of the 56 signal ports on TopMetal2 as signal routing. No
-signal net has a wire or via above Metal5, which `flow/check_targets.py` checks on the final
-database, and each bond pad abuts its I/O pad without a wire (runs/021-top-layer.rst). It stands in
-signoff/pending with the reason 'tool:'. The faults group passed 4 of 4: the floorplan targets, hold
-share, skew and current-density checks each passed on a copy of the project and failed on its
-planted fault.
+Run 030 laid out f29301b (runs/030-window-repair.rst) and decided two flow changes: the final stage
+now cuts a net that diodes cannot bring under the antenna ratio with a buffer (6d46168), and run 031's
+routed repair first stopped twice and now retries a legalization with a wider reach (1d7e652) and
+skips a resizer repair that meets an incomplete global route (caf367f).
 
 Release 1.1 adds decap cells (25,496, 900 pF) and 40 spare groups (600 cells) to the base layers,
 a current-density check of the grid (`make check-em`), the own checks as planted faults of the
-sign-off, and implementation with the standard-cell Liberty that the sign-off reads. Run 027 (969dd10)
-joined every rail beside a bank or the FIFO to the grid, which cleared the current-density miss of
-runs 025 and 026 and cut the sign-off's worst drop from 1.176% to 0.48%, but its own skew check read
-0.643 ns (0.6 ns allowed) on core_clk's falling-edge sinks in the capture mode. The SPI output
-register, whose active edge passes its tree as a rising edge behind an inverter, was clocked 0.64 ns
-ahead of the group 1 lockup latches, which see the pad's slower falling edge. The clock tree stage
-now inserts buffers ahead of that inverter, and stops at the fewest that bring the register within
-0.3 ns of the latches' mean (3cce200, f396a7b). With four buffers (run 028) the sign-off's port skew
-of shift_clk0 failed at 0.747 ns, since the buffers delay the register in every mode. With two (run
-029) the capture-mode falling edge reads 0.386 ns (0.298 ns fast) and shift_clk0's port skew 0.556
-ns against 0.655 ns (runs/028-falling-edge-skew.rst, runs/029-two-buffers.rst).
+sign-off, and implementation with the standard-cell Liberty that the sign-off reads (runs/027 to 029).
 
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
-path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.1
-changes no RTL. The repair above changes fragment_commit, cluster_assembler, crossing_reader,
-clock_control, link_receiver, control_registers and rockjumper_core (2e3f4fa, a3da0e9).
+path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.2
+changes fragment_commit, cluster_assembler, crossing_reader, clock_control, link_receiver,
+control_registers and rockjumper_core for the five faults above (2e3f4fa, a3da0e9).
 
-Figures come from run 029 at b258886 (runs/029-two-buffers.rst, runs/signoff.csv) where the row says
-so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
+Figures come from run 031 at caf367f (runs/031-release-candidate.rst, runs/signoff.csv) where the row
+says so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
 
 | target (specification) | measured | source |
 |---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 029: func +0.064 ns, capture +0.064 ns, shift +0.294 ns (slow); +1.58 / +1.58 / +2.50 ns typical; +2.13 / +2.13 / +2.93 ns fast | sign-off |
-| hold in every mode at the slow and fast corners | run 029: +0.034 ns slow, +0.036 ns typical, +0.033 ns fast (worst of the three modes) | sign-off |
-| recovery and removal | run 029: recovery +1.163 ns (slow), removal +0.252 ns (func, fast) | sign-off |
-| skew 0.6 ns per domain and per shift group | run 029, slow corner: core_clk 0.394 ns (func), 0.457 ns (capture) and its falling edge 0.386 ns (capture), shift groups 0.190 / 0.109 / 0.277 ns; 0.309 ns at most at the fast corner. Sign-off port skew: capture 0.195 ns (0.5 allowed), shift_clk0 0.556 ns (0.655 allowed) | `make final-checks`, sign-off |
-| hold buffers under 8% of cell area, both modes | run 029: 2.11% routed (1,166 delay cells, 19,040 of 902,250 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
-| slew, capacitance, fanout | run 029: met in every mode and corner | sign-off |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | 34,602 logic cells at synthesis (43,846 by the sign-off's count), cell area 910,887 um2 routed (run 029), NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes | synthesis of 4f44c5f; first synthesis; sign-off |
-| core 1.5 times as tall as wide at 53% | core 1188.5 x 1784.2 um (aspect 1.501), 52.9% at the floorplan | `flow/check_targets.py` |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 031: func +0.117 ns, capture +0.117 ns, shift +0.549 ns (slow); +1.29 / +1.29 / +2.57 ns typical; +1.91 / +1.91 / +2.97 ns fast | sign-off |
+| hold in every mode at the slow and fast corners | run 031: +0.092 ns slow, +0.050 ns typical, +0.007 ns fast (worst of the three modes) | sign-off |
+| recovery and removal | run 031: met in every mode and corner (the sign-off's slack group) | sign-off |
+| skew 0.6 ns per domain and per shift group | run 031, slow corner: **core_clk 0.745 ns (func and capture), missed**; shift groups and the fast corner pass. Sign-off port skew: shift_clk0 0.533 ns (0.655 allowed), capture 0.159 ns (0.5 allowed) | `make final-checks`, sign-off |
+| hold buffers under 8% of cell area, both modes | run 031: 2.37% routed (1,323 delay cells, 21,604 of 910,725 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
+| slew, capacitance, fanout | run 031: met in every mode and corner | sign-off |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 031: 34,595 logic cells and 43,853 synthesized cells by the sign-off's counts, cell area 919,362 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
+| core 1.5 times as tall as wide at 53% | core 1189.4 x 1784.2 um (aspect 1.500), 53.0% at the floorplan (ce647f3) | `flow/check_targets.py` |
 | 76 pads, sides as planned | die 1945 x 2505 um (4.872 mm2, goal met); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
-| link rate of the sustained workload at least 99% | run 029: 100% | sign-off bench |
-| six chains within 5%, crossings through lockup latches | run 029: 1,309 to 1,310 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level test=scan passes, 20 of 20 gatesim runs | `make scan-flush-final`, sign-off |
-| static drop 1.6% per rail at each workload's own power | run 029: func workload 124.3 mW, worst 0.483% VDD (5.79 mV), 0.442% VSS; shift 103.0 mW, 50.4% of chain flops toggling per pulse, 0.307% VDD, 0.273% VSS | sign-off, `make ir-shift` |
-| DRC and LVS clean, with seal ring and fill | run 029: both pass, density included, with the decap and spare cells | sign-off |
-| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 029: Metal1 ratio 0.952 (a cell pin on VDD above bank 7), every other layer 0.09 or less; shift workload 0.63 at most | `make check-em` |
+| link rate of the sustained workload at least 99% | run 031: 100% | sign-off bench |
+| six chains within 5%, crossings through lockup latches | run 031: 1,315 to 1,316 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level runs 24 of 24 | `make scan-flush-final`, sign-off |
+| static drop 1.6% per rail at each workload's own power | run 031: func workload 125.2 mW, worst 0.488% (5.85 mV); shift 104.4 mW, 50.4% of chain flops toggling per pulse, 0.319% VDD, 0.279% VSS | sign-off, `make ir-shift` |
+| DRC and LVS clean, with seal ring and fill | run 031: both pass, density included, with the decap and spare cells | sign-off |
+| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 031: Metal1 ratio 0.650 (functional workload), 0.404 (shift) | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
-| mutants 85% (control 70%), coverage 90% | run 029: 28 of 30 (17 of 20 control); lines 100%, branches 99.7% | sign-off |
+| mutants 85% (control 70%), coverage 90% | run 031: 28 of 30 (18 of 20 control); lines 100%, branches 99.7% | sign-off |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
   Murphi models of the ordered buffer (`make model`, outside CI);
-- RTL of every unit at full size; the self-checking testbench, coverage, mutants and the four-state
-  check pass;
-- placement, clock trees, global and detailed routing, the routed repair stage, GDS with seal ring
-  and fill; every sign-off item but `top_layer` in run 029, the clocks and faults groups included;
-- decap cells placed ahead of detailed routing (25,496, 900 pF, 296,772 um2), which routed with no
-  DRC marker, and 40 spare groups (600 cells, 1.5% of the placed cells) kept out of the chains and
-  the repair, with DRC, LVS, equivalence, structure and crossings passing;
-- every own check of `make final-checks` on run 029's final database: skew in every domain, mode
-  and corner, hold share, floorplan and scan targets, chain flush, shift workload (0.307% VDD, 0.273%
-  VSS at 103.0 mW), current density and the four-state check;
-- release 1.1's hand-off views: `make views` on run 029's build ended with `VIEWS DONE: 61 files`
-  (00:12 to 01:37 UTC, beside its sign-off), and doc/integration.rst takes its port margins, power,
-  drop, chain and pad figures from them;
-- with the kit's newer standard-cell Liberty (revision 0.1.4, a what-if by `make
-  timing-kit-liberty`), run 029's final database meets setup (+0.039 ns at the slow corner) and hold
-  (+0.009 ns) in every mode at both corners; the chip is signed off with revision 0.1.3.
+- RTL of every unit at full size with the five repairs above; the self-checking testbench (12 runs),
+  coverage, mutants, the four-state check and the reset-crossing check pass;
+- placement, clock trees, global and detailed routing, the routed repair stage, the final stage's
+  antenna step, GDS with seal ring and fill; every sign-off item in run 031 but `top_layer` and the
+  planted skew fault, the clocks group included;
+- decap cells placed ahead of detailed routing (25,487, 296,756 um2 in run 031), which routed with
+  no DRC marker, and 40 spare groups kept out of the chains and the repair;
+- the own checks of `make final-checks` on run 031's final database other than skew: hold share,
+  floorplan and scan targets, chain flush, shift workload (0.319% VDD, 0.279% VSS at 104.4 mW),
+  current density and the four-state check.
 
 What is open:
-- the repaired design's layout and sign-off (run 031, being built); the figures of this page are
-  release 1.1's, whose RTL has the five faults above;
-- run 030's own skew check (capture, 0.613 ns) and current-density check (Metal1 ratio 1.310 in the
-  row above bank 7) failed; both are judged again on run 031;
-- doc/integration.rst's SPI port margins are run 029's `make views` figures, taken with the former
-  40 ns SPI input delay, and are refreshed only by `make views` on the repaired layout;
+- skew: core_clk spreads 0.745 ns in the func and capture modes of run 031 (0.6 ns allowed), since
+  the shift groups' trees are not matched after routing (above, signoff/pending); run 030 read 0.613
+  ns (capture). The planted skew fault of the sign-off cannot pass while the check fails;
+- release 1.2's hand-off views have not been made. doc/integration.rst takes its port margins,
+  power, drop, chain and pad figures from release 1.1's views (run 029), whose SPI margins were taken
+  with the former 40 ns SPI input delay;
 - a kept link-domain counter can still miss or take one event when link_clk starts within the 8
   core cycles between a reset bit's write and its action, before the mask's synchronizer has seen
   a link_clk edge;
+- the check of mutant 108 (a restart as the reader passes) meets the one cycle that tells it apart
+  on the bench's seed only; other clock phases may miss it;
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
 - the three-lane tests of the review table (M2, M5) cannot run, since NUM_LANES is a package constant;
 - the global route's antenna repair inserts jumpers only, since this OpenROAD version aborts its
-  reroute after diodes (GRT-0183); the diodes come from the rounds after detailed routing;
+  reroute after diodes (GRT-0183); the diodes come from the rounds after detailed routing, and a net
+  that they cannot clear is cut by a buffer in the final stage;
 - dynamic drop and signal-net electromigration are not analysed; the kit's current-density limits
   hold for 105 C, not 125 C, and it gives no rating for the supply pads.
 
 ## Releases
 
 Releases are named by commit. Each was built by `make signoff THREADS=8` in a clean clone. The
-builds of 1.0 and of 1.1 at 969dd10 started from an empty build folder. The first build of 1.1, at
+builds of 1.0, of 1.1 at 969dd10 and of 1.2 started from an empty build folder; release 1.2's clone
+was brought from a3da0e9 to caf367f after detailed routing, which changed no key of the stages built. The first build of 1.1, at
 3e9adba, reused the stages up to detailed routing that its clone had built for the previous commit,
 whose keys are unchanged, and release 1.1 at b258886 reused run 028's stages up to placement in the
 same way. The views of 1.0 and of 1.1 at b258886 came from `make views` on their builds.
@@ -166,12 +154,15 @@ same way. The views of 1.0 and of 1.1 at b258886 came from `make views` on their
 | 1.1, first build | 3e9adba | run 026, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | decap cells and spare groups in the base layers, the grid's current-density check, own checks as sign-off faults, the flow on the sign-off's standard-cell Liberty, the row under the keep-out, the ungated registers' delay matched on the routed trees; the current-density check failed |
 | 1.1, second build | 969dd10 | run 027, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | every rail beside a bank or the FIFO joined to the grid; the current-density check passes, the skew check fails on core_clk's falling edge in the capture mode |
 | 1.1 | b258886 | run 029, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | two buffers ahead of the SPI output register's clock inverter (f396a7b); every own check passes |
+| 1.2 | caf367f | run 031, 2026-12-25 | SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record | the five repairs (window, late crossings, hand-over, reset masks, SPI window), the final stage's antenna step, the routed repair's retries; own skew check fails (0.745 ns) |
 
-The chip is not signed off, for this row of signoff/pending:
+The chip is not signed off, for these rows of signoff/pending:
 
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
+| check-skew | core_clk 0.745 ns (func and capture, slow), 0.6 allowed | the shift groups' trees drift apart by up to 0.54 ns between the clock tree stage and the extracted final database, and no stage matches them after routing |
+| rockjumper:faults:early_register | the planted fault's check fails without the fault | its check is `make check-skew`, which fails on the design itself |
 
 ## Building and testing
 
