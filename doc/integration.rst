@@ -11,7 +11,9 @@ from a pad. Scan runs through six chains, which are reached once test mode has b
 The ports, frames and registers are specified in the interface document, which this document does
 not repeat. Measured figures name the run that made them. They come from the sign-off of run 029,
 release 1.1, or from the hand-off views (``make views``) of run 029's final database, and where a
-figure has not been measured, that is stated.
+figure has not been measured, that is stated. Release 1.2 (run 031) changes the ordered buffer,
+the record hand-over, the reset bits and the SPI input timing. Its layout differs from run 029's, and
+its views have not been made, so the figures below are release 1.1's.
 
 Pinout
 ======
@@ -657,8 +659,11 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 029 passes every group but routing, where its
-``top_layer`` item counts the 56 signal ports' bond pads on TopMetal2 as signal routing. The signal
+The chip is not signed off. The sign-off of run 031, release 1.2, passes every group but routing
+and the planted skew fault. Its own skew check reads 0.745 ns on core_clk in the func and capture
+modes (0.6 ns allowed), since the shift groups' clock trees are not matched after routing, and the
+planted fault's check is that skew check. Routing's ``top_layer`` item counts the 56 signal ports'
+bond pads on TopMetal2 as signal routing. The signal
 nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad without a
 wire, so the item has no effect on integration. It stands in the pending list with the reason
 'tool:'.
