@@ -184,10 +184,10 @@ eco_step = ECO_STEP=$(1) STAGE_DIR=$(@D) INPUT_DB=$(2) OUTPUT_DB=$(@D)/round.odb
 $(BUILD)/eco/rockjumper.odb: $(BUILD)/eco/key | $(BUILD)/detail_route/rockjumper.odb
 	cp $(BUILD)/detail_route/rockjumper.odb $(@D)/round.odb
 	rm -f $(@D)/eco.rpt
-	$(call eco_step,extract,$(@D)/round.odb,round,extract_clocks)
-	SDC=constraints/func.sdc $(call eco_step,clocks,$(@D)/round.odb,round,clocks)
-	grep "^ungated registers" $(@D)/clocks.log > $(@D)/eco.rpt
-	for round in $$(seq $(ECO_ROUNDS)); do \
+	set -e; for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(call eco_step,extract,$(@D)/round.odb,round,extract_clocks_$$round); \
+	  SDC=constraints/func.sdc $(call eco_step,clocks,$(@D)/round.odb,round,clocks_$$round); \
+	  grep -E "^(group|ungated)" $(@D)/clocks_$$round.log | sed "s/^/round $$round /" >> $(@D)/eco.rpt; \
 	  for mode in $(ECO_MODES); do \
 	    $(call eco_step,extract,$(@D)/round.odb,round,extract_$${mode}_$$round); \
 	    SDC=constraints/$$mode.sdc MODE=$$mode \

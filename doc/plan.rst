@@ -651,7 +651,13 @@ Each group gate drives a tree of its own. The trees are built together and then 
 at the root of the earlier groups until their mean latencies lie within 0.1 ns. The SRAM clock pins
 are hung on their group's tree where they reach its mean latency, and so are leaf buffers whose
 registers miss that mean by more than 0.15 ns. The shift-phase counter sits ahead of the gates and is
-brought to the gated registers' latency by delay cells and buffers. The half_clk divider and its
+brought to the gated registers' latency by delay cells and buffers. The balance rests on placement
+estimates, and the routed wires differ: in run 031 the wire that group 1's gate drove to its tree's
+root came out 0.5 ns faster once routed, and group 1 led the others by up to 0.54 ns. Each round of
+the routed repair therefore starts from the routed extraction, takes balance buffers out of the later
+groups from the gate down while a group still leads the earliest by half a buffer's delay or more,
+and takes out as many of the shift-phase counter's delay cells as its lag behind the gated mean
+holds. The test taps hang below the buffers taken out and move with their group. The half_clk divider and its
 mux sit among the half_clk registers, so that the half_clk tree is short, and the divider is hung on
 the group 2 tree up to 0.45 ns ahead of the gated registers.
 

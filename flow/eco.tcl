@@ -49,11 +49,17 @@ if {$step eq "extract"} {
   exit
 }
 
-# ungated registers
-# The tree stage set the delay cells ahead of the shift-phase counter from placement estimates. On the routed
-# extraction the gated trees came out faster and the counter 0.39 ns after their mean at the slow corner, which
-# took the core_clk spread to 0.68 ns (run 025). Before the repair rounds, as many of those delay cells as the lag
-# holds come out, each joined to the net ahead of it, and the joined nets are routed with the rounds' cells.
+# group trees and ungated registers
+# The tree stage balanced the three group trees on placement estimates. Group 1's gate drove the wire to its
+# tree's root itself, and that wire came out 0.5 ns faster once routed, so the group came 0.44 and 0.54 ns ahead
+# of groups 0 and 2 and the core_clk spread reached 0.745 ns (run 031). Every round therefore starts from the
+# routed extraction: the later groups give up balance buffers next to their gate, from the gate down, each taken
+# out where the group leads the earliest by at least half the buffer's delay. The taps for the test clocks hang
+# below those taken out and move with their group; the last buffer of a chain, which drives the wire to the tree's
+# root, stays. The tree stage also set the delay cells ahead of the shift-phase counter from placement
+# estimates; on the routed extraction the gated trees came out faster and the counter 0.39 ns after their mean
+# (run 025), so as many of those delay cells as the lag holds come out. Each cell taken out is joined to the net
+# ahead of it, and the joined nets are routed with the round's cells.
 if {$step eq "clocks"} {
   puts "nets renamed apart from instances: [rename_nets]"
   read_corner slow
@@ -63,33 +69,7 @@ if {$step eq "clocks"} {
   read_spef $::env(SPEF_PREFIX)_slow.spef
   report_slack "clocks"
 
-  set core_root [[sta::sta_to_db_pin [get_pins u_pad_core_clk/p2c]] getNet]
-  set ungated {}
-  foreach name [sinks_below $core_root] {
-    if {![string match *gcp* [[[[$block findITerm $name] getInst] getMaster] getName]]} {
-      lappend ungated $name
-    }
-  }
-  set gated [concat {*}[lmap group {0 1 2} {sinks_below [group_net $group]}]]
-  set lag [expr {[mean_latency $ungated] - [mean_latency $gated]}]
-  set delays {}
-  foreach inst [$block getInsts] {
-    if {[string match ungated_delay* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      lappend delays [$inst getName]
-    }
-  }
-  set delays [lsort $delays]
-  if {![llength $delays]} {
-    error "no delay cell ahead of the ungated registers"
-  }
-  set first [lindex $delays 0]
-  set step [expr {[latency [get_pins $first/X]] - [latency [get_pins $first/A]]}]
-  set count [expr {max(0, min([llength $delays], int(round($lag / $step))))}]
-
-  set_routing_layers -signal Metal2-Metal5
-  global_route -start_incremental -allow_congestion
-  foreach name [lrange $delays 0 [expr {$count - 1}]] {
-    set inst [$block findInst $name]
+  proc take_out {inst} {
     set upstream [[$inst findITerm A] getNet]
     set downstream [[$inst findITerm X] getNet]
     foreach iterm [$downstream getITerms] {
@@ -104,7 +84,92 @@ if {$step eq "clocks"} {
       odb::dbWire_destroy [$upstream getWire]
     }
   }
+  proc cell_delay {inst} {
+    return [expr {[latency [get_pins [$inst getName]/X]] - [latency [get_pins [$inst getName]/A]]}]
+  }
+
+  # the balance buffers of each group, from its gate down, and the delay of each
+  set means {}
+  set counts {}
+  set chains [dict create]
+  foreach group {0 1 2} {
+    set sinks [sinks_below [group_net $group]]
+    lappend means [mean_latency $sinks]
+    lappend counts [llength $sinks]
+    set chain {}
+    set net [group_net $group]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match group_balance* [$load getName]]
+            && [regexp {^sg13g2_buf} [[$load getMaster] getName]]} {
+          set next $load
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend chain [list $next [cell_delay $next]]
+      set net [[$next findITerm X] getNet]
+    }
+    dict set chains $group $chain
+  }
+  set earliest [tcl::mathfunc::min {*}$means]
+
+  set_routing_layers -signal Metal2-Metal5
+  global_route -start_incremental -allow_congestion
+  set removed {}
+  foreach group {0 1 2} mean $means {
+    set lead [expr {$mean - $earliest}]
+    set gain 0.0
+    set taken 0
+    foreach entry [lrange [dict get $chains $group] 0 end-1] {
+      lassign $entry inst delay
+      if {$lead - $gain < 0.5 * $delay} {
+        break
+      }
+      take_out $inst
+      set gain [expr {$gain + $delay}]
+      incr taken
+    }
+    lappend removed $gain
+    puts [format "group %d: mean latency %.3f ns, %.3f ns after the earliest, %d of %d balance buffers taken out (%.3f ns)" \
+      $group $mean $lead $taken [llength [dict get $chains $group]] $gain]
+  }
+  set weighted 0.0
+  foreach mean $means count $counts gain $removed {
+    set weighted [expr {$weighted + ($mean - $gain) * $count}]
+  }
+  set gated_mean [expr {$weighted / [tcl::mathop::+ {*}$counts]}]
+
+  set core_root [[sta::sta_to_db_pin [get_pins u_pad_core_clk/p2c]] getNet]
+  set ungated {}
+  foreach name [sinks_below $core_root] {
+    if {![string match *gcp* [[[[$block findITerm $name] getInst] getMaster] getName]]} {
+      lappend ungated $name
+    }
+  }
+  set lag [expr {[mean_latency $ungated] - $gated_mean}]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match ungated_delay* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      lappend delays [$inst getName]
+    }
+  }
+  set delays [lsort $delays]
+  set count 0
+  set step 0.0
+  if {[llength $delays]} {
+    set step [cell_delay [$block findInst [lindex $delays 0]]]
+    set count [expr {max(0, min([llength $delays], int(round($lag / $step))))}]
+  }
+  foreach name [lrange $delays 0 [expr {$count - 1}]] {
+    take_out [$block findInst $name]
+  }
   global_route -end_incremental -allow_congestion
+  puts [format "group trees: mean latency %s ns before, gated mean %.3f ns after" \
+    [join [lmap mean $means {format %.3f $mean}] " "] $gated_mean]
   puts [format "ungated registers %.3f ns after the gated mean, %.3f ns a delay cell, %d of %d taken out" \
     $lag $step $count [llength $delays]]
   write_db $::env(OUTPUT_DB).tmp
