@@ -3,7 +3,7 @@
 module replay_tb;
 
   reg core_clk = 1'b0;
-  reg rst_n = 1'b0;
+  reg rst_n = 1'b1;
   reg link_clk = 1'b0;
   reg link_valid = 1'b0;
   reg link_start = 1'b0;
@@ -53,6 +53,11 @@ module replay_tb;
     end
     $dumpfile(vcd_file);
     $dumpvars(2, dut);
+
+    // The cell models clear on an edge of their reset pin, and a level set at time 0 can reach them before
+    // they wait for it. half_clk stops while rst_n is low, so its reset synchronizer then stayed unknown and
+    // the output port with it. The stimulus therefore starts 1 ps late, with rst_n falling there.
+    #0.001;
     `include "stimulus.vh"
     $display("replay ended at %0.1f ns: %0d records from the netlist, %0d in the bench run", $realtime, records,
              expected_records);
