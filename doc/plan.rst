@@ -657,7 +657,9 @@ root came out 0.5 ns faster once routed, and group 1 led the others by up to 0.5
 the routed repair therefore starts from the routed extraction, takes balance buffers out of the later
 groups from the gate down while a group still leads the earliest by half a buffer's delay or more,
 and takes out as many of the shift-phase counter's delay cells as its lag behind the gated mean
-holds. The test taps hang below the buffers taken out and move with their group. The half_clk divider and its
+holds. The test taps hang below the buffers taken out and move with their group. In run 032 this
+took 3 and 4 buffers out of groups 0 and 2, and the group means on the final database read 3.226,
+3.129 and 3.170 ns at the slow corner. The half_clk divider and its
 mux sit among the half_clk registers, so that the half_clk tree is short, and the divider is hung on
 the group 2 tree up to 0.45 ns ahead of the gated registers.
 

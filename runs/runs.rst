@@ -53,6 +53,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 031    2026-12-25  caf367f (a3da0e9 to detailed        sign-off (FAIL),        +0.117     0          [@]   0         0    919,362      61.1% [#]
                    route), reach L-1, restart wait,    faults; own skew check,
                    antenna cut, routed repair retries  release 1.2
+032    2026-12-25  db2863f on run 031's stages to      sign-off (OPEN),        +0.098     0          [@]   0         0    919,037      61.1% [#]
+                   detailed route, group trees         own checks pass,
+                   matched on the routed extraction    release 1.3
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -118,4 +121,8 @@ capture) and current-density (Metal1 ratio 1.310) checks failed (030-window-repa
 +0.007 ns (capture and shift, fast) and area the sign-off's cell area. Its sign-off failed only on the
 planted skew fault, whose check fails on the design itself: its own skew check read 0.745 ns (func and
 capture, slow). Every other own check passed (031-release-candidate.rst); its figures are in
-signoff.csv.
+signoff.csv. Run 032 reuses run 031's stages up to detailed routing, whose keys db2863f leaves
+unchanged. Its WNS is the sign-off's (every mode, slow corner), with hold +0.034 ns (func, fast) and
+area the sign-off's cell area. Its first sign-off failed only on the planted skew fault's pending
+row, which had nothing left to hold, and every own check passed, core_clk's spread at 0.351 ns
+(032-group-match.rst); its figures are in signoff.csv.
