@@ -9,11 +9,9 @@ forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock o
 from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
 
 The ports, frames and registers are specified in the interface document, which this document does
-not repeat. Measured figures name the run that made them. They come from the sign-off of run 029,
-release 1.1, or from the hand-off views (``make views``) of run 029's final database, and where a
-figure has not been measured, that is stated. Release 1.2 (run 031) changes the ordered buffer,
-the record hand-over, the reset bits and the SPI input timing. Its layout differs from run 029's, and
-its views have not been made, so the figures below are release 1.1's.
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 032,
+release 1.3, or from the hand-off views (``make views``) of run 032's final database, and where a
+figure has not been measured, that is stated.
 
 Pinout
 ======
@@ -229,8 +227,9 @@ its six supply pads. The shift figures and the pads' share come from the project
 drop script on the same database, which feeds each rail at the supply pins of every pad, through the
 ring's supply bus taken as ideal. On the functional workload that script reads |func_own_drop|. The
 shift workload is 300 shift steps of random data at the 21.8182 ns step. The functional workload's
-worst drop lies |drop_place|, in the charge splitter at a leaf buffer of group 1's clock tree
-(clkbuf_leaf_190), and on VSS near (1042, 1192) um, in the lane logic beside bank 4. The shift
+worst drop lies |drop_place|, in the charge splitter at a buffer of group 1's clock tree
+(clkbuf_5_23_0), and on VSS near (734, 1396) um, also in the charge splitter at a buffer of the same
+tree (clkbuf_3_4_0). The shift
 workload's worst drop is about two thirds as large, and the views' IR reports give its place.
 
 Decoupling capacitance
@@ -258,11 +257,11 @@ thickness of the SG13G2 Process Specification, section 2.16 (2.65 nm nmos, 2.45 
    * - sg13g2_decap_8
      - 0.84 + 2.0 um2
      - 39.1 fF
-     - 20,526
+     - 20,536
    * - sg13g2_decap_4
      - 0.42 + 1.0 um2
      - 19.6 fF
-     - 4,971
+     - 4,951
 
 The decaps add |decap_total| between VDD and VSS, in |decap_area| of cell area, 21% of the rows.
 The functional workload switches |switched_cap| a cycle (its core power over V^2 f at the typical
@@ -297,47 +296,45 @@ script's for the shift workload. The LEF's limits are those of the SG13G2 Proces
 section 2.15, for 11 years at 105 C. The kit gives no limit at 125 C, so the figures below do not
 cover operation at the slow corner's temperature.
 
-.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 029, 1.25 times the power)
+.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 032, 1.25 times the power)
    :header-rows: 1
    :widths: 22 39 39
 
    * - layer
-     - functional workload (96.7 mW in the core)
-     - shift workload (64.9 mW in the core)
+     - functional workload (97.5 mW in the core)
+     - shift workload (66.0 mW in the core)
    * - Metal1
-     - 0.952
-     - 0.626
+     - 0.650
+     - 0.404
    * - Via1 to Via4
-     - 0.032
+     - 0.031
      - 0.019
    * - Metal2
-     - 0.073
-     - 0.045
+     - 0.048
+     - 0.030
    * - Metal3 to Metal5
-     - 0.085
-     - 0.057
+     - 0.079
+     - 0.055
    * - TopVia1
      - 0.046
-     - 0.031
+     - 0.033
    * - TopMetal1
-     - 0.057
-     - 0.038
+     - 0.059
+     - 0.039
    * - TopVia2
-     - 0.035
+     - 0.034
      - 0.023
    * - TopMetal2
-     - 0.079
+     - 0.078
      - 0.052
 
-The worst Metal1 segment is a cell's 0.26 um supply pin on the VDD rail of the first row above bank 7,
-in the strip east of the bank column, at 0.248 mA. The rails of that strip reach the grid at the core
-ring and at the last VDD strap over the banks, 97 um apart, since a further VDD strap would overlap
-the VSS ring. Every rail beside a bank or the FIFO has a via stack at each TopMetal1 strap that it
-crosses.
+The worst Metal1 segment is the 0.26 um VDD supply pin of a clock buffer (sg13g2_buf_16) in the strip
+east of the bank column, beside bank 2, at 0.169 mA. Every rail beside a bank or the FIFO has a via
+stack at each TopMetal1 strap that it crosses.
 
-At 1.25 times the functional power the six VDD pads carry 4.0 to 25.3 mA (100.7 mA in all) and the
-six VSS pads 5.3 to 21.7 mA; at the shift workload 2.6 to 16.8 mA and 3.5 to 14.4 mA (67.6 mA in
-all), run 029. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
+At 1.25 times the functional power the six VDD pads carry 3.8 to 25.8 mA (101.5 mA in all) and the
+six VSS pads 5.1 to 22.4 mA; at the shift workload 2.6 to 17.8 mA and 3.5 to 14.8 mA (68.7 mA in
+all), run 032. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
 pad currents are reported and not judged. Electromigration of signal nets (AC) is not analysed.
 
 Board loads and drive
@@ -438,10 +435,8 @@ fails.
      - |miso_hold|
 
 The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
-it from the hold margin. The margins come from the timing reports of run 029's views, with spi_miso
-loaded with 8 pF as in the sign-off. Those views timed spi_cs_n and spi_mosi 40 ns after the rising
-edge of spi_clk, so their SPI margins are not taken against the window above, and the views of the
-repaired layout have not been made.
+it from the hold margin. The margins come from the timing reports of run 032's views, with spi_miso
+loaded with 8 pF as in the sign-off.
 
 Reset
 =====
@@ -659,11 +654,9 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 031, release 1.2, passes every group but routing
-and the planted skew fault. Its own skew check reads 0.745 ns on core_clk in the func and capture
-modes (0.6 ns allowed), since the shift groups' clock trees are not matched after routing, and the
-planted fault's check is that skew check. Routing's ``top_layer`` item counts the 56 signal ports'
-bond pads on TopMetal2 as signal routing. The signal
+The chip is not signed off. The sign-off of run 032, release 1.3, passes every group but routing,
+and every own check of the final database passes. Routing's ``top_layer`` item counts the 56 signal
+ports' bond pads on TopMetal2 as signal routing. The signal
 nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad without a
 wire, so the item has no effect on integration. It stands in the pending list with the reason
 'tool:'.
@@ -672,48 +665,48 @@ The capture and shift mode exceptions on rst_n and the strobes rest on the teste
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the
 testbench.
 
-.. |decap_total| replace:: 900 pF (20,527 x 39.1 fF and 4,969 x 19.6 fF, run 029)
-.. |decap_area| replace:: 296,772 um2 (run 029)
-.. |switched_cap| replace:: 488 pF (the 96.7 mW that the sign-off's drop solve draws from the core grid, run 029)
-.. |droop| replace:: 54% (run 029)
-.. |spare_groups| replace:: 40 (run 029)
-.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 029)
-.. |spare_share| replace:: 1.5% of the 39,512 standard cells of the global placement (run 029)
-.. |spare_area| replace:: 8,637 um2 (run 029)
-.. |die| replace:: 1945 x 2505 um (run 029)
-.. |bond_inset| replace:: 105 um (run 029)
-.. |func_power| replace:: 124.3 mW (run 029)
-.. |func_pad_power| replace:: 27.6 mW (run 029)
-.. |func_current| replace:: 81 mA (run 029)
-.. |func_drop| replace:: VSS 0.442% (5.31 mV), VDD 0.483% (5.79 mV) (run 029)
-.. |shift_power| replace:: 103.0 mW (run 029)
-.. |shift_pad_power| replace:: 38.2 mW (run 029)
-.. |shift_current| replace:: 54 mA (run 029)
-.. |shift_drop| replace:: VSS 0.273% (3.28 mV), VDD 0.307% (3.68 mV) (run 029)
-.. |link_setup| replace:: 3.88 ns (run 029)
-.. |link_hold| replace:: 0.12 ns (run 029)
-.. |out_setup| replace:: 3.93 ns (run 029)
-.. |out_hold| replace:: 0.20 ns (run 029)
-.. |spi_setup| replace:: 9.07 ns (run 029)
-.. |spi_hold| replace:: 0.09 ns (run 029)
-.. |miso_setup| replace:: 3.00 ns (run 029)
-.. |miso_hold| replace:: 0.87 ns (run 029)
-.. |rst_setup| replace:: 4.25 ns (run 029)
-.. |chain0| replace:: 1,310 (run 029)
-.. |chain1| replace:: 1,309 (run 029)
-.. |chain2| replace:: 1,309 (run 029)
-.. |chain3| replace:: 1,309 (run 029)
-.. |chain4| replace:: 1,310 (run 029)
-.. |chain5| replace:: 1,309 (run 029)
-.. |longest_chain| replace:: 1,310 (run 029)
-.. |scan_in_setup| replace:: 8.35 ns (run 029)
-.. |scan_in_hold| replace:: 0.47 ns (run 029)
-.. |scan_out_setup| replace:: 2.80 ns (run 029)
-.. |scan_out_hold| replace:: 2.81 ns (run 029)
-.. |scan_en_setup| replace:: 2.75 ns (run 029)
-.. |scan_en_hold| replace:: 0.81 ns (run 029)
-.. |load_time| replace:: 28.58 us (run 029)
-.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 029)
-.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 029)
-.. |func_own_drop| replace:: 97.4 mW in the core and VDD 0.486% (5.83 mV) (run 029)
-.. |drop_place| replace:: near (610, 1544) um (run 029)
+.. |decap_total| replace:: 900 pF (20,536 x 39.1 fF and 4,951 x 19.6 fF, run 032)
+.. |decap_area| replace:: 296,756 um2 (run 032)
+.. |switched_cap| replace:: 492 pF (the 97.5 mW that the sign-off's drop solve draws from the core grid, run 032)
+.. |droop| replace:: 55% (run 032)
+.. |spare_groups| replace:: 40 (run 032)
+.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 032)
+.. |spare_share| replace:: 1.5% of the 39,567 standard cells of the global placement (run 032)
+.. |spare_area| replace:: 8,637 um2 (run 032)
+.. |die| replace:: 1945 x 2505 um (run 032)
+.. |bond_inset| replace:: 105 um (run 032)
+.. |func_power| replace:: 125.1 mW (run 032)
+.. |func_pad_power| replace:: 27.6 mW (run 032)
+.. |func_current| replace:: 81 mA (run 032)
+.. |func_drop| replace:: VSS 0.430% (5.16 mV), VDD 0.488% (5.85 mV) (run 032)
+.. |shift_power| replace:: 104.3 mW (run 032)
+.. |shift_pad_power| replace:: 38.4 mW (run 032)
+.. |shift_current| replace:: 55 mA (run 032)
+.. |shift_drop| replace:: VSS 0.279% (3.35 mV), VDD 0.319% (3.83 mV) (run 032)
+.. |link_setup| replace:: 3.79 ns (run 032)
+.. |link_hold| replace:: 0.35 ns (run 032)
+.. |out_setup| replace:: 4.15 ns (run 032)
+.. |out_hold| replace:: 0.24 ns (run 032)
+.. |spi_setup| replace:: 4.12 ns (run 032)
+.. |spi_hold| replace:: 0.05 ns (run 032)
+.. |miso_setup| replace:: 3.07 ns (run 032)
+.. |miso_hold| replace:: 0.88 ns (run 032)
+.. |rst_setup| replace:: 4.41 ns (run 032)
+.. |chain0| replace:: 1,316 (run 032)
+.. |chain1| replace:: 1,315 (run 032)
+.. |chain2| replace:: 1,315 (run 032)
+.. |chain3| replace:: 1,315 (run 032)
+.. |chain4| replace:: 1,316 (run 032)
+.. |chain5| replace:: 1,315 (run 032)
+.. |longest_chain| replace:: 1,316 (run 032)
+.. |scan_in_setup| replace:: 7.40 ns (run 032)
+.. |scan_in_hold| replace:: 0.66 ns (run 032)
+.. |scan_out_setup| replace:: 2.75 ns (run 032)
+.. |scan_out_hold| replace:: 2.39 ns (run 032)
+.. |scan_en_setup| replace:: 2.60 ns (run 032)
+.. |scan_en_hold| replace:: 1.09 ns (run 032)
+.. |load_time| replace:: 28.71 us (run 032)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 032)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 032)
+.. |func_own_drop| replace:: 98.2 mW in the core and VDD 0.491% (5.89 mV) (run 032)
+.. |drop_place| replace:: near (599, 1423) um (run 032)

@@ -133,4 +133,9 @@ models clear on an edge of the reset pin, the replay set rst_n low at time 0, wh
 a model before it waits for it, and half_clk does not run while rst_n is low, so no clock edge cleared
 it either. The clocked synchronizers of the other domains were cleared by their first clock edge in
 reset. 23bba80 lets rst_n fall 1 ps after the start. On the same stimulus and netlist the replay then
-read 2080 records from the netlist, as many as the bench run, and ``make views`` was run again.
+read 2080 records from the netlist, as many as the bench run. ``make views``, run again at 23bba80
+from 18:45 to 19:14 UTC, ended with ``VIEWS DONE: 61 files in build/flow/views``. Its functional
+replay drew 98.2 mW from the core grid with a worst VDD drop of 0.491%, and its port margins in the
+func mode over the three corners are, setup and hold: link inputs 3.79 and 0.35 ns, output port 4.15
+and 0.24 ns, SPI inputs 4.12 and 0.05 ns (now against the 90 ns input delay), spi_miso 3.07 and
+0.88 ns.

@@ -8,9 +8,9 @@ core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO a
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
 off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![rockjumper after routing, run 031: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
+![rockjumper after routing, run 032: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
 
-The picture shows run 031's final database (`make picture`, flow/picture.py): the FIFO at the
+The picture shows run 032's final database (`make picture`, flow/picture.py): the FIFO at the
 northwest, the eight banks along the east, the keep-out at the northeast, and the cells coloured by
 unit (link receiver red, FIFO logic pink, assembler orange, valley scan yellow, splitter green,
 lanes cyan, fragment commit blue, crossbar purple, reader magenta, serializer maroon, SPI brown,
@@ -26,11 +26,11 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is run 031, `make signoff THREADS=8` in a clean clone
-with the locked limits beside it, from an empty build folder. Its stages up to detailed routing were
-built at a3da0e9, and the routed repair, final stage and sign-off at caf367f, which changes only the
-scripts of those stages, the bench and the documents (runs/031-release-candidate.rst). Release 1.2
-repairs five faults of release 1.1:
+The design is **not signed off**. Release 1.3 is run 032, the sign-off of 23bba80 on a layout whose
+routed repair, final stage and GDS were built at db2863f, in a clean clone with the locked limits
+beside it. The clone's stages up to detailed routing are run 031's, built from an empty build folder
+at a3da0e9; no later commit changes their keys (runs/032-group-match.rst). The release carries five
+repairs of release 1.1:
 
 - a sustained overrun with IDLE_LIMIT 0 froze the ordered buffer's window and stored clusters of
   crossing n + 256 in crossing n. The window now follows the newest crossing N, dropped ones
@@ -51,26 +51,24 @@ repairs five faults of release 1.1:
   frame rule (10 ns) and checks the frame reset's release at the first falling edge (2e3f4fa,
   f29301b; the bench asserts the frame rule).
 
-The sign-off ended with
+Release 1.2 (run 031) laid these out, but its group trees drifted apart after routing and core_clk
+spread 0.745 ns (0.6 ns allowed). Each round of the routed repair now starts from the routed
+extraction and takes balance buffers out of the later group trees (db2863f). In run 032 the three
+group means read 3.226, 3.129 and 3.170 ns on the final database, and core_clk spreads 0.351 ns.
 
-    SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record
+The sign-off of release 1.3 ended with
 
-Every timing, electrical, power, drop, DRC, LVS, crossing, clock and function item passed, mutants
-28 of 30 (18 of 20 control). The open item is `top_layer`, which counts the bond-pad pins of the 56
-signal ports on TopMetal2 as signal routing. No signal net has a wire or via above Metal5, which
-`flow/check_targets.py` checks on the final database, and each bond pad abuts its I/O pad without a
-wire (runs/021-top-layer.rst). It stands in signoff/pending with the reason 'tool:'. The failed item
-is the planted skew fault, whose check cannot pass without the fault either: `make final-checks`
-failed its skew check, since core_clk spreads 0.745 ns in the func and capture modes at the slow
-corner (0.6 ns allowed). The three shift groups' trees, balanced within 0.12 ns at the clock tree
-stage, read 3.604, 3.160 and 3.703 ns on the extracted final database, and nothing in the routed
-repair matches the groups after routing. Both stand in signoff/pending. Every other own check passed,
-the current-density check among them (worst ratio 0.650), which had failed on run 030.
+    SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
-Run 030 laid out f29301b (runs/030-window-repair.rst) and decided two flow changes: the final stage
-now cuts a net that diodes cannot bring under the antenna ratio with a buffer (6d46168), and run 031's
-routed repair first stopped twice and now retries a legalization with a wider reach (1d7e652) and
-skips a resizer repair that meets an incomplete global route (caf367f).
+Every timing, electrical, power, drop, DRC, LVS, crossing, clock, function and fault item passed,
+mutants 28 of 30 (18 of 20 control). The open item is `top_layer`, which counts the bond-pad pins of
+the 56 signal ports on TopMetal2 as signal routing. No signal net has a wire or via above Metal5,
+which `flow/check_targets.py` checks on the final database, and each bond pad abuts its I/O pad
+without a wire (runs/021-top-layer.rst). It stands in signoff/pending with the reason 'tool:'. `make
+final-checks` passed every check on run 032's final database: skew, hold share, floorplan and scan
+targets, chain flush, shift workload, current density and the four-state check. `make views` then
+wrote the 61 hand-off views of run 032's build, from which doc/integration.rst takes its port
+margins, power, drop, chain and pad figures.
 
 Release 1.1 adds decap cells (25,496, 900 pF) and 40 spare groups (600 cells) to the base layers,
 a current-density check of the grid (`make check-em`), the own checks as planted faults of the
@@ -79,51 +77,46 @@ sign-off, and implementation with the standard-cell Liberty that the sign-off re
 **RTL freeze.** The RTL was frozen at ab2045c. One change followed, for the run 016 report's worst
 path: the next read index of the ordered buffer is a register of its own (4f44c5f). Release 1.2
 changes fragment_commit, cluster_assembler, crossing_reader, clock_control, link_receiver,
-control_registers and rockjumper_core for the five faults above (2e3f4fa, a3da0e9).
+control_registers and rockjumper_core for the five faults above (2e3f4fa, a3da0e9), and release 1.3
+changes no RTL.
 
-Figures come from run 031 at caf367f (runs/031-release-candidate.rst, runs/signoff.csv) where the row
-says so, and otherwise from run 024, release 1.0 (runs/024-release.rst).
+Figures come from run 032 (runs/032-group-match.rst, runs/signoff.csv) where the row says so, and
+otherwise from run 024, release 1.0 (runs/024-release.rst).
 
 | target (specification) | measured | source |
 |---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 031: func +0.117 ns, capture +0.117 ns, shift +0.549 ns (slow); +1.29 / +1.29 / +2.57 ns typical; +1.91 / +1.91 / +2.97 ns fast | sign-off |
-| hold in every mode at the slow and fast corners | run 031: +0.092 ns slow, +0.050 ns typical, +0.007 ns fast (worst of the three modes) | sign-off |
-| recovery and removal | run 031: met in every mode and corner (the sign-off's slack group) | sign-off |
-| skew 0.6 ns per domain and per shift group | run 031, slow corner: **core_clk 0.745 ns (func and capture), missed**; shift groups and the fast corner pass. Sign-off port skew: shift_clk0 0.533 ns (0.655 allowed), capture 0.159 ns (0.5 allowed) | `make final-checks`, sign-off |
-| hold buffers under 8% of cell area, both modes | run 031: 2.37% routed (1,323 delay cells, 21,604 of 910,725 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
-| slew, capacitance, fanout | run 031: met in every mode and corner | sign-off |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 031: 34,595 logic cells and 43,853 synthesized cells by the sign-off's counts, cell area 919,362 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 032: func +0.098 ns, capture +0.098 ns, shift +0.098 ns (slow); +1.56 / +1.56 / +2.60 ns typical; +2.08 / +2.08 / +2.99 ns fast | sign-off |
+| hold in every mode at the slow and fast corners | run 032: +0.097 ns slow, +0.052 ns typical, +0.034 ns fast (worst of the three modes) | sign-off |
+| recovery and removal | run 032: met in every mode and corner (the sign-off's slack group) | sign-off |
+| skew 0.6 ns per domain and per shift group | run 032, slow corner: core_clk 0.351 ns (func and capture), shift groups 0.131 to 0.249 ns; fast corner 0.224 ns at most. Sign-off port skew: shift_clk0 0.570 ns (0.655 allowed), capture 0.084 ns (0.5 allowed) | `make final-checks`, sign-off |
+| hold buffers under 8% of cell area, both modes | run 032: 2.35% routed (1,310 delay cells, 21,392 of 910,401 um2; decap, filler and spare cells left out of the area) | `make check-hold-share` |
+| slew, capacitance, fanout | run 032: met in every mode and corner | sign-off |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 032: 34,595 logic cells and 43,853 synthesized cells by the sign-off's counts, cell area 919,037 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
 | core 1.5 times as tall as wide at 53% | core 1189.4 x 1784.2 um (aspect 1.500), 53.0% at the floorplan (ce647f3) | `flow/check_targets.py` |
 | 76 pads, sides as planned | die 1945 x 2505 um (4.872 mm2, goal met); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, `make views` |
-| link rate of the sustained workload at least 99% | run 031: 100% | sign-off bench |
-| six chains within 5%, crossings through lockup latches | run 031: 1,315 to 1,316 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level runs 24 of 24 | `make scan-flush-final`, sign-off |
-| static drop 1.6% per rail at each workload's own power | run 031: func workload 125.2 mW, worst 0.488% (5.85 mV); shift 104.4 mW, 50.4% of chain flops toggling per pulse, 0.319% VDD, 0.279% VSS | sign-off, `make ir-shift` |
-| DRC and LVS clean, with seal ring and fill | run 031: both pass, density included, with the decap and spare cells | sign-off |
-| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 031: Metal1 ratio 0.650 (functional workload), 0.404 (shift) | `make check-em` |
+| link rate of the sustained workload at least 99% | run 032: 100% | sign-off bench |
+| six chains within 5%, crossings through lockup latches | run 032: 1,315 to 1,316 cells; flush, capture and unload pass at 0 and 9 ns on the routed netlist; gate-level runs 24 of 24 | `make scan-flush-final`, sign-off |
+| static drop 1.6% per rail at each workload's own power | run 032: func workload 125.1 mW, worst 0.487% (5.85 mV); shift 104.3 mW, 50.4% of chain flops toggling per pulse, 0.319% VDD, 0.279% VSS | sign-off, `make ir-shift` |
+| DRC and LVS clean, with seal ring and fill | run 032: both pass, density included, with the decap and spare cells | sign-off |
+| grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 032: Metal1 ratio 0.650 (functional workload), 0.404 (shift) | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
-| mutants 85% (control 70%), coverage 90% | run 031: 28 of 30 (18 of 20 control); lines 100%, branches 99.7% | sign-off |
+| mutants 85% (control 70%), coverage 90% | run 032: 28 of 30 (18 of 20 control); lines 100%, branches 99.7% | sign-off |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
   Murphi models of the ordered buffer (`make model`, outside CI);
 - RTL of every unit at full size with the five repairs above; the self-checking testbench (12 runs),
   coverage, mutants, the four-state check and the reset-crossing check pass;
-- placement, clock trees, global and detailed routing, the routed repair stage, the final stage's
-  antenna step, GDS with seal ring and fill; every sign-off item in run 031 but `top_layer` and the
-  planted skew fault, the clocks group included;
-- decap cells placed ahead of detailed routing (25,487, 296,756 um2 in run 031), which routed with
-  no DRC marker, and 40 spare groups kept out of the chains and the repair;
-- the own checks of `make final-checks` on run 031's final database other than skew: hold share,
-  floorplan and scan targets, chain flush, shift workload (0.319% VDD, 0.279% VSS at 104.4 mW),
-  current density and the four-state check.
+- placement, clock trees, global and detailed routing, the routed repair stage with the group trees
+  matched after routing, the final stage's antenna step, GDS with seal ring and fill; every sign-off
+  item in run 032 but `top_layer`;
+- decap cells placed ahead of detailed routing (25,487, 296,756 um2), which routed with no DRC
+  marker, and 40 spare groups kept out of the chains and the repair;
+- every own check of `make final-checks` on run 032's final database: skew, hold share, floorplan
+  and scan targets, chain flush, shift workload (0.319% VDD, 0.279% VSS at 104.3 mW), current
+  density and the four-state check.
 
 What is open:
-- skew: core_clk spreads 0.745 ns in the func and capture modes of run 031 (0.6 ns allowed), since
-  the shift groups' trees are not matched after routing (above, signoff/pending); run 030 read 0.613
-  ns (capture). The planted skew fault of the sign-off cannot pass while the check fails;
-- release 1.2's hand-off views have not been made. doc/integration.rst takes its port margins,
-  power, drop, chain and pad figures from release 1.1's views (run 029), whose SPI margins were taken
-  with the former 40 ns SPI input delay;
 - a kept link-domain counter can still miss or take one event when link_clk starts within the 8
   core cycles between a reset bit's write and its action, before the mask's synchronizer has seen
   a link_clk edge;
@@ -136,6 +129,9 @@ What is open:
 - the global route's antenna repair inserts jumpers only, since this OpenROAD version aborts its
   reroute after diodes (GRT-0183); the diodes come from the rounds after detailed routing, and a net
   that they cannot clear is cut by a buffer in the final stage;
+- the clock tree stage still balances the group trees on placement estimates, with group 1's gate
+  driving the long wire to its tree's root; the routed repair can only take balance buffers out, so
+  a group that came out late with no buffer to spare would stay late;
 - dynamic drop and signal-net electromigration are not analysed; the kit's current-density limits
   hold for 105 C, not 125 C, and it gives no rating for the supply pads.
 
@@ -143,10 +139,13 @@ What is open:
 
 Releases are named by commit. Each was built by `make signoff THREADS=8` in a clean clone. The
 builds of 1.0, of 1.1 at 969dd10 and of 1.2 started from an empty build folder; release 1.2's clone
-was brought from a3da0e9 to caf367f after detailed routing, which changed no key of the stages built. The first build of 1.1, at
+was brought from a3da0e9 to caf367f after detailed routing, which changed no key of the stages built.
+Release 1.3 was built by `make gds` at db2863f on release 1.2's stages up to detailed routing, whose
+keys db2863f leaves unchanged, and signed off at 23bba80, which changes only the replay bench and the
+pending list; `make final-checks` ran at db2863f on the same final database. The first build of 1.1, at
 3e9adba, reused the stages up to detailed routing that its clone had built for the previous commit,
 whose keys are unchanged, and release 1.1 at b258886 reused run 028's stages up to placement in the
-same way. The views of 1.0 and of 1.1 at b258886 came from `make views` on their builds.
+same way. The views of 1.0, of 1.1 at b258886 and of 1.3 came from `make views` on their builds.
 
 | release | commit | sign-off run | last line of the sign-off | what changed |
 |---|---|---|---|---|
@@ -155,14 +154,13 @@ same way. The views of 1.0 and of 1.1 at b258886 came from `make views` on their
 | 1.1, second build | 969dd10 | run 027, 2026-12-24 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | every rail beside a bank or the FIFO joined to the grid; the current-density check passes, the skew check fails on core_clk's falling edge in the capture mode |
 | 1.1 | b258886 | run 029, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | two buffers ahead of the SPI output register's clock inverter (f396a7b); every own check passes |
 | 1.2 | caf367f | run 031, 2026-12-25 | SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record | the five repairs (window, late crossings, hand-over, reset masks, SPI window), the final stage's antenna step, the routed repair's retries; own skew check fails (0.745 ns) |
+| 1.3 | 23bba80 | run 032, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | the group trees matched on the routed extraction (db2863f); every own check passes |
 
-The chip is not signed off, for these rows of signoff/pending:
+The chip is not signed off, for this row of signoff/pending:
 
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| check-skew | core_clk 0.745 ns (func and capture, slow), 0.6 allowed | the shift groups' trees drift apart by up to 0.54 ns between the clock tree stage and the extracted final database, and no stage matches them after routing |
-| rockjumper:faults:early_register | the planted fault's check fails without the fault | its check is `make check-skew`, which fails on the design itself |
 
 ## Building and testing
 
@@ -175,7 +173,7 @@ through detailed placement (`make ci-flow`), the constraint check of every mode 
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
 (`make xcheck`), and the reset-crossing check of the kept counters (`make check-reset-crossings`). With
-an empty HOME, `.ci/run` passed from a clean clone of ccba2ce in 7 minutes.
+an empty HOME, `.ci/run` passed from a clean clone of 711bb2c in 5 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
