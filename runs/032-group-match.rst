@@ -117,7 +117,8 @@ signoff/pending, and the sign-off was run again on the same build (18:32 to 19:0
 
    SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
-with figures equal to the first run's. The open item is top_layer, on the 56 bond-pad pins, as in
+with figures equal to the first run's. ``make final-checks`` passed again at d5b7b3d (19:16 to 19:29
+UTC). The open item is top_layer, on the 56 bond-pad pins, as in
 every release; run 032 is release 1.3.
 
 Views

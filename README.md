@@ -29,8 +29,8 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. Release 1.3 is run 032, the sign-off of 23bba80 on a layout whose
 routed repair, final stage and GDS were built at db2863f, in a clean clone with the locked limits
 beside it. The clone's stages up to detailed routing are run 031's, built from an empty build folder
-at a3da0e9; no later commit changes their keys (runs/032-group-match.rst). The release carries five
-repairs of release 1.1:
+at a3da0e9; no later commit changes their keys (runs/032-group-match.rst). The release carries the
+repairs of five faults of release 1.1:
 
 - a sustained overrun with IDLE_LIMIT 0 froze the ordered buffer's window and stored clusters of
   crossing n + 256 in crossing n. The window now follows the newest crossing N, dropped ones
@@ -142,7 +142,7 @@ builds of 1.0, of 1.1 at 969dd10 and of 1.2 started from an empty build folder; 
 was brought from a3da0e9 to caf367f after detailed routing, which changed no key of the stages built.
 Release 1.3 was built by `make gds` at db2863f on release 1.2's stages up to detailed routing, whose
 keys db2863f leaves unchanged, and signed off at 23bba80, which changes only the replay bench and the
-pending list; `make final-checks` ran at db2863f on the same final database. The first build of 1.1, at
+pending list; `make final-checks` passed at db2863f and again at d5b7b3d on the same final database. The first build of 1.1, at
 3e9adba, reused the stages up to detailed routing that its clone had built for the previous commit,
 whose keys are unchanged, and release 1.1 at b258886 reused run 028's stages up to placement in the
 same way. The views of 1.0, of 1.1 at b258886 and of 1.3 came from `make views` on their builds.
