@@ -2150,6 +2150,15 @@ module rockjumper_tb;
     end
     crossing++;
 
+    // full scale over 12 to 15 strips, whose moment prefixes pass 16,384 at strips 11 to 14
+    for (int width = 12; width < STRIPS; width++) begin
+      int values[$];
+      for (int i = 0; i < width; i++)
+        values.push_back(255);
+      directed_cluster(crossing, 600 + 20 * width, values);
+    end
+    crossing++;
+
     // a left peak of 201 at strip 7 carried over strips 8 to v - 1, for a valley at every v from 9 to 14;
     // the shares change if the peak reads 200
     for (int valley = 9; valley <= 14; valley++) begin

@@ -122,6 +122,14 @@ What is open:
   a link_clk edge;
 - the check of mutant 108 (a restart as the reader passes) meets the one cycle that tells it apart
   on the bench's seed only; other clock phases may miss it;
+- four drawn mutants survive the bench (run 032 and later runs of the same draw). Three change no
+  port by the following reasoning, which the sign-off's proof did not settle within its time: mutant
+  0 sticks bit 14 of the first partial sum of a moment prefix, block[i] + block[3], which is at most
+  13,770 + 1,530 = 15,300 for 8-bit strips; mutant 19 drops the reset of t2_share, which loads only
+  with t2_valid; mutant 109 inverts frame_write's output, so the register toggles on each spi_clk
+  edge after bit 7 and reads its loaded value again at bit 31, 23 edges later. Mutant 96 moves group
+  1's shift pulse from phase 1 to phase 0; the RTL has no scan chains and no port shows the phase, so
+  no bench run can tell it apart, and neither the chain flush nor any other check looks for it;
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
