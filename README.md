@@ -106,7 +106,9 @@ What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
   Murphi models of the ordered buffer (`make model`, outside CI);
 - RTL of every unit at full size with the five repairs above; the self-checking testbench (12 runs),
-  coverage, mutants, the four-state check and the reset-crossing check pass;
+  coverage, mutants, the four-state check and the reset-crossing check pass. The directed run gained
+  full-scale clusters of 12 to 15 strips after release 1.3; bench, coverage and mutants passed on
+  5a3bb19 (`signoff run --only bench,coverage,mutants`, 28 of 30 and 18 of 20);
 - placement, clock trees, global and detailed routing, the routed repair stage with the group trees
   matched after routing, the final stage's antenna step, GDS with seal ring and fill; every sign-off
   item in run 032 but `top_layer`;
@@ -128,8 +130,8 @@ What is open:
   13,770 + 1,530 = 15,300 for 8-bit strips; mutant 19 drops the reset of t2_share, which loads only
   with t2_valid; mutant 109 inverts frame_write's output, so the register toggles on each spi_clk
   edge after bit 7 and reads its loaded value again at bit 31, 23 edges later. Mutant 96 moves group
-  1's shift pulse from phase 1 to phase 0; the RTL has no scan chains and no port shows the phase, so
-  no bench run can tell it apart, and neither the chain flush nor any other check looks for it;
+  1's shift pulse from phase 1 to phase 0; the RTL has no scan chains and no port of it shows the
+  phase, so the bench cannot tell it apart;
 - `top_layer` of the sign-off, a fault of the item ('tool:', above);
 - the capture and shift exceptions on rst_n and the strobes rest on the tester rules without an
   assertion. The rules on scan_en and on the functional inputs are asserted in the testbench;
