@@ -8,6 +8,7 @@ CHANNELS = 1024
 WINDOW = 64
 SLOTS = 32
 IDS = 256
+FIFO_BOUND = 232
 
 VERSION = 0x0100
 DEPTH_RESET = 8
@@ -109,6 +110,7 @@ class Cluster:
     width: int
     strips: list
     clipped: bool = False
+    entries: int = 1
 
 
 def assemble(entries):
@@ -126,7 +128,7 @@ def assemble(entries):
     if clipped:
         width = CHANNELS - start
         strips = strips[:width]
-    return Cluster(crossing, start, width, strips, clipped)
+    return Cluster(crossing, start, width, strips, clipped, len(entries))
 
 
 # valley rule
@@ -230,10 +232,10 @@ def decode_record(record):
 
 # ordered buffer
 
-# Clusters commit in the order in which they complete on the link, and every closed crossing is
-# read out before the next commit. This matches the chip while the output port is not overrun, and
-# a stopped reader stands for an overrun. No cluster is ever between the assembler and the commit
-# here, so the chip's wait at the assembler while the buffer restarts is always met already.
+# Clusters are judged and committed in the order in which they complete on the link, and every
+# closed crossing is read out before the next commit. This matches the chip while the output port is
+# not overrun, and a stopped reader stands for an overrun. No cluster is ever between its issue and
+# its commit here, so closing never meets an accepted cluster in flight.
 @dataclass
 class OrderedBuffer:
     latency: int = LATENCY_RESET
@@ -246,7 +248,6 @@ class OrderedBuffer:
     last: int = 0
     last_valid: bool = False
     idle_count: int = 0
-    holding: bool = False
     reader_stopped: bool = False
     slots: dict = field(default_factory=dict)
     overflow: set = field(default_factory=set)
@@ -260,7 +261,6 @@ class OrderedBuffer:
         self.last = 0
         self.last_valid = False
         self.idle_count = 0
-        self.holding = False
         self.slots = {}
         self.overflow = set()
 
@@ -283,19 +283,15 @@ class OrderedBuffer:
             reach = min(reach, (crossing - self.last - 1) % IDS)
         return reach
 
-    # a cluster ahead of the window while crossing R is open waits at the assembler, and its
-    # crossing is taken as N at once, until it lies in the window or the buffer is empty
-    def holds(self, crossing, counters, output):
-        if not self.holding:
-            if self.empty or self.closed > 0 or not self.ahead(crossing):
-                return False
-            self.holding = True
-            self.raise_newest(crossing)
-            self.close_by_latency(counters, output)
-
-        if self.empty or self.offset(crossing) < WINDOW:
-            self.holding = False
-        return self.holding
+    # A cluster ahead of the window waits at the assembler, whether crossing R is open or closed, and
+    # its crossing is taken as N at once. With the FIFO at its bound it goes on instead and is
+    # dropped ahead at the commit.
+    def holds(self, crossing, fifo_at_bound, counters, output):
+        if self.empty or not self.ahead(crossing) or fifo_at_bound:
+            return False
+        self.raise_newest(crossing)
+        self.close_by_latency(counters, output)
+        return not self.empty and self.ahead(crossing)
 
     def commit(self, crossing, records, counters, output):
         if self.empty:
@@ -412,8 +408,17 @@ class Chip:
         self.waiting.append(cluster)
         self.release()
 
+    # The assembler reads nothing while a cluster waits, so the FIFO holds every entry of the
+    # clusters behind it. The reader drains at once unless it is stopped, so only a stopped reader
+    # lets the FIFO reach its bound, as a sustained overrun does in the chip.
+    def fifo_entries(self):
+        return sum(cluster.entries for cluster in self.waiting[1:])
+
     def release(self):
-        while self.waiting and not self.buffer.holds(self.waiting[0].crossing, self.counters, self.records):
+        while self.waiting:
+            at_bound = self.fifo_entries() >= FIFO_BOUND
+            if self.buffer.holds(self.waiting[0].crossing, at_bound, self.counters, self.records):
+                break
             cluster = self.waiting.pop(0)
             records = cluster_records(cluster, self.depth)
             accepted = self.buffer.commit(cluster.crossing, records, self.counters, self.records)

@@ -234,16 +234,22 @@ class NewestCrossing(unittest.TestCase):
         run_lines(*stream(range(400)), chip=chip)
         self.assertEqual(chip.records, [])
 
-        # R = 253 closes at crossing 3 and the window fills to crossing 60. Crossings 61 to 188 are
-        # dropped ahead and close it up to H, and the IDs that come round find it closed
+        # R = 253 and the window fills to crossing 60. Crossing 61 waits and the FIFO fills behind
+        # it, so from crossing 177 on each new cluster drops the waiting one, up to crossing 188.
+        # That closes the window up to H, and crossings 189 to 316 find it behind or closed.
+        # Crossing 317 (ID 61) waits again with 82 clusters behind it.
+        self.assertEqual(chip.register("WINDOW_DROPS"), 256)
+        self.assertEqual(chip.register("FIFO_DROPS"), 0)
+        self.assertEqual(len(chip.waiting), 83)
+        self.assertEqual(chip.fifo_entries(), 164)
         chip.start_reader()
 
-        # the link runs on and the window restarts at R = 141 (crossing 397)
+        # crossing 317 restarts the emptied window at R = 58 (crossing 314), and the link runs on
         run_lines(*stream(range(400, 700)), chip=chip)
         self.assertOwnCrossings(chip.records)
-        self.assertEqual(chip.records, sent(list(range(61)) + list(range(400, 696)), 50, 1))
-        self.assertEqual(chip.register("WINDOW_DROPS"), 339)
-        self.assertEqual(chip.register("CLUSTERS"), 361)
+        self.assertEqual(chip.records, sent(list(range(61)) + list(range(317, 696)), 50, 1))
+        self.assertEqual(chip.register("WINDOW_DROPS"), 256)
+        self.assertEqual(chip.register("CLUSTERS"), 444)
         self.assertEqual(chip.status(), 696 % 256)
 
     # the held crossing closes every earlier one, and the emptied buffer restarts with R at the
@@ -273,6 +279,115 @@ class NewestCrossing(unittest.TestCase):
         chip.idle(1000)
         self.assertEqual(chip.records, sent([0, 100, 101], 50, 1))
         self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+
+
+# four clusters of width 16 and three fragments at DEPTH 8 per crossing, 40 link words and 13 records
+WORKLOAD = (20, 100, 180, 220, 180, 100, 40, 120, 200, 240, 200, 120, 50, 150, 230, 160)
+
+
+def workload(crossings, clusters=range(4)):
+    return [model.Cluster(c % 256, (4 * c + k) % 1000, 16, list(WORKLOAD), entries=5)
+            for c in crossings for k in clusters]
+
+
+def cluster_lines(clusters):
+    return [f"cluster {c.crossing} {c.start} " + " ".join(str(a) for a in c.strips) for c in clusters]
+
+
+def crossing_records(clusters, depth=8):
+    expected = []
+    for cluster in clusters:
+        fragments = model.cluster_records(cluster, depth)
+        if not expected or model.decode_record(expected[-1][0])["id"] != cluster.crossing:
+            expected.append([crossing(cluster.crossing, 0)])
+        expected[-1] += fragments
+    records = []
+    for group in expected:
+        records += [crossing(model.decode_record(group[0])["id"], len(group) - 1)] + group[1:]
+    return records
+
+
+class FaultReport(unittest.TestCase):
+    def assertCounters(self, chip, **expected):
+        for name in model.COUNTERS:
+            self.assertEqual(chip.register(name), expected.get(name, 0), name)
+
+    def test_workload_clusters_split_in_three(self):
+        cluster = workload([0])[0]
+        self.assertEqual(len(model.cluster_records(cluster, 8)), 3)
+        self.assertEqual(len(model.cluster_words(0, 0, list(WORKLOAD))), 10)
+
+    # T1: the four clusters of crossing s sent before those of 150 .. s-1
+    def test_jump_ahead_of_the_window_with_the_workload(self):
+        for jump, latency in ((151, 63), (158, 63), (170, 48), (180, 40)):
+            with self.subTest(jump=jump, latency=latency):
+                order = list(range(150)) + [jump] + list(range(150, jump)) + list(range(jump + 1, 300))
+                chip = run_lines(f"latency {latency}", "idle_limit 2000", "depth 8",
+                                 *cluster_lines(workload(order)))
+                chip.idle(2000)
+
+                self.assertEqual(chip.records, crossing_records(workload(range(300))))
+                self.assertCounters(chip, CLUSTERS=1200, RECORDS=300 * 13)
+
+    # T2: crossings in order at full link rate, with one cluster or a marker each
+    def test_crossings_in_order_at_latency_63(self):
+        strips = [100, 140, 180, 220, 200, 160, 120, 80, 20, 90, 150, 210, 230, 190, 150, 110]
+        clusters = [model.Cluster(c % 256, c % 1000, 16, strips) for c in range(1000)]
+        chip = run_lines("latency 63", "idle_limit 2000", *cluster_lines(clusters))
+        chip.idle(2000)
+
+        self.assertEqual(chip.records, crossing_records(clusters))
+        self.assertCounters(chip, CLUSTERS=1000, RECORDS=3000)
+        self.assertEqual(chip.status(), 0x100 | 1000 % 256)
+
+    def test_markers_in_order(self):
+        for latency in (63, 62, 58, 56):
+            with self.subTest(latency=latency):
+                chip = run_lines(f"latency {latency}", "idle_limit 2000",
+                                 *[f"marker {c % 256}" for c in range(1000)])
+                self.assertEqual(chip.status(), (1000 - latency) % 256)
+                chip.idle(2000)
+
+                self.assertEqual(chip.records, [])
+                self.assertCounters(chip)
+                self.assertEqual(chip.status(), 0x100 | 1000 % 256)
+
+    # T3: a stale run after the idle close, while the guard is still kept
+    def test_stale_run_after_idle_close(self):
+        def clusters(crossings):
+            return [model.Cluster(c % 256, 4 * (c % 250) + k, 4, [60, 200, 200, 60])
+                    for c in crossings for k in range(4)]
+
+        chip = run_lines("idle_limit 2500", *cluster_lines(clusters(range(100))), "idle 3200")
+        self.assertEqual(chip.status(), 0x100 | 100)
+
+        run_lines(*cluster_lines(clusters(range(60, 260))), "idle 2500", chip=chip)
+        self.assertEqual(chip.records, crossing_records(clusters(range(260)), depth=model.DEPTH_RESET))
+        self.assertEqual(len(chip.records[500:]), 800)
+        self.assertCounters(chip, WINDOW_DROPS=160, CLUSTERS=1040, RECORDS=1300)
+
+    # the FIFO holds the entries behind a waiting cluster, and at 232 the waiting cluster goes on
+    def test_fifo_bound_with_the_reader_stopped(self):
+        chip = run_lines("latency 63", "idle_limit 2000", *cluster_lines(workload(range(150))))
+        chip.stop_reader()
+
+        # 170 waits with 46 clusters of five entries behind it, and the 47th drops it
+        held = workload([170]) + workload(range(150, 161))
+        run_lines(*cluster_lines(held[:-1]), chip=chip)
+        self.assertEqual(chip.fifo_entries(), 230)
+        self.assertEqual(chip.register("WINDOW_DROPS"), 0)
+
+        run_lines(*cluster_lines(held[-1:]), chip=chip)
+        self.assertEqual(chip.fifo_entries(), 230)
+        self.assertEqual(chip.waiting[0].start, held[1].start)
+        self.assertEqual(chip.register("WINDOW_DROPS"), 1)
+
+        chip.start_reader()
+        rest = workload(range(161, 170)) + workload(range(171, 300))
+        run_lines(*cluster_lines(rest), "idle 2000", chip=chip)
+        kept = workload(range(170)) + workload([170], range(1, 4)) + workload(range(171, 300))
+        self.assertEqual(chip.records, crossing_records(kept))
+        self.assertCounters(chip, WINDOW_DROPS=1, CLUSTERS=1199, RECORDS=300 * 13 - 3)
 
 
 class Units(unittest.TestCase):
