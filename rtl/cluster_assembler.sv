@@ -10,7 +10,6 @@ module cluster_assembler (
   input  logic         window_wait,
   output logic         next_pending,
   output logic [7:0]   next_crossing,
-  output logic         cluster_issued,
   output logic [7:0]   cl_crossing,
   output logic [9:0]   cl_start,
   output logic [4:0]   cl_width,
@@ -137,11 +136,9 @@ module cluster_assembler (
     if (!rst_n) begin
       partial_drop <= 1'b0;
       clipped <= 1'b0;
-      cluster_issued <= 1'b0;
     end else begin
       partial_drop <= ~fifo_running & in_cluster;
       clipped <= issue & clip_flag;
-      cluster_issued <= issue;
     end
   end
 

@@ -8,6 +8,7 @@ module cluster_fifo (
   output logic [8:0]  read_pointer,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  output logic        fill_high,
   output logic        entry_valid,
   output logic [31:0] entry_data,
   input  logic        entry_ready
@@ -121,6 +122,19 @@ module cluster_fifo (
       held <= held + 3'(issue) - 3'(pop);
       macro_valid <= issue;
       data_valid <= macro_valid;
+    end
+  end
+
+  // fill seen from the read side, which lags the write side's by the pointer synchronizers
+  logic [8:0] read_fill;
+
+  assign read_fill = write_pointer - read_address;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      fill_high <= 1'b0;
+    end else begin
+      fill_high <= read_fill >= 9'(rockjumper_pkg::FIFO_HOLD_ENTRIES);
     end
   end
 

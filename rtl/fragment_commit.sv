@@ -16,7 +16,9 @@ module fragment_commit #(
 
   input  logic                      next_pending,
   input  logic [7:0]                next_crossing,
-  input  logic                      cluster_issued,
+  input  logic                      issue,
+  input  logic [7:0]                issue_crossing,
+  input  logic                      fifo_high,
   output logic                      window_wait,
 
   output logic                      head_valid,
@@ -94,57 +96,71 @@ module fragment_commit #(
   logic                          last_valid;
   logic [15:0]                   idle_count;
   logic                          emptying;
-  logic                          follow;
 
-  // Distances of the arriving crossing from the read pointer and from the passed crossing are taken
-  // as the commit arrives, for the read pointer as it stands and as it is after this cycle's advance,
-  // and the slice picks one by the registered advance. A restart moves the read pointer otherwise,
-  // but only in a cycle that accepts a first slice, and first slices are at least two cycles apart.
-  logic [7:0]  offset_stay;
-  logic [7:0]  offset_step;
+  // The next cluster's distances from the read pointer and from the passed crossing are taken a
+  // cycle ahead, against the read pointer after this cycle's advance, and the issue uses them. A
+  // restart moves the read pointer otherwise, but only in a cycle that issues a cluster, and
+  // clusters issue at least two cycles apart.
+  logic [7:0]  next_distance;
+  logic        next_ahead;
+  logic [7:0]  issue_offset;
   logic [7:0]  behind_stay;
   logic [7:0]  behind_step;
   logic        stepped;
 
+  assign next_distance = next_crossing - base - 8'(advance);
+  assign next_ahead = next_distance[7] ^ next_distance[6];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_stay <= '0;
-      offset_step <= '0;
+      issue_offset <= '0;
       behind_stay <= '0;
       behind_step <= '0;
       stepped <= 1'b0;
     end else begin
-      offset_stay <= commit_crossing - base;
-      offset_step <= commit_crossing - base - 8'd1;
-      behind_stay <= last - commit_crossing;
-      behind_step <= base - commit_crossing;
+      issue_offset <= next_distance;
+      behind_stay <= last - next_crossing;
+      behind_step <= base - next_crossing;
       stepped <= advance;
     end
   end
 
-  // window decision
-  logic [7:0]  offset;
+  // hold of a cluster ahead of the window
+  // A cluster ahead of the window waits at the assembler, and the link's words wait in the fifo, until
+  // the reader has freed its slots. Near a full fifo it goes on instead and is dropped, since the
+  // port is then overrun and a longer wait would drop whole clusters at the link.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wait <= 1'b0;
+    end else begin
+      window_wait <= next_pending & ~empty & next_ahead & ~fifo_high;
+    end
+  end
+
+  // window verdict at the issue
   logic [7:0]  behind_last;
   logic [7:0]  ahead_of_last;
   logic        stale;
-  logic        decision;
-  logic        accept;
-  logic        accept_first;
+  logic        issue_in_window;
+  logic        issue_ahead;
+  logic        verdict;
+  logic        issue_accept;
+  logic        issue_drop;
+  logic        restart;
   logic        raise_high;
-  logic        drop_ahead;
 
-  assign offset = stepped ? offset_step : offset_stay;
   assign behind_last = stepped ? behind_step : behind_stay;
   assign ahead_of_last = 8'd0 - behind_last;
   assign stale = last_valid & (behind_last < 8'(WINDOW));
-  assign decision = empty ? ~stale : (offset < 8'(WINDOW)) & ({1'b0, offset[5:0]} >= closed_count);
-  assign accept = slice_valid & (slice_first ? decision : follow);
-  assign accept_first = accept & slice_first;
-  assign raise_high = offset[5:0] > high_offset;
-  assign drop_ahead = slice_valid & slice_first & ~empty & (offset[7] ^ offset[6]);
-  assign emptying = ~empty & advance & (high_offset == '0) & ~accept_first;
+  assign issue_in_window = issue_offset < 8'(WINDOW);
+  assign issue_ahead = issue_offset[7] ^ issue_offset[6];
+  assign verdict = empty ? ~stale : issue_in_window & ({1'b0, issue_offset[5:0]} >= closed_count);
+  assign issue_accept = issue & verdict;
+  assign issue_drop = issue & ~verdict;
+  assign restart = issue_accept & empty;
+  assign raise_high = issue_offset[5:0] > high_offset;
 
-  // restart after empty
+  // restart reach, L-1 below the crossing but never back to the passed one
   logic [7:0] reach;
 
   always_comb begin
@@ -153,6 +169,80 @@ module fragment_commit #(
       reach = ahead_of_last - 8'd1;
     end
   end
+
+  // Stores still to come. Every issued cluster takes an entry with its verdict, and the entry
+  // leaves with the cluster's last slice. Each entry also keeps the lowest accepted crossing issued
+  // since it, so that the oldest entry gives the lowest crossing that closing must not reach.
+  localparam int PENDING = 16;
+  localparam int PENDING_BITS = $clog2(PENDING);
+
+  logic [PENDING-1:0]          pending_accepted;
+  logic [PENDING-1:0][7:0]     pending_crossing;
+  logic [PENDING-1:0]          pending_low_valid;
+  logic [PENDING-1:0][7:0]     pending_low;
+  logic [PENDING_BITS-1:0]     pending_head;
+  logic [PENDING_BITS-1:0]     pending_tail;
+  logic [PENDING_BITS:0]       pending_count;
+  logic                        pending_pop;
+  logic [PENDING-1:0]          pending_live;
+
+  assign pending_pop = slice_valid & slice_last;
+
+  always_comb begin
+    for (int i = 0; i < PENDING; i++) begin
+      pending_live[i] = PENDING_BITS'(i - int'(pending_head)) < pending_count[PENDING_BITS-1:0] || pending_count[PENDING_BITS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_accepted <= '0;
+      pending_crossing <= '0;
+      pending_low_valid <= '0;
+      pending_low <= '0;
+      pending_head <= '0;
+      pending_tail <= '0;
+      pending_count <= '0;
+    end else begin
+      if (issue_accept) begin
+        for (int i = 0; i < PENDING; i++) begin
+          if (pending_live[i] && (!pending_low_valid[i] || pending_low[i] - issue_crossing < 8'd128)) begin
+            pending_low_valid[i] <= 1'b1;
+            pending_low[i] <= issue_crossing;
+          end
+        end
+      end
+
+      if (issue) begin
+        pending_accepted[pending_tail] <= issue_accept;
+        pending_crossing[pending_tail] <= issue_crossing;
+        pending_low_valid[pending_tail] <= issue_accept;
+        pending_low[pending_tail] <= issue_crossing;
+        pending_tail <= pending_tail + 1'b1;
+      end
+
+      if (pending_pop) begin
+        pending_head <= pending_head + 1'b1;
+      end
+
+      pending_count <= pending_count + (PENDING_BITS + 1)'(issue) - (PENDING_BITS + 1)'(pending_pop);
+    end
+  end
+
+  // The reader must not pass a crossing with a store to come, even once the rules have closed it,
+  // since a late cluster judged before the crossing closed is stored after it.
+  logic [7:0] protect_distance;
+  logic       reader_blocked;
+
+  assign protect_distance = pending_low[pending_head] - base;
+  assign reader_blocked = (pending_count != '0) & pending_low_valid[pending_head] & (protect_distance == '0);
+
+  // commit of a slice with the verdict of its issue
+  logic accept;
+  logic accept_first;
+
+  assign accept = slice_valid & pending_accepted[pending_head];
+  assign accept_first = accept & slice_first;
 
   // fill counter read, add and write back
   logic [5:0]            fill_now;
@@ -194,95 +284,90 @@ module fragment_commit #(
     end
   end
 
-  // closing by latency follows the registered high offset one cycle later. It holds while the
-  // second slice of an accepted cluster is still to come, so that no crossing closes between slices.
-  logic       hold_close;
-  logic [6:0] latency_boundary;
+  // Newest crossing, as an offset from the read pointer. An issued cluster that is accepted or lies
+  // ahead raises it, and so does a cluster waiting ahead at the assembler, so that closing follows
+  // the link while nothing can be accepted.
+  logic       announce;
+  logic       raise_newest;
+  logic [7:0] newest_now;
+  logic [5:0] high_now;
+
+  assign announce = window_wait & ~empty;
+  assign raise_newest = (issue_accept | (issue & ~empty & issue_ahead) | announce) & (issue_offset > newest_offset);
+  assign newest_now = raise_newest ? issue_offset : newest_offset;
+  assign high_now = (issue_accept && raise_high) ? issue_offset[5:0] : high_offset;
+
+  // Closing takes this cycle's raise, so that an empty crossing closed by the next one can be
+  // skipped before the crossing after it is judged. The boundary is formed from registers for every
+  // raise the issue can make, and the issue only selects one, to keep it off the arithmetic.
+  function automatic logic [6:0] latency_boundary(input logic [7:0] newest, input logic [5:0] high,
+                                                  input logic [5:0] latency_setting);
+    logic [7:0] boundary;
+    boundary = newest - 8'(latency_setting) + 8'd1;
+    if (newest < 8'(latency_setting)) begin
+      return 7'd0;
+    end else if (boundary > 8'(high) + 8'd1) begin
+      return 7'(high) + 7'd1;
+    end else begin
+      return 7'(boundary);
+    end
+  endfunction
+
+  logic [5:0] high_raised;
+  logic [6:0] boundary_kept;
+  logic [6:0] boundary_high;
+  logic [6:0] boundary_newest;
+  logic [6:0] boundary_both;
+  logic [6:0] boundary_now;
   logic [6:0] closed_latency;
-  logic [6:0] closed_latency_next;
-  logic [6:0] closed_idle_next;
   logic       idle_reached;
   logic       idle_close;
   logic       idle_forget;
 
-  logic [7:0] newest_boundary;
+  assign high_raised = raise_high ? issue_offset[5:0] : high_offset;
+  assign boundary_kept = latency_boundary(newest_offset, high_offset, latency_value);
+  assign boundary_high = latency_boundary(newest_offset, high_raised, latency_value);
+  assign boundary_newest = latency_boundary(issue_offset, high_offset, latency_value);
+  assign boundary_both = latency_boundary(issue_offset, high_raised, latency_value);
 
-  assign newest_boundary = newest_offset - 8'(latency_value) + 8'd1;
-  assign latency_boundary = (newest_offset < 8'(latency_value)) ? 7'd0 :
-                            (newest_boundary > 8'(high_offset) + 8'd1) ? 7'(high_offset) + 7'd1 :
-                            7'(newest_boundary);
-  assign closed_latency = (latency_boundary > closed_count) ? latency_boundary : closed_count;
-  assign hold_close = accept_first & ~slice_last;
-  assign closed_latency_next = hold_close ? closed_count - 7'(advance) : closed_latency - 7'(advance);
-  assign closed_idle_next = 7'(high_offset) + {6'd0, ~advance};
+  always_comb begin
+    case ({raise_newest, issue_accept})
+      2'b00: boundary_now = boundary_kept;
+      2'b01: boundary_now = boundary_high;
+      2'b10: boundary_now = boundary_newest;
+      default: boundary_now = boundary_both;
+    endcase
+  end
+
+  assign closed_latency = (boundary_now > closed_count) ? boundary_now : closed_count;
   assign idle_reached = (idle_limit != '0) & (idle_count >= idle_limit - 16'd1);
-  assign idle_close = ~empty & idle_reached & ~accept;
-  assign idle_forget = empty & idle_reached & ~accept;
-
-  // high offset after a raise, with and without the read pointer step
-  logic [5:0] offset_next;
-
-  assign offset_next = offset[5:0] - 6'(advance);
-
-  // Newest crossing seen, as an offset from the read pointer. Besides accepted commits it takes a
-  // cluster dropped ahead of the window and a cluster held at the assembler, so that closing follows
-  // the link even while nothing can be accepted.
-  logic       announce;
-  logic [7:0] held_distance;
-  logic [7:0] newest_candidate;
-  logic       raise_newest;
-
-  logic       held_ahead;
-
-  assign held_ahead = announce & (held_distance[7] ^ held_distance[6]);
-  assign newest_candidate = announce ? held_distance : offset;
-  assign raise_newest = (held_ahead | drop_ahead | (accept_first & raise_high)) & (newest_candidate > newest_offset);
+  assign idle_close = ~empty & idle_reached & ~accept & ~issue;
+  assign idle_forget = empty & idle_reached & ~accept & ~issue;
+  assign emptying = ~empty & advance & (high_offset == '0) & ~issue_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_offset <= '0;
-    end else if (empty) begin
-      if (accept_first) begin
-        newest_offset <= reach;
-      end
-    end else if (raise_newest) begin
-      newest_offset <= newest_candidate - 8'(advance);
-    end else begin
-      newest_offset <= newest_offset - 8'(advance);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       empty <= 1'b1;
       base <= '0;
       high_offset <= '0;
       closed_count <= '0;
-      follow <= 1'b0;
+    end else if (empty) begin
+      if (restart) begin
+        empty <= 1'b0;
+        base <= issue_crossing - reach;
+        high_offset <= reach[5:0];
+        newest_offset <= reach;
+      end
+      closed_count <= '0;
     end else begin
-      if (slice_valid && slice_first) begin
-        follow <= decision;
+      if (emptying) begin
+        empty <= 1'b1;
       end
-
-      if (empty) begin
-        if (accept_first) begin
-          empty <= 1'b0;
-          base <= slice_crossing - reach;
-          high_offset <= reach[5:0];
-        end
-        closed_count <= '0;
-      end else begin
-        if (emptying) begin
-          empty <= 1'b1;
-        end
-        base <= base + 8'(advance);
-        if (accept_first && raise_high) begin
-          high_offset <= offset_next;
-        end else begin
-          high_offset <= high_offset - 6'(advance);
-        end
-        closed_count <= idle_close ? closed_idle_next : closed_latency_next;
-      end
+      base <= base + 8'(advance);
+      high_offset <= high_now - 6'(advance);
+      newest_offset <= newest_now - 8'(advance);
+      closed_count <= (idle_close ? 7'(high_offset) + 7'd1 : closed_latency) - 7'(advance);
     end
   end
 
@@ -323,42 +408,11 @@ module fragment_commit #(
         last_valid <= 1'b0;
       end
 
-      if (accept || emptying) begin
+      if (accept || issue_accept || emptying) begin
         idle_count <= '0;
       end else if (idle_count != '1) begin
         idle_count <= idle_count + 16'd1;
       end
-    end
-  end
-
-  // hold of a cluster ahead of the window
-  // A cluster ahead of the window while crossing R is still open waits at the assembler, because it
-  // closes the crossings whose slots it needs. Once the clusters before it are committed it is taken
-  // as the newest crossing, and it goes on when the reader has freed its slot. With R already closed
-  // the reader is behind, and the cluster goes on to be dropped. While the buffer is empty, a cluster
-  // waits for the clusters on their way, so that it is judged against the window that they place.
-  // The decision is taken a cycle ahead, from the assembler's next crossing and the read pointer
-  // after this cycle's advance.
-  logic [7:0] next_distance;
-  logic       next_ahead;
-  logic [4:0] in_flight;
-  logic       restarting;
-
-  assign next_distance = next_crossing - base - 8'(advance);
-  assign next_ahead = next_distance[7] ^ next_distance[6];
-  assign restarting = cluster_issued | (in_flight != '0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_wait <= 1'b0;
-      held_distance <= '0;
-      in_flight <= '0;
-      announce <= 1'b0;
-    end else begin
-      window_wait <= next_pending & (empty ? restarting : next_ahead & (window_wait | (closed_count == '0)));
-      held_distance <= next_distance;
-      in_flight <= in_flight + 5'(cluster_issued) - 5'(slice_valid & slice_last);
-      announce <= window_wait & (in_flight == '0);
     end
   end
 
@@ -386,7 +440,7 @@ module fragment_commit #(
       slot_drop_count <= '0;
       cluster_accepted <= 1'b0;
     end else begin
-      window_drop <= slice_valid & slice_first & ~decision;
+      window_drop <= issue_drop;
       slot_drop_count <= accept ? slice_count - kept : 3'd0;
       cluster_accepted <= accept_first & (slice_count != '0);
     end
@@ -395,7 +449,7 @@ module fragment_commit #(
   // The count at the read pointer is registered, which takes the 64-way read out of the loop
   // through the reader's skip and advance. After an advance it loads the next crossing's counter,
   // and a commit in the same cycle is forwarded. Every counter is zero while the buffer is empty,
-  // so on leaving the empty state only the restarting cluster's own count can be at the pointer.
+  // and a restart stores nothing until its cluster reaches the commit.
   // The next crossing's index is a register of its own, so that no increment sits ahead of the read.
   logic [5:0] ahead;
   logic       commit_head;
@@ -407,8 +461,8 @@ module fragment_commit #(
     if (!rst_n) begin
       ahead <= 6'd1;
     end else if (empty) begin
-      if (accept_first) begin
-        ahead <= slice_crossing[5:0] - reach[5:0] + 6'd1;
+      if (restart) begin
+        ahead <= issue_crossing[5:0] - reach[5:0] + 6'd1;
       end
     end else begin
       ahead <= ahead + 6'(advance);
@@ -423,7 +477,7 @@ module fragment_commit #(
       head_fill <= '0;
       head_fill_overflow <= 1'b0;
     end else if (empty) begin
-      head_fill <= (accept_first && reach == '0) ? fill_next : '0;
+      head_fill <= '0;
       head_fill_overflow <= 1'b0;
     end else if (advance) begin
       head_fill <= commit_ahead ? fill_next : fill[ahead];
@@ -435,7 +489,7 @@ module fragment_commit #(
   end
 
   // crossing at the read pointer
-  assign head_valid = ~empty & (closed_count != '0);
+  assign head_valid = ~empty & (closed_count != '0) & ~reader_blocked;
   assign head_count = head_fill;
   assign head_overflow = head_fill_overflow;
   assign buffer_empty = empty;
@@ -444,35 +498,48 @@ module fragment_commit #(
 `ifndef SYNTHESIS
   logic first_seen;
   logic more_slices;
+  logic issue_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_seen <= 1'b0;
       more_slices <= 1'b0;
+      issue_seen <= 1'b0;
     end else begin
       first_seen <= slice_valid & slice_first;
+      issue_seen <= issue;
       if (slice_valid) begin
         more_slices <= ~slice_last;
       end
     end
   end
 
-  // closing by latency lags the high offset by one cycle, which no decision sees
-  // while first slices are at least two cycles apart
   always_ff @(posedge clk) begin
     if (rst_n && slice_valid) begin
       assert (!(slice_first && first_seen))
         else $error("first slices in consecutive cycles");
       assert (slice_first != more_slices)
         else $error("slice out of sequence");
+      assert (pending_count != '0 && slice_crossing == pending_crossing[pending_head])
+        else $error("slice without its issue entry");
+    end
+    if (rst_n && issue) begin
+      assert (!issue_seen)
+        else $error("clusters issued in consecutive cycles");
+      assert (pending_count < (PENDING_BITS + 1)'(PENDING) || pending_pop)
+        else $error("issue entries overflow");
+      assert (empty || issue_offset == issue_crossing - base)
+        else $error("distance taken a cycle ahead differs from the issued crossing's");
+      assert (!(verdict && !empty && issue_ahead))
+        else $error("cluster ahead of the window accepted");
+    end
+    if (rst_n && accept) begin
+      assert (!empty && 8'(slice_crossing - base) < 8'(WINDOW))
+        else $error("store outside the window");
     end
     if (rst_n && advance) begin
       assert (head_valid)
         else $error("read pointer advanced past an open crossing");
-    end
-    if (rst_n && slice_valid && slice_first) begin
-      assert (offset == slice_crossing - base && behind_last == last - slice_crossing)
-        else $error("crossing distances taken at the commit differ from the slice's");
     end
     if (rst_n && !empty) begin
       assert (head_fill == fill[base[5:0]] && head_fill_overflow == overflow[base[5:0]])
@@ -486,17 +553,22 @@ module fragment_commit #(
       assert (newest_offset >= 8'(high_offset) && newest_offset < 8'(3 * WINDOW))
         else $error("newest crossing below the high crossing or out of range");
     end
-    if (rst_n && announce) begin
-      assert (!slice_valid)
-        else $error("held crossing taken while a slice is at the commit");
-    end
-    if (rst_n) begin
-      assert (!(in_flight == '0 && slice_valid))
-        else $error("slice at the commit that the in-flight count does not hold");
-    end
     if (rst_n && empty) begin
       assert (fill == '0 && overflow == '0)
         else $error("fill counter set while the buffer is empty");
+    end
+  end
+
+  // every accepted store to come lies in the window, at or above the lowest one kept
+  always_ff @(posedge clk) begin
+    if (rst_n && !empty) begin
+      for (int i = 0; i < PENDING; i++) begin
+        if (pending_live[i] && pending_accepted[i]) begin
+          assert (8'(pending_crossing[i] - base) < 8'(WINDOW) && pending_low_valid[pending_head]
+                  && 8'(pending_crossing[i] - base) >= protect_distance)
+            else $error("crossing with a store to come outside the window or below the kept lowest");
+        end
+      end
     end
   end
 `endif

@@ -118,6 +118,7 @@ module rockjumper_core
     .read_pointer   (fifo_read_pointer),
     .read_clk       (group_clk[GROUP_CLUSTER_FIFO]),
     .read_rst_n     (fifo_read_rst_n),
+    .fill_high      (fifo_high),
     .entry_valid    (entry_valid),
     .entry_data     (entry_data),
     .entry_ready    (entry_ready)
@@ -135,7 +136,8 @@ module rockjumper_core
   logic         window_wait;
   logic         next_pending;
   logic [7:0]   next_crossing;
-  logic         cluster_issued;
+  logic         cluster_issue;
+  logic         fifo_high;
 
   cluster_assembler u_cluster_assembler (
     .clk          (group_clk[GROUP_CLUSTER_ASSEMBLER]),
@@ -149,7 +151,6 @@ module rockjumper_core
     .window_wait    (window_wait),
     .next_pending   (next_pending),
     .next_crossing  (next_crossing),
-    .cluster_issued (cluster_issued),
     .cl_crossing    (cl_crossing),
     .cl_start     (cl_start),
     .cl_width     (cl_width),
@@ -157,6 +158,8 @@ module rockjumper_core
     .partial_drop (partial_drop),
     .clipped      (clipped)
   );
+
+  assign cluster_issue = cl_valid & cl_ready;
 
   // valley scan
   logic [7:0]   depth;
@@ -273,7 +276,9 @@ module rockjumper_core
     .idle_limit       (idle_limit),
     .next_pending     (next_pending),
     .next_crossing    (next_crossing),
-    .cluster_issued   (cluster_issued),
+    .issue            (cluster_issue),
+    .issue_crossing   (cl_crossing),
+    .fifo_high        (fifo_high),
     .window_wait      (window_wait),
     .head_valid       (head_valid),
     .head_count       (head_count),

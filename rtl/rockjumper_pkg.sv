@@ -6,6 +6,7 @@ package rockjumper_pkg;
   localparam int WINDOW = 64;
   localparam int SLOTS = 32;
   localparam int BANKS = 8;
+  localparam int FIFO_HOLD_ENTRIES = 232;
 
   // shift group of each unit
   localparam int GROUP_LINK_RECEIVER = 0;
