@@ -49,6 +49,7 @@ module rockjumper_tb;
   bit core_running = 1;
   longint core_cycles = 0;
   int errors = 0;
+  int error_limit = 20;
   string test_name = "workload";
   int seed = 1;
 
@@ -83,7 +84,7 @@ module rockjumper_tb;
   function automatic void fail(input string message);
     errors++;
     $display("ERROR at %0.1f ns: %s", $realtime, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: too many errors");
       $finish;
     end
@@ -449,12 +450,18 @@ module rockjumper_tb;
   int model_expected_records = 0;
   bit overload_mode = 0;
 
+  // latest issue of the last cluster at the assembler
+  real model_issue_time = 0.0;
+  bit hold_reported = 0;
+
   function automatic real idle_margin();
     return 40.0 * core_period + 100.0;
   endfunction
 
   function automatic void model_clear();
     model_empty = 1;
+    model_issue_time = 0.0;
+    hold_reported = 0;
     model_last_valid = 0;
     model_idle_closed = 0;
     for (int i = 0; i < WINDOW; i++) begin
@@ -505,13 +512,6 @@ module rockjumper_tb;
     end
   end
 
-  // crossings the real read pointer may still be behind the model's
-  function automatic int reader_lag();
-    if (expected.size() == 0)
-      return ($realtime - model_emit_time > 1000.0) ? 0 : 2;
-    return (model_read - expected[0].crossing) & 255;
-  endfunction
-
   // set by tests whose outcome is the same whichever side of a timing edge a commit falls
   bit timing_free = 0;
 
@@ -528,6 +528,51 @@ module rockjumper_tb;
 
   // clusters that the bench knows find the cluster fifo full
   bit fifo_full_drop[int];
+
+  // records the port has still to send for the crossings up to the given one
+  function automatic int records_until(input int crossing);
+    int records;
+    records = 0;
+    foreach (expected[e])
+      if (((crossing - expected[e].crossing) & 255) < 128) begin
+        int fragments;
+        fragments = 0;
+        for (int m = 0; m < expected[e].count; m++)
+          fragments += clusters[member_list[expected[e].first + m]].fragments;
+        records += 1 + ((fragments > SLOTS) ? SLOTS : fragments);
+      end
+    return records;
+  endfunction
+
+  // A cluster waits at the assembler until the real reader has passed its crossing less 64, which is
+  // no later than the port's last record of that crossing, while the link's words pile up in the
+  // cluster fifo. At FIFO_HOLD entries the chip lets it go on and drops it, which the model cannot
+  // time, so a wait that may come near that fill is ambiguous (reported once until the next reset).
+  function automatic void model_issue(input int index, input int crossing, input real now, input bit may_wait);
+    real issue;
+    int records;
+    issue = model_issue_time + ((entries_of(clusters[index].width) > 2) ? entries_of(clusters[index].width) : 2) * core_period;
+    if (issue < now)
+      issue = now;
+    records = may_wait ? records_until((crossing - WINDOW) & 255) : 0;
+    if (records > 0 && now + 300.0 + 4.0 * core_period * records > issue) begin
+      int fill;
+      int slots;
+      issue = now + 300.0 + 4.0 * core_period * records;
+      fill = entries_of(clusters[index].width);
+      slots = int'((issue - now) / LINK_PERIOD) + 1;
+      for (int q = 0; q < link_queue.size() && q < slots; q++)
+        if (link_queue[q].valid && link_queue[q].cluster < 0)
+          fill++;
+        else if (link_queue[q].valid && link_queue[q].first)
+          fill += entries_of(clusters[link_queue[q].cluster].width);
+      if (!overload_mode && !hold_reported && fill >= FIFO_HOLD - 12) begin
+        ambiguous($sformatf("the cluster fifo's hold limit (up to %0d entries)", fill), index);
+        hold_reported = 1;
+      end
+    end
+    model_issue_time = issue;
+  endfunction
 
   function automatic void model_process(input int index);
     int crossing;
@@ -575,19 +620,17 @@ module rockjumper_tb;
         model_last_valid = 0;
     end
 
-    // A crossing 64 to 191 ahead of the read pointer waits at the assembler while crossing R is open,
-    // becomes the newest crossing and closes the window behind it. The chip drops it instead when the
-    // reader is still sending a closed crossing at R.
+    // A crossing 64 to 191 ahead of the read pointer waits at the assembler, whether crossing R is open
+    // or closed, becomes the newest crossing and closes the window behind it.
     if (!model_empty) begin
       int ahead;
       ahead = (crossing - model_read) & 255;
       if (ahead >= WINDOW && ahead < 3 * WINDOW) begin
-        if (overload_mode == 0 && reader_lag() > 0)
-          ambiguous("the reader's progress", index);
         while (!model_empty && ((crossing - model_read) & 255) >= latency)
           model_emit(model_read);
       end
     end
+    model_issue(index, crossing, now, !model_empty);
 
     // window decision
     if (model_empty) begin
@@ -608,8 +651,6 @@ module rockjumper_tb;
         clusters[index].dropped_window = 1;
         return;
       end
-      if (overload_mode == 0 && offset + reader_lag() >= WINDOW)
-        ambiguous("the reader's progress", index);
       if (offset > ((model_high - model_read) & 255))
         model_high = crossing;
     end
@@ -657,6 +698,7 @@ module rockjumper_tb;
   longint busy_gaps = 0;
   bit busy_started = 0;
   real crossing_out_time[int];
+  real crossing_end_time[int];
   real last_record_time = 0.0;
 
   always @(negedge out_clk) begin
@@ -904,6 +946,7 @@ module rockjumper_tb;
       total += clusters[index].fragments;
       if (overload_mode)
         crossing_out_time[clusters[index].serial] = monitor_crossing_time;
+      crossing_end_time[clusters[index].serial] = $realtime;
     end
     if (quiet)
       return;
@@ -1958,6 +2001,214 @@ module rockjumper_tb;
     restart_after_pass();
   endtask
 
+  // sustained workload crossing: four wide clusters of three fragments each, no idle link cycle
+  function automatic void workload_crossing(input int crossing);
+    for (int k = 0; k < 4; k++) begin
+      int strips[STRIPS];
+      int start;
+      make_bumps(strips, 2);
+      start = rand_range(0, 1008);
+      if (fragments_of(start, 16, strips) != 3)
+        fail("bench: workload cluster without three fragments");
+      void'(send_cluster(crossing, start, 16, strips));
+    end
+  endfunction
+
+  // crossings first to last, with from + jump sent before from to from + jump - 1
+  function automatic void send_jump(input int first, input int last, input int from, input int jump);
+    for (int crossing = first; crossing <= last; crossing++) begin
+      if (crossing == from && jump > 0)
+        workload_crossing(from + jump);
+      if (crossing != from + jump || jump == 0)
+        workload_crossing(crossing);
+    end
+  endfunction
+
+  // A dropped cluster must have met the window ahead of it, so the port cannot have sent the last
+  // record of its crossing less 64 before the cluster's last link word. It must also have found the
+  // cluster fifo at its hold limit before that record, so the clusters sent from it on until then
+  // must fill FIFO_HOLD entries, one partly sent cluster included.
+  function automatic void hold_drops(input string name, input int first, input int last);
+    int least;
+    least = -1;
+    for (int i = first; i <= last; i++) begin
+      int behind;
+      int entries;
+      real placed;
+      if (clusters[i].fate != FATE_NOT_SEEN)
+        continue;
+      behind = clusters[i].serial - WINDOW;
+      if (!crossing_end_time.exists(behind)) begin
+        fail($sformatf("%s: cluster %0d of crossing %0d dropped, and crossing %0d never came out to place it", name,
+                       i, clusters[i].serial, behind));
+        continue;
+      end
+      placed = crossing_end_time[behind];
+      if (placed < clusters[i].time_last)
+        fail($sformatf("%s: cluster %0d of crossing %0d dropped in the window, crossing %0d was out %0.1f ns before its last word",
+                       name, i, clusters[i].serial, behind, clusters[i].time_last - placed));
+      entries = entries_of(STRIPS);
+      for (int j = i; j <= last && clusters[j].time_last <= placed; j++)
+        entries += entries_of(clusters[j].width);
+      if (entries < FIFO_HOLD)
+        fail($sformatf("%s: cluster %0d of crossing %0d dropped while the cluster fifo held at most %0d entries", name,
+                       i, clusters[i].serial, entries));
+      if (least < 0 || entries < least)
+        least = entries;
+    end
+    if (least >= 0)
+      $display("%s: at the emptiest drop the cluster fifo may have held %0d entries", name, least);
+  endfunction
+
+  // Crossings 0 to 299 of the sustained workload with one jump at 150, nothing dropped, or with drops
+  // allowed only ahead of the window at the fifo's hold limit
+  task automatic jump_phase(input int latency, input int jump, input bit drops);
+    string name;
+    int first;
+    int last;
+    int dropped;
+    name = $sformatf("crossing %0d before 150, LATENCY %0d", 150 + jump, latency);
+    start_chip(2000);
+    spi_write(REG_LATENCY, latency);
+    crossing_end_time.delete();
+    overload_mode = drops;
+    first = cluster_count;
+    send_jump(0, 299, 150, jump);
+    last = cluster_count - 1;
+    flush(name);
+    overload_mode = 0;
+
+    dropped = 0;
+    for (int i = first; i <= last; i++) begin
+      if (clusters[i].fate == FATE_NOT_SEEN)
+        dropped++;
+      else if (clusters[i].fate != FATE_SEEN)
+        fail($sformatf("%s: cluster %0d of crossing %0d not output", name, i, clusters[i].serial));
+    end
+    $display("%s: %0d of %0d clusters dropped", name, dropped, last - first + 1);
+    check_counters(name);
+    expect_register(REG_WINDOW_DROPS, dropped);
+    expect_register(REG_FIFO_DROPS, 0);
+    expect_register(REG_CLUSTERS, last - first + 1 - dropped);
+    expect_register(REG_SLOT_DROPS, 0);
+    if (!drops) begin
+      expect_register(REG_RECORDS, 13 * 300);
+      return;
+    end
+    if (dropped == 0)
+      fail($sformatf("%s: no cluster dropped, the wait stayed below the fifo's hold limit", name));
+    hold_drops(name, first, last);
+  endtask
+
+  // late and ahead crossings against a waiting cluster, with the workload at full link rate
+  task automatic run_hold();
+    jump_phase(63, 1, 0);
+    jump_phase(63, 8, 0);
+    jump_phase(48, 20, 0);
+    jump_phase(40, 30, 0);
+    jump_phase(63, 20, 1);
+  endtask
+
+  // Largest jump at LATENCY 63 without a drop. The jump closes and sends about s crossings before
+  // the waiting cluster goes on, 378 ns each at the port, while the link adds 20 entries every 400 ns
+  // and the jump's own three later clusters another 15. 15 + 18.9 s stays below the hold limit of 232
+  // up to s = 11.
+  localparam int BOUND_JUMP = 11;
+
+  task automatic run_bound();
+    int jump;
+    jump = BOUND_JUMP;
+    void'($value$plusargs("jump=%d", jump));
+    timing_free = 1;
+    jump_phase(63, jump, 0);
+    timing_free = 0;
+    jump_phase(63, jump + 1, 1);
+  endtask
+
+  // crossings in order at full link rate at LATENCY 63, clusters and then markers alone
+  task automatic run_stream();
+    int strips[STRIPS] = '{100, 140, 180, 220, 200, 160, 120, 80, 20, 90, 150, 210, 230, 190, 150, 110};
+    int latencies[4] = '{63, 62, 58, 56};
+    int first;
+    start_chip(2000);
+    spi_write(REG_LATENCY, 63);
+    if (fragments_of(0, 16, strips) != 2)
+      fail("bench: stream cluster without two fragments");
+    first = cluster_count;
+    for (int crossing = 0; crossing < 1000; crossing++)
+      void'(send_cluster(crossing, (7 * crossing) % 1009, 16, strips));
+    flush("stream, LATENCY 63");
+    for (int i = first; i < cluster_count; i++)
+      if (clusters[i].fate != FATE_SEEN)
+        fail($sformatf("stream: cluster of crossing %0d not output", clusters[i].serial));
+    check_counters("stream");
+    expect_register(REG_WINDOW_DROPS, 0);
+    expect_register(REG_FIFO_DROPS, 0);
+    expect_register(REG_CLUSTERS, 1000);
+    expect_register(REG_RECORDS, 3000);
+
+    foreach (latencies[l]) begin
+      string name;
+      name = $sformatf("markers, LATENCY %0d", latencies[l]);
+      start_chip(2000);
+      spi_write(REG_LATENCY, latencies[l]);
+      for (int crossing = 0; crossing < 1000; crossing++)
+        void'(send_marker(crossing));
+      flush(name);
+      check_counters(name);
+      expect_register(REG_WINDOW_DROPS, 0);
+      expect_register(REG_FIFO_DROPS, 0);
+      expect_register(REG_CLUSTERS, 0);
+      expect_register(REG_RECORDS, 0);
+      expect_status(1000 & 255, 1);
+    end
+  endtask
+
+  // four one-fragment clusters of width 4 per crossing
+  function automatic void narrow_crossing(input int crossing);
+    int strips[STRIPS];
+    strips[0] = 60;
+    strips[1] = 200;
+    strips[2] = 200;
+    strips[3] = 60;
+    for (int k = 0; k < 4; k++)
+      void'(send_cluster(crossing, (4 * crossing + k) % 1020, 4, strips));
+  endfunction
+
+  // After an idle close the link resumes 40 crossings back, so a run of stale clusters at full link
+  // rate meets the empty buffer before the window restarts at crossing 100.
+  task automatic run_stale();
+    int first;
+    int output_crossings;
+    start_chip(2500);
+    spi_write(REG_LATENCY, 4);
+    crossing_end_time.delete();
+    for (int crossing = 0; crossing < 100; crossing++)
+      narrow_crossing(crossing);
+    send_idle(int'(3200.0 * core_period / LINK_PERIOD) + 1);
+    first = cluster_count;
+    for (int crossing = 60; crossing < 260; crossing++)
+      narrow_crossing(crossing);
+    flush("stale run");
+
+    output_crossings = 0;
+    for (int crossing = 100; crossing < 260; crossing++)
+      output_crossings += crossing_end_time.exists(crossing);
+    for (int i = first; i < cluster_count; i++) begin
+      if (clusters[i].serial < 100 && (!clusters[i].dropped_window || clusters[i].fate == FATE_SEEN))
+        fail($sformatf("stale run: cluster %0d of crossing %0d not taken as stale", i, clusters[i].serial));
+      if (clusters[i].serial >= 100 && clusters[i].fate != FATE_SEEN)
+        fail($sformatf("stale run: cluster %0d of crossing %0d not output", i, clusters[i].serial));
+    end
+    if (output_crossings != 160)
+      fail($sformatf("stale run: %0d of the 160 crossings from 100 came out", output_crossings));
+    check_counters("stale run");
+    expect_register(REG_WINDOW_DROPS, 160);
+    expect_register(REG_FIFO_DROPS, 0);
+    expect_register(REG_CLUSTERS, 400 + 640);
+    expect_register(REG_RECORDS, 500 + 800);
+  endtask
+
   // framing repairs on the link
   task automatic send_repairs(inout int crossing);
     int strips[STRIPS];
@@ -2819,6 +3070,7 @@ module rockjumper_tb;
       counter_slack[c] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
@@ -2829,6 +3081,10 @@ module rockjumper_tb;
       "overload": run_overload();
       "overrun": run_overrun();
       "late": run_late();
+      "hold": run_hold();
+      "bound": run_bound();
+      "stream": run_stream();
+      "stale": run_stale();
       "directed": run_directed();
       "spi": run_spi();
       "resets": run_resets();

@@ -39,6 +39,9 @@ package rockjumper_tb_pkg;
   localparam int WINDOW = 64;
   localparam int SLOTS = 32;
 
+  // cluster fifo fill at which a cluster ahead of the window stops waiting
+  localparam int FIFO_HOLD = 232;
+
   // how the link side treats a cluster
   typedef enum int {KIND_MUST, KIND_MAYBE_LINK, KIND_MAYBE_WINDOW} cluster_kind_t;
 
@@ -177,6 +180,11 @@ package rockjumper_tb_pkg;
       records[j] = {1'b0, position[13:0], charge[11:0], 5'(last - first + 1)};
     end
     return count;
+  endfunction
+
+  // fifo entries of a cluster: header pair, then four strips per entry
+  function automatic int entries_of(input int width);
+    return 1 + (width + 3) / 4;
   endfunction
 
   function automatic logic [31:0] crossing_record(input int crossing, input int count, input bit overflow);
