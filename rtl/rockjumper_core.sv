@@ -107,6 +107,7 @@ module rockjumper_core
   logic        entry_valid;
   logic [31:0] entry_data;
   logic        entry_ready;
+  logic        fifo_high;
 
   cluster_fifo u_cluster_fifo (
     .write_clk      (link_clock),
@@ -137,7 +138,6 @@ module rockjumper_core
   logic         next_pending;
   logic [7:0]   next_crossing;
   logic         cluster_issue;
-  logic         fifo_high;
 
   cluster_assembler u_cluster_assembler (
     .clk          (group_clk[GROUP_CLUSTER_ASSEMBLER]),
