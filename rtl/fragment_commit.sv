@@ -101,15 +101,18 @@ module fragment_commit #(
   // cycle ahead, against the read pointer after this cycle's advance, and the issue uses them. A
   // restart moves the read pointer otherwise, but only in a cycle that issues a cluster, and
   // clusters issue at least two cycles apart.
-  logic [7:0]  next_distance;
+  logic [7:0]  distance_stay;
+  logic [7:0]  distance_step;
   logic        next_ahead;
   logic [7:0]  issue_offset;
   logic [7:0]  behind_stay;
   logic [7:0]  behind_step;
   logic        stepped;
 
-  assign next_distance = next_crossing - base - 8'(advance);
-  assign next_ahead = next_distance[7] ^ next_distance[6];
+  // both distances are formed before the reader's advance picks one, since the advance comes late
+  assign distance_stay = next_crossing - base;
+  assign distance_step = next_crossing - base - 8'd1;
+  assign next_ahead = advance ? distance_step[7] ^ distance_step[6] : distance_stay[7] ^ distance_stay[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +121,7 @@ module fragment_commit #(
       behind_step <= '0;
       stepped <= 1'b0;
     end else begin
-      issue_offset <= next_distance;
+      issue_offset <= advance ? distance_step : distance_stay;
       behind_stay <= last - next_crossing;
       behind_step <= base - next_crossing;
       stepped <= advance;
@@ -230,12 +233,40 @@ module fragment_commit #(
   end
 
   // The reader must not pass a crossing with a store to come, even once the rules have closed it,
-  // since a late cluster judged before the crossing closed is stored after it.
-  logic [7:0] protect_distance;
+  // since a late cluster judged before the crossing closed is stored after it. The oldest entry's
+  // lowest crossing is kept in a register of its own, so that the reader's advance starts from a
+  // compare of two registers rather than from the entry mux.
+  logic       kept_low_valid;
+  logic [7:0] kept_low;
+  logic       low_next_valid;
+  logic [7:0] low_next;
   logic       reader_blocked;
 
-  assign protect_distance = pending_low[pending_head] - base;
-  assign reader_blocked = (pending_count != '0) & pending_low_valid[pending_head] & (protect_distance == '0);
+  always_comb begin
+    if (pending_pop) begin
+      low_next_valid = (pending_count > (PENDING_BITS + 1)'(1)) & pending_low_valid[pending_head + 1'b1];
+      low_next = pending_low[pending_head + 1'b1];
+    end else begin
+      low_next_valid = kept_low_valid;
+      low_next = kept_low;
+    end
+    if (issue_accept && (!low_next_valid || low_next - issue_crossing < 8'd128)) begin
+      low_next_valid = 1'b1;
+      low_next = issue_crossing;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_low_valid <= 1'b0;
+      kept_low <= '0;
+    end else begin
+      kept_low_valid <= low_next_valid;
+      kept_low <= low_next;
+    end
+  end
+
+  assign reader_blocked = kept_low_valid & (kept_low == base);
 
   // commit of a slice with the verdict of its issue
   logic accept;
@@ -553,6 +584,11 @@ module fragment_commit #(
       assert (newest_offset >= 8'(high_offset) && newest_offset < 8'(3 * WINDOW))
         else $error("newest crossing below the high crossing or out of range");
     end
+    if (rst_n) begin
+      assert (kept_low_valid == (pending_count != '0 && pending_low_valid[pending_head])
+              && (!kept_low_valid || kept_low == pending_low[pending_head]))
+        else $error("kept lowest crossing differs from the oldest entry's");
+    end
     if (rst_n && empty) begin
       assert (fill == '0 && overflow == '0)
         else $error("fill counter set while the buffer is empty");
@@ -564,8 +600,8 @@ module fragment_commit #(
     if (rst_n && !empty) begin
       for (int i = 0; i < PENDING; i++) begin
         if (pending_live[i] && pending_accepted[i]) begin
-          assert (8'(pending_crossing[i] - base) < 8'(WINDOW) && pending_low_valid[pending_head]
-                  && 8'(pending_crossing[i] - base) >= protect_distance)
+          assert (8'(pending_crossing[i] - base) < 8'(WINDOW) && kept_low_valid
+                  && 8'(pending_crossing[i] - base) >= 8'(kept_low - base))
             else $error("crossing with a store to come outside the window or below the kept lowest");
         end
       end
