@@ -377,10 +377,9 @@ Release 1.1
        after 64 - L late ones is lost.
      - serious
      - Closing follows N as in F1, so late clusters do not hold the window back. A cluster ahead of
-       the window while crossing R is still open waits at the assembler until the crossings before
-       it have closed and been sent, and then goes on into the window. A restart places R L - 1 below
-       the new crossing for every L, and while the buffer is empty a cluster waits for the clusters
-       before it, so that a jump of L crossings keeps every late cluster.
+       the window waits at the assembler until the crossings before it have closed and been sent, and
+       then goes on into the window (G1). A restart places R L - 1 below the new crossing for every L,
+       so that a jump of L crossings keeps every late cluster.
      - test=late: L = 63 with 101 before 100 (IDLE_LIMIT 0 and 1000), L = 40 and 33 with 64 - L and
        more late crossings, jumps of L at L = 63 and 40, and two restarts after an idle close; nothing
        may be dropped. Reference model tests and both Murphi models
@@ -420,3 +419,65 @@ Release 1.1
        the first rising edge and spi_miso must be valid 40 ns before it, which leaves 10 ns.
      - The sign-off's port budgets (input_ns 0 to 90 ns for spi_cs_n and spi_mosi) and timing of the
        func mode; the bench asserts the frame rule on every frame
+
+Release 1.3
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Above L = 32 a cluster ahead of the window is dropped while the reader is sending a crossing.
+       With the sustained workload at L = 63 and the four clusters of crossing 151 sent before those
+       of 150, the first cluster of 151 meets R closed, is taken for an overrun and goes on, and is
+       dropped at offset 64 (WINDOW_DROPS 1). With 158 sent before 150 to 157, 147 clusters are lost.
+     - serious
+     - A cluster ahead of the window waits whether R is open or closed, and raises N at once. It goes
+       on to be dropped only while the FIFO holds 232 or more entries, so an overrun still drops at
+       the window. The bound for a crossing sent early is given in the link rules and the plan's
+       throughput section.
+     - test=hold: 151 before 150 and 158 before 150 to 157 at L = 63, 170 before 150 to 169 at L = 48,
+       180 before 150 to 179 at L = 40, nothing dropped, and 170 before 150 to 169 at L = 63 with drops
+       only at the window and FIFO_DROPS 0. test=bound: the largest jump at L = 63 without a drop and
+       one crossing more
+   * - G2
+     - At large L, crossings that follow each other closely are held one by one. At L = 63 a crossing
+       lies 64 ahead of R while the crossing before it is on its way from the assembler to the commit,
+       waits until that one has committed, and passes the pipeline a second time. One two-fragment
+       cluster a crossing loses 58 of 1000 clusters, and markers alone lose 537 in the FIFO.
+     - serious
+     - Every cluster is judged at its issue, and N and closing follow the issue in the same cycle, so
+       the window has moved before the next cluster is judged. The reader waits at a crossing with an
+       accepted cluster still on its way, so a late cluster judged before its crossing closed is
+       still stored.
+     - test=stream: 1000 crossings of one two-fragment cluster at L = 63, and markers alone for 1000
+       crossings at L = 63, 62, 58 and 56, nothing dropped
+   * - G3
+     - A run of stale clusters is taken at one cluster per pass through the pipeline. While the buffer
+       is empty each cluster waited for the commit of the one before it, and a stale cluster leaves
+       the buffer empty. After an idle close the link's return to crossings 60 to 99 costs 139 FIFO
+       drops and 40 records of the crossings that follow.
+     - serious
+     - The verdict at the issue drops a stale cluster and leaves the state for the next cluster two
+       cycles later, so nothing waits while the buffer is empty.
+     - test=stale: 160 stale clusters dropped and counted, FIFO_DROPS 0, all 800 records of crossings
+       100 to 259 sent
+   * - G4
+     - A reset bit can step a kept link counter when link_clk starts just before the reset acts. The
+       mask is a link_clk synchronizer of the reset request and needs two link_clk edges, which a
+       stopped link_clk does not give, so the event registers can take an event from the receiver
+       while the reset clears it.
+     - minor
+     - The events pass two kept link_clk stages before the mask gates them. The first stage samples
+       the receiver at the same edge at which the mask's first stage samples the request, which is
+       set at least seven core cycles before the reset acts, so any event taken from the reset's
+       start reaches the counter after the mask is low.
+     - ``make check-reset-crossings`` (ci): every path from a register that a reset bit clears into
+       a kept counter passes two kept stages before its mask; release 1.3's RTL fails it
+

@@ -150,13 +150,19 @@ be dropped until the window catches up. After such a pause the link may resume u
 crossings after its last crossing without a drop. Once the buffer has also stayed empty for a further
 IDLE_LIMIT cycles, the link may resume at any crossing.
 
-A crossing is closed, and then sent, once a crossing at least L later has reached the buffer, whether
-its clusters were accepted or dropped, but closing never passes the highest accepted crossing. While
-the output port is overrun, clusters that lie outside the window of 64 crossings from the read
-pointer are dropped and counted in WINDOW_DROPS, and the buffer keeps closing and sending crossings
-as the link runs on. A cluster 64 to 191 crossings ahead of the read pointer that arrives while the
-oldest crossing in the buffer is still open waits at the assembler, with the link's later words held
-in the FIFO, until the crossings before it have been closed and sent.
+A crossing is closed, and then sent, once a crossing at least L later has left the cluster
+assembler, whether its clusters were accepted or dropped, but closing never passes the highest
+accepted crossing. A crossing is sent only after every cluster accepted for it has been stored. A
+cluster 64 to 191 crossings ahead of the read pointer waits at the assembler, with the link's later
+words held in the FIFO, until the crossings before it have been closed and sent. A crossing sent j
+crossings early waits only for j > 64 - L, so for L up to 32 legal traffic never waits.
+
+Traffic that makes clusters wait, a crossing sent early or a burst above the output port's rate, is
+taken without a drop exactly while the FIFO, with the link's words that arrive during the wait,
+holds fewer than 232 entries. A FIFO entry is a cluster's two header words or two data words. While
+the FIFO holds 232 entries or more, a cluster ahead of the window does not wait. It is dropped and
+counted in WINDOW_DROPS, and the buffer keeps closing and sending crossings as the link runs on. The
+plan's throughput section gives the bound for the sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +211,8 @@ an open cluster short is both of the first two events. Such a header counts twic
      - the run is discarded up to the next link_start and counts once
 
 A cluster for which the FIFO has no room at its header word 0 is discarded whole and counted in
-FIFO_DROPS. The FIFO drains faster than the link fills it, so this does not happen in operation.
+FIFO_DROPS. The FIFO drains faster than the link fills it, and a cluster waiting ahead of the window
+stops waiting at 232 entries, so this does not happen in operation.
 
 Output port
 ===========
@@ -390,7 +397,7 @@ partial cluster at LINK_RESET.
 
 The core-domain counters (0x12 to 0x17) are read as they stand in one core cycle of the turnaround
 byte. LINK_REPAIRS and FIFO_DROPS are kept in the link domain and passed to the core in Gray code, so
-a read shows them up to about three link and three core cycles late. A clear of a link-domain counter
+a read shows them up to about five link and three core cycles late. A clear of a link-domain counter
 subtracts a base taken at the clear.
 
 Requests that meet
@@ -411,19 +418,19 @@ Requests that meet
        changed or reordered.
    * - fill counter
      - a commit and the reader's clear
-     - They cannot meet. The reader clears fill[R] only when crossing R is closed, and a closed
-       crossing takes no commit. A second slice is no exception, because closing holds while it is
-       pending. The only other crossing on that counter is R + 64, which lies ahead of the window. It
-       is held at the assembler while R is open and otherwise dropped at the commit, so it can reach
-       the counter only after R has advanced and the counter is clear.
+     - They cannot meet. The reader clears fill[R] only when crossing R is closed and no cluster
+       accepted for it is still on its way to the commit, and a cluster that meets R closed is
+       dropped at its issue. The only other crossing on that counter is R + 64, which lies ahead of
+       the window. It waits at the assembler, or is dropped at its issue while the FIFO is near full,
+       so it can reach the counter only after R has advanced and the counter is clear.
    * - R, H and empty
-     - an accepted commit of crossing c and the reader passing H
-     - The commit is judged against the state at the start of the cycle, when the buffer is not
+     - a cluster of crossing c accepted at its issue and the reader passing H
+     - The cluster is judged against the state at the start of the cycle, when the buffer is not
        empty. c is not the crossing being read, which is closed, so it lies above H, becomes H, and
        the buffer stays not empty.
    * - idle count
-     - an accepted slice, first or second, and the count reaching IDLE_LIMIT
-     - The slice restarts the count and nothing closes.
+     - an issued cluster or an accepted slice, and the count reaching IDLE_LIMIT
+     - Nothing closes by the idle count, and an accepted cluster or slice restarts the count.
    * - core-domain counter
      - an SPI clear and an event
      - The counter reads 1 afterwards.

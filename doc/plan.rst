@@ -329,20 +329,23 @@ fragment_commit owns all ordering state:
    * - R
      - read pointer, the oldest crossing in the window (8 bits)
    * - H
-     - highest committed crossing, held as the offset H - R (0 to 63)
+     - highest accepted crossing, held as the offset H - R (0 to 63)
    * - N
-     - newest crossing seen at commit, accepted or dropped ahead of the window, held as the offset
-       N - R (0 to 191). N is never below H
+     - newest crossing issued, accepted or dropped ahead of the window, or waiting ahead of it, held as
+       the offset N - R (0 to 191). N is never below H
    * - fill[64]
      - slots taken per crossing, 0 to 32
    * - overflow[64]
      - a fragment of the crossing was dropped beyond the 32nd
    * - closed boundary C
      - crossings R to C-1 are closed, always a prefix of the window
+   * - stores to come
+     - the verdict and crossing of every cluster between its issue and the commit of its last slice,
+       in order (up to 16)
    * - last, last_valid
      - the crossing that the read pointer last passed, and whether it is still remembered
    * - idle count
-     - core cycles since the last accepted slice or since the buffer became empty
+     - core cycles since the last accepted cluster or slice, or since the buffer became empty
 
 The latency L is the LATENCY register, where a written 0 acts as 1. Crossing IDs, R, H, N and last
 are compared modulo 256. Crossing c lies at the offset o = (c - R) mod 256 from the window. It is in
@@ -351,7 +354,9 @@ the window for o from 0 to 63, ahead of it for o from 64 to 191, and behind it f
 Commit
 ------
 
-A cluster or a marker of crossing c is judged at commit as follows.
+A cluster or a marker of crossing c is judged against the window in the core cycle in which it
+leaves the cluster assembler (its issue), about 20 core cycles before its fragments reach the
+commit. The verdict is carried to the commit in the stores to come.
 
 1. If the buffer is empty and last_valid is set and (last - c) mod 256 < 64, the cluster is stale and
    is dropped.
@@ -363,10 +368,15 @@ A cluster or a marker of crossing c is judged at commit as follows.
    under Closing. If c lies in the window, the cluster is dropped when crossing c is closed.
    Otherwise it is accepted, H becomes c if o > H - R, and N becomes c if o > N - R.
 
-Every dropped cluster or marker counts once in WINDOW_DROPS. An accepted cluster of n fragments takes
-slots fill[c] to fill[c]+n-1 in left-to-right order. Fragments that fall on slot 32 or above are
-dropped and each counts in SLOT_DROPS, overflow[c] is set, and fill[c] becomes min(32, fill[c] + n).
-Every accepted slice restarts the idle count. Accepted clusters, markers excluded, count in CLUSTERS.
+Every dropped cluster or marker counts once in WINDOW_DROPS, at its issue. A cluster ahead of the
+window reaches rule 3 only when the FIFO is near full (see Clusters ahead of the window). The next
+cluster issues two or more cycles later and is judged against the state that the verdict has left,
+so a run of stale clusters into an empty buffer is dropped at the assembler's rate.
+
+At the commit an accepted cluster of n fragments takes slots fill[c] to fill[c]+n-1 in left-to-right
+order. Fragments that fall on slot 32 or above are dropped and each counts in SLOT_DROPS, overflow[c]
+is set, and fill[c] becomes min(32, fill[c] + n). A cluster dropped at its issue passes the commit
+without effect. Accepted clusters, markers excluded, count in CLUSTERS at the commit.
 
 A marker is accepted exactly like a cluster with no fragments. It raises H and N, closes the
 crossings that fall L behind it and restarts the idle count, so a link that sends only markers for a
@@ -378,26 +388,30 @@ crossing 200 lies behind the window and is dropped.
 fill[c] is updated by read, add and write back in the cycle of the commit, and the bank write
 follows in the next cycle. No cluster is ever between reserving its slots and writing them while a
 later commit is judged. With NUM_LANES = 3 the second slice of a four-fragment cluster follows the
-decision of the first and takes the next slots. It restarts the idle count like the first, and
-closing holds until it has been stored (see Closing).
+verdict of the first and takes the next slots.
+
+The reader never passes a crossing into which an accepted cluster still has to be stored. The
+stores to come keep, for each entry, the lowest accepted crossing issued since it, so the oldest
+entry gives the lowest such crossing, and the reader waits at it even when the rules have closed
+it. A late cluster accepted before a newer crossing closed its crossing is therefore stored and
+sent with it.
 
 Clusters ahead of the window
 ----------------------------
 
-A cluster or marker whose crossing lies ahead of the window while the buffer is not empty and crossing
-R is still open waits at the cluster assembler. The clusters behind it wait too, and the link's words
-are held in the FIFO, so the link order is kept. Once every earlier cluster has been committed,
-fragment_commit takes the waiting crossing c as N, which closes crossings R to min(H, c - L). The
-reader sends them and R advances. The waiting cluster goes on once its crossing lies in the window or
-the buffer has become empty, and it is then judged at the commit like any other.
+A cluster or marker whose crossing lies ahead of the window while the buffer is not empty waits at
+the cluster assembler, whether crossing R is open or closed. The clusters behind it wait too, and
+the link's words are held in the FIFO, so the link order is kept. fragment_commit takes the waiting
+crossing c as N at once, which closes crossings R to min(H, c - L). The reader sends them and R
+advances. The waiting cluster goes on once its crossing lies in the window or the buffer has become
+empty, and it is then judged at its issue like any other. It waits for the reader only, so a jump
+ahead costs the time the reader takes to send the crossings up to c - 64.
 
-A cluster that reaches the assembler while crossing R is already closed does not wait. The reader is
-then behind the link, as in an overrun of the output port, and the cluster goes on and is dropped at
-the commit if it lies outside the window.
-
-While the buffer is empty, a cluster also waits at the assembler until every earlier cluster has been
-committed, so that it is judged against the window that the first of them places on restarting. This
-costs one pass through the pipeline from the assembler to the commit at each restart.
+While the FIFO holds 232 or more entries, counted on its read side, a cluster ahead of the window
+does not wait. It goes on, is dropped at its issue and raises N. The port is then overrun, and a
+longer wait would let the link find the FIFO full and drop whole clusters there. 232 is the FIFO's
+256 entries less one wide cluster (5 entries) and the entries that the two pointer synchronizers
+can hide from the two sides (up to 19).
 
 Restart guard
 -------------
@@ -424,38 +438,38 @@ Closing
 -------
 
 Crossing c in the window is closed by latency when (N - c) mod 256 >= L, and closing never runs past
-H, so crossings R to min(H, N - L) are closed. Since a cluster dropped ahead of the window still
-raises N, crossings keep closing while the link runs past the window. When the idle count reaches
-IDLE_LIMIT, every crossing up to H is closed. An IDLE_LIMIT of 0 disables the idle close and the
-forgetting of the guard. A closed crossing stays closed when L is raised.
+H, so crossings R to min(H, N - L) are closed. N is taken with any raise of the same cycle, so the
+reader can skip an empty crossing in the cycle after the crossing that closed it was issued. Since a
+cluster dropped or waiting ahead of the window still raises N, crossings keep closing while the
+link runs past the window. When the idle count reaches IDLE_LIMIT, every crossing up to H is
+closed. An IDLE_LIMIT of 0 disables the idle close and the forgetting of the guard. A closed crossing
+stays closed when L is raised. A closed crossing still waits for its stores to come before the
+reader takes its count (see Commit).
 
-Closing, by latency or by the idle count, holds from the first slice of an accepted two-slice cluster
-until its second slice is stored. Otherwise a LATENCY write or a late raise of N between the two
-slices could close the crossing, and the second slice would be stored into a crossing whose count
-the reader may already have taken.
-
-The idle count restarts at every accepted slice, first or second, and when the buffer becomes empty.
-When it reaches IDLE_LIMIT with the buffer not empty, everything up to H closes. When it reaches
-IDLE_LIMIT with the buffer empty, last_valid is cleared. A cycle that accepts a slice restarts the
-count and closes nothing, even if the count would reach IDLE_LIMIT in that cycle, because the reader
-could otherwise take the count of the slice's crossing before its second slice is stored, or take
-the closed boundary from an H that the slice is raising.
+The idle count restarts at every accepted cluster, at its issue and at each of its slices, and when
+the buffer becomes empty. When it reaches IDLE_LIMIT with the buffer not empty, everything up to H
+closes. When it reaches IDLE_LIMIT with the buffer empty, last_valid is cleared. A cycle that issues
+a cluster or accepts a slice closes nothing by the idle count, even if the count would reach
+IDLE_LIMIT in that cycle, because the closed boundary would otherwise be taken from an H that the
+cluster is raising.
 
 Reading
 -------
 
-crossing_reader works while the buffer is not empty and crossing R is closed. A crossing with
+crossing_reader works while the buffer is not empty and crossing R is closed with no store to come.
+A crossing with
 fill[R] = 0 is skipped in one cycle. Otherwise the crossing record is sent, followed by fill[R]
 fragment records read from the banks in slot order. In one cycle fill[R] and overflow[R] are then
 cleared, last becomes R, last_valid is set and R advances by one, which also takes the crossing out of
-the closed prefix. If R was H, the buffer becomes empty, where H is taken after any commit accepted in
-the same cycle. A commit of a crossing above H in that cycle thus becomes the new H, and the buffer
-stays not empty.
+the closed prefix. If R was H, the buffer becomes empty, where H is taken after any cluster accepted
+at its issue in the same cycle. A crossing above H accepted in that cycle thus becomes the new H, and
+the buffer stays not empty.
 
 The count at R is kept in a register of its own, loaded with fill[R + 1] when R advances and with
 the new count when a commit of R is accepted, so that the 64-way read of the fill counters lies
 outside the loop through the reader's skip and advance. Every fill counter is zero while the buffer
-is empty, so the register only needs the restarting cluster's own count on leaving the empty state.
+is empty, and a restart stores nothing until its cluster reaches the commit, so the register is zero
+on leaving the empty state.
 Simulation asserts both rules.
 
 The reader may fetch the fill count of R + 1 while the last record of R is sent, so that no cycle is
@@ -486,12 +500,26 @@ k*(2 + ceil(w/2)) link words. At full link rate it runs without drops when
 
 Short bursts above the bound are absorbed by the window, whose 64 - L crossings beyond the L open ones
 hold closed crossings that the reader has still to send. In a sustained excess the reader falls
-behind and the link runs ahead of the read pointer. Clusters that then lie outside the window are
-dropped and counted in WINDOW_DROPS, which is specified behaviour. A cluster dropped ahead of the
-window still raises N, so the crossings behind it keep closing by latency and the window keeps
-closing and draining with the link. The buffer empties and restarts as the link runs on, and every
-crossing record carries the clusters of its own crossing only. Crossing R is closed while the
-reader is behind, so no cluster waits at the assembler and the FIFO does not fill.
+behind and the link runs ahead of the read pointer. A cluster ahead of the window waits at the
+assembler and the link's words fill the FIFO. Once the FIFO holds 232 entries, clusters that lie
+ahead of the window go on and are dropped and counted in WINDOW_DROPS, which is specified behaviour,
+and the FIFO never fills. A cluster dropped ahead of the window still raises N, so the crossings
+behind it keep closing by latency and the window keeps closing and draining with the link. The
+buffer empties and restarts as the link runs on, and every crossing record carries the clusters of
+its own crossing only.
+
+A crossing sent early, with the crossings below it following late, also makes clusters wait. A
+crossing c sent while N is lower closes crossings up to c - L at once. When c lies more than 63
+crossings beyond R, its cluster waits until the reader has sent every crossing up to c - 64, and the
+link's words wait in the FIFO. Such traffic is taken without a drop exactly while the FIFO, with the
+words that arrive during the wait, stays below 232 entries. A FIFO entry is a header (both header
+words) or two data words, so a wide cluster takes 5 entries. With the reader keeping up, R is
+N - L + 1, so a crossing sent j crossings early waits only for j > 64 - L. Every legal jump (j < L)
+therefore passes without a wait for L up to 32. In the sustained workload a jump of j at L closes
+j + L - 64 crossings of 378 ns each at the port, while the link brings 20 entries every 400 ns. At
+L = 63 a jump of 12 crossings peaks below 232 entries and loses nothing, and a jump of 13 or more
+drops the four clusters of the early crossing at the window and nothing in the FIFO. At L = 48 a
+jump of 20 and at L = 40 a jump of 30 wait for 4 and 6 crossings and lose nothing.
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +597,13 @@ CORE_RESET and LINK_RESET are applied by a register in the core domain 8 core cy
 the write that sets them takes effect. The counters are reset by rst_n alone, and while CORE_RESET
 or LINK_RESET is asserted they take no event from the logic that it clears. The core-domain counters'
 events are masked by the register that applies CORE_RESET. LINK_REPAIRS and FIFO_DROPS are masked in
-the link domain by a link_clk synchronizer of the reset request, which is in place before the link
-side's reset is asserted (three link cycles, 30 ns, against 58 ns). The assembler is not cleared by
+the link domain by a link_clk synchronizer of the reset request. link_clk may be stopped when the
+request is set, so the mask cannot be relied on to be in place before the link side's reset is
+asserted. The events therefore pass two kept link_clk stages before the mask gates them. At the
+first link_clk edge after the reset starts to act, the first event stage may sample the receiver
+while it clears, but the mask's first stage samples the request, which was set 58 ns earlier, at the
+same edge. By the edge at which that event could reach a counter, two edges later, the mask is low.
+Events are counted two link cycles later than they occur. The assembler is not cleared by
 LINK_RESET, so its partial cluster still counts in PARTIAL_DROPS.
 
 Clusters and records that are in the FIFO or the datapath when a reset reaches them are lost without
