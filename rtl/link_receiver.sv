@@ -180,6 +180,25 @@ module link_receiver (
     end
   end
 
+  // event synchronizers
+  // A reset bit clears the event sources asynchronously to link_clk, and count_enable may have seen
+  // no link_clk edge yet when it does, so the events pass two kept stages before the mask. The mask
+  // is a two-stage synchronizer on the same clock, so it samples the reset request at the same edge
+  // as the first event stage, and the request is set seven core cycles before the reset acts.
+  logic [2:0] event_sources;
+  logic [2:0] event_synced;
+
+  assign event_sources = {fifo_drop, repair_events};
+
+  for (genvar i = 0; i < 3; i++) begin : g_event_sync
+    synchronizer u_sync (
+      .clk   (clk),
+      .rst_n (counter_rst_n),
+      .d     (event_sources[i]),
+      .q     (event_synced[i])
+    );
+  end
+
   // repair and drop events
   logic [1:0] repair_pulse;
   logic       drop_pulse;
@@ -192,7 +211,6 @@ module link_receiver (
 
   // two repairs can meet in one word (a bad header that cuts a cluster short), and the
   // gray output may move by one step per cycle, so the second repair is counted next cycle
-  // events are masked while a reset bit is set, since the reset clears their sources but not the counters
   always_ff @(posedge clk or negedge counter_rst_n) begin
     if (!counter_rst_n) begin
       repair_pulse <= '0;
@@ -203,8 +221,8 @@ module link_receiver (
       link_repairs_gray <= '0;
       fifo_drops_gray <= '0;
     end else begin
-      repair_pulse <= count_enable ? repair_events : 2'd0;
-      drop_pulse <= count_enable & fifo_drop;
+      repair_pulse <= count_enable ? event_synced[1:0] : 2'd0;
+      drop_pulse <= count_enable & event_synced[2];
       if (repair_total != 3'd0) begin
         link_repairs <= link_repairs + 16'd1;
         repair_backlog <= 2'(repair_total - 3'd1);
