@@ -56,9 +56,13 @@ timing-kit-liberty:
 	  done; \
 	done
 
-# rtl reset-domain crossings into the counters that rst_n alone clears, with the counters' masks held asserted
+# rtl reset-domain crossings into the counters that rst_n alone clears, with the counters' masks held asserted,
+# and the synchronizers in front of the masks where a reset is applied from another clock
 RESET_CHECK_DIR ?= $(BUILD)/reset_crossings
+# another rtl folder in place of rtl/, for a release or a mutant
+RESET_CHECK_RTL ?=
 .PHONY: check-reset-crossings
 check-reset-crossings:
 	@mkdir -p $(RESET_CHECK_DIR)
-	@python3 flow/check_reset_crossings.py --out $(RESET_CHECK_DIR) | tee $(RESET_CHECK_DIR)/result.log
+	@python3 flow/check_reset_crossings.py --out $(RESET_CHECK_DIR) $(if $(RESET_CHECK_RTL),--rtl $(RESET_CHECK_RTL)) \
+	  | tee $(RESET_CHECK_DIR)/result.log
