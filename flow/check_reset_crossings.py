@@ -304,11 +304,10 @@ def prove_request(files, libraries, mask_stage, applying, asserted, out):
     mask_stage, applying = mask_stage[len(RESET_PREFIX):], applying[len(RESET_PREFIX):]
     name = f"{mask_stage}_{applying}".replace(".", "_")
     plain = out / f"{module}.json"
-    if not plain.exists():
-        run_yosys("".join(f"read_liberty -lib {library}; " for library in libraries)
-                  + f"read_slang -D SYNTHESIS --ignore-assertions --top {module} {files}; "
-                  f"hierarchy -check -top {module}; proc; flatten; opt_clean; write_json {plain}",
-                  out / f"{module}.log")
+    run_yosys("".join(f"read_liberty -lib {library}; " for library in libraries)
+              + f"read_slang -D SYNTHESIS --ignore-assertions --top {module} {files}; "
+              f"hierarchy -check -top {module}; proc; flatten; opt_clean; write_json {plain}",
+              out / f"{module}.log")
     netlist = Netlist(plain, module)
     stage = netlist.flops_of(mask_stage)
     source = netlist.flops_of(applying)
