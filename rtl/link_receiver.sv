@@ -184,7 +184,7 @@ module link_receiver (
   // A reset bit clears the event sources asynchronously to link_clk, and count_enable may have seen
   // no link_clk edge yet when it does, so the events pass two kept stages before the mask. The mask
   // is a two-stage synchronizer on the same clock, so it samples the reset request at the same edge
-  // as the first event stage, and the request is set seven core cycles before the reset acts.
+  // as the first event stage, and the request is set at least a core cycle before the reset acts.
   logic [2:0] event_sources;
   logic [2:0] event_synced;
 
