@@ -478,6 +478,8 @@ Release 1.3
        the receiver at the same edge at which the mask's first stage samples the request, which is
        set at least seven core cycles before the reset acts, so any event taken from the reset's
        start reaches the counter after the mask is low.
-     - ``make check-reset-crossings`` (ci): every path from a register that a reset bit clears into
-       a kept counter passes two kept stages before its mask; release 1.3's RTL fails it
+     - ``make check-reset-crossings`` (ci): where the reset is applied from another clock than the
+       kept counter's, every path from a register that it clears into the counter passes two kept
+       stages before a mask that is itself a synchronizer of a request proven to lead the reset;
+       release 1.3's RTL fails it with 3 paths
 
