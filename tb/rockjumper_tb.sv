@@ -1662,6 +1662,7 @@ module rockjumper_tb;
     int last;
     int serial;
     int dropped;
+    int timed;
     start_chip(IDLE_LIMIT_DEFAULT);
 
     // slot drops, paced
@@ -1675,6 +1676,7 @@ module rockjumper_tb;
     check_counters("slot drops");
 
     // narrow clusters at full link rate overrun the port
+    crossing_end_time.delete();
     overload_mode = 1;
     first = cluster_count;
     serial = 350;
@@ -1694,6 +1696,13 @@ module rockjumper_tb;
       end
     end
     last = cluster_count - 1;
+
+    // The last clusters wait at the assembler until the reader has caught up, which may take an idle
+    // close, a restart and a second idle close with the port quiet in between.
+    wait (link_queue.size() == 0);
+    #(shadow_idle * core_period);
+    while ($realtime - last_record_time < shadow_idle * core_period + 3000.0)
+      #100;
     flush("overload");
     overload_mode = 0;
 
@@ -1714,17 +1723,40 @@ module rockjumper_tb;
           fail($sformatf("overload: cluster %0d of crossing %0d dropped although crossing %0d was out before it started",
                          i, clusters[i].serial, x));
     end
+
+    // A cluster waits in the fifo while the reader is behind, and at the assembler while it lies
+    // ahead, but once the link has sent FIFO_HOLD entries after it, and one wide cluster more that the
+    // assembler may have read, neither it nor a cluster before it waits, and at most 14 entries lie
+    // ahead of it, so it is judged within a few hundred nanoseconds. Clusters too near the end of the
+    // stream may wait for the reader and are not timed.
+    timed = 0;
     for (int i = first; i <= last; i++) begin
+      int entries;
+      real filled;
       if (clusters[i].fate != FATE_SEEN)
         continue;
+      entries = 0;
+      filled = -1.0;
+      for (int j = i + 1; j <= last && filled < 0.0; j++) begin
+        entries += entries_of(clusters[j].width);
+        if (entries >= FIFO_HOLD + entries_of(STRIPS))
+          filled = clusters[j].time_last;
+      end
+      if (filled < 0.0)
+        continue;
+      timed++;
       foreach (crossing_out_time[x])
-        if (x <= clusters[i].serial - 64 && crossing_out_time[x] > clusters[i].time_last + 5000.0)
+        if (x <= clusters[i].serial - 64 && crossing_out_time[x] > filled + 1000.0)
           fail($sformatf("overload: cluster %0d of crossing %0d accepted while crossing %0d was still unread", i,
                          clusters[i].serial, x));
     end
-    $display("overload: %0d of %0d clusters dropped at the window", dropped, last - first + 1);
+    $display("overload: %0d of %0d clusters dropped at the window, %0d accepted ones timed", dropped,
+             last - first + 1, timed);
     if (dropped == 0)
       fail("overload: no cluster was dropped, the port was not overrun");
+    if (timed == 0)
+      fail("overload: no accepted cluster had the fifo's hold limit of link words after it");
+    hold_drops("overload", first, last);
     check_counters("overload");
 
     // the cluster fifo fills while core_clk is stopped, and a wide cluster that does not fit is dropped whole
@@ -1881,13 +1913,13 @@ module rockjumper_tb;
     return records[0];
   endfunction
 
-  // Clusters far ahead of the window are dropped while the reader is behind, but they still move the
-  // newest crossing, so a late cluster less than 8 below H but 8 or more below them is dropped.
-  task automatic ahead_drops();
+  // Clusters far ahead of the window wait while the reader is behind, with crossing R closed, and
+  // restart the window once the reader has emptied it. Crossing 12 sent after them lies 161 ahead of
+  // that window, so it waits in turn and restarts the window again, as crossing 268 in output order.
+  task automatic ahead_behind_reader();
     string name;
     int dropped;
-    logic [31:0] late_key;
-    name = "drops ahead of the window, LATENCY 8";
+    name = "ahead of the window with the reader behind, LATENCY 8";
     start_chip(0);
     spi_write(REG_LATENCY, 8);
     trace_reset();
@@ -1904,17 +1936,11 @@ module rockjumper_tb;
     // far ahead while the reader is behind
     for (int n = 0; n < 8; n++)
       trace_cluster(100 + n, 400 + n, '{40, 90, 40});
-
-    // Crossing 12 is dropped whether it meets the window closed or the buffer empty after the reader
-    // has passed 15, so the check holds however far the reader has got.
-    trace_cluster(12, 500, '{40, 90, 40});
-    late_key = trace_key(500, '{40, 90, 40});
+    trace_cluster(268, 500, '{40, 90, 40});
 
     trace_finish(name, dropped);
-    if (dropped != 9)
-      fail($sformatf("%s: %0d clusters dropped, expected the 8 ahead and the late one", name, dropped));
-    if (trace_output.exists(late_key))
-      fail($sformatf("%s: the late cluster of crossing 12 was output", name));
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
   endtask
 
   // A crossing 150 ahead of an open read pointer waits at the assembler, closes the window behind it
@@ -1996,7 +2022,7 @@ module rockjumper_tb;
     restart = {late_order(0, 99, '{}), PAUSE, 150, AT_ONCE, late_order(151, 250, '{151, 30})};
     late_phase("restart, then beyond its window", 40, 1000, restart);
 
-    ahead_drops();
+    ahead_behind_reader();
     far_ahead_wait();
     restart_after_pass();
   endtask
@@ -2024,13 +2050,16 @@ module rockjumper_tb;
     end
   endfunction
 
-  // A dropped cluster must have met the window ahead of it, so the port cannot have sent the last
-  // record of its crossing less 64 before the cluster's last link word. It must also have found the
-  // cluster fifo at its hold limit before that record, so the clusters sent from it on until then
+  // A dropped cluster must have met the window ahead of it, so the reader cannot have passed its
+  // crossing less 64 before the cluster's last link word. The port's last record of that crossing, or
+  // of the first one after it that came out, is a late bound of that pass. The cluster must also have
+  // found the cluster fifo at its hold limit before then, so the clusters sent from it on until then
   // must fill FIFO_HOLD entries, one partly sent cluster included.
   function automatic void hold_drops(input string name, input int first, input int last);
     int least;
+    int shown;
     least = -1;
+    shown = 0;
     for (int i = first; i <= last; i++) begin
       int behind;
       int entries;
@@ -2038,9 +2067,11 @@ module rockjumper_tb;
       if (clusters[i].fate != FATE_NOT_SEEN)
         continue;
       behind = clusters[i].serial - WINDOW;
-      if (!crossing_end_time.exists(behind)) begin
-        fail($sformatf("%s: cluster %0d of crossing %0d dropped, and crossing %0d never came out to place it", name,
-                       i, clusters[i].serial, behind));
+      while (behind < clusters[i].serial && !crossing_end_time.exists(behind))
+        behind++;
+      if (behind == clusters[i].serial) begin
+        fail($sformatf("%s: cluster %0d of crossing %0d dropped, and no crossing of the 64 before it came out to place it",
+                       name, i, clusters[i].serial));
         continue;
       end
       placed = crossing_end_time[behind];
@@ -2055,6 +2086,10 @@ module rockjumper_tb;
                        i, clusters[i].serial, entries));
       if (least < 0 || entries < least)
         least = entries;
+      shown++;
+      if (shown <= 8)
+        $display("%s: cluster %0d of crossing %0d dropped, sent %0.1f ns before crossing %0d was out", name, i,
+                 clusters[i].serial, placed - clusters[i].time_last, behind);
     end
     if (least >= 0)
       $display("%s: at the emptiest drop the cluster fifo may have held %0d entries", name, least);
@@ -2109,11 +2144,11 @@ module rockjumper_tb;
     jump_phase(63, 20, 1);
   endtask
 
-  // Largest jump at LATENCY 63 without a drop. The jump closes and sends about s crossings before
-  // the waiting cluster goes on, 378 ns each at the port, while the link adds 20 entries every 400 ns
-  // and the jump's own three later clusters another 15. 15 + 18.9 s stays below the hold limit of 232
-  // up to s = 11.
-  localparam int BOUND_JUMP = 11;
+  // Largest jump at LATENCY 63 without a drop. The cluster of crossing 150 + s waits while the port
+  // sends s crossings, 378 ns each, and the link adds 20 entries every 400 ns, 18.9 entries for each
+  // crossing sent. 12 crossings leave 227 entries in the cluster fifo, below its hold limit of 232,
+  // and 13 would reach 246.
+  localparam int BOUND_JUMP = 12;
 
   task automatic run_bound();
     int jump;
