@@ -517,9 +517,11 @@ words) or two data words, so a wide cluster takes 5 entries. With the reader kee
 N - L + 1, so a crossing sent j crossings early waits only for j > 64 - L. Every legal jump (j < L)
 therefore passes without a wait for L up to 32. In the sustained workload a jump of j at L closes
 j + L - 64 crossings of 378 ns each at the port, while the link brings 20 entries every 400 ns. At
-L = 63 a jump of 12 crossings peaks below 232 entries and loses nothing, and a jump of 13 or more
-drops the four clusters of the early crossing at the window and nothing in the FIFO. At L = 48 a
-jump of 20 and at L = 40 a jump of 30 wait for 4 and 6 crossings and lose nothing.
+L = 63 a jump of j waits while the port sends j crossings, in which the link adds 18.9 entries each,
+so a jump of 12 peaks at about 227 entries and loses nothing, and a jump of 13 reaches the bound and
+drops two clusters of the early crossing at the window (test=bound). A jump of 20 drops its four
+clusters (test=hold). At L = 48 a jump of 20 and at L = 40 a jump of 30 wait for 4 and 6 crossings
+and lose nothing (test=hold). FIFO_DROPS stays 0 in every case.
 
 .. list-table::
    :header-rows: 1
