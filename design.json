@@ -71,7 +71,8 @@
       "+test=hold +seed=12",
       "+test=bound +seed=13",
       "+test=stream +seed=14",
-      "+test=stale +seed=15"
+      "+test=stale +seed=15",
+      "+test=inflight +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

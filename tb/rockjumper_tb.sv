@@ -2244,6 +2244,58 @@ module rockjumper_tb;
     expect_register(REG_RECORDS, 500 + 800);
   endtask
 
+  // Each group sends clusters of c + 1 to c + L - 1, the last of them at c + L - 1 so that R reaches c,
+  // then a late cluster of c and one of c + L, which closes c while the late cluster is still on its way
+  // to the commit. The late cluster was accepted with c open, so its fragment must come out in crossing
+  // c. The count of clusters between the oldest one on its way and the late one runs from 0 to 4.
+  task automatic late_in_flight(input int latency, input int idle_limit);
+    string name;
+    int dropped;
+    int crossing;
+    int key;
+    int gap;
+    int spacings[4] = '{0, 1, 2, 4};
+    name = $sformatf("late cluster in flight, LATENCY %0d, IDLE_LIMIT %0d", latency, idle_limit);
+    start_chip(idle_limit);
+    spi_write(REG_LATENCY, latency);
+    trace_reset();
+    trace_mode = 1;
+
+    // with an idle limit every group restarts an empty buffer, otherwise the last group's crossings stay open
+    gap = (idle_limit == 0) ? 60 : int'((idle_limit + 150) * core_period / LINK_PERIOD) + 1;
+    crossing = 0;
+    key = 0;
+    foreach (spacings[s])
+      for (int between = 0; between <= 4; between++)
+        for (int trial = 0; trial < 5; trial++) begin
+          int late;
+          late = crossing + latency + 1 + rand_range(0, 2);
+          for (int j = 0; j <= between; j++) begin
+            trace_cluster(late + latency - 1 - (between - j) % (latency - 1), key % 1024, '{1 + key / 1024});
+            key++;
+            send_idle(spacings[s]);
+          end
+          trace_cluster(late, key % 1024, '{1 + key / 1024});
+          key++;
+          send_idle(spacings[s]);
+          trace_cluster(late + latency, key % 1024, '{1 + key / 1024});
+          key++;
+          send_idle(gap);
+          crossing = late + latency;
+        end
+
+    trace_finish(name, dropped);
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d clusters lost", name, dropped, trace_sent));
+  endtask
+
+  task automatic run_inflight();
+    late_in_flight(3, 0);
+    late_in_flight(3, 40);
+    late_in_flight(4, 0);
+    late_in_flight(5, 40);
+  endtask
+
   // framing repairs on the link
   task automatic send_repairs(inout int crossing);
     int strips[STRIPS];
@@ -3120,6 +3172,7 @@ module rockjumper_tb;
       "bound": run_bound();
       "stream": run_stream();
       "stale": run_stale();
+      "inflight": run_inflight();
       "directed": run_directed();
       "spi": run_spi();
       "resets": run_resets();
