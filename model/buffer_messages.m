@@ -8,6 +8,7 @@ const
   MAX_FRAGMENTS: 3;
   MAX_LATENCY: 3;
   MAX_LATE: 3;
+  FLIGHT: 1;
 
 type
   crossing_t: 0..CROSSINGS - 1;
@@ -22,20 +23,26 @@ type
   skip_t: 2..MAX_LATENCY;
   step_t: 0..MAX_LATENCY;
   seen_t: 0..CROSSINGS - WINDOW - 1;
+  flight_t: 0..FLIGHT - 1;
+  flight_count_t: 0..FLIGHT;
+  flight_entry_t: record
+    crossing: crossing_t;
+    count: count_t;
+  end;
   quiet_t: enum { QUIET_NONE, QUIET_CLOSED, QUIET_FORGOTTEN };
   reader_t: enum { READER_IDLE, READER_SENDING };
 
 var
-  -- link source, assembler and lanes
+  -- link source and assembler
   newest: crossing_t;
   source_started: boolean;
   held: boolean;
   held_crossing: crossing_t;
   held_step: step_t;
-  second_pending: boolean;
-  second_crossing: crossing_t;
-  second_count: count_t;
-  second_accepted: boolean;
+
+  -- accepted clusters between the issue and the commit of their last slice, oldest first
+  flight_count: flight_count_t;
+  flight: array [flight_t] of flight_entry_t;
 
   -- fragment_commit
   latency: latency_t;
@@ -104,14 +111,32 @@ begin
   return reach_value;
 end;
 
--- closing follows N and never passes H
+-- lowest crossing that an accepted cluster still has to be stored into
+function flight_floor(): boundary_t;
+var floor: boundary_t;
+begin
+  floor := WINDOW;
+  for k: flight_t do
+    if k < flight_count then
+      floor := min(floor, min(forward(read_pointer, flight[k].crossing), WINDOW));
+    endif;
+  endfor;
+  return floor;
+end;
+
+-- closing follows N, never passes H and stops below a cluster in flight
 function latency_boundary(): boundary_t;
 begin
   if seen_offset >= latency then
-    return min(high_offset + 1, seen_offset - latency + 1);
+    return min(min(high_offset + 1, seen_offset - latency + 1), flight_floor());
   else
     return 0;
   endif;
+end;
+
+function idle_boundary(): boundary_t;
+begin
+  return min(high_offset + 1, flight_floor());
 end;
 
 function reader_busy(): boolean;
@@ -168,6 +193,14 @@ begin
   undefine held_step;
 end;
 
+procedure clear_flight();
+begin
+  flight_count := 0;
+  for k: flight_t do
+    undefine flight[k];
+  endfor;
+end;
+
 procedure raise_seen(c: crossing_t);
 begin
   if forward(read_pointer, c) > seen_offset then
@@ -175,7 +208,7 @@ begin
   endif;
 end;
 
--- newest crossing that has reached the commit, kept apart from N for the checks
+-- newest crossing that has reached the issue, kept apart from N for the checks
 procedure note_arrival(c: crossing_t);
 begin
   if !empty then
@@ -208,7 +241,7 @@ begin
   endfor;
 end;
 
--- window decision of a first slice
+-- window decision at the issue
 function accept(c: crossing_t): boolean;
 var o: crossing_t;
 begin
@@ -220,9 +253,10 @@ begin
   endif;
 end;
 
-procedure commit_first(c: crossing_t; count: count_t);
+-- The verdict travels with the cluster, and only an accepted cluster with fragments has
+-- anything left to do at the commit.
+procedure issue(c: crossing_t; count: count_t);
 var taken: boolean;
-var first_count: count_t;
 begin
   taken := accept(c);
   if taken then
@@ -243,25 +277,18 @@ begin
   endif;
   note_arrival(c);
 
-  first_count := min(count, LANES);
-  if taken then
-    store(c, first_count);
-  endif;
-
-  if count > LANES then
-    second_pending := true;
-    second_crossing := c;
-    second_count := count - LANES;
-    second_accepted := taken;
+  if taken & count > 0 then
+    flight[flight_count].crossing := c;
+    flight[flight_count].count := count;
+    flight_count := flight_count + 1;
   endif;
 end;
 
--- A first slice ahead of the window waits at the assembler while crossing R is open, and
--- fragment_commit takes its crossing as N at once. A cluster commits as the link sends it, so no
--- earlier cluster is ever on its way and the wait while the buffer restarts is always met.
+-- a cluster ahead of the window waits at the assembler whether crossing R is open or closed,
+-- and fragment_commit takes its crossing as N at once
 function waits(c: crossing_t): boolean;
 begin
-  return !empty & closed_count = 0 & ahead(forward(read_pointer, c));
+  return !empty & ahead(forward(read_pointer, c));
 end;
 
 procedure hold(c: crossing_t);
@@ -293,8 +320,6 @@ begin
     k := last;
   elsif source_started then
     k := newest;
-  elsif second_pending & second_accepted then
-    k := second_crossing;
   elsif held then
     k := held_crossing;
   else
@@ -303,8 +328,10 @@ begin
 
   if k != 0 then
     shift(newest, k);
-    shift(second_crossing, k);
     shift(held_crossing, k);
+    for j: flight_t do
+      shift(flight[j].crossing, k);
+    endfor;
     shift(read_pointer, k);
     shift(last, k);
     shift(passed, k);
@@ -341,9 +368,11 @@ begin
   quiet := QUIET_NONE;
 end;
 
+-- a marker for the next crossing may come while the reader is still behind, the other link
+-- rules only once it has sent every closed crossing
 ruleset count: count_t do
   rule "cluster for the next crossing"
-    clean & !held & !second_pending & !reader_busy() & count != 2
+    clean & !held & (count = 0 | flight_count < FLIGHT & !reader_busy()) & count != 2
   ==>
   var taken: boolean;
   var acquired: boolean;
@@ -361,7 +390,7 @@ ruleset count: count_t do
       taken := accept(newest);
       acquired := empty & taken;
       assert taken "next crossing dropped";
-      commit_first(newest, count);
+      issue(newest, count);
       after_clean_send(acquired, min(allowance + 1, latency));
     endif;
     normalize();
@@ -370,7 +399,7 @@ endruleset;
 
 ruleset late: late_t; count: count_t do
   rule "cluster for a late crossing"
-    clean & source_started & !held & !second_pending & !reader_busy() & late < latency & count != 2
+    clean & source_started & !held & (count = 0 | flight_count < FLIGHT) & !reader_busy() & late < latency & count != 2
   ==>
   var c: crossing_t;
   var taken: boolean;
@@ -386,7 +415,7 @@ ruleset late: late_t; count: count_t do
       if late < allowance then
         assert taken "late cluster within the allowance dropped";
       endif;
-      commit_first(c, count);
+      issue(c, count);
       after_clean_send(acquired, allowance);
     endif;
     normalize();
@@ -396,7 +425,7 @@ endruleset;
 -- the crossings skipped are sent later as late clusters
 ruleset skip: skip_t; count: count_t do
   rule "cluster ahead of late crossings"
-    clean & source_started & !held & !second_pending & !reader_busy() & skip <= latency & count != 2
+    clean & source_started & !held & (count = 0 | flight_count < FLIGHT) & !reader_busy() & skip <= latency & count != 2
   ==>
   var taken: boolean;
   var acquired: boolean;
@@ -409,7 +438,7 @@ ruleset skip: skip_t; count: count_t do
       taken := accept(newest);
       acquired := empty & taken;
       assert taken "cluster ahead of late crossings dropped";
-      commit_first(newest, count);
+      issue(newest, count);
       after_clean_send(acquired, min(allowance + skip, latency));
     endif;
     normalize();
@@ -419,7 +448,7 @@ endruleset;
 -- the link resumes after a pause only into an empty buffer, so this cluster never waits
 ruleset jump: jump_t; count: count_t do
   rule "cluster after a pause"
-    clean & source_started & !held & !second_pending & !reader_busy() & count != 2
+    clean & source_started & !held & (count = 0 | flight_count < FLIGHT) & !reader_busy() & count != 2
     & ((quiet = QUIET_CLOSED & jump + latency - 1 <= CROSSINGS - WINDOW) | quiet = QUIET_FORGOTTEN)
   ==>
   var taken: boolean;
@@ -429,23 +458,25 @@ ruleset jump: jump_t; count: count_t do
     taken := accept(newest);
     acquired := empty & taken;
     assert taken "cluster after a pause dropped";
-    commit_first(newest, count);
+    issue(newest, count);
     after_clean_send(acquired, 1);
     normalize();
   endrule;
 endruleset;
 
--- traffic outside the envelope: any crossing, any time the lanes are free
-ruleset c: crossing_t; count: count_t do
+-- Traffic outside the envelope: any crossing, any time nothing is in flight. At the FIFO bound a
+-- cluster ahead of the window goes on at once and is dropped at its issue. A cluster released
+-- there after waiting reaches the same state, since its wait has already taken it as N.
+ruleset c: crossing_t; count: count_t; bound: boolean do
   rule "cluster for any crossing"
-    !held & !second_pending & count != 2
+    !held & flight_count < FLIGHT & count != 2 & (!bound | waits(c) & count = 0)
   ==>
   begin
     spoil();
-    if waits(c) then
+    if waits(c) & !bound then
       hold(c);
     else
-      commit_first(c, count);
+      issue(c, count);
     endif;
     normalize();
   endrule;
@@ -454,13 +485,13 @@ endruleset;
 -- the held cluster's size is chosen when it goes on, since nothing depends on it before
 ruleset count: count_t do
   rule "held cluster goes on"
-    held & (empty | forward(read_pointer, held_crossing) < WINDOW) & count != 2
+    held & (count = 0 | flight_count < FLIGHT) & (empty | forward(read_pointer, held_crossing) < WINDOW) & count != 2
   ==>
   var taken: boolean;
   begin
     taken := accept(held_crossing);
     assert taken "held cluster dropped";
-    commit_first(held_crossing, count);
+    issue(held_crossing, count);
 
     -- a restart here keeps the allowance, since the skipped crossings may still come late
     if clean then
@@ -471,37 +502,45 @@ ruleset count: count_t do
   endrule;
 endruleset;
 
-rule "second slice"
-  second_pending
+-- a cluster of three fragments commits as two slices, one after the other
+rule "slice at the commit"
+  flight_count > 0
 ==>
 begin
-  if second_accepted then
-    store(second_crossing, second_count);
+  if flight[0].count > LANES then
+    store(flight[0].crossing, LANES);
+    flight[0].count := flight[0].count - LANES;
+  else
+    store(flight[0].crossing, flight[0].count);
+    for k: flight_t do
+      if k + 1 < flight_count then
+        flight[k] := flight[k + 1];
+      endif;
+    endfor;
+    flight_count := flight_count - 1;
+    undefine flight[flight_count];
   endif;
-  second_pending := false;
-  undefine second_crossing;
-  undefine second_count;
-  undefine second_accepted;
   normalize();
 endrule;
 
 -- closing
 rule "latency close"
-  !empty & !second_pending & closed_count < latency_boundary()
+  !empty & closed_count < latency_boundary()
 ==>
 begin
   closed_count := latency_boundary();
   normalize();
 endrule;
 
+-- a pause needs the whole window closed, which a cluster in flight can hold off
 rule "idle close"
-  !empty & !second_pending & closed_count <= high_offset
+  !empty & closed_count < idle_boundary()
 ==>
 begin
-  closed_count := high_offset + 1;
+  closed_count := idle_boundary();
   if clean then
     allowance := 0;
-    if quiet = QUIET_NONE then
+    if quiet = QUIET_NONE & closed_count = high_offset + 1 then
       quiet := QUIET_CLOSED;
     endif;
   endif;
@@ -634,10 +673,7 @@ rule "core reset"
 begin
   reset_used := true;
   clear_held();
-  second_pending := false;
-  undefine second_crossing;
-  undefine second_count;
-  undefine second_accepted;
+  clear_flight();
   set_empty();
   clear_window();
   last_valid := false;
@@ -652,16 +688,14 @@ begin
   normalize();
 endrule;
 
-ruleset value: latency_t do
+-- L = 1 comes only through a LATENCY write, outside the envelope, to stay within the time limit
+ruleset value: 2..MAX_LATENCY do
   startstate
   begin
     undefine newest;
     source_started := false;
     clear_held();
-    second_pending := false;
-    undefine second_crossing;
-    undefine second_count;
-    undefine second_accepted;
+    clear_flight();
     latency := value;
     set_empty();
     clear_window();
@@ -683,12 +717,20 @@ invariant "closing never passes the high crossing"
 invariant "N never below H"
   empty | seen_offset >= high_offset;
 
--- once the latency close has run, every crossing up to H that lies L or more behind the
--- newest crossing to reach the commit is closed
+-- once the latency close has run, every crossing up to H and below the lowest cluster in
+-- flight that lies L or more behind the newest crossing to reach the issue is closed
 invariant "closing follows the newest crossing"
-  empty | second_pending | closed_count < latency_boundary()
+  empty | closed_count < latency_boundary()
   | closed_count >= high_offset + 1
+  | closed_count >= flight_floor()
   | closed_count + latency >= forward(read_pointer, arrived) + 1;
+
+invariant "cluster in flight lost to closing"
+  forall k: flight_t do
+    k < flight_count
+    -> !empty & forward(read_pointer, flight[k].crossing) < WINDOW
+       & forward(read_pointer, flight[k].crossing) >= closed_count
+  endforall;
 
 invariant "stored fragments belong to open window crossings"
   forall i: offset_t do
@@ -704,8 +746,8 @@ invariant "prefetched count belongs to a closed crossing"
   | (!empty & reader = READER_SENDING & high_offset > 0 & closed_count > 1)
   | (!empty & reader = READER_IDLE & closed_count > 0);
 
-liveness "closed crossings drain"
-  empty | closed_count = 0;
-
 liveness "buffer returns to empty"
   empty;
+
+liveness "held cluster goes on"
+  !held;

@@ -1,14 +1,22 @@
--- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots and 8 banks.
--- Offsets 4 and 5 lie ahead of the window (64 to 191 in the design) and 6 and 7 behind it.
+-- scaled sizes: the design has 256 crossing IDs, a window of 64, 32 slots, 8 banks, 3 or 4 lanes,
+-- a queue of 16 stores to come and about 20 cycles from the issue to the commit. One lane here
+-- stands for three, so a cluster of two fragments leaves it as two slices. Offsets 4 and 5 lie
+-- ahead of the window (64 to 191 in the design) and 6 and 7 behind it.
+-- The model runs twice: as it stands, and with DELAY 2, BANKED 1 and LANES 2 (build target
+-- buffer_banks), which adds the banks, the reads slot by slot, the second lane and the FIFO bound.
 const
   CROSSINGS: 8;
   BEHIND: 6;
   WINDOW: 4;
-  SLOTS: 4;
-  BANKS: 4;
+  SLOTS: 2;
+  BANKS: 2;
   ROWS: 1;
   LATENCY: 2;
-  MAX_FRAGMENTS: 4;
+  MAX_FRAGMENTS: 2;
+  FLIGHT: 2;
+  DELAY: 3;
+  BANKED: 0;
+  LANES: 1;
 
 type
   crossing_t: 0..CROSSINGS - 1;
@@ -20,22 +28,37 @@ type
   bank_t: 0..BANKS - 1;
   address_t: 0..WINDOW * ROWS - 1;
   count_t: 0..MAX_FRAGMENTS;
-  lanes_t: 3..4;
-  gap_t: 1..2;
+  lanes_t: 1..LANES;
   run_t: 0..3;
+  flight_t: 0..FLIGHT - 1;
+  flight_count_t: 0..FLIGHT;
+  age_t: 0..DELAY;
   reader_t: enum { READER_IDLE, READER_READING };
+  entry_t: record
+    crossing: crossing_t;
+    accepted: boolean;
+    two: boolean;
+    age: age_t;
+    low_valid: boolean;
+    low: crossing_t;
+  end;
 
 var
   lanes: lanes_t;
 
-  -- assembler and lanes output
+  -- cluster assembler, and what the decision registered a cycle ahead needs of that cycle
   held: boolean;
   held_crossing: crossing_t;
-  gap: gap_t;
+  issue_wait: 0..2;
+  empty_before: boolean;
+
+  -- stores to come, oldest first, each with the lowest accepted crossing pushed at or after it
+  flight_count: flight_count_t;
+  flight: array [flight_t] of entry_t;
+
+  -- lanes' output
   second_pending: boolean;
-  second_crossing: crossing_t;
   second_count: count_t;
-  second_accepted: boolean;
   accepted_before: boolean;
 
   -- fragment_commit registers
@@ -97,32 +120,44 @@ begin
   if a < b then return a; else return b; endif;
 end;
 
-function reach(c: crossing_t): crossing_t;
-var reach_value: 0..CROSSINGS;
+function max(a: 0..2 * CROSSINGS; b: 0..2 * CROSSINGS): 0..2 * CROSSINGS;
 begin
-  reach_value := LATENCY - 1;
-  if last_valid then
-    reach_value := min(reach_value, forward(last, c) - 1);
-  endif;
-  return reach_value;
+  if a > b then return a; else return b; endif;
 end;
 
-function closed(c: crossing_t): boolean;
+-- lowest accepted crossing with a store to come, as an offset, or the window size
+function protect(): boundary_t;
 begin
-  return !empty & forward(read_pointer, c) < closed_count;
+  if flight_count > 0 & flight[0].low_valid then
+    return min(forward(read_pointer, flight[0].low), WINDOW);
+  else
+    return WINDOW;
+  endif;
+end;
+
+function lowest_in_flight(): boundary_t;
+var lowest: boundary_t;
+begin
+  lowest := WINDOW;
+  for k: flight_t do
+    if k < flight_count & flight[k].accepted then
+      lowest := min(lowest, min(forward(read_pointer, flight[k].crossing), WINDOW));
+    endif;
+  endfor;
+  return lowest;
 end;
 
 -- closing follows N and never passes H
-function latency_boundary(): boundary_t;
+function latency_boundary(newest: seen_t; high: offset_t): boundary_t;
 begin
-  if seen_offset >= LATENCY then
-    return min(high_offset + 1, seen_offset - LATENCY + 1);
+  if newest >= LATENCY then
+    return min(high + 1, newest - LATENCY + 1);
   else
     return 0;
   endif;
 end;
 
--- newest crossing that has reached the commit, kept apart from N for the checks
+-- newest crossing that has reached the issue or waits ahead, kept apart from N for the checks
 procedure note_arrival(c: crossing_t);
 begin
   if !empty then
@@ -137,7 +172,7 @@ end;
 
 function max_blocked(): run_t;
 begin
-  if lanes = 3 then return 2; else return 1; endif;
+  if lanes = 1 then return 2; else return 1; endif;
 end;
 
 procedure clear_prefetch();
@@ -156,33 +191,49 @@ begin
   blocked_run := 0;
 end;
 
--- one cycle of the buffer, where cluster says whether the lanes present a first slice
-procedure cycle(cluster: boolean; c: crossing_t; count: count_t; stall: boolean; expire: boolean);
+-- One cycle. arrive < CROSSINGS is a cluster whose header the assembler took last cycle, two
+-- says it leaves the lanes as two slices, deliver is the fragment count of a first slice that
+-- reaches the commit, stall a full record FIFO, expire the idle count at IDLE_LIMIT and full the
+-- cluster FIFO at 232 entries.
+procedure cycle(arrive: 0..CROSSINGS; two: boolean; deliver: count_t; stall: boolean;
+                expire: boolean; full: boolean);
+var candidate: boolean;
+var x: crossing_t;
+var wait: boolean;
+var issue: boolean;
+var verdict: boolean;
+var accepted_issue: boolean;
+var reach: crossing_t;
+var d: crossing_t;
+var stale: boolean;
 var slice_valid: boolean;
 var slice_crossing: crossing_t;
 var slice_count: count_t;
 var slice_accepted: boolean;
+var slice_last: boolean;
 var next_write_valid: array [bank_t] of boolean;
 var next_write_address: array [bank_t] of address_t;
 var next_write_crossing: array [bank_t] of crossing_t;
-var o: crossing_t;
 var i: offset_t;
 var s: 0..SLOTS + MAX_FRAGMENTS;
 var b: bank_t;
 var finish: boolean;
+var advance: boolean;
 var count_now: fill_t;
 var overflow_now: boolean;
-var old_high: crossing_t;
+var start_high: offset_t;
 var start_closed: boundary_t;
 var start_empty: boolean;
 var start_fill: array [offset_t] of fill_t;
 var start_overflow: array [offset_t] of boolean;
-var accepted_now: boolean;
+var guard: boundary_t;
+var boundary: boundary_t;
 var reads_done: fill_t;
 begin
   start_empty := empty;
   if !empty then
     start_closed := closed_count;
+    start_high := high_offset;
   else
     start_closed := 0;
   endif;
@@ -190,51 +241,141 @@ begin
     start_fill[k] := fill[k];
     start_overflow[k] := overflow[k];
   endfor;
+
+  -- protection from the stores to come at the start of the cycle
   if !empty then
-    old_high := (read_pointer + high_offset) % CROSSINGS;
+    guard := protect();
   endif;
 
-  -- slice at the lanes' output
-  slice_valid := false;
-  if second_pending then
-    slice_valid := true;
-    slice_crossing := second_crossing;
-    slice_count := second_count;
-    slice_accepted := second_accepted;
-    second_pending := false;
-    undefine second_crossing;
-    undefine second_count;
-    undefine second_accepted;
-  elsif cluster & !start_empty & start_closed = 0 & ahead(forward(read_pointer, c)) then
-    -- Waits at the assembler while crossing R is open, and is taken as N at once. The model
-    -- decides this where the slice meets the commit, after every earlier cluster has committed,
-    -- so the wait while the buffer restarts is always met.
-    held := true;
-    held_crossing := c;
-    if forward(read_pointer, c) > seen_offset then
-      seen_offset := forward(read_pointer, c);
-    endif;
-  elsif cluster then
-    slice_valid := true;
-    slice_crossing := c;
-    slice_count := min(count, lanes);
-    if empty then
-      slice_accepted := !(last_valid & forward(c, last) < WINDOW);
+  -- The distance registered last cycle is the one from the read pointer after that cycle's
+  -- advance, and a buffer that emptied in that cycle is still taken as full for the wait.
+  candidate := held | arrive < CROSSINGS;
+  accepted_issue := false;
+  issue := false;
+  if candidate then
+    if held then
+      x := held_crossing;
     else
-      o := forward(read_pointer, c);
-      slice_accepted := o < WINDOW & o >= closed_count;
-      if !slice_accepted & ahead(o) & o > seen_offset then
-        seen_offset := o;
+      x := arrive;
+    endif;
+    if !empty_before then
+      if empty then
+        d := forward((last + 1) % CROSSINGS, x);
+      else
+        d := forward(read_pointer, x);
       endif;
     endif;
-    if count > lanes then
-      second_pending := true;
-      second_crossing := c;
-      second_count := count - lanes;
-      second_accepted := slice_accepted;
+    stale := last_valid & forward(x, last) < WINDOW;
+    wait := !empty_before & ahead(d) & !full;
+    issue := !wait;
+  endif;
+
+  if issue then
+    assert flight_count < FLIGHT "queue of stores to come overflows";
+    if empty then
+      verdict := !stale;
+    else
+      verdict := d < WINDOW & d >= closed_count;
+    endif;
+
+    if verdict & empty then
+      reach := LATENCY - 1;
+      if last_valid & forward(last, x) <= LATENCY - 1 then
+        reach := forward(last, x) - 1;
+      endif;
+      empty := false;
+      read_pointer := (x + CROSSINGS - reach) % CROSSINGS;
+      high_offset := reach;
+      seen_offset := reach;
+      closed_count := 0;
+      guard := WINDOW;
+    elsif verdict then
+      if d > high_offset then
+        high_offset := d;
+      endif;
+      if d > seen_offset then
+        seen_offset := d;
+      endif;
+    elsif !empty & ahead(d) & d > seen_offset then
+      seen_offset := d;
+    endif;
+    note_arrival(x);
+    accepted_issue := verdict;
+
+    -- every issued cluster takes a queue entry, and an accepted one lowers the low of each
+    for k: flight_t do
+      if k < flight_count & verdict then
+        if !flight[k].low_valid then
+          flight[k].low_valid := true;
+          flight[k].low := x;
+        elsif forward(read_pointer, x) < forward(read_pointer, flight[k].low) then
+          flight[k].low := x;
+        endif;
+      endif;
+    endfor;
+
+    -- a dropped cluster's crossing is never read again
+    flight[flight_count].accepted := verdict;
+    flight[flight_count].two := two;
+    flight[flight_count].age := 0;
+    flight[flight_count].low_valid := verdict;
+    if verdict then
+      flight[flight_count].crossing := x;
+      flight[flight_count].low := x;
+      guard := min(guard, forward(read_pointer, x));
+    else
+      undefine flight[flight_count].crossing;
+      undefine flight[flight_count].low;
+    endif;
+    flight_count := flight_count + 1;
+
+    held := false;
+    undefine held_crossing;
+    if two then
+      issue_wait := 2;
+    else
+      issue_wait := 1;
+    endif;
+  elsif candidate then
+    held := true;
+    held_crossing := x;
+
+    -- announce: the waiting cluster is taken as N at once
+    if !empty then
+      if d > seen_offset then
+        seen_offset := d;
+      endif;
+      note_arrival(x);
     endif;
   endif;
-  accepted_now := slice_valid & slice_accepted;
+
+  -- slice at the lanes' output, the verdict taken from the oldest queue entry
+  slice_valid := false;
+  slice_last := false;
+  if second_pending then
+    slice_valid := true;
+    slice_count := second_count;
+    slice_last := true;
+    second_pending := false;
+    undefine second_count;
+  elsif flight_count > 0 & flight[0].age = DELAY then
+    slice_valid := true;
+    slice_count := min(deliver, lanes);
+    if deliver > lanes then
+      second_pending := true;
+      second_count := deliver - lanes;
+    else
+      slice_last := true;
+    endif;
+  endif;
+  if slice_valid then
+    slice_accepted := flight[0].accepted;
+    if slice_accepted then
+      slice_crossing := flight[0].crossing;
+    endif;
+  else
+    slice_accepted := false;
+  endif;
 
   -- fill counter read, add and write back, bank port registers load
   for k: bank_t do
@@ -242,21 +383,10 @@ begin
     undefine next_write_address[k];
     undefine next_write_crossing[k];
   endfor;
-  if accepted_now then
-    if empty then
-      empty := false;
-      read_pointer := (slice_crossing + CROSSINGS - reach(slice_crossing)) % CROSSINGS;
-      high_offset := forward(read_pointer, slice_crossing);
-      seen_offset := high_offset;
-      closed_count := 0;
-    else
-      if forward(read_pointer, slice_crossing) > high_offset then
-        high_offset := forward(read_pointer, slice_crossing);
-      endif;
-      if forward(read_pointer, slice_crossing) > seen_offset then
-        seen_offset := forward(read_pointer, slice_crossing);
-      endif;
-    endif;
+  if slice_accepted then
+    assert !start_empty & forward(read_pointer, slice_crossing) < WINDOW
+           & forward(read_pointer, slice_crossing) >= start_closed
+      "accepted store outside the open window";
     i := index(slice_crossing);
     for k: 0..MAX_FRAGMENTS - 1 do
       if k < slice_count then
@@ -275,12 +405,7 @@ begin
     fill[i] := min(fill[i] + slice_count, SLOTS);
   endif;
 
-  if cluster then
-    note_arrival(c);
-  endif;
-
   -- reader, from the registers at the start of the cycle
-  -- (stall stands for a full record FIFO)
   finish := false;
   if reader = READER_READING then
     reads_done := reader_slot;
@@ -310,6 +435,14 @@ begin
         reader_slot := 0;
         blocked_run := 0;
       endif;
+    -- without the banks a crossing's records take one cycle, after any stalls
+    elsif reader = READER_READING & BANKED = 0 then
+      finish := true;
+      if start_high > 0 & start_closed > 1 then
+        prefetch_valid := true;
+        prefetch_count := start_fill[index((read_pointer + 1) % CROSSINGS)];
+        prefetch_overflow := start_overflow[index((read_pointer + 1) % CROSSINGS)];
+      endif;
     elsif reader = READER_READING then
       b := reader_slot % BANKS;
       if write_valid[b] then
@@ -324,7 +457,7 @@ begin
         reads_done := reader_slot + 1;
         if reader_slot + 1 = reader_count then
           finish := true;
-          if high_offset > 0 & start_closed > 1 then
+          if start_high > 0 & start_closed > 1 then
             prefetch_valid := true;
             prefetch_count := start_fill[index((read_pointer + 1) % CROSSINGS)];
             prefetch_overflow := start_overflow[index((read_pointer + 1) % CROSSINGS)];
@@ -337,6 +470,7 @@ begin
   elsif !start_empty & stall & reader = READER_READING then
     blocked_run := 0;
   endif;
+  advance := finish;
 
   -- bank writes of the slice committed last cycle land, after any read of another bank
   for k: bank_t do
@@ -348,8 +482,24 @@ begin
     endif;
   endfor;
 
-  -- clear and advance. The buffer empties only if this cycle's commit left H where it was.
-  if finish then
+  -- closing, with this cycle's raises and stopping below every store to come
+  if !empty & !start_empty then
+    if expire & !accepted_before & !slice_accepted & !issue then
+      boundary := min(start_high + 1, guard);
+    else
+      boundary := max(closed_count, min(latency_boundary(seen_offset, high_offset), guard));
+    endif;
+    closed_count := boundary;
+
+    -- every crossing up to H that lies L or more behind the newest crossing to reach the issue
+    -- or wait ahead, and below every store to come, is closed by the end of the cycle
+    assert closed_count >= high_offset + 1 | closed_count >= guard
+           | closed_count + LATENCY >= forward(read_pointer, arrived) + 1
+      "closing follows the newest crossing";
+  endif;
+
+  -- clear and advance. The buffer empties if R was H and nothing was accepted at the issue.
+  if advance then
     i := index(read_pointer);
     assert fill[i] = start_fill[i] & start_fill[i] = (reader = READER_READING ? reader_count : 0)
            & overflow[i] = (reader = READER_READING ? reader_overflow : false)
@@ -361,7 +511,7 @@ begin
     passed := read_pointer;
     last_valid := true;
     last := read_pointer;
-    if high_offset = 0 then
+    if start_high = 0 & !accepted_issue then
       empty := true;
       undefine read_pointer;
       undefine high_offset;
@@ -377,29 +527,27 @@ begin
     endif;
   endif;
 
-  -- closing. An expired idle count closes nothing in a cycle that accepts a slice,
-  -- because that slice's crossing may be the one the reader fetches next cycle. The latency
-  -- close holds in the cycle of an accepted first slice whose second slice follows, since a
-  -- raised N could otherwise close its crossing between the two.
-  if !empty then
-    if !(accepted_now & second_pending) & closed_count < latency_boundary() then
-      closed_count := latency_boundary();
-    endif;
-    if expire & !accepted_before & !accepted_now then
-      if !start_empty then
-        closed_count := forward(read_pointer, old_high) + 1;
-      endif;
-    endif;
-  elsif expire & !accepted_before & !accepted_now & last_valid then
+  if start_empty & empty & expire & !accepted_before & !slice_accepted & last_valid then
     last_valid := false;
     undefine last;
     passed_valid := false;
     undefine passed;
   endif;
 
+  -- the entry leaves with the cluster's last slice
+  if slice_last then
+    for k: flight_t do
+      if k + 1 < flight_count then
+        flight[k] := flight[k + 1];
+      endif;
+    endfor;
+    flight_count := flight_count - 1;
+    undefine flight[flight_count];
+  endif;
+
   for k: bank_t do
-    write_valid[k] := next_write_valid[k];
-    if next_write_valid[k] then
+    write_valid[k] := next_write_valid[k] & BANKED = 1;
+    if write_valid[k] then
       write_address[k] := next_write_address[k];
       write_crossing[k] := next_write_crossing[k];
     else
@@ -408,12 +556,16 @@ begin
     endif;
   endfor;
 
-  if cluster & !held then
-    gap := 1;
-  else
-    gap := 2;
+  for k: flight_t do
+    if k < flight_count & flight[k].age < DELAY then
+      flight[k].age := flight[k].age + 1;
+    endif;
+  endfor;
+  if !issue & issue_wait > 0 then
+    issue_wait := issue_wait - 1;
   endif;
-  accepted_before := accepted_now;
+  accepted_before := slice_accepted;
+  empty_before := start_empty;
 end;
 
 -- crossing IDs matter only relative to each other, so every state is rotated to put
@@ -452,7 +604,10 @@ begin
     shift(passed, k);
     shift(arrived, k);
     shift(held_crossing, k);
-    shift(second_crossing, k);
+    for j: flight_t do
+      shift(flight[j].crossing, k);
+      shift(flight[j].low, k);
+    endfor;
     for i: offset_t do
       old_fill[i] := fill[i];
       old_overflow[i] := overflow[i];
@@ -484,37 +639,24 @@ begin
   endif;
 end;
 
--- first slices at least two cycles apart, with clusters of 0, 1, 3 or 4 fragments
-ruleset c: crossing_t; count: count_t; stall: boolean; expire: boolean do
-  rule "cycle with a new cluster"
-    !held & !second_pending & gap = 2 & count != 2
+-- Clusters issue at least two cycles apart, three after a cluster of two slices. A cluster of
+-- 0, 1 or 2 fragments reaches the commit DELAY cycles after its issue, with one lane as two
+-- slices in consecutive cycles. The FIFO bound comes only with the banks, to stay within the
+-- time limit.
+ruleset arrive: 0..CROSSINGS; two: boolean; deliver: count_t; stall: boolean; expire: boolean;
+        full: boolean do
+  rule "cycle"
+    (arrive = CROSSINGS | !held & issue_wait = 0)
+    & (!two | (arrive < CROSSINGS | held) & lanes = 1)
+    & (flight_count > 0 & flight[0].age = DELAY & !second_pending
+       ? flight[0].two = (deliver > lanes)
+       : deliver = 0)
+    & (!expire | !accepted_before & (!empty | last_valid))
+    & (!stall | !empty & (reader = READER_READING | closed_count > 0))
+    & (!full | BANKED = 1 & (held | arrive < CROSSINGS) & !empty_before)
   ==>
   begin
-    cycle(true, c, count, stall, expire);
-    normalize();
-  endrule;
-endruleset;
-
-ruleset count: count_t; stall: boolean; expire: boolean do
-  rule "cycle with the held cluster"
-    held & gap = 2 & count != 2 & (empty | forward(read_pointer, held_crossing) < WINDOW)
-  ==>
-  var c: crossing_t;
-  begin
-    c := held_crossing;
-    held := false;
-    undefine held_crossing;
-    cycle(true, c, count, stall, expire);
-    normalize();
-  endrule;
-endruleset;
-
-ruleset stall: boolean; expire: boolean do
-  rule "cycle without a new cluster"
-    true
-  ==>
-  begin
-    cycle(false, 0, 0, stall, expire);
+    cycle(arrive, two, deliver, stall, expire, full);
     normalize();
   endrule;
 endruleset;
@@ -525,11 +667,14 @@ ruleset value: lanes_t do
     lanes := value;
     held := false;
     undefine held_crossing;
-    gap := 2;
+    issue_wait := 0;
+    empty_before := true;
+    flight_count := 0;
+    for k: flight_t do
+      undefine flight[k];
+    endfor;
     second_pending := false;
-    undefine second_crossing;
     undefine second_count;
-    undefine second_accepted;
     accepted_before := false;
     empty := true;
     undefine read_pointer;
@@ -564,12 +709,15 @@ invariant "closing never passes the high crossing"
 invariant "N never below H"
   empty | seen_offset >= high_offset;
 
--- every crossing up to H that lies L or more behind the newest crossing to reach the
--- commit is closed by the end of the cycle
-invariant "closing follows the newest crossing"
-  empty | second_pending
-  | closed_count >= high_offset + 1
-  | closed_count + LATENCY >= forward(read_pointer, arrived) + 1;
+invariant "cluster in flight lost to closing"
+  forall k: flight_t do
+    k < flight_count & flight[k].accepted
+    -> !empty & forward(read_pointer, flight[k].crossing) < WINDOW
+       & forward(read_pointer, flight[k].crossing) >= closed_count
+  endforall;
+
+invariant "protection differs from the lowest store to come"
+  empty | protect() = lowest_in_flight();
 
 invariant "reader works only on a closed crossing"
   reader = READER_IDLE | (!empty & closed_count > 0);
