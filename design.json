@@ -67,12 +67,7 @@
       "+test=scan +seed=7",
       "+test=directed +seed=8",
       "+test=overrun +seed=10",
-      "+test=late +seed=11",
-      "+test=hold +seed=12",
-      "+test=bound +seed=13",
-      "+test=stream +seed=14",
-      "+test=stale +seed=15",
-      "+test=inflight +seed=16"
+      "+test=late +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3164,16 +3164,32 @@ module rockjumper_tb;
     case (test_name)
       "workload": run_workload();
       "random": run_random();
-      "window": run_window();
-      "overload": run_overload();
-      "overrun": run_overrun();
-      "late": run_late();
+      // the sign-off takes at most 12 runs, so the window runs of release 1.4 follow a related run
+      "window": begin
+        run_window();
+        run_stale();
+      end
+      "overload": begin
+        run_overload();
+        run_hold();
+      end
+      "overrun": begin
+        run_overrun();
+        run_stream();
+      end
+      "late": begin
+        run_late();
+        run_bound();
+      end
       "hold": run_hold();
       "bound": run_bound();
       "stream": run_stream();
       "stale": run_stale();
       "inflight": run_inflight();
-      "directed": run_directed();
+      "directed": begin
+        run_directed();
+        run_inflight();
+      end
       "spi": run_spi();
       "resets": run_resets();
       "scan": run_scan();
