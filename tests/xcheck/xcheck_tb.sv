@@ -137,7 +137,10 @@ module xcheck_tb;
       `CHECK(dut.u_core.u_fragment_commit.closed_count)
       `CHECK(dut.u_core.u_fragment_commit.high_offset)
       `CHECK(dut.u_core.u_fragment_commit.last_valid)
-      `CHECK(dut.u_core.u_fragment_commit.follow)
+      `CHECK(dut.u_core.u_fragment_commit.window_wait)
+      `CHECK(dut.u_core.u_fragment_commit.pending_count)
+      `CHECK(dut.u_core.u_fragment_commit.kept_low_valid)
+      `CHECK(dut.u_core.u_fragment_commit.newest_offset)
       `CHECK(dut.u_core.u_fragment_commit.idle_count)
       if (!spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1)
         note_unknown($sformatf("spi_miso = %b in a frame", spi_miso));
