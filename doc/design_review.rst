@@ -442,10 +442,10 @@ Release 1.3
        on to be dropped only while the FIFO holds 232 or more entries, so an overrun still drops at
        the window. The bound for a crossing sent early is given in the link rules and the plan's
        throughput section.
-     - test=hold: 151 before 150 and 158 before 150 to 157 at L = 63, 170 before 150 to 169 at L = 48,
-       180 before 150 to 179 at L = 40, nothing dropped, and 170 before 150 to 169 at L = 63 with drops
-       only at the window and FIFO_DROPS 0. test=bound: the largest jump at L = 63 without a drop and
-       one crossing more
+     - test=overload, hold phase: 151 before 150 and 158 before 150 to 157 at L = 63, 170 before
+       150 to 169 at L = 48, 180 before 150 to 179 at L = 40, nothing dropped, and 170 before 150 to
+       169 at L = 63 with drops only at the window and FIFO_DROPS 0. test=late, bound phase: the
+       largest jump at L = 63 without a drop and one crossing more
    * - G2
      - At large L, crossings that follow each other closely are held one by one. At L = 63 a crossing
        lies 64 ahead of R while the crossing before it is on its way from the assembler to the commit,
@@ -456,8 +456,9 @@ Release 1.3
        the window has moved before the next cluster is judged. The reader waits at a crossing with an
        accepted cluster still on its way, so a late cluster judged before its crossing closed is
        still stored.
-     - test=stream: 1000 crossings of one two-fragment cluster at L = 63, and markers alone for 1000
-       crossings at L = 63, 62, 58 and 56, nothing dropped
+     - test=overrun, stream phase: 1000 crossings of one two-fragment cluster at L = 63, and
+       markers alone for 1000 crossings at L = 63, 62, 58 and 56, nothing dropped. test=directed,
+       in-flight phase: a late cluster still on its way when a newer crossing closes its own
    * - G3
      - A run of stale clusters is taken at one cluster per pass through the pipeline. While the buffer
        is empty each cluster waited for the commit of the one before it, and a stale cluster leaves
@@ -466,8 +467,8 @@ Release 1.3
      - serious
      - The verdict at the issue drops a stale cluster and leaves the state for the next cluster two
        cycles later, so nothing waits while the buffer is empty.
-     - test=stale: 160 stale clusters dropped and counted, FIFO_DROPS 0, all 800 records of crossings
-       100 to 259 sent
+     - test=window, stale phase: 160 stale clusters dropped and counted, FIFO_DROPS 0, all 800
+       records of crossings 100 to 259 sent
    * - G4
      - A reset bit can step a kept link counter when link_clk starts just before the reset acts. The
        mask is a link_clk synchronizer of the reset request and needs two link_clk edges, which a

@@ -519,9 +519,10 @@ therefore passes without a wait for L up to 32. In the sustained workload a jump
 j + L - 64 crossings of 378 ns each at the port, while the link brings 20 entries every 400 ns. At
 L = 63 a jump of j waits while the port sends j crossings, in which the link adds 18.9 entries each,
 so a jump of 12 peaks at about 227 entries and loses nothing, and a jump of 13 reaches the bound and
-drops two clusters of the early crossing at the window (test=bound). A jump of 20 drops its four
-clusters (test=hold). At L = 48 a jump of 20 and at L = 40 a jump of 30 wait for 4 and 6 crossings
-and lose nothing (test=hold). FIFO_DROPS stays 0 in every case.
+drops two clusters of the early crossing at the window (the bound phase of test=late). A jump of 20
+drops its four clusters (the hold phase of test=overload). At L = 48 a jump of 20 and at L = 40 a
+jump of 30 wait for 4 and 6 crossings and lose nothing (test=overload). FIFO_DROPS stays 0 in every
+case.
 
 .. list-table::
    :header-rows: 1
@@ -1206,19 +1207,20 @@ Reference model
 ===============
 
 The reference model takes link words and gives the records and counters bit for bit. It models the
-ordered buffer at transaction level: clusters commit in the order in which they complete on the
-link, and every closed crossing is read out before the next commit, as the chip does while the
-output port is not overrun. A cluster ahead of the window waits at the assembler as in the chip,
-with the clusters behind it in link order. No cluster is ever between the assembler and the commit
-in the model, so the wait while the buffer restarts is always met. A test can stop the reader and
-start it again, which stands for an overrun of the output port: closed crossings then stay in the
-window, and a cluster that meets a closed crossing R goes on to its commit. Time enters only as idle
-gaps in core cycles, and the idle count restarts at the moment of an idle close. The chip's reader
-takes some time to empty the window, so a bench that needs the guard forgotten leaves at least twice
-IDLE_LIMIT plus that time, and a bench that needs it kept leaves less than twice IDLE_LIMIT. The
-model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither occurs without a FIFO that fills or a
-reset in the middle of the assembler's read. Its case files are in ``tests/cases`` and their format
-is described there.
+ordered buffer at transaction level: clusters are judged and committed in the order in which they
+complete on the link, and every closed crossing is read out before the next commit, as the chip does
+while the output port is not overrun. A cluster ahead of the window waits at the assembler as in the
+chip, with the clusters behind it in link order, and the entries of those clusters fill the FIFO. At
+232 entries the waiting cluster goes on and is dropped ahead of the window. No cluster is ever
+between its issue and its commit in the model. A test can stop the reader and start it again, which
+stands for an overrun of the output port: closed crossings then stay in the window, a cluster ahead
+of the window waits until the FIFO reaches its bound, and clusters are dropped from then on. Time
+enters only as idle gaps in core cycles, and the idle count restarts at the moment of an idle close.
+The chip's reader takes some time to empty the window, so a bench that needs the guard forgotten
+leaves at least twice IDLE_LIMIT plus that time, and a bench that needs it kept leaves less than
+twice IDLE_LIMIT. The model keeps FIFO_DROPS and PARTIAL_DROPS at 0, since neither occurs without a
+FIFO that overflows or a reset in the middle of the assembler's read. Its case files are in
+``tests/cases`` and their format is described there.
 
 Protocol model checking
 =======================
@@ -1392,9 +1394,10 @@ Decisions
 ---------
 
 The models first ran against the rules as they stood, and five counterexamples changed them. The
-restart reach, the closing hold for a second slice, the fetch ahead of closed crossings only, the
-empty test after a same-cycle commit and the idle close suppressed by a slice are the rules of the
-ordered buffer section above. Three rules of the link had not been stated, and the models needed
+restart reach, the protection of a second slice (now the reader's wait at a crossing with a store
+to come), the fetch ahead of closed crossings only, the empty test after a cluster accepted in the
+same cycle and the idle close suppressed by a slice or an issue are the rules of the ordered buffer
+section above. Three rules of the link had not been stated, and the models needed
 them to tell a fault from a drop. They are given under Link in the interface: a jump in the crossing
 IDs without a pause is a link fault, the link may resume only so far after an idle close and anywhere
 after the idle forget, and late clusters after a restart are accepted only from L-1 crossings below
@@ -1434,7 +1437,8 @@ that the testbench cannot set, and are planned.
    a three-fragment cluster for crossing 0 commits its first slice before the latency close has caught
    up with H = 2. The close then closes crossing 0, and the second slice is stored into it. A LATENCY
    write that lowers L between the slices, or a closing compare registered a cycle after H, does the
-   same. The fix is the closing hold. Test (test=directed with NUM_LANES = 3, planned): L = 4,
+   same. The fix was a closing hold. The reader's wait at a crossing with a store to come now covers
+   it, since the cluster's entry stays until its second slice. Test (test=directed with NUM_LANES = 3, planned): L = 4,
    markers for crossings 10 to 15, then a four-fragment cluster for crossing 11 at the earliest
    commit after the marker of 15, which must be dropped whole (WINDOW_DROPS + 1). In a second run the
    cluster follows the marker of 14, and a LATENCY write of 3 takes effect in each of the 8 cycles
@@ -1457,7 +1461,7 @@ that the testbench cannot set, and are planned.
    start of the cycle. In the trace (L = 2, four lanes) a marker sets R = H - 1, the idle close
    closes both crossings, the reader skips R, and in the cycle in which it passes H a one-fragment
    cluster for H + 1 commits. The buffer becomes empty with that fragment's counter set. The fix is
-   to compare R with H after the commit of the cycle. Test (test=window, 24 runs): L = 2 and
+   to compare R with H after the cluster accepted in the cycle. Test (test=window, 24 runs): L = 2 and
    IDLE_LIMIT = 32 after a core reset. In 18 runs a marker for crossing 40 is followed by silence and
    a one-fragment cluster for crossing 41, sent 18 to 35 core cycles after the marker has left the
    link, so that its commit is swept across the idle close. In 6 runs eight clusters for crossing 40
