@@ -111,7 +111,7 @@ begin
   return reach_value;
 end;
 
--- lowest crossing that an accepted cluster still has to be stored into
+-- lowest crossing that an accepted cluster still has to be stored into, as an offset
 function flight_floor(): boundary_t;
 var floor: boundary_t;
 begin
@@ -124,19 +124,20 @@ begin
   return floor;
 end;
 
--- closing follows N, never passes H and stops below a cluster in flight
+-- closing follows N and never passes H, whatever is still on its way
 function latency_boundary(): boundary_t;
 begin
   if seen_offset >= latency then
-    return min(min(high_offset + 1, seen_offset - latency + 1), flight_floor());
+    return min(high_offset + 1, seen_offset - latency + 1);
   else
     return 0;
   endif;
 end;
 
-function idle_boundary(): boundary_t;
+-- the reader waits at a crossing with a store to come, even once it is closed
+function reader_blocked(): boolean;
 begin
-  return min(high_offset + 1, flight_floor());
+  return flight_floor() = 0;
 end;
 
 function reader_busy(): boolean;
@@ -201,10 +202,14 @@ begin
   endfor;
 end;
 
+-- closing takes the raise at once, as the design closes in the cycle of the raise
 procedure raise_seen(c: crossing_t);
 begin
   if forward(read_pointer, c) > seen_offset then
     seen_offset := forward(read_pointer, c);
+  endif;
+  if closed_count < latency_boundary() then
+    closed_count := latency_boundary();
   endif;
 end;
 
@@ -221,12 +226,14 @@ begin
   endif;
 end;
 
--- fragments of one slice take the next slots of their crossing
+-- Fragments of one slice take the next slots of their crossing. The count fetched ahead for
+-- the reader follows a store into its crossing, as the registered head count does.
 procedure store(c: crossing_t; count: count_t);
 var i: offset_t;
 begin
-  assert !empty & forward(read_pointer, c) < WINDOW "slice stored outside the window";
-  assert forward(read_pointer, c) >= closed_count "slice stored into a closed crossing";
+  assert !empty & forward(read_pointer, c) < CROSSINGS - WINDOW
+         & !(reader = READER_SENDING & c = read_pointer) "slice stored into a crossing already read";
+  assert forward(read_pointer, c) < WINDOW "slice stored outside the window";
   i := index(c);
   for k: 1..MAX_FRAGMENTS do
     if k <= count then
@@ -239,6 +246,11 @@ begin
       endif;
     endif;
   endfor;
+  if prefetch_valid
+     & c = (reader = READER_SENDING ? (read_pointer + 1) % CROSSINGS : read_pointer) then
+    prefetch_count := fill[i];
+    prefetch_overflow := overflow[i];
+  endif;
 end;
 
 -- window decision at the issue
@@ -422,6 +434,22 @@ ruleset late: late_t; count: count_t do
   endrule;
 endruleset;
 
+-- A marker for a crossing that lies at or below H and L or more behind N meets it closed and is
+-- dropped, even while an earlier cluster of that crossing is still on its way. Dropped, it leaves
+-- the state as it was.
+ruleset o: offset_t do
+  rule "cluster beyond the late allowance"
+    clean & !held & !empty & o <= high_offset & o + latency <= seen_offset
+  ==>
+  var c: crossing_t;
+  begin
+    c := (read_pointer + o) % CROSSINGS;
+    assert !accept(c) "late cluster beyond the allowance accepted";
+    issue(c, 0);
+    normalize();
+  endrule;
+endruleset;
+
 -- the crossings skipped are sent later as late clusters
 ruleset skip: skip_t; count: count_t do
   rule "cluster ahead of late crossings"
@@ -523,7 +551,7 @@ begin
   normalize();
 endrule;
 
--- closing
+-- closing catches up after a LATENCY write, and otherwise comes with the raise
 rule "latency close"
   !empty & closed_count < latency_boundary()
 ==>
@@ -532,12 +560,11 @@ begin
   normalize();
 endrule;
 
--- a pause needs the whole window closed, which a cluster in flight can hold off
 rule "idle close"
-  !empty & closed_count < idle_boundary()
+  !empty & closed_count < high_offset + 1
 ==>
 begin
-  closed_count := idle_boundary();
+  closed_count := high_offset + 1;
   if clean then
     allowance := 0;
     if quiet = QUIET_NONE & closed_count = high_offset + 1 then
@@ -601,7 +628,7 @@ begin
 end;
 
 rule "read crossing"
-  !empty & reader = READER_IDLE & closed_count > 0
+  !empty & reader = READER_IDLE & closed_count > 0 & !reader_blocked()
 ==>
 var i: offset_t;
 var count: fill_t;
@@ -717,19 +744,19 @@ invariant "closing never passes the high crossing"
 invariant "N never below H"
   empty | seen_offset >= high_offset;
 
--- once the latency close has run, every crossing up to H and below the lowest cluster in
--- flight that lies L or more behind the newest crossing to reach the issue is closed
+-- once the latency close has run, every crossing up to H that lies L or more behind the
+-- newest crossing to reach the issue is closed
 invariant "closing follows the newest crossing"
   empty | closed_count < latency_boundary()
   | closed_count >= high_offset + 1
-  | closed_count >= flight_floor()
   | closed_count + latency >= forward(read_pointer, arrived) + 1;
 
-invariant "cluster in flight lost to closing"
+-- an accepted cluster on its way lies at or after R, in a crossing whose count is not yet taken
+invariant "accepted cluster not sent with its crossing"
   forall k: flight_t do
     k < flight_count
     -> !empty & forward(read_pointer, flight[k].crossing) < WINDOW
-       & forward(read_pointer, flight[k].crossing) >= closed_count
+       & !(reader = READER_SENDING & flight[k].crossing = read_pointer)
   endforall;
 
 invariant "stored fragments belong to open window crossings"

@@ -226,7 +226,8 @@ var start_closed: boundary_t;
 var start_empty: boolean;
 var start_fill: array [offset_t] of fill_t;
 var start_overflow: array [offset_t] of boolean;
-var guard: boundary_t;
+var blocked: boolean;
+var prefetch_hit: boolean;
 var boundary: boundary_t;
 var reads_done: fill_t;
 begin
@@ -242,10 +243,8 @@ begin
     start_overflow[k] := overflow[k];
   endfor;
 
-  -- protection from the stores to come at the start of the cycle
-  if !empty then
-    guard := protect();
-  endif;
+  -- reader held at a crossing with a store to come, from the kept lowest crossing
+  blocked := !empty & protect() = 0;
 
   -- The distance registered last cycle is the one from the read pointer after that cycle's
   -- advance, and a buffer that emptied in that cycle is still taken as full for the wait.
@@ -276,6 +275,8 @@ begin
       verdict := !stale;
     else
       verdict := d < WINDOW & d >= closed_count;
+      assert !(verdict & d <= high_offset & d + LATENCY <= seen_offset)
+        "late cluster beyond the allowance accepted";
     endif;
 
     if verdict & empty then
@@ -288,7 +289,6 @@ begin
       high_offset := reach;
       seen_offset := reach;
       closed_count := 0;
-      guard := WINDOW;
     elsif verdict then
       if d > high_offset then
         high_offset := d;
@@ -322,7 +322,6 @@ begin
     if verdict then
       flight[flight_count].crossing := x;
       flight[flight_count].low := x;
-      guard := min(guard, forward(read_pointer, x));
     else
       undefine flight[flight_count].crossing;
       undefine flight[flight_count].low;
@@ -383,10 +382,12 @@ begin
     undefine next_write_address[k];
     undefine next_write_crossing[k];
   endfor;
+  prefetch_hit := false;
   if slice_accepted then
-    assert !start_empty & forward(read_pointer, slice_crossing) < WINDOW
-           & forward(read_pointer, slice_crossing) >= start_closed
-      "accepted store outside the open window";
+    assert !start_empty & forward(read_pointer, slice_crossing) < BEHIND
+      "slice stored into a crossing already read";
+    assert forward(read_pointer, slice_crossing) < WINDOW "accepted store outside the window";
+    prefetch_hit := prefetch_valid & slice_crossing = read_pointer;
     i := index(slice_crossing);
     for k: 0..MAX_FRAGMENTS - 1 do
       if k < slice_count then
@@ -413,7 +414,7 @@ begin
     reads_done := 0;
   endif;
   if !start_empty & !stall then
-    if reader = READER_IDLE & start_closed > 0 then
+    if reader = READER_IDLE & start_closed > 0 & !blocked then
       if passed_valid then
         assert forward(passed, read_pointer) >= 1
                & forward(passed, read_pointer) <= CROSSINGS - WINDOW "crossing passed out of order";
@@ -440,8 +441,8 @@ begin
       finish := true;
       if start_high > 0 & start_closed > 1 then
         prefetch_valid := true;
-        prefetch_count := start_fill[index((read_pointer + 1) % CROSSINGS)];
-        prefetch_overflow := start_overflow[index((read_pointer + 1) % CROSSINGS)];
+        prefetch_count := fill[index((read_pointer + 1) % CROSSINGS)];
+        prefetch_overflow := overflow[index((read_pointer + 1) % CROSSINGS)];
       endif;
     elsif reader = READER_READING then
       b := reader_slot % BANKS;
@@ -459,8 +460,8 @@ begin
           finish := true;
           if start_high > 0 & start_closed > 1 then
             prefetch_valid := true;
-            prefetch_count := start_fill[index((read_pointer + 1) % CROSSINGS)];
-            prefetch_overflow := start_overflow[index((read_pointer + 1) % CROSSINGS)];
+            prefetch_count := fill[index((read_pointer + 1) % CROSSINGS)];
+            prefetch_overflow := overflow[index((read_pointer + 1) % CROSSINGS)];
           endif;
         else
           reader_slot := reader_slot + 1;
@@ -472,6 +473,17 @@ begin
   endif;
   advance := finish;
 
+  -- The count fetched ahead takes this cycle's commit to its crossing, and from the next cycle a
+  -- later one, as the registered head count does. A count taken this cycle misses the commit.
+  if prefetch_hit & prefetch_valid then
+    prefetch_count := fill[index(read_pointer)];
+    prefetch_overflow := overflow[index(read_pointer)];
+  endif;
+  if slice_accepted then
+    assert !(slice_crossing = read_pointer & (reader = READER_READING | finish))
+      "slice stored into a crossing already read";
+  endif;
+
   -- bank writes of the slice committed last cycle land, after any read of another bank
   for k: bank_t do
     if write_valid[k] then
@@ -482,18 +494,18 @@ begin
     endif;
   endfor;
 
-  -- closing, with this cycle's raises and stopping below every store to come
+  -- closing, with this cycle's raises and whatever is still on its way
   if !empty & !start_empty then
     if expire & !accepted_before & !slice_accepted & !issue then
-      boundary := min(start_high + 1, guard);
+      boundary := start_high + 1;
     else
-      boundary := max(closed_count, min(latency_boundary(seen_offset, high_offset), guard));
+      boundary := max(closed_count, latency_boundary(seen_offset, high_offset));
     endif;
     closed_count := boundary;
 
     -- every crossing up to H that lies L or more behind the newest crossing to reach the issue
-    -- or wait ahead, and below every store to come, is closed by the end of the cycle
-    assert closed_count >= high_offset + 1 | closed_count >= guard
+    -- or wait ahead is closed by the end of the cycle
+    assert closed_count >= high_offset + 1
            | closed_count + LATENCY >= forward(read_pointer, arrived) + 1
       "closing follows the newest crossing";
   endif;
@@ -709,11 +721,12 @@ invariant "closing never passes the high crossing"
 invariant "N never below H"
   empty | seen_offset >= high_offset;
 
-invariant "cluster in flight lost to closing"
+-- an accepted cluster on its way lies at or after R, in a crossing whose count is not yet taken
+invariant "accepted cluster not sent with its crossing"
   forall k: flight_t do
     k < flight_count & flight[k].accepted
     -> !empty & forward(read_pointer, flight[k].crossing) < WINDOW
-       & forward(read_pointer, flight[k].crossing) >= closed_count
+       & !(reader = READER_READING & flight[k].crossing = read_pointer)
   endforall;
 
 invariant "protection differs from the lowest store to come"
