@@ -1225,34 +1225,65 @@ FIFO that overflows or a reset in the middle of the assembler's read. Its case f
 Protocol model checking
 =======================
 
-The rules of the ordered buffer are model-checked in Murphi with rumur, by ``make model``. Two models
-are kept. Both are scaled down and keep the modular offset arithmetic of the buffer whole, and both
-are rotated so that only the differences between crossing IDs are stored.
+The rules of the ordered buffer are model-checked in Murphi with rumur, by ``make model``. Two
+models are kept, and the cycle model is run twice, as it stands and as the banks run. Every model is
+scaled down and keeps the modular offset arithmetic of the buffer whole, and every state is rotated
+so that only the differences between crossing IDs are stored.
+
+In both models a cluster is judged at its issue and the verdict travels with it to the commit. An
+accepted cluster and a cluster dropped ahead of the window raise N at the issue. A cluster that
+waits ahead of the window raises N at once, whether crossing R is open or closed. Closing follows
+the rules alone. Crossings R to min(H, N - L) are closed by latency with the raise that reaches
+them, and the idle close closes every crossing up to H, whatever is still on its way to the commit.
+A cluster that meets its crossing closed at its issue is dropped, even while an earlier accepted
+cluster of that crossing is still on its way. The in-flight protection acts on the reader. The
+reader never skips or reads crossing R while an accepted cluster has still to be stored into it,
+even once R is closed, so the buffer cannot empty past that crossing either. A store into a closed
+crossing is allowed when its cluster was accepted before the crossing closed. The FIFO at its bound
+of 232 entries is a free choice, after which a cluster ahead of the window goes on and is dropped at
+its issue. It comes in the message model and in the banks run.
 
 The message model (``model/buffer_messages.m``) follows the buffer at the level of its messages:
-slices from the lanes, latency and idle closes, the idle forget, reads, LATENCY writes and core
-resets, in any interleaving. The link sends clusters of 0 (marker), 1 or 3 fragments, a
-three-fragment cluster as two slices on two lanes. It sends them for crossings in order, late, up to
-L crossings ahead with the skipped ones sent late afterwards, after a pause and, outside the
-envelope, for any crossing at any time. A cluster ahead of the window waits at the assembler while
-crossing R is open, and a held cluster that restarts an emptied buffer keeps the late allowance of
-the crossings it skipped. The reader sends the crossing record and the fragment records one step at
-a time and may fetch the next count while its last record goes out. Traffic is inside the envelope
-while the link keeps to the link rules of the interface and the reader has drained every closed
-crossing before the next cluster arrives. LATENCY writes and traffic outside these rules leave the
-envelope, and only the checks that hold for any traffic then apply. A core reset comes once on a
-path and only inside the envelope, because from arbitrary traffic it reaches no state that the
-traffic cannot reach from the start.
+issues, slices at the commit, the idle close, the idle forget, reads, LATENCY writes and core
+resets, in any interleaving. The latency close is taken in the step that raises N or H, as the
+design closes in the cycle of the raise, and a separate step catches it up after a LATENCY write.
+The link sends clusters of 0 (marker), 1 or 3 fragments, a three-fragment cluster as two slices on
+two lanes. It sends them for crossings in order, late, up to L crossings ahead with the skipped ones
+sent late afterwards, after a pause and, outside the envelope, for any crossing while nothing is
+between its issue and its commit. It may also send at any time a marker for a crossing that lies at
+or below H and L or more behind N, which the rules have closed. One accepted cluster with fragments
+can be between its issue and its commit, and markers and clusters that wait can issue meanwhile, so
+a newer crossing can close the crossing of a cluster on its way. A held cluster that restarts an
+emptied buffer keeps the late allowance of the crossings it skipped. The reader sends the crossing
+record and the fragment records one step at a time and may fetch the next count while its last
+record goes out. A later store into that crossing updates the fetched count, as it updates the
+registered head count of the design. Traffic is inside the envelope while the link keeps to the
+link rules of the interface. A marker for the next crossing may come while the reader is still
+sending closed crossings, and the other link rules come once it has sent them. The start state has
+L = 2 or 3, and L = 1 comes through a LATENCY write. LATENCY writes, the FIFO bound and traffic
+outside these rules leave the envelope, and only the checks that hold for any traffic then apply. A
+core reset comes once on a path and only inside the envelope, because from arbitrary traffic it
+reaches no state that the traffic cannot reach from the start.
 
-The cycle model (``model/buffer_pipeline.m``) follows fragment_commit, the bank port registers, the
-banks and crossing_reader cycle by cycle. The lanes present at most one slice a cycle, first slices
-at least two cycles apart, and with three lanes a four-fragment cluster commits as two slices in
-consecutive cycles. The fill counter is read, added to and written back in the cycle of the commit,
-and the bank write follows in the next cycle. The reader skips an empty crossing in one cycle and
-otherwise reads one slot a cycle, and a lane write wins its bank. A full record FIFO may stall the
-reader in any cycle, and idle expiry may come in any cycle after a cycle without an accepted slice.
-A cluster ahead of the window waits while crossing R is open, and its crossing is taken as N at once.
-The start state chooses NUM_LANES = 3 or 4, so one run checks both.
+The cycle model (``model/buffer_pipeline.m``) follows fragment_commit, crossing_reader and, in the
+banks run, the bank port registers and the banks, cycle by cycle. The decision for a cluster is
+registered in the cycle before its issue, and a cluster that waits ahead of the window raises N in
+every cycle in which it waits. Every issued cluster takes an entry in a queue of stores to come, and
+each entry keeps the lowest accepted crossing pushed at or after it. The oldest entry's lowest
+crossing at the start of a cycle stands for the kept lowest crossing of the design, and the reader
+neither starts nor skips crossing R in a cycle in which it equals R. Closing uses the raises of its
+own cycle. Clusters issue at least two cycles apart, three after a cluster of two slices, and reach
+the commit a fixed number of cycles after their issue. The fill counter is read, added to and
+written back in the cycle of the commit, and the bank write follows in the next cycle. The count
+fetched ahead at an advance takes a commit to the next crossing in the same cycle, and a later
+commit to that crossing updates it. A full record FIFO may stall the reader in any cycle, and idle
+expiry may come in any cycle after a cycle without an accepted slice. As it stands the model has a
+pipeline of three cycles and one lane, so two stores to come can stay in the queue across cycles,
+and the reader sends a crossing's records in one cycle. The banks run has a pipeline of two cycles,
+the banks, reads slot by slot, the FIFO bound and one or two lanes, chosen by the start state.
+
+The table below replaces the check table whole. A range error of a register (H - R, the closed
+boundary) is a failure in every model, and so is a read of a register that holds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1261,12 +1292,27 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
    * - check
      - meaning
      - model
-   * - slice stored outside the window
+   * - slice stored outside the window, accepted store outside the window
      - every stored slice lies in R to R + 63
-     - message
-   * - slice stored into a closed crossing
-     - no slice, a second slice included, lands in a closed crossing
-     - message
+     - both
+   * - slice stored into a crossing already read
+     - no slice lands in a crossing that the reader has passed or whose count it has taken, while a
+       store into a closed crossing accepted before it closed is allowed
+     - both
+   * - accepted cluster not sent with its crossing
+     - every accepted cluster between its issue and its last slice lies at or after R in the window,
+       in a crossing whose count the reader has not taken
+     - both
+   * - late cluster beyond the allowance accepted
+     - a cluster for a crossing at or below H and L or more behind N is dropped at its issue, also
+       while an earlier cluster of that crossing is on its way
+     - both
+   * - protection differs from the lowest store to come
+     - the oldest queue entry holds the lowest accepted crossing in the queue
+     - cycle
+   * - queue of stores to come overflows
+     - the queue never holds more than its entries
+     - cycle
    * - slot owned by another crossing
      - a slot holds fragments of one crossing until it is cleared
      - message
@@ -1279,25 +1325,28 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
    * - fragments of a skipped crossing lost
      - a crossing skipped as empty holds no fragments
      - message
+   * - fragments committed after the count was read
+     - count and overflow are unchanged from the fetch to the clear
+     - cycle
    * - stored fragments belong to open window crossings
      - no counter is set outside R to H or while the buffer is empty
      - message
-   * - H - R stays a valid offset
-     - the offset register stays in range
-     - message
+   * - empty buffer holds nothing
+     - no fill counter or overflow flag is set while the buffer is empty
+     - cycle
    * - prefetched count belongs to a closed crossing
-     - a count fetched ahead is final
+     - a count is fetched ahead only for a closed crossing
      - message
    * - next crossing, late cluster, cluster ahead of late crossings, cluster after a pause
-     - inside the envelope none of them is dropped, a late cluster while it lies within L-1 of the
-       newest crossing and, after an idle close or a reset, within the restart reach
+     - inside the envelope none of them is dropped, a marker for the next crossing also while the
+       reader is behind, a late cluster while it lies within L-1 of the newest crossing and, after
+       an idle close or a reset, within the restart reach
      - message
    * - held cluster dropped
      - a cluster that waited at the assembler is accepted when it goes on
      - message
-   * - closed crossings drain, buffer returns to empty
-     - liveness: from every state the reader can empty the closed prefix, and the buffer can return
-       to empty
+   * - buffer returns to empty, held cluster goes on
+     - liveness: from every state the buffer can return to empty, and a held cluster can go on
      - message
    * - crossing passed out of order
      - each crossing passed is 1 to 192 crossings after the previous one
@@ -1307,36 +1356,26 @@ The start state chooses NUM_LANES = 3 or 4, so one run checks both.
      - both
    * - closing follows the newest crossing
      - once the latency close has run, every crossing up to H that lies L or more behind the newest
-       crossing to reach the commit is closed
+       crossing to reach the issue is closed
      - both
    * - closing never passes the high crossing
      - the closed prefix ends at H at most
      - both
-   * - reader works only on a closed crossing
+   * - reader sends only closed crossings, reader works only on a closed crossing
      - the reader starts and reads only a closed crossing
      - both
-   * - reader read a word its write had not reached
-     - every word read holds the fragment of R written in this lap
-     - cycle
-   * - bank write lands in a slot already read or cleared
-     - no bank write lands in a crossing the reader has passed or in a slot it has read
-     - cycle
-   * - fragments committed after the count was read
-     - count and overflow are unchanged from the fetch to the clear
-     - cycle
-   * - two fragments of a slice in one bank
-     - one write per bank and cycle
-     - cycle
-   * - bank read blocked too often in a row
-     - at most once with four lanes and twice with three
-     - cycle
-   * - empty buffer holds nothing
-     - no fill counter or overflow flag is set while the buffer is empty
-     - cycle
+   * - reader read a word its write had not reached, bank write lands in a slot already read or
+       cleared, two fragments of a slice in one bank, bank read blocked too often in a row
+     - every word read holds the fragment of R written in this lap, no bank write lands in a crossing
+       the reader has passed or in a slot it has read, one write per bank and cycle, and a read is
+       blocked at most once in a row with four lanes and twice with three (two lanes and one in
+       the banks run)
+     - cycle, banks run
 
-Every register that holds nothing is undefined in the models, so reading it is an error. Each check
-was seen to fail on a copy of its model with one rule broken, and the broken rules are listed with
-the models.
+The check that closed crossings drain was taken out, because rumur's liveness asks only that a state
+satisfying the property can be reached, and every empty state satisfies it. Every check but the
+few named with the models (``model/README.rst``) was seen to fail on a copy of its model with one
+rule broken, and the broken rules are listed there.
 
 .. list-table::
    :header-rows: 1
@@ -1348,47 +1387,57 @@ the models.
      - rules fired
      - time (s)
    * - message
-     - 12 crossing IDs (256), window 4 (64), 2 slots (32), 2 lanes (3 or 4), L = 1 to 3
-     - 5,443,806
-     - 42,502,287
-     - 214
+     - 12 crossing IDs (256), window 4 (64), 2 slots (32), 2 lanes (3 or 4), L = 2 or 3 (1 by
+       a LATENCY write), one cluster with fragments between issue and commit (16)
+     - 2,272,228
+     - 24,282,252
+     - 126
    * - cycle
-     - 8 crossing IDs (256), window 4 (64), 4 slots (32), 4 banks (8), L = 2, NUM_LANES = 3 and 4
-     - 1,908,760
-     - 54,446,752
-     - 232
+     - 8 crossing IDs (256), window 4 (64), 2 slots (32), L = 2, 1 lane (3), pipeline 3 cycles
+       (about 20), queue 2 (16)
+     - 432,465
+     - 9,707,268
+     - 59
+   * - cycle, banks run
+     - as the cycle model, with 2 banks (8), 1 or 2 lanes (3 or 4), the FIFO bound and a
+       pipeline of 2 cycles
+     - 750,836
+     - 37,841,279
+     - 222
 
-Both pass with no error. The times are those of the last run with two threads, and over three runs
-the message model took 214 to 217 s and the cycle model 232 s, within the limit of 300 s per model.
-About 130 s of the message model's time goes to the liveness checks after the search. Offsets 4 to 7
-lie ahead of the message model's window and 8 to 11 behind it. The cycle model has offsets 4 and 5
-ahead of the window and 6 and 7 behind it, so N runs at most five crossings past R there.
+All three pass with no error, each within the limit of 300 s with two threads. The times are those
+of the last run. Over three runs the message model took 123 s to 126 s, the cycle model 57 s to 60 s
+and the banks run 213 s to 222 s, so the banks run has the least margin.
 
 What the models leave out
 -------------------------
 
 The link receiver, the FIFO and the front end are left out, and their timing enters only as the
-order and spacing of slices. The FIFO that holds the link's words while a cluster waits is left out
-with them, and so is an IDLE_LIMIT of 0, because the idle close may come whenever its rule allows.
-Fragment records carry only the crossing that wrote them. The output serializer and the port rate
-are left out except for their backpressure, a stalled reader. The counters' values are not modelled,
-only whether a drop is counted (a window drop, or the overflow flag for a slot drop). The cycle model
-has a fixed L of 2 and no LATENCY writes, core resets or SPI access, which the message model covers.
-At L = 2 and a window of 4 the restart reach L-1 equals the former cut to 3 - L, so only the message
-model tells the two reaches apart. Idle expiry comes only after a cycle without an accepted slice, so
-an IDLE_LIMIT of 1 is outside the cycle model. The reader's liveness in the cycle model rests on the
-retry bound alone, since rumur's liveness check did not finish within the time limit at that size. A
-window of 4 with L up to 3 covers the range of L against the window (1 to 63 against 64). Four banks
-cover the bank rule for four lanes, but not the eight banks and four rows of the design, whose slot
-arithmetic is left to the testbench.
+order and spacing of issues. The FIFO bound is a free choice, so the rate at which the FIFO fills
+while a cluster waits, and with it the largest jump that legal traffic can make without a drop, is
+left to the testbench. Fragment records carry only the crossing that wrote them. The output
+serializer and the port rate are left out except for their backpressure, a stalled reader. The
+counters' values are not modelled, only whether a drop is counted (a window drop, or the overflow
+flag for a slot drop). The cycle model has a fixed L of 2 and no LATENCY writes, core resets or SPI
+access, which the message model covers. Idle expiry comes only after a cycle without an accepted
+slice, so an IDLE_LIMIT of 1 is outside the cycle model, and neither model has an IDLE_LIMIT of 0.
 
-Both models decide the wait at the assembler where the cluster meets the commit, after every earlier
-cluster has been committed. The wait while the buffer restarts is therefore always met, and the
-stage between the assembler and the commit is left out. A copy of the cycle model with a two-cycle
-stage there, the restart wait and N taken once nothing is on its way reached 21.4 million states in
-40 minutes with two threads, with no error found and the search not finished. With the restart wait
-removed, that copy found after 695 states a cluster let into an empty buffer that met the window
-placed by the cluster ahead of it. The restart wait is left to the testbench (test=late).
+The message model holds one accepted cluster with fragments between its issue and its commit, and
+sends traffic outside the envelope only while none is on its way. Two accepted clusters on their way
+at once, and the lowest of them, are left to the cycle model. The cycle model, in turn, cannot issue
+a cluster after the crossing L later while an earlier cluster of its crossing is still on its way,
+because issues come at least two cycles apart and the first cluster commits three cycles after its
+issue. That case of the late cluster check is covered by the message model alone. With a pipeline of
+two cycles the banks run never holds two stores to come across a cycle boundary, so the queue and
+its lowest crossing are checked only with the reader that takes a crossing's records in one cycle
+and without the FIFO bound. On a pipeline of three cycles the banks had not finished after 288 s,
+and the FIFO bound without the banks took 252 s. The kept lowest crossing is modelled as the oldest
+entry's lowest crossing at the start of the cycle, which the assertion in simulation ties to the
+register of the design. The distance registered for the issue is taken from the read pointer after
+the cycle's advance, as the design computes it, so a wrong compensation of the advance is left to
+the assertion in simulation. The reader's liveness in the banks run rests on the retry bound alone.
+Two banks cover the bank rule for one slice of two fragments, but not the eight banks and four rows
+of the design, whose slot arithmetic is left to the testbench.
 
 Decisions
 ---------
