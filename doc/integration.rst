@@ -9,8 +9,8 @@ forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock o
 from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
 
 The ports, frames and registers are specified in the interface document, which this document does
-not repeat. Measured figures name the run that made them. They come from the sign-off of run 032,
-release 1.3, or from the hand-off views (``make views``) of run 032's final database, and where a
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 033,
+release 1.4, or from the hand-off views (``make views``) of run 033's final database, and where a
 figure has not been measured, that is stated.
 
 Pinout
@@ -228,9 +228,10 @@ drop script on the same database, which feeds each rail at the supply pins of ev
 ring's supply bus taken as ideal. On the functional workload that script reads |func_own_drop|. The
 shift workload is 300 shift steps of random data at the 21.8182 ns step. The functional workload's
 worst drop lies |drop_place|, in the charge splitter at a buffer of group 1's clock tree
-(clkbuf_5_23_0), and on VSS near (734, 1396) um, also in the charge splitter at a buffer of the same
-tree (clkbuf_3_4_0). The shift
-workload's worst drop is about two thirds as large, and the views' IR reports give its place.
+(clkbuf_4_13_0), and on VSS near (1045, 1548) um, in the logic of centroid lane 2 beside bank 6, at a
+leaf buffer of that lane's clock tree (clkbuf_leaf_146). The shift
+workload's worst drop is about two thirds as large, near (693, 1286) um on VDD and (1054, 1351) um on
+VSS (run 033).
 
 Decoupling capacitance
 ----------------------
@@ -257,13 +258,13 @@ thickness of the SG13G2 Process Specification, section 2.16 (2.65 nm nmos, 2.45 
    * - sg13g2_decap_8
      - 0.84 + 2.0 um2
      - 39.1 fF
-     - 20,536
+     - 20,561
    * - sg13g2_decap_4
      - 0.42 + 1.0 um2
      - 19.6 fF
-     - 4,951
+     - 4,901
 
-The decaps add |decap_total| between VDD and VSS, in |decap_area| of cell area, 21% of the rows.
+The decaps add |decap_total| between VDD and VSS, in |decap_area| of cell area, 20% of the rows.
 The functional workload switches |switched_cap| a cycle (its core power over V^2 f at the typical
 corner, 1.2 V and 137.5 MHz). If the decaps alone gave the charge of one cycle, the rail would sag by the
 ratio of the two, |droop| of the supply, so they cannot hold the droop within a cycle on their own.
@@ -296,45 +297,48 @@ script's for the shift workload. The LEF's limits are those of the SG13G2 Proces
 section 2.15, for 11 years at 105 C. The kit gives no limit at 125 C, so the figures below do not
 cover operation at the slow corner's temperature.
 
-.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 032, 1.25 times the power)
+.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 033, 1.25 times the power)
    :header-rows: 1
    :widths: 22 39 39
 
    * - layer
-     - functional workload (97.5 mW in the core)
-     - shift workload (66.0 mW in the core)
+     - functional workload (98.9 mW in the core)
+     - shift workload (66.5 mW in the core)
    * - Metal1
-     - 0.650
-     - 0.404
+     - 1.184 (fails)
+     - 0.780
    * - Via1 to Via4
-     - 0.031
-     - 0.019
+     - 0.035
+     - 0.023
    * - Metal2
-     - 0.048
-     - 0.030
+     - 0.061
+     - 0.041
    * - Metal3 to Metal5
      - 0.079
-     - 0.055
+     - 0.054
    * - TopVia1
-     - 0.046
-     - 0.033
+     - 0.040
+     - 0.027
    * - TopMetal1
-     - 0.059
-     - 0.039
+     - 0.060
+     - 0.040
    * - TopVia2
-     - 0.034
-     - 0.023
+     - 0.033
+     - 0.022
    * - TopMetal2
-     - 0.078
-     - 0.052
+     - 0.075
+     - 0.049
 
-The worst Metal1 segment is the 0.26 um VDD supply pin of a clock buffer (sg13g2_buf_16) in the strip
-east of the bank column, beside bank 2, at 0.169 mA. Every rail beside a bank or the FIFO has a via
-stack at each TopMetal1 strap that it crosses.
+Run 033 fails the check on Metal1. The failing segment is a 0.28 um piece of a VSS rail at
+(1571.6, 1910.2) um, at the edge of a decap cell (sg13g2_decap_8) in the strip east of the bank
+column, above bank 7. At 1.25 times the functional power it carries 0.332 mA against a limit of
+0.28 mA, a ratio of 1.184, the same current as the Via1 stack beside it at (1583.0, 1910.2) um. The
+shift workload reads 0.780 on the same piece, and the worst VDD reading on Metal1 is 0.753. Every
+rail beside a bank or the FIFO has a via stack at each TopMetal1 strap that it crosses.
 
-At 1.25 times the functional power the six VDD pads carry 3.8 to 25.8 mA (101.5 mA in all) and the
-six VSS pads 5.1 to 22.4 mA; at the shift workload 2.6 to 17.8 mA and 3.5 to 14.8 mA (68.7 mA in
-all), run 032. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
+At 1.25 times the functional power the six VDD pads carry 4.0 to 26.0 mA (103.0 mA in all) and the
+six VSS pads 5.2 to 22.9 mA; at the shift workload 2.7 to 18.0 mA and 3.5 to 15.2 mA (69.3 mA in
+all), run 033. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
 pad currents are reported and not judged. Electromigration of signal nets (AC) is not analysed.
 
 Board loads and drive
@@ -435,7 +439,7 @@ fails.
      - |miso_hold|
 
 The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
-it from the hold margin. The margins come from the timing reports of run 032's views, with spi_miso
+it from the hold margin. The margins come from the timing reports of run 033's views, with spi_miso
 loaded with 8 pF as in the sign-off.
 
 Reset
@@ -654,59 +658,67 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 032, release 1.3, passes every group but routing,
-and every own check of the final database passes. Routing's ``top_layer`` item counts the 56 signal
-ports' bond pads on TopMetal2 as signal routing. The signal
-nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad without a
-wire, so the item has no effect on integration. It stands in the pending list with the reason
-'tool:'.
+The chip is not signed off. The sign-off of run 033 at release 1.4, with the release's bench and
+pending list, has not completed, so the verdict given here is release 1.3's. Run 033's power and drop
+figures come from an earlier sign-off of the same final database. The sign-off of run 032 passes
+every group but routing. Routing's ``top_layer`` item counts the 56 signal ports' bond pads on
+TopMetal2 as signal routing. The signal nets are routed on Metal2 to Metal5 only, and the bond pad of
+each port abuts its I/O pad without a wire, so the item has no effect on integration. It stands in
+the pending list with the reason 'tool:'.
+
+The die of run 033, 1945 x 2520 um, is 0.6% over the die area goal of the outline frozen with the
+RTL, because the window repair of release 1.4 grew the core. The goal stands in the pending list with
+that cause. Of the own checks of run 033's final database, skew, hold share, the floorplan and scan
+targets, the chain flush and the shift workload pass. Current density fails on the Metal1 piece of
+VSS above bank 7 (ratio 1.184). The four-state check did not run on run 033, since its testbench
+named a register that the window repair removed.
 
 The capture and shift mode exceptions on rst_n and the strobes rest on the tester rules of the scan
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the
 testbench.
 
-.. |decap_total| replace:: 900 pF (20,536 x 39.1 fF and 4,951 x 19.6 fF, run 032)
-.. |decap_area| replace:: 296,756 um2 (run 032)
-.. |switched_cap| replace:: 492 pF (the 97.5 mW that the sign-off's drop solve draws from the core grid, run 032)
-.. |droop| replace:: 55% (run 032)
-.. |spare_groups| replace:: 40 (run 032)
-.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 032)
-.. |spare_share| replace:: 1.5% of the 39,567 standard cells of the global placement (run 032)
-.. |spare_area| replace:: 8,637 um2 (run 032)
-.. |die| replace:: 1945 x 2505 um (run 032)
-.. |bond_inset| replace:: 105 um (run 032)
-.. |func_power| replace:: 125.1 mW (run 032)
-.. |func_pad_power| replace:: 27.6 mW (run 032)
-.. |func_current| replace:: 81 mA (run 032)
-.. |func_drop| replace:: VSS 0.430% (5.16 mV), VDD 0.488% (5.85 mV) (run 032)
-.. |shift_power| replace:: 104.3 mW (run 032)
-.. |shift_pad_power| replace:: 38.4 mW (run 032)
-.. |shift_current| replace:: 55 mA (run 032)
-.. |shift_drop| replace:: VSS 0.279% (3.35 mV), VDD 0.319% (3.83 mV) (run 032)
-.. |link_setup| replace:: 3.79 ns (run 032)
-.. |link_hold| replace:: 0.35 ns (run 032)
-.. |out_setup| replace:: 4.15 ns (run 032)
-.. |out_hold| replace:: 0.24 ns (run 032)
-.. |spi_setup| replace:: 4.12 ns (run 032)
-.. |spi_hold| replace:: 0.05 ns (run 032)
-.. |miso_setup| replace:: 3.07 ns (run 032)
-.. |miso_hold| replace:: 0.88 ns (run 032)
-.. |rst_setup| replace:: 4.41 ns (run 032)
-.. |chain0| replace:: 1,316 (run 032)
-.. |chain1| replace:: 1,315 (run 032)
-.. |chain2| replace:: 1,315 (run 032)
-.. |chain3| replace:: 1,315 (run 032)
-.. |chain4| replace:: 1,316 (run 032)
-.. |chain5| replace:: 1,315 (run 032)
-.. |longest_chain| replace:: 1,316 (run 032)
-.. |scan_in_setup| replace:: 7.40 ns (run 032)
-.. |scan_in_hold| replace:: 0.66 ns (run 032)
-.. |scan_out_setup| replace:: 2.75 ns (run 032)
-.. |scan_out_hold| replace:: 2.39 ns (run 032)
-.. |scan_en_setup| replace:: 2.60 ns (run 032)
-.. |scan_en_hold| replace:: 1.09 ns (run 032)
-.. |load_time| replace:: 28.71 us (run 032)
-.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 032)
-.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 032)
+.. |decap_total| replace:: 900 pF (20,561 x 39.1 fF and 4,901 x 19.6 fF, run 033)
+.. |decap_area| replace:: 296,711 um2 (run 033)
+.. |switched_cap| replace:: 499 pF (the 98.9 mW that the sign-off's drop solve draws from the core grid, run 033)
+.. |droop| replace:: 55% (run 033)
+.. |spare_groups| replace:: 40 (run 033)
+.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 033)
+.. |spare_share| replace:: 1.4% of the 41,480 standard cells of the global placement (run 033)
+.. |spare_area| replace:: 8,637 um2 (run 033)
+.. |die| replace:: 1945 x 2520 um (run 033)
+.. |bond_inset| replace:: 105 um (run 033)
+.. |func_power| replace:: 126.5 mW (run 033)
+.. |func_pad_power| replace:: 27.6 mW (run 033)
+.. |func_current| replace:: 82 mA (run 033)
+.. |func_drop| replace:: VSS 0.450% (5.40 mV), VDD 0.468% (5.61 mV) (run 033)
+.. |shift_power| replace:: 104.7 mW (run 033)
+.. |shift_pad_power| replace:: 38.2 mW (run 033)
+.. |shift_current| replace:: 55 mA (run 033)
+.. |shift_drop| replace:: VSS 0.296% (3.55 mV), VDD 0.298% (3.57 mV) (run 033)
+.. |link_setup| replace:: 4.04 ns (run 033)
+.. |link_hold| replace:: 0.17 ns (run 033)
+.. |out_setup| replace:: 4.16 ns (run 033)
+.. |out_hold| replace:: 0.22 ns (run 033)
+.. |spi_setup| replace:: 4.14 ns (run 033)
+.. |spi_hold| replace:: 0.10 ns (run 033)
+.. |miso_setup| replace:: 3.32 ns (run 033)
+.. |miso_hold| replace:: 0.87 ns (run 033)
+.. |rst_setup| replace:: 4.83 ns (run 033)
+.. |chain0| replace:: 1,336 (run 033)
+.. |chain1| replace:: 1,336 (run 033)
+.. |chain2| replace:: 1,336 (run 033)
+.. |chain3| replace:: 1,335 (run 033)
+.. |chain4| replace:: 1,336 (run 033)
+.. |chain5| replace:: 1,336 (run 033)
+.. |longest_chain| replace:: 1,336 (run 033)
+.. |scan_in_setup| replace:: 7.98 ns (run 033)
+.. |scan_in_hold| replace:: 0.70 ns (run 033)
+.. |scan_out_setup| replace:: 3.92 ns (run 033)
+.. |scan_out_hold| replace:: 2.45 ns (run 033)
+.. |scan_en_setup| replace:: 1.78 ns (run 033)
+.. |scan_en_hold| replace:: 0.94 ns (run 033)
+.. |load_time| replace:: 29.15 us (run 033)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 033)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 033)
 .. |func_own_drop| replace:: 98.2 mW in the core and VDD 0.491% (5.89 mV) (run 032)
-.. |drop_place| replace:: near (599, 1423) um (run 032)
+.. |drop_place| replace:: near (840, 1596) um (run 033)
