@@ -2136,12 +2136,13 @@ module rockjumper_tb;
   endtask
 
   // late and ahead crossings against a waiting cluster, with the workload at full link rate
+  // one call of each phase task, since Verilator copies a task's code into every call
   task automatic run_hold();
-    jump_phase(63, 1, 0);
-    jump_phase(63, 8, 0);
-    jump_phase(48, 20, 0);
-    jump_phase(40, 30, 0);
-    jump_phase(63, 20, 1);
+    int latencies[5] = '{63, 63, 48, 40, 63};
+    int jumps[5] = '{1, 8, 20, 30, 20};
+    bit drops[5] = '{0, 0, 0, 0, 1};
+    foreach (jumps[k])
+      jump_phase(latencies[k], jumps[k], drops[k]);
   endtask
 
   // Largest jump at LATENCY 63 without a drop. The cluster of crossing 150 + s waits while the port
@@ -2154,10 +2155,11 @@ module rockjumper_tb;
     int jump;
     jump = BOUND_JUMP;
     void'($value$plusargs("jump=%d", jump));
-    timing_free = 1;
-    jump_phase(63, jump, 0);
+    for (int k = 0; k < 2; k++) begin
+      timing_free = (k == 0);
+      jump_phase(63, jump + k, k == 1);
+    end
     timing_free = 0;
-    jump_phase(63, jump + 1, 1);
   endtask
 
   // crossings in order at full link rate at LATENCY 63, clusters and then markers alone
@@ -2290,10 +2292,10 @@ module rockjumper_tb;
   endtask
 
   task automatic run_inflight();
-    late_in_flight(3, 0);
-    late_in_flight(3, 40);
-    late_in_flight(4, 0);
-    late_in_flight(5, 40);
+    int latencies[4] = '{3, 3, 4, 5};
+    int idle_limits[4] = '{0, 40, 0, 40};
+    foreach (latencies[k])
+      late_in_flight(latencies[k], idle_limits[k]);
   endtask
 
   // framing repairs on the link
@@ -3164,7 +3166,8 @@ module rockjumper_tb;
     case (test_name)
       "workload": run_workload();
       "random": run_random();
-      // the sign-off takes at most 12 runs, so the window runs of release 1.4 follow a related run
+      // The sign-off takes at most 12 runs, so the window runs of release 1.4 follow a related run. Each
+      // task has one call, since Verilator copies a task's code into every call.
       "window": begin
         run_window();
         run_stale();
@@ -3181,11 +3184,6 @@ module rockjumper_tb;
         run_late();
         run_bound();
       end
-      "hold": run_hold();
-      "bound": run_bound();
-      "stream": run_stream();
-      "stale": run_stale();
-      "inflight": run_inflight();
       "directed": begin
         run_directed();
         run_inflight();
