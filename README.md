@@ -117,6 +117,8 @@ What is closed:
 
 What is open:
 - the die area goal: 4.901 mm2 against 4.873 mm2, set by the window repair's logic (signoff/pending);
+- doc/integration.rst keeps two figures of run 032 (the functional drop of the views' own script
+  and the sign-off verdict), since run 033's views stopped before their IR step;
 - the grid's current density above bank 7 (ratio 1.184 in run 033, 1.310 in run 030 a row lower,
   0.650 in runs 031 and 032): the grid there has no via stack or strap near the rows east of the top
   bank, and the reading depends on the placement;
