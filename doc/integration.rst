@@ -658,10 +658,8 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 033 at release 1.4, with the release's bench and
-pending list, has not completed, so the verdict given here is release 1.3's. Run 033's power and drop
-figures come from an earlier sign-off of the same final database. The sign-off of run 032 passes
-every group but routing. Routing's ``top_layer`` item counts the 56 signal ports' bond pads on
+The chip is not signed off. The sign-off of run 033, release 1.4, passes every group but routing
+and goals. Routing's ``top_layer`` item counts the 56 signal ports' bond pads on
 TopMetal2 as signal routing. The signal nets are routed on Metal2 to Metal5 only, and the bond pad of
 each port abuts its I/O pad without a wire, so the item has no effect on integration. It stands in
 the pending list with the reason 'tool:'.
@@ -670,8 +668,7 @@ The die of run 033, 1945 x 2520 um, is 0.6% over the die area goal of the outlin
 RTL, because the window repair of release 1.4 grew the core. The goal stands in the pending list with
 that cause. Of the own checks of run 033's final database, skew, hold share, the floorplan and scan
 targets, the chain flush and the shift workload pass. Current density fails on the Metal1 piece of
-VSS above bank 7 (ratio 1.184). The four-state check did not run on run 033, since its testbench
-named a register that the window repair removed.
+VSS above bank 7 (ratio 1.184). The four-state check passes on the RTL of the release.
 
 The capture and shift mode exceptions on rst_n and the strobes rest on the tester rules of the scan
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the

@@ -80,7 +80,13 @@ the bench, coverage, mutation, gate-level and activity builds were killed for me
 The bench's main initial block had become one coroutine of 243 MB of C++, since Verilator copies a
 task's code into every call and the new phases called their phase tasks 17 times (54 MB in release
 1.3). e3a0902 calls each phase task once, from a loop, and the block is 106 MB. The sign-off at
-e3a0902 was started at 02:11 UTC.
+e3a0902, from 02:11 to 02:50 UTC with nothing else on the machine, ended::
+
+   SIGNOFF OPEN rockjumper (not signed off): 28 passed; open: routing, goals; not applicable: frozen, rebuilt, levels, record
+
+Bench 17 of 17 items, coverage 100% of lines and branches, mutants 27 of 30 (17 of 20 control) with
+the survivors 0, 7, 19, 96, 99 and 108, gate-level 24 of 24. The open items are ``top_layer`` and the
+die area goal, both in signoff/pending.
 
 ``make final-checks`` passed skew (core_clk 0.514 ns func slow), hold share (2.05%), the floorplan
 and scan targets, the chain flush (1,335 to 1,336 cells), the shift workload (104.7 mW, drop 0.298%
@@ -110,5 +116,6 @@ cell area (um2)                            919,037     941,075
 die area (mm2)                             4.872       4.901
 =========================================  ==========  ==========
 
-Not checked in this run: the hand-off views were made separately (``make views``), and the
-current-density reading was not repaired.
+Not done in this run: ``make views`` was stopped in its IR step to give the sign-off the machine's
+memory, so the IR, current-density and spare views of run 033 are missing; the current-density
+reading was not repaired.

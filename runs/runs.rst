@@ -56,7 +56,7 @@ ci     2026-12-23  8796532, CI placement               place                   -
 032    2026-12-25  db2863f on run 031's stages to      sign-off (OPEN),        +0.098     0          [@]   0         0    919,037      61.1% [#]
                    detailed route, group trees         own checks pass,
                    matched on the routed extraction    release 1.3
-033    2026-12-25  175a963, window verdict at the      sign-off (FAIL [%%]),   +0.123     0          [@]   0         0    941,075      61.2% [#]
+033    2026-12-25  175a963, window verdict at the      sign-off (OPEN [%%]),   +0.123     0          [@]   0         0    941,075      61.2% [#]
                    issue, event stages ahead of the    current density
                    link counter mask, empty build      fails, release 1.4
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
@@ -133,6 +133,7 @@ row, which had nothing left to hold, and every own check passed, core_clk's spre
 
 [%%] Run 033's WNS is the sign-off's (func and capture, slow corner), with hold +0.038 ns (func, fast)
 and area the sign-off's cell area. Its first sign-off failed on 17 bench runs (at most 12), the
-coverage build and the die area goal, and two later ones on memory (033-window-issue.rst). Its own
+coverage build and the die area goal, and two later ones on memory. The sign-off at e3a0902 is OPEN
+on top_layer and the die area goal, both in signoff/pending (033-window-issue.rst). Its own
 current-density check failed (Metal1 ratio 1.184 on VSS above bank 7); every other own check passed,
 the four-state check after its bench was brought to the new registers.

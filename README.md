@@ -26,8 +26,8 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. Release 1.4 is run 033, built by `make gds THREADS=8` from an
 empty build folder in a clean clone of 175a963 (with the link receiver that 5dcec80 commits), with
-the locked limits beside it (runs/033-window-issue.rst). Its sign-off is not complete (below). It
-repairs four faults of release 1.3:
+the locked limits beside it, and signed off at e3a0902 (runs/033-window-issue.rst). It repairs four
+faults of release 1.3:
 
 - above L = 32 a cluster ahead of the window was dropped while the reader was sending a crossing,
   since a closed crossing R was taken for an overrun of the port. A cluster ahead of the window now
@@ -51,24 +51,27 @@ set: traffic that makes clusters wait is taken without a drop exactly while the 
 232 entries. For the sustained workload at L = 63 that is a crossing sent up to 12 crossings early;
 13 drops two clusters at the window (test=late).
 
-The first complete sign-off of run 033's database, at d2d6a93, ended with
+The sign-off of release 1.4, at e3a0902, ended with
 
-    SIGNOFF FAIL rockjumper (not signed off): 26 passed; failed: design, coverage, goals; open: routing; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN rockjumper (not signed off): 28 passed; open: routing, goals; not applicable: frozen, rebuilt, levels, record
 
-Every timing, electrical, power, drop, DRC, LVS, crossing, clock, antenna, gate-level, mutation and
-fault item passed. The design check counted 17 bench runs (at most 12); a04d749 lets the five new
-window runs follow a related run. The coverage build failed in the assembler on the bench's main
-initial block, which had grown to one coroutine of 235 MB. A second sign-off at aeaa43a lost its
-bench, coverage, mutation, gate-level and activity builds to out-of-memory kills of the same
-compile, and e3a0902 cuts the block to 106 MB (54 MB in release 1.3). A third sign-off, at e3a0902,
-was started and had not ended when this was written. The window repair's queue adds 16.7k um2 of logic, so the core at 53% grows to
-1199.0 x 1799.3 um and the die to 1945 x 2520 um, 0.6% above the die area goal frozen with the RTL;
+Every timing, electrical, power, drop, DRC, LVS, crossing, clock, antenna, function and fault item
+passed: bench (12 runs), coverage (lines and branches 100%), mutants 27 of 30 (17 of 20 control) and
+the gate-level runs. Three earlier sign-offs of the same database did not count: at d2d6a93 the
+design check counted 17 bench runs (at most 12) and the coverage build failed in the assembler, and
+at 1558293 and aeaa43a out-of-memory kills stopped the routing check and the bench builds, since the
+bench's main initial block had grown to one coroutine of 243 MB of C++; a04d749 and e3a0902 mend
+both (runs/033-window-issue.rst).
+
+The window repair's queue adds 16.7k um2 of logic, so the core at 53% grows to 1199.0 x 1799.3 um
+and the die to 1945 x 2520 um, 0.6% above the die area goal frozen with the RTL;
 that goal stands in signoff/pending with its cause, next to `top_layer`, which counts the bond-pad
 pins of the 56 signal ports on TopMetal2 as signal routing ('tool:'; no signal net has a wire or via
 above Metal5, which `flow/check_targets.py` checks, runs/021-top-layer.rst). `make final-checks`
-passed skew, hold share, floorplan and scan targets, chain flush, the shift workload and the
-four-state check (after 1755934), and failed the current-density check: 0.33 mA on a 0.28 um piece
-of Metal1 on VSS in the row above bank 7, ratio 1.184 at 1.25 times the functional workload's power.
+on run 033 passed skew, hold share, floorplan and scan targets, chain flush and the shift workload.
+Its four-state check could not compile a bench that named a register the repair removed; after
+1755934 `make xcheck` passes. It failed the current-density check: 0.33 mA on a 0.28 um piece of
+Metal1 on VSS in the row above bank 7, ratio 1.184 at 1.25 times the functional workload's power.
 `make views` on run 033 wrote the timing, chain, pad, Liberty, LEF, SDC, SPEF, netlist and GDS views;
 its IR and spare views were not made, since it was stopped to give the sign-off the machine's
 memory. doc/integration.rst takes its figures from these views, the own checks and the first
@@ -102,7 +105,7 @@ otherwise from run 024, release 1.0 (runs/024-release.rst).
 | DRC and LVS clean, with seal ring and fill | run 033: both pass, density included | sign-off |
 | grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 033: Metal1 on VSS ratio 1.184 (functional workload, fails), 0.780 (shift) | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
-| mutants 85% (control 70%), coverage 90% | run 033 at d2d6a93: 27 of 30 (17 of 20 control); coverage not measured (the build failed) | sign-off |
+| mutants 85% (control 70%), coverage 90% | run 033: 27 of 30 (17 of 20 control); lines 100%, branches 100% | sign-off |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
@@ -111,7 +114,7 @@ What is closed:
   testbench (12 runs), the four-state check and the reset-crossing check pass;
 - placement, clock trees, global and detailed routing, the routed repair stage, the final stage's
   antenna step, GDS with seal ring and fill; every timing, electrical, power, drop, DRC, LVS,
-  crossing, clock and fault item of the sign-off in run 033;
+  crossing, clock, function and fault item of the sign-off of run 033;
 - decap cells placed ahead of detailed routing and 40 spare groups kept out of the chains and the
   repair.
 
@@ -122,9 +125,7 @@ What is open:
 - the grid's current density above bank 7 (ratio 1.184 in run 033, 1.310 in run 030 a row lower,
   0.650 in runs 031 and 032): the grid there has no via stack or strap near the rows east of the top
   bank, and the reading depends on the placement;
-- the sign-off of release 1.4 at e3a0902, and with it coverage, which the first sign-off could not
-  build;
-- six drawn mutants survive the bench in the sign-off at d2d6a93. Five change no port by the
+- six drawn mutants survive the bench in the sign-off at e3a0902 (and at d2d6a93). Five change no port by the
   following reasoning, which the sign-off's proof did not settle: mutant 0 sticks bit 14 of the
   first partial sum of a moment prefix, which is at most 15,300 for 8-bit strips; mutant 7 drops the
   reset of the FIFO's read-ahead slots, each written before the count of stored entries lets it be
@@ -170,7 +171,7 @@ views of 1.0, of 1.1 at b258886, of 1.3 and of 1.4 came from `make views` on the
 | 1.1 | b258886 | run 029, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | two buffers ahead of the SPI output register's clock inverter (f396a7b); every own check passes |
 | 1.2 | caf367f | run 031, 2026-12-25 | SIGNOFF FAIL rockjumper (not signed off): 28 passed; failed: faults; open: routing; not applicable: frozen, rebuilt, levels, record | the five repairs (window, late crossings, hand-over, reset masks, SPI window), the final stage's antenna step, the routed repair's retries; own skew check fails (0.745 ns) |
 | 1.3 | 23bba80 | run 032, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | the group trees matched on the routed extraction (db2863f); every own check passes |
-| 1.4 (layout) | 175a963 | run 033, 2026-12-26 | SIGNOFF FAIL rockjumper (not signed off): 26 passed; failed: design, coverage, goals; open: routing; not applicable: frozen, rebuilt, levels, record (at d2d6a93) | the window verdict at the issue with the reader's wait at a crossing with a store to come and the ahead wait up to the FIFO bound, the event stages ahead of the link counter mask (eabf766, 175a963, e8aff16); die area goal in pending; own current-density check fails |
+| 1.4 | e3a0902 | run 033, 2026-12-26 | SIGNOFF OPEN rockjumper (not signed off): 28 passed; open: routing, goals; not applicable: frozen, rebuilt, levels, record | the window verdict at the issue with the reader's wait at a crossing with a store to come and the ahead wait up to the FIFO bound, the event stages ahead of the link counter mask (eabf766, 175a963, e8aff16); die area goal in pending; own current-density check fails |
 
 The chip is not signed off, for these rows of signoff/pending:
 
