@@ -717,5 +717,5 @@ testbench.
 .. |load_time| replace:: 29.15 us (run 033)
 .. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 033)
 .. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 033)
-.. |func_own_drop| replace:: 98.2 mW in the core and VDD 0.491% (5.89 mV) (run 032)
+.. |func_own_drop| replace:: 99.6 mW in the core and VDD 0.471% (5.65 mV) (run 033)
 .. |drop_place| replace:: near (840, 1596) um (run 033)

@@ -116,6 +116,7 @@ cell area (um2)                            919,037     941,075
 die area (mm2)                             4.872       4.901
 =========================================  ==========  ==========
 
-Not done in this run: ``make views`` was stopped in its IR step to give the sign-off the machine's
-memory, so the IR, current-density and spare views of run 033 are missing; the current-density
-reading was not repaired.
+``make views`` was first stopped in its IR step to give the sign-off the machine's memory. Run again
+after the sign-off, it wrote every view and stopped on the current-density check's failure, so its
+manifest was not written (functional workload 127.2 mW, 99.6 mW in the core, drop 0.471% VDD and
+0.454% VSS). The current-density reading was not repaired.

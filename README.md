@@ -72,10 +72,10 @@ on run 033 passed skew, hold share, floorplan and scan targets, chain flush and 
 Its four-state check could not compile a bench that named a register the repair removed; after
 1755934 `make xcheck` passes. It failed the current-density check: 0.33 mA on a 0.28 um piece of
 Metal1 on VSS in the row above bank 7, ratio 1.184 at 1.25 times the functional workload's power.
-`make views` on run 033 wrote the timing, chain, pad, Liberty, LEF, SDC, SPEF, netlist and GDS views;
-its IR and spare views were not made, since it was stopped to give the sign-off the machine's
-memory. doc/integration.rst takes its figures from these views, the own checks and the first
-sign-off, and says which are still run 032's.
+`make views` on run 033 wrote the timing, chain, pad, Liberty, LEF, SDC, SPEF, netlist, GDS, IR,
+spare and current-density views and then stopped on the current-density check's failure, so its
+manifest was not written. doc/integration.rst takes its figures from these views, the own checks and
+the sign-off of run 033.
 
 Release 1.1 added decap cells (25,462 in release 1.4, 297k um2) and 40 spare groups (600 cells) to
 the base layers, a current-density check of the grid (`make check-em`), the own checks as planted
@@ -120,8 +120,6 @@ What is closed:
 
 What is open:
 - the die area goal: 4.901 mm2 against 4.873 mm2, set by the window repair's logic (signoff/pending);
-- doc/integration.rst keeps two figures of run 032 (the functional drop of the views' own script
-  and the sign-off verdict), since run 033's views stopped before their IR step;
 - the grid's current density above bank 7 (ratio 1.184 in run 033, 1.310 in run 030 a row lower,
   0.650 in runs 031 and 032): the grid there has no via stack or strap near the rows east of the top
   bank, and the reading depends on the placement;
