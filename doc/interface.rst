@@ -323,8 +323,9 @@ read 0 and ignore writes, and writes to read-only registers are ignored.
      - IDLE_LIMIT
      - RW
      - 0x03E8
-     - [15:0] core cycles without an accepted commit before everything up to H closes. 0 disables
-       the idle close, and a value at or below the running count acts at once
+     - [15:0] core cycles without an accepted cluster leaving the cluster assembler or being stored
+       before everything up to H closes. 0 disables the idle close, and a value at or below the
+       running count acts at once
    * - 0x05
      - STATUS
      - R

@@ -793,8 +793,9 @@ Cluster FIFO
 
 The FIFO is one RM_IHPSG13_2P_256x32 of 256 entries, and the largest cluster takes 5 entries, so it
 holds 51 wide clusters or 5.1 us of link traffic at the full rate of 50 M entries/s. The read side
-takes an entry per core cycle, 2.75 times the write rate, so in operation the FIFO holds only the
-clusters in flight across the pointer synchronizers and the space check never fails. The space check
+takes an entry per core cycle, 2.75 times the write rate, so the FIFO holds only the clusters in
+flight across the pointer synchronizers, except while a cluster waits ahead of the window, when it
+holds up to 232 entries, and the space check never fails. The space check
 guards the framing logic and counts what it drops.
 
 Core and die
