@@ -345,6 +345,65 @@ if {[llength $skipped] > 0} {
   puts "pads without a strap: [llength $skipped] $skipped"
 }
 
+# core straps carried on to the east and west rings
+# pdngen ends some TopMetal2 straps at the last TopMetal1 strap short of the ring. The Metal1 rails beside
+# them then carry the current between the strap ends and the ring, beyond their density limit above the
+# north-east keep-out, so each such strap is carried on to its ring where no other shape is in the way.
+set core_box [$block getCoreArea]
+set carried 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set rings {}
+  foreach box [shapes $name $metal_low] {
+    lassign $box left bottom right top type
+    if {$type eq "RING" && $top - $bottom > $right - $left} {
+      lappend rings [list $left $bottom $right $top]
+    }
+  }
+  set spacing [$metal_high getSpacing]
+  foreach strap [shapes $name $metal_high] {
+    lassign $strap left bottom right top type
+    if {$type ne "STRIPE" || $right - $left < $top - $bottom || $right < [$core_box xMin] || $left > [$core_box xMax]} {
+      continue
+    }
+    foreach ring $rings {
+      lassign $ring ring_left ring_bottom ring_right ring_top
+      if {$bottom < $ring_bottom || $top > $ring_top} {
+        continue
+      }
+      if {$ring_left >= [$core_box xMax] && $right < $ring_left} {
+        set x0 $right
+        set x1 $ring_right
+      } elseif {$ring_right <= [$core_box xMin] && $left > $ring_right} {
+        set x0 $ring_left
+        set x1 $left
+      } else {
+        continue
+      }
+      set clear 1
+      foreach other_name {VDD VSS} {
+        foreach box [shapes $other_name $metal_high] {
+          lassign $box b_left b_bottom b_right b_top
+          if {$box eq $strap} {
+            continue
+          }
+          if {$b_right + $spacing > $x0 && $b_left - $spacing < $x1 && $b_top + $spacing > $bottom
+              && $b_bottom - $spacing < $top} {
+            set clear 0
+          }
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      add_shape $net $metal_high $x0 $bottom $x1 $top
+      add_via $net $ring_left $bottom $ring_right $top
+      incr carried
+    }
+  }
+}
+puts "core straps carried to the ring: $carried"
+
 # every core supply pad strapped on its own supply
 set own_supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
 set unjoined {}

@@ -46,8 +46,17 @@ puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constr "set_load $::env(ABC_LOAD_FF)"
 close $constr
 
-# delay-oriented mapping; the default script gave slow logic on this kit
+# delay-oriented mapping for the logic ahead of fragment_commit's registers, whose closing latency is the
+# slowest logic path; the default script gave slow logic on this kit
+select -set commit_registers w:u_core.u_fragment_commit.* %ci1 t:sg13g2_dfrbpq_1 %i
+select -assert-min 1 @commit_registers w:u_core.u_fragment_commit.closed_count* %ci1 %i
+select -set commit_logic @commit_registers %ci1 %cie* @commit_registers %d
+select -assert-min 1000 @commit_logic
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+  -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_PERIOD_PS) @commit_logic
+
+# area-oriented mapping for the rest, which has a nanosecond or more to spare before placement
+abc -script "+strash;dch;amap;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
   -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_PERIOD_PS)
 
 splitnets
