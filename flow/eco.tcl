@@ -339,6 +339,50 @@ if {$step eq "repair"} {
   }
   puts "slew buffers at drivers: [dict size $slew_nets]"
 
+  # capacitance misses on SRAM outputs
+  # repair_design leaves a net that an SRAM drives, so a data output routed far around its bank (66.8 fF
+  # against the pin's 64 fF in run 034) gets a buffer just outside the bank beside the pin, which then
+  # drives the routed load. The limit here keeps the same margin as the repair.
+  set_max_capacitance $::env(ECO_SRAM_LOAD) [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set sram_pins [dict create]
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set sram_pins $name $iterm
+  }
+  set reach [expr {$::env(HALO_PIN_EDGE) + 2.0}]
+  dict for {name iterm} $sram_pins {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set edges [list \
+      [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - $reach}] $y] \
+      [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + $reach}] $y] \
+      [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - $reach}]] \
+      [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + $reach}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] - buffer_x buffer_y
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [[$iterm getNet] getName]] \
+      -buffer_name sram_buffer -net_name sram_net -location [list $buffer_x $buffer_y]
+    puts "buffer at $name, ($buffer_x, $buffer_y) um"
+  }
+  puts "sram outputs buffered: [dict size $sram_pins]"
+
   # Cells that the round left alone are locked while the new and resized ones are legalized, so that no
   # neighbour moves and loses its wires.
   set locked {}

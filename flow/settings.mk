@@ -145,6 +145,8 @@ export ECO_DELAY_LIMIT = 20
 export ECO_DELAY_SETUP_SLACK = 1.0
 # drives a net whose routed length leaves its own driver over the slew limit
 export ECO_SLEW_BUFFER = sg13g2_buf_4
+# load above which an SRAM output gets a buffer beside its pin: the pins' 64 fF less the repair's 10%
+export ECO_SRAM_LOAD = 0.0576
 
 # hold and removal between core_clk and half_clk, one corner a session, fast first as after the tree
 export ECO_CROSSING_CORNERS = fast slow
