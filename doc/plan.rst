@@ -1078,7 +1078,7 @@ sustained functional workload and scan shift with random data. Drop scales with 
 allows about 0.13 ohm from the pads to the farthest cell. Core supply enters through six VDD and six
 VSS pads on all four sides into a core ring on TopMetal1 and TopMetal2, with vertical TopMetal1 and
 horizontal TopMetal2 straps. A TopMetal2 strap that ends at the last TopMetal1 strap is carried on to
-the east or west ring wherever no other TopMetal2 shape is near, so that no Metal1 rail carries the
+the east or west ring wherever no other TopMetal2 shape or keep-out is in the way, so that no Metal1 rail carries the
 current between a strap end and the ring. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins
 and join TopMetal1. Signals use Metal1 to Metal5 only.
 

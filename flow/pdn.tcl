@@ -348,7 +348,8 @@ if {[llength $skipped] > 0} {
 # core straps carried on to the east and west rings
 # pdngen ends some TopMetal2 straps at the last TopMetal1 strap short of the ring. The Metal1 rails beside
 # them then carry the current between the strap ends and the ring, beyond their density limit above the
-# north-east keep-out, so each such strap is carried on to its ring where no other shape is in the way.
+# north-east keep-out, so each such strap is carried on to its ring where no other shape or keep-out is in
+# the way.
 set core_box [$block getCoreArea]
 set carried 0
 foreach name {VDD VSS} {
@@ -381,6 +382,12 @@ foreach name {VDD VSS} {
         continue
       }
       set clear 1
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $bottom && [$box yMin] < $top} {
+          set clear 0
+        }
+      }
       foreach other_name {VDD VSS} {
         foreach box [shapes $other_name $metal_high] {
           lassign $box b_left b_bottom b_right b_top
