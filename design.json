@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/fifo_ram.sv",
     "rtl/bank_ram.sv",
     "rtl/clock_control.sv",

@@ -198,15 +198,63 @@ module clock_control
   );
 
   // test mode bypass
-  assign control_rst_n = test_mode ? rst_n : control_sync_n;
-  assign core_rst_n = test_mode ? rst_n : core_sync_n;
-  assign fifo_read_rst_n = test_mode ? rst_n : fifo_read_sync_n;
-  assign link_rst_n = test_mode ? rst_n : link_sync_n;
-  assign link_counter_rst_n = test_mode ? rst_n : link_counter_sync_n;
-  assign spi_rst_n = test_mode ? rst_n : spi_sync_n;
-  assign half_rst_n = test_mode ? rst_n : half_sync_n;
+  reset_mux u_control_reset_mux (
+    .func_rst_n  (control_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (control_rst_n)
+  );
+
+  reset_mux u_core_reset_mux (
+    .func_rst_n  (core_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (core_rst_n)
+  );
+
+  reset_mux u_fifo_read_reset_mux (
+    .func_rst_n  (fifo_read_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (fifo_read_rst_n)
+  );
+
+  reset_mux u_link_reset_mux (
+    .func_rst_n  (link_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (link_rst_n)
+  );
+
+  reset_mux u_link_counter_reset_mux (
+    .func_rst_n  (link_counter_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (link_counter_rst_n)
+  );
+
+  reset_mux u_spi_reset_mux (
+    .func_rst_n  (spi_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (spi_rst_n)
+  );
+
+  reset_mux u_half_reset_mux (
+    .func_rst_n  (half_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (half_rst_n)
+  );
 
   // spi frame reset, released directly by the falling edge of spi_cs_n
-  assign spi_frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n);
+  logic spi_frame_sync_n;
+  assign spi_frame_sync_n = rst_n & ~spi_cs_n;
+  reset_mux u_spi_frame_reset_mux (
+    .func_rst_n  (spi_frame_sync_n),
+    .test_rst_n  (rst_n),
+    .test_select (test_mode),
+    .rst_n       (spi_frame_rst_n)
+  );
 
 endmodule
