@@ -376,7 +376,11 @@ def main():
     design = json.load(open(args.design))
     root = Path(args.design).resolve().parent
     rtl = Path(args.rtl).resolve() if args.rtl else root / "rtl"
-    files = " ".join(str(rtl / Path(name).relative_to("rtl") if name.startswith("rtl/") else root / name)
+    # The test-mode bypasses are library muxes, which the trace would stop at as black boxes, so they are
+    # read as the logic that they stand for.
+    models = {"rtl/reset_mux.sv": root / "flow/models/reset_mux.sv"}
+    files = " ".join(str(models[name]) if name in models
+                     else str(rtl / Path(name).relative_to("rtl")) if name.startswith("rtl/") else str(root / name)
                      for name in design["files"])
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
     libraries = [kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
