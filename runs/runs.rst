@@ -51,14 +51,21 @@ ci     2026-12-23  8796532, CI placement               place                   -
 030    2026-12-25  f29301b, window, hand-over and      sign-off (FAIL),        +0.175     0          [@]   0         0    911,944      60.6% [#]
                    reset repair, empty build           antenna, own checks
 031    2026-12-25  caf367f (a3da0e9 to detailed        sign-off (FAIL),        +0.117     0          [@]   0         0    919,362      61.1% [#]
-                   route), reach L-1, restart wait,    faults; own skew check,
-                   antenna cut, routed repair retries  release 1.2
+                   route), reach L-1, restart wait,    faults; own skew
+                   antenna cut, routed repair retries  check, release 1.2
 032    2026-12-25  db2863f on run 031's stages to      sign-off (OPEN),        +0.098     0          [@]   0         0    919,037      61.1% [#]
                    detailed route, group trees         own checks pass,
                    matched on the routed extraction    release 1.3
 033    2026-12-25  175a963, window verdict at the      sign-off (OPEN [%%]),   +0.123     0          [@]   0         0    941,075      61.2% [#]
                    issue, event stages ahead of the    current density
                    link counter mask, empty build      fails, release 1.4
+034    2026-12-26  d65215f, area mapping outside       sign-off (FAIL [$$]),   +0.015     0          [$$]  0         0    928,720      61.4% [#]
+                   fragment_commit, straps carried     electrical,
+                   to the rings, empty build           constrained, faults;
+                                                       own chain flush
+035    2026-12-26  2f65be0, SRAM output buffers,       stopped at placement    \-         \-         \-    \-        \-   \-           \-
+                   scan input bound, no strap across   (run 034's flush)
+                   the keep-out
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -137,3 +144,12 @@ coverage build and the die area goal, and two later ones on memory. The sign-off
 on top_layer and the die area goal, both in signoff/pending (033-window-issue.rst). Its own
 current-density check failed (Metal1 ratio 1.184 on VSS above bank 7); every other own check passed,
 the four-state check after its bench was brought to the new registers.
+
+[$$] Run 034's WNS is the sign-off's (every mode, slow corner), with hold +0.040 ns (fast) and area the
+sign-off's cell area. Its die, 1945 x 2505 um, meets the die area goal. Its sign-off failed on one SRAM
+output over its capacitance limit, on a scan input that reached a link_clk register without a bound,
+and on the own floorplan check, which a strap carried across the keep-out failed. Its own chain flush
+failed in every chain, since entering test mode cleared the test-mode register through a hazard in its
+reset bypass (034-area-mapping.rst). Run 035 took the first three fixes and was stopped during
+placement once the hazard was found, to lay out all four in one run.
+
