@@ -1,5 +1,5 @@
 Run 034: area mapping outside the commit logic, straps carried to the rings
-==========================================================================
+===========================================================================
 
 Run 033 left two items of release 1.4 open: the die, 1945 x 2520 um, was 0.6% over the die area goal
 frozen with the RTL, and the own current-density check failed on a Metal1 piece above bank 7. Run 034
