@@ -483,4 +483,15 @@ Release 1.3
        kept counter's, every path from a register that it clears into the counter passes two kept
        stages before a mask that is itself a synchronizer of a request proven to lead the reset;
        release 1.3's RTL fails it with 3 paths
+   * - G5
+     - Entering test mode can clear the test-mode register. Synthesis mapped the bypass of
+       control_rst_n to an o21ai and a nand, which pulse the reset low when test_mode rises with both
+       resets released and the first input sees the change before the nand. The test-mode register
+       is reset by control_rst_n, so the write that sets it can clear it again, and no scan output
+       follows its chain (run 034).
+     - serious
+     - Every test-mode reset bypass is a sg13g2_mux2_2, whose output holds while the select changes
+       with both inputs high.
+     - ``make scan-flush-final`` (in ``make final-checks``): the flush, capture and unload of all six
+       chains on the routed netlist, which failed in every chain on run 034
 

@@ -626,7 +626,9 @@ within 8 core cycles of the 32nd rising spi_clk edge of that frame. The first SP
 
 In test mode every internal reset comes from rst_n alone. The reset bits and spi_cs_n are gated off
 and the synchronizers bypassed, so that no scanned register can reset others during shift or
-capture. The tester holds rst_n high while shifting and through the launch and capture pulses, so
+capture. Each bypass is a library mux (sg13g2_mux2_2), whose output holds while its select changes
+with both resets released. Synthesized gates could pulse the reset at that change, and the test-mode
+register is itself reset through a bypass. The tester holds rst_n high while shifting and through the launch and capture pulses, so
 no capture pattern resets a register, and the reset tree is timed in the functional mode only.
 
 Clocks
