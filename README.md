@@ -189,7 +189,7 @@ through detailed placement (`make ci-flow`), the constraint check of every mode 
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
 (`make xcheck`), and the reset-crossing check of the kept counters (`make check-reset-crossings`). With
-an empty HOME, `.ci/run` passed from a clean clone of 1a7f42a in 7 minutes.
+an empty HOME, `.ci/run` passed from a clean clone of b4a0014 in 8 minutes.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
