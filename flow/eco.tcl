@@ -279,9 +279,11 @@ if {$step eq "repair"} {
   # With both corners in one session, a generated shift clock takes the slow corner's latency up to its
   # gate at the fast corner too, which reads shift setup 0.3 ns short of a session of one corner. Shift
   # takes hold repair only, and its setup is judged one corner at a time after the route.
+  # Buffer removal is skipped: its slew estimate crashed the session with signal 11 in run 036's second
+  # round (Resizer::stitchTrees under UnbufferMove), which no catch can hold.
   if {$both && $::env(MODE) ne "shift"} {
     attempt "setup repair" {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-      -max_iterations $::env(GRT_MAX_ITERATIONS)}
+      -max_iterations $::env(GRT_MAX_ITERATIONS) -skip_buffer_removal}
   }
   set hold_margin [expr {$both ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_CROSSING_HOLD_MARGIN)}]
   attempt "hold repair" {repair_timing -hold -hold_margin $hold_margin}
