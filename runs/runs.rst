@@ -66,6 +66,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 035    2026-12-26  2f65be0, SRAM output buffers,       stopped at placement    \-         \-         \-    \-        \-   \-           \-
                    scan input bound, no strap across   (run 034's flush)
                    the keep-out
+036    2026-12-26  4191f33 (ef2de1d for the routed     routed repair, stopped  -0.795     -3.775     [$$]  0         0    \-           61.4% [#]
+                   repair), reset bypasses as
+                   library muxes, empty build
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -151,5 +154,7 @@ output over its capacitance limit, on a scan input that reached a link_clk regis
 and on the own floorplan check, which a strap carried across the keep-out failed. Its own chain flush
 failed in every chain, since entering test mode cleared the test-mode register through a hazard in its
 reset bypass (034-area-mapping.rst). Run 035 took the first three fixes and was stopped during
-placement once the hazard was found, to lay out all four in one run.
+placement once the hazard was found, to lay out all four in one run. Run 036's WNS, TNS and hold are
+the routed repair's own (func, slow), with hold +0.031 ns (fast); it was stopped ahead of the final
+stage and not signed off (036-reset-muxes.rst).
 

@@ -65,7 +65,7 @@ both (runs/033-window-issue.rst).
 
 The window repair's queue adds 16.7k um2 of logic, so the core at 53% grows to 1199.0 x 1799.3 um
 and the die to 1945 x 2520 um, 0.6% above the die area goal frozen with the RTL;
-that goal stands in signoff/pending with its cause, next to `top_layer`, which counts the bond-pad
+for release 1.4 that goal stood in signoff/pending with its cause, next to `top_layer`, which counts the bond-pad
 pins of the 56 signal ports on TopMetal2 as signal routing ('tool:'; no signal net has a wire or via
 above Metal5, which `flow/check_targets.py` checks, runs/021-top-layer.rst). `make final-checks`
 on run 033 passed skew, hold share, floorplan and scan targets, chain flush and the shift workload.
@@ -77,13 +77,35 @@ spare and current-density views and then stopped on the current-density check's 
 manifest was not written. doc/integration.rst takes its figures from these views, the own checks and
 the sign-off of run 033.
 
+**Since release 1.4.** Run 034 (d65215f, runs/034-area-mapping.rst) maps the logic outside
+fragment_commit's register cones with ABC's area mapper and carries the TopMetal2 straps that ended
+short of the east or west ring on to it. Synthesis then gives 631,339 um2 of standard cells, the core
+1189.0 x 1784.2 um and the die 1945 x 2505 um (4.872 mm2), which meets the die area goal; its row left
+signoff/pending at c154b7e. Run 034's sign-off ended
+
+    SIGNOFF FAIL rockjumper (not signed off): 26 passed; failed: electrical, constrained, faults; open: routing; not applicable: frozen, rebuilt, levels, record
+
+on an SRAM output at 66.85 fF against 64 fF, on scan_in[0] reaching a link_clk register (the head of
+chain 0) with no bound, and on a carried strap across the north-east keep-out. Its chain flush failed
+in every chain: the test-mode bypass of control_rst_n had been mapped to gates with a static hazard,
+so the write that set the test-mode register cleared it again (review table, G5). The fixes are
+57a2dc9 (a buffer beside each SRAM output over 57.6 fF in the routed repair; the scan inputs bounded
+by the shift period into link_clk and spi_clk registers), 2f65be0 (no strap across a keep-out),
+d06e671 and 4191f33 (each test-mode reset bypass a library mux, and the reset-crossing check reading
+it as the ternary it stands for) and ef2de1d (the routed repair without buffer removal, which crashed
+OpenROAD in run 036's second round). Run 036 (4191f33, with ef2de1d for the routed repair;
+runs/036-reset-muxes.rst) was built from an empty build folder and stopped after the routed repair,
+since setup there read -0.795 ns (func and capture, slow) on the idle-close path from IDLE_LIMIT's
+register to closed_count; it was not signed off. CI passed from a clean clone of b4a0014 with the
+new RTL, its chain flush included.
+
 Release 1.1 added decap cells (25,462 in release 1.4, 297k um2) and 40 spare groups (600 cells) to
 the base layers, a current-density check of the grid (`make check-em`), the own checks as planted
 faults of the sign-off, and implementation with the standard-cell Liberty that the sign-off reads.
 
 **RTL freeze.** The RTL was frozen at ab2045c. Later changes are the repairs of releases 1.2 and 1.4
-(2e3f4fa, a3da0e9; eabf766, 175a963, e8aff16) and the next read index of the ordered buffer as a
-register of its own (4f44c5f).
+(2e3f4fa, a3da0e9; eabf766, 175a963, e8aff16), the next read index of the ordered buffer as a
+register of its own (4f44c5f) and the test-mode reset bypasses as library muxes (d06e671).
 
 Figures come from run 033 (runs/033-window-issue.rst, runs/signoff.csv) where the row says so, and
 otherwise from run 024, release 1.0 (runs/024-release.rst).
@@ -119,10 +141,15 @@ What is closed:
   repair.
 
 What is open:
-- the die area goal: 4.901 mm2 against 4.873 mm2, set by the window repair's logic (signoff/pending);
-- the grid's current density above bank 7 (ratio 1.184 in run 033, 1.310 in run 030 a row lower,
-  0.650 in runs 031 and 032): the grid there has no via stack or strap near the rows east of the top
-  bank, and the reading depends on the placement;
+- no release since 1.4 is signed off: run 034 meets the die area goal (4.872 mm2 against 4.873 mm2)
+  and the current-density limit in the functional workload (worst ratio 0.942, VDD Metal1 near the
+  keep-out), and fails the sign-off and the chain flush as described above; the fixes that followed
+  are laid out in run 036, which misses setup by 0.795 ns on the idle-close path after the routed
+  repair and was stopped there;
+- the grid's current density near the north-east keep-out depends on the placement (ratio 1.184 in
+  run 033, 0.942 in run 034 with the straps carried to the rings); the rows between the keep-out and
+  the top bank are fed from the ends of straps that the keep-out cuts;
+- doc/integration.rst still takes its figures from run 033's views and sign-off;
 - six drawn mutants survive the bench in the sign-off at e3a0902 (and at d2d6a93). Five change no port by the
   following reasoning, which the sign-off's proof did not settle: mutant 0 sticks bit 14 of the
   first partial sum of a moment prefix, which is at most 15,300 for 8-bit strips; mutant 7 drops the
@@ -171,12 +198,11 @@ views of 1.0, of 1.1 at b258886, of 1.3 and of 1.4 came from `make views` on the
 | 1.3 | 23bba80 | run 032, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | the group trees matched on the routed extraction (db2863f); every own check passes |
 | 1.4 | e3a0902 | run 033, 2026-12-26 | SIGNOFF OPEN rockjumper (not signed off): 28 passed; open: routing, goals; not applicable: frozen, rebuilt, levels, record | the window verdict at the issue with the reader's wait at a crossing with a store to come and the ahead wait up to the FIFO bound, the event stages ahead of the link counter mask (eabf766, 175a963, e8aff16); die area goal in pending; own current-density check fails |
 
-The chip is not signed off, for these rows of signoff/pending:
+The chip is not signed off. signoff/pending holds one row; release 1.4's sign-off also listed the die area goal (4.9014e6 um2 in run 033 against 4.873e6), which run 034 meets and whose row c154b7e removed:
 
 | row | figure | cause |
 |---|---|---|
 | rockjumper:routing:top_layer | 56 nets above Metal5, each the port pin on its bond pad on TopMetal2 | 'tool:': the item counts the bond-pad pins as routing; no signal wire or via lies above Metal5 |
-| rockjumper:goals:die_area_um2 | 4.9014e6 um2 in run 033 against 4.873e6 | the window repair of release 1.4 adds 16.7k um2 of logic to fragment_commit, so the core at 53% grows to 1199.0 x 1799.3 um and its height sets the die at 1945 x 2520 um |
 
 ## Building and testing
 
