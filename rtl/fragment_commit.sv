@@ -371,7 +371,6 @@ module fragment_commit #(
   end
 
   assign closed_latency = (boundary_now > closed_count) ? boundary_now : closed_count;
-  assign idle_reached = (idle_limit != '0) & (idle_count >= idle_limit - 16'd1);
   assign idle_close = ~empty & idle_reached & ~accept & ~issue;
   assign idle_forget = empty & idle_reached & ~accept & ~issue;
   assign emptying = ~empty & advance & (high_offset == '0) & ~issue_accept;
@@ -444,6 +443,29 @@ module fragment_commit #(
       end else if (idle_count != '1) begin
         idle_count <= idle_count + 16'd1;
       end
+    end
+  end
+
+  // idle_reached is (idle_limit != 0) & (idle_count >= idle_limit - 1), formed a cycle ahead from
+  // the count's next value, so that the 16-bit compare ends at a register and only the restart
+  // selects. The limit is taken one core cycle after its write, inside the 8 core cycles that a
+  // write has to take effect. It is 0 in the first cycle after a reset, when the buffer is empty
+  // and last_valid is clear, so that neither the idle close nor the idle forget can act in it.
+  logic [15:0] idle_count_stepped;
+  logic        idle_reached_counting;
+  logic        idle_reached_restarted;
+
+  assign idle_count_stepped = (idle_count != '1) ? idle_count + 16'd1 : idle_count;
+  assign idle_reached_counting = (idle_limit != '0) & (idle_count_stepped >= idle_limit - 16'd1);
+  assign idle_reached_restarted = (idle_limit == 16'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_reached <= 1'b0;
+    end else if (accept || issue_accept || emptying) begin
+      idle_reached <= idle_reached_restarted;
+    end else begin
+      idle_reached <= idle_reached_counting;
     end
   end
 
