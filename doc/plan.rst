@@ -451,7 +451,10 @@ the buffer becomes empty. When it reaches IDLE_LIMIT with the buffer not empty, 
 closes. When it reaches IDLE_LIMIT with the buffer empty, last_valid is cleared. A cycle that issues
 a cluster or accepts a slice closes nothing by the idle count, even if the count would reach
 IDLE_LIMIT in that cycle, because the closed boundary would otherwise be taken from an H that the
-cluster is raising.
+cluster is raising. The comparison of the count with IDLE_LIMIT is formed a cycle ahead, from the
+count's next value, and registered, so that it stays off the closing logic. IDLE_LIMIT is stored
+one core cycle ahead of the other registers, from the write strobe without the registered decode,
+so that its write acts in the same cycle as theirs.
 
 Reading
 -------

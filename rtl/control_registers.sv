@@ -66,7 +66,6 @@ module control_registers
   logic       write_control;
   logic       write_depth;
   logic       write_latency;
-  logic       write_idle_limit;
   logic       write_test_mode;
   logic [7:0] clear;
 
@@ -75,14 +74,12 @@ module control_registers
       write_control <= 1'b0;
       write_depth <= 1'b0;
       write_latency <= 1'b0;
-      write_idle_limit <= 1'b0;
       write_test_mode <= 1'b0;
       clear <= '0;
     end else begin
       write_control <= write_strobe && (frame_address == ADDR_CONTROL);
       write_depth <= write_strobe && (frame_address == ADDR_DEPTH);
       write_latency <= write_strobe && (frame_address == ADDR_LATENCY);
-      write_idle_limit <= write_strobe && (frame_address == ADDR_IDLE_LIMIT);
       write_test_mode <= write_strobe && (frame_address == ADDR_TEST_MODE);
       for (int i = 0; i < 8; i++) begin
         clear[i] <= write_strobe && (frame_address == ADDR_LINK_REPAIRS + 7'(i));
@@ -91,6 +88,10 @@ module control_registers
   end
 
   // configuration registers
+  // IDLE_LIMIT is stored from the strobe, a cycle ahead of the other registers, because
+  // fragment_commit registers its comparison with the idle count: the limit then acts in the same
+  // cycle as the other registers' writes. Its data has been held since the frame's last edge, as the
+  // address has for the decode above.
   logic [5:0] latency_stored;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +112,7 @@ module control_registers
       if (write_latency) begin
         latency_stored <= frame_data[5:0];
       end
-      if (write_idle_limit) begin
+      if (write_strobe && (frame_address == ADDR_IDLE_LIMIT)) begin
         idle_limit <= frame_data;
       end
     end

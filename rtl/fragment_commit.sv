@@ -446,11 +446,12 @@ module fragment_commit #(
     end
   end
 
-  // idle_reached is (idle_limit != 0) & (idle_count >= idle_limit - 1), formed a cycle ahead from
-  // the count's next value, so that the 16-bit compare ends at a register and only the restart
-  // selects. The limit is taken one core cycle after its write, inside the 8 core cycles that a
-  // write has to take effect. It is 0 in the first cycle after a reset, when the buffer is empty
-  // and last_valid is clear, so that neither the idle close nor the idle forget can act in it.
+  // idle_reached is (limit != 0) & (idle_count >= limit - 1), with the limit as the timing of the
+  // other registers' writes has it: control_registers stores IDLE_LIMIT a cycle ahead of them, and
+  // the comparison is formed here a cycle ahead, from the count's next value, and registered. The
+  // 16-bit compare thus stays off the closing logic, and only the restart selects. It is 0 in the
+  // first cycle after a reset, when the buffer is empty and last_valid is clear, so that neither
+  // the idle close nor the idle forget can act in it.
   logic [15:0] idle_count_stepped;
   logic        idle_reached_counting;
   logic        idle_reached_restarted;
