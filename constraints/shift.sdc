@@ -26,12 +26,18 @@ set_multicycle_path -setup -start 3 -from [get_ports scan_en]
 set_multicycle_path -hold -start 2 -from [get_ports scan_en]
 
 # scan chains
-# chain i starts in group i/2 and chains 2 to 5 end one group lower, past a lockup latch, so scan_in is timed against
-# the shift clock of the chain's first group and scan_out against that of its last group
-set last_group {0 0 0 0 1 1}
+# chain i starts in group i/2, and a chain that balance makes cross groups ends one group lower, past its lockup latch
+# u_scan_lockup_<i> (flow/scan_chains.tcl), so scan_in is timed against the shift clock of the chain's first group and
+# scan_out against that of its last group, which the latch shows. Which chains cross follows the groups' register
+# counts, so the latches are looked up rather than listed.
+set lockups {}
+foreach latch [get_cells -quiet {u_scan_lockup_*}] {
+  lappend lockups [get_full_name $latch]
+}
 foreach chain {0 1 2 3 4 5} {
-  set first shift_clk[expr {$chain / 2}]
-  set last shift_clk[lindex $last_group $chain]
+  set first_group [expr {$chain / 2}]
+  set first shift_clk$first_group
+  set last shift_clk[expr {"u_scan_lockup_$chain" in $lockups ? $first_group - 1 : $first_group}]
   set_input_delay -clock $first -max 9.0 [get_ports scan_in[$chain]]
   set_input_delay -clock $first -min 0.0 [get_ports scan_in[$chain]]
   set_output_delay -clock $last -max 9.0 [get_ports scan_out[$chain]]
