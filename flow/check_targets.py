@@ -38,9 +38,10 @@ CHAINS = 6
 GROUPS = 3
 CHAIN_BALANCE = 0.05
 LOCKUP_LATCH = "sg13g2_dllrq_1"
-# chain i starts in group i // 2, and chains 2 to 5 may end one group lower, as the shift constraints time their ports
+# chain i starts in group i // 2, and chains 2 to 5 may end one group lower past a lockup latch named
+# u_scan_lockup_<i>, which the shift constraints look up to time their ports
 CHAIN_START_GROUP = [0, 0, 1, 1, 2, 2]
-CHAIN_END_GROUP = [0, 0, 0, 0, 1, 1]
+CHAIN_MAY_CROSS = [False, False, True, True, True, True]
 FIRST_STAGE = "capture_stage"
 TEST_MODE_REGISTER = "u_core.u_control_registers.u_test_mode_reg"
 FILL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "CORE_TIEHIGH", "CORE_TIELOW", "ENDCAP_PRE", "ENDCAP_POST"}
@@ -495,9 +496,13 @@ def check_chains(targets, block):
         stitched.update(cell.getName() for cell in flops)
         flop_groups = [group for cell, group in zip(cells, groups) if not is_latch(cell)]
         start, end = flop_groups[0], flop_groups[-1]
-        targets.expect(start == CHAIN_START_GROUP[chain] and end == CHAIN_END_GROUP[chain],
+        latched = f"u_scan_lockup_{chain}" in [cell.getName() for cell in cells if is_latch(cell)]
+        expected_end = CHAIN_START_GROUP[chain] - 1 if latched else CHAIN_START_GROUP[chain]
+        targets.expect(start == CHAIN_START_GROUP[chain] and end == expected_end
+                       and (CHAIN_MAY_CROSS[chain] or not latched),
                        f"chain {chain} starts in group {start} and ends in group {end}, as the shift constraints time its ports "
-                       f"({CHAIN_START_GROUP[chain]} and {CHAIN_END_GROUP[chain]})")
+                       f"({CHAIN_START_GROUP[chain]} and {expected_end}, "
+                       f"{'past' if latched else 'without'} u_scan_lockup_{chain})")
         targets.expect(FIRST_STAGE not in flops[-1].getName(), f"chain {chain} does not end on a synchronizer's first stage")
 
         # a group change only into an earlier-pulsed group, through a latch open while the launching clock is low,
