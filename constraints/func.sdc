@@ -77,11 +77,8 @@ set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -max 9.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 
-# Every scan input ends on a scan flop's SCD pin, which its SCE pin (scan_en, held at 0 above) deselects,
-# so the setup check from scan_in to the core registers is false in this mode. The hold check stays.
-set_false_path -setup -from $scan_inputs -to [get_clocks {core_clk half_clk}]
-
-# A chain whose first register is clocked by link_clk or spi_clk in this mode (chain 0 of run 034 began at the
-# link receiver) crosses from the core_clk timing of the input. That path is used only in the shift mode, and
-# carries that mode's hold delay cells, so it is bounded by the shift period of three core cycles.
-set_max_delay 21.8 -ignore_clock_latency -from $scan_inputs -to [get_clocks {link_clk spi_clk}]
+# Every scan input ends on a scan flop's SCD pin, which its SCE pin (scan_en, held at 0 above) deselects, so no
+# scan input path is used in this mode. The path is used in the shift mode and carries that mode's hold delay cells,
+# so its setup is bounded by the shift period of three core cycles, whichever clock ends it here: a chain may begin
+# at a register that this mode clocks by link_clk or spi_clk. The hold check stays.
+set_max_delay 21.8 -ignore_clock_latency -from $scan_inputs
