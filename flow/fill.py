@@ -83,7 +83,9 @@ core = inside - blocks
 # squares keep 0.45 um from drawn metal and from each other (the rules ask 0.42), and the upper layers get a
 # sparser pattern so that they stay under the 60% density limit; each entry gives the square, its pitch and the
 # gap fill's cut, or None where 1 um squares at four offsets fill the gaps
-metals = {8: (3.5, 5.0, None), 10: (4.0, 5.0, 0.43), 30: (4.0, 6.0, 1.2), 50: (4.0, 6.0, None), 67: (4.0, 6.0, None)}
+# Metal4 takes the gap fill too: in the west of the core its vertical wires leave too few 1.9 um gaps for the
+# squares, and a window there reached 24.8% of Metal4 and fill against the 25% minimum (M4Fil.h).
+metals = {8: (3.5, 5.0, None), 10: (4.0, 5.0, 0.43), 30: (4.0, 6.0, 1.2), 50: (4.0, 6.0, 1.2), 67: (4.0, 6.0, None)}
 for number, (size, pitch, cut) in metals.items():
     start = time.time()
     metal = shapes((number, 0), (number, 2))
