@@ -69,6 +69,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 036    2026-12-26  4191f33 (ef2de1d for the routed     routed repair, stopped  -0.795     -3.775     [$$]  0         0    \-           61.4% [#]
                    repair), reset bypasses as
                    library muxes, empty build
+037    2026-12-26  e161c16, idle comparison            GDS, partial            +0.026     0          [$$]  0         1    \-           61.3% [#]
+                   registered, empty build             sign-off: exceptions,
+                                                       drc (M4Fil.h)
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -156,5 +159,8 @@ failed in every chain, since entering test mode cleared the test-mode register t
 reset bypass (034-area-mapping.rst). Run 035 took the first three fixes and was stopped during
 placement once the hazard was found, to lay out all four in one run. Run 036's WNS, TNS and hold are
 the routed repair's own (func, slow), with hold +0.031 ns (fast); it was stopped ahead of the final
-stage and not signed off (036-reset-muxes.rst).
+stage and not signed off (036-reset-muxes.rst). Run 037's WNS is the routed repair's (func, slow),
+with hold +0.008 ns (capture, fast); its DRC count is the sign-off's one density window. Its sign-off
+was run in parts on the final database, and its shift setup read -3.529 ns against a chain list in
+shift.sdc that no longer matched the chains (037-idle-compare.rst).
 
