@@ -72,6 +72,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 037    2026-12-26  e161c16, idle comparison            GDS, partial            +0.026     0          [$$]  0         1    \-           61.3% [#]
                    registered, empty build             sign-off: exceptions,
                                                        drc (M4Fil.h)
+038    2026-12-26  0170fe0 (GDS at 302b5c7), scan      sign-off (OPEN [$$]),   +0.026     0          [$$]  0         0    923,257      61.3% [#]
+                   port timing from the chains,        routing; release 1.5
+                   Metal4 gap fill
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -162,5 +165,8 @@ the routed repair's own (func, slow), with hold +0.031 ns (fast); it was stopped
 stage and not signed off (036-reset-muxes.rst). Run 037's WNS is the routed repair's (func, slow),
 with hold +0.008 ns (capture, fast); its DRC count is the sign-off's one density window. Its sign-off
 was run in parts on the final database, and its shift setup read -3.529 ns against a chain list in
-shift.sdc that no longer matched the chains (037-idle-compare.rst).
+shift.sdc that no longer matched the chains (037-idle-compare.rst). Run 038's WNS is the sign-off's (func and
+capture, slow corner), with hold +0.008 ns (capture and shift, fast) and area the sign-off's cell
+area. Its sign-off is OPEN on top_layer alone and every own check passed (038-release.rst); its
+figures are in signoff.csv.
 
