@@ -767,9 +767,11 @@ short. The chain script checks the direction of every crossing.
 
 With the registers of groups 0, 1 and 2 at about 36%, 33% and 31% (run 010), the chains of group 0
 stay in their group, chains 2 and 3 end with a tail of group 0 registers, and chains 4 and 5 with a
-tail of group 1 registers. scan_in is timed against the shift clock of the chain's first group and
-scan_out against that of its last group. The chain script writes the chain definitions with the
-stage's database.
+tail of group 1 registers. The tails' lengths follow the register counts, and a chain whose tail
+would be empty stays in its group without a latch (chain 5 in run 038, where group 2 is one register
+short of a third). scan_in is timed against the shift clock of the chain's first group and scan_out
+against that of its last group, which shift.sdc takes from the chain's lockup latch. The chain script
+writes the chain definitions with the stage's database.
 
 The gates act on every core cycle, while the scan pads are timed with up to 9 ns against the clock
 pin, more than one core period. A scan_en change that arrives 9 ns after an edge would
@@ -998,9 +1000,11 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
        the frame reset reaches the spi_miso register a period later (counted on run 030)
      - bench frame-rule assertion on every frame
    * - func
-     - setup false path from scan_in
+     - max delay 21.8 ns from scan_in, without clock latency
      - 6
-     - scan_in reaches only SCD pins, which scan_en at 0 deselects
+     - scan_in reaches only SCD pins, which scan_en at 0 deselects. The path is used in the shift
+       mode, so it is bounded by the shift period whichever clock ends it, which is link_clk or
+       spi_clk where a chain begins at the link receiver or the SPI logic
      - SCE constant 0 on all 7,850 scan flops, bench test=scan
    * - capture
      - case analysis 1 on the test-mode register's Q
@@ -1031,7 +1035,7 @@ its mux. The setup and hold commands of one pair select the same endpoints and a
    * - capture
      - setup false path from scan_in
      - 6
-     - as in func
+     - scan_in reaches only SCD pins, which scan_en at 0 deselects
      - SCE constant 0 on all 7,850 scan flops
    * - capture
      - setup false path to scan_out
