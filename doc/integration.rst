@@ -9,8 +9,8 @@ forwarded 68.75 MHz clock, and is set up and read over SPI. Its own core clock o
 from a pad. Scan runs through six chains, which are reached once test mode has been set over SPI.
 
 The ports, frames and registers are specified in the interface document, which this document does
-not repeat. Measured figures name the run that made them. They come from the sign-off of run 033,
-release 1.4, or from the hand-off views (``make views``) of run 033's final database, and where a
+not repeat. Measured figures name the run that made them. They come from the sign-off of run 038,
+release 1.5, or from the hand-off views (``make views``) of run 038's final database, and where a
 figure has not been measured, that is stated.
 
 Pinout
@@ -228,10 +228,9 @@ drop script on the same database, which feeds each rail at the supply pins of ev
 ring's supply bus taken as ideal. On the functional workload that script reads |func_own_drop|. The
 shift workload is 300 shift steps of random data at the 21.8182 ns step. The functional workload's
 worst drop lies |drop_place|, in the charge splitter at a buffer of group 1's clock tree
-(clkbuf_4_13_0), and on VSS near (1045, 1548) um, in the logic of centroid lane 2 beside bank 6, at a
-leaf buffer of that lane's clock tree (clkbuf_leaf_146). The shift
-workload's worst drop is about two thirds as large, near (693, 1286) um on VDD and (1054, 1351) um on
-VSS (run 033).
+(clkbuf_6_57_0), and on VSS near (1044, 1819) um, in the fragment_commit logic beside bank 7, at a
+buffer of centroid lane 2's clock tree (clkbuf_6_56_0). The shift workload's worst drop is about two
+thirds as large, near (657, 1286) um on VDD and (632, 1328) um on VSS (run 038).
 
 Decoupling capacitance
 ----------------------
@@ -258,13 +257,13 @@ thickness of the SG13G2 Process Specification, section 2.16 (2.65 nm nmos, 2.45 
    * - sg13g2_decap_8
      - 0.84 + 2.0 um2
      - 39.1 fF
-     - 20,561
+     - 20,507
    * - sg13g2_decap_4
      - 0.42 + 1.0 um2
      - 19.6 fF
-     - 4,901
+     - 5,008
 
-The decaps add |decap_total| between VDD and VSS, in |decap_area| of cell area, 20% of the rows.
+The decaps add |decap_total| between VDD and VSS, in |decap_area| of cell area, 21% of the rows.
 The functional workload switches |switched_cap| a cycle (its core power over V^2 f at the typical
 corner, 1.2 V and 137.5 MHz). If the decaps alone gave the charge of one cycle, the rail would sag by the
 ratio of the two, |droop| of the supply, so they cannot hold the droop within a cycle on their own.
@@ -297,48 +296,50 @@ script's for the shift workload. The LEF's limits are those of the SG13G2 Proces
 section 2.15, for 11 years at 105 C. The kit gives no limit at 125 C, so the figures below do not
 cover operation at the slow corner's temperature.
 
-.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 033, 1.25 times the power)
+.. list-table:: Worst ratio of current to limit on each layer, over both rails (run 038, 1.25 times the power)
    :header-rows: 1
    :widths: 22 39 39
 
    * - layer
-     - functional workload (98.9 mW in the core)
-     - shift workload (66.5 mW in the core)
+     - functional workload (101.0 mW in the core)
+     - shift workload (66.9 mW in the core)
    * - Metal1
-     - 1.184 (fails)
-     - 0.780
+     - 0.924
+     - 0.594
    * - Via1 to Via4
-     - 0.035
-     - 0.023
+     - 0.032
+     - 0.021
    * - Metal2
-     - 0.061
-     - 0.041
+     - 0.063
+     - 0.038
    * - Metal3 to Metal5
-     - 0.079
-     - 0.054
+     - 0.085
+     - 0.057
    * - TopVia1
-     - 0.040
-     - 0.027
+     - 0.046
+     - 0.031
    * - TopMetal1
-     - 0.060
-     - 0.040
+     - 0.063
+     - 0.041
    * - TopVia2
-     - 0.033
-     - 0.022
+     - 0.036
+     - 0.024
    * - TopMetal2
-     - 0.075
-     - 0.049
+     - 0.076
+     - 0.050
 
-Run 033 fails the check on Metal1. The failing segment is a 0.28 um piece of a VSS rail at
-(1571.6, 1910.2) um, at the edge of a decap cell (sg13g2_decap_8) in the strip east of the bank
-column, above bank 7. At 1.25 times the functional power it carries 0.332 mA against a limit of
-0.28 mA, a ratio of 1.184, the same current as the Via1 stack beside it at (1583.0, 1910.2) um. The
-shift workload reads 0.780 on the same piece, and the worst VDD reading on Metal1 is 0.753. Every
-rail beside a bank or the FIFO has a via stack at each TopMetal1 strap that it crosses.
+Run 038 passes the check. Its worst segment is a piece of VDD rail on Metal1, 0.26 um wide, at
+(1565.7, 1898.8) um, at the east end of a row between the keep-out and bank 7. At 1.25 times the
+functional power it carries 0.240 mA against a limit of 0.26 mA, a ratio of 0.924. The shift
+workload reads 0.594 on the same piece, and the worst VSS reading on Metal1 is 0.814, at the east end
+of the row below. The rows between the keep-out and the top bank draw their current from the ends of
+straps that the keep-out cuts, so this reading follows the placement there (1.184 in run 033, 0.942
+in run 034). Every rail beside a bank or the FIFO has a via stack at each TopMetal1 strap that it
+crosses.
 
-At 1.25 times the functional power the six VDD pads carry 4.0 to 26.0 mA (103.0 mA in all) and the
-six VSS pads 5.2 to 22.9 mA; at the shift workload 2.7 to 18.0 mA and 3.5 to 15.2 mA (69.3 mA in
-all), run 033. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
+At 1.25 times the functional power the six VDD pads carry 4.0 to 25.5 mA (105.1 mA in all) and the
+six VSS pads 5.4 to 23.7 mA; at the shift workload 2.7 to 17.2 mA and 3.6 to 15.4 mA (69.7 mA in
+all), run 038. The kit documents no current rating for sg13g2_IOPadVdd and sg13g2_IOPadVss, so the
 pad currents are reported and not judged. Electromigration of signal nets (AC) is not analysed.
 
 Board loads and drive
@@ -439,7 +440,7 @@ fails.
      - |miso_hold|
 
 The output window holds with a receiver hold time of 0, so a receiver that needs hold time must take
-it from the hold margin. The margins come from the timing reports of run 033's views, with spi_miso
+it from the hold margin. The margins come from the timing reports of run 038's views, with spi_miso
 loaded with 8 pF as in the sign-off.
 
 Reset
@@ -543,8 +544,8 @@ Chains
      - scan_in[5]
      - scan_out[5]
      - |chain5|
-     - shift_clk2, then shift_clk1
-     - u_scan_lockup_5
+     - shift_clk2
+     - none
 
 The chain file of the views (``chains/rockjumper_chains.txt``) lists each chain's cells in shift
 order, the first cell next to scan_in, by their names in the netlist. A lockup latch holds a bit
@@ -589,7 +590,8 @@ The margins are the worst slack of the shift mode over the three corners, with t
 core_clk's pin.
 
 The first group is group c/2 (0, 0, 1, 1, 2, 2 for chains 0 to 5), and the last group is 0 for
-chains 0 to 3 and 1 for chains 4 and 5. A load takes |longest_chain| steps, the length of the
+chains 0 to 3, 1 for chain 4 and 2 for chain 5 (run 038). The last groups follow the chain table,
+since a chain crosses into the next lower group only where the balance of the chains needs it. A load takes |longest_chain| steps, the length of the
 longest chain, which is |load_time| at the 21.8182 ns step. In a shorter chain the first bits of each
 load pass through to its scan_out.
 
@@ -658,64 +660,63 @@ taken from the timing reports.
 Open items
 ==========
 
-The chip is not signed off. The sign-off of run 033, release 1.4, passes every group but routing
-and goals. Routing's ``top_layer`` item counts the 56 signal ports' bond pads on
-TopMetal2 as signal routing. The signal nets are routed on Metal2 to Metal5 only, and the bond pad of
-each port abuts its I/O pad without a wire, so the item has no effect on integration. It stands in
-the pending list with the reason 'tool:'.
+The chip is not signed off. The sign-off of run 038, release 1.5, passes every group but routing.
+Routing's ``top_layer`` item counts the 56 signal ports' bond pads on TopMetal2 as signal routing.
+The signal nets are routed on Metal2 to Metal5 only, and the bond pad of each port abuts its I/O pad
+without a wire, so the item has no effect on integration. It stands in the pending list with the
+reason 'tool:'.
 
-The die of run 033, 1945 x 2520 um, is 0.6% over the die area goal of the outline frozen with the
-RTL, because the window repair of release 1.4 grew the core. The goal stands in the pending list with
-that cause. Of the own checks of run 033's final database, skew, hold share, the floorplan and scan
-targets, the chain flush and the shift workload pass. Current density fails on the Metal1 piece of
-VSS above bank 7 (ratio 1.184). The four-state check passes on the RTL of the release.
+The die of run 038, 1945 x 2505 um, is within the die area goal of the outline frozen with the RTL.
+Every own check of run 038's final database passes: skew, hold share, the floorplan and scan targets,
+the chain flush, the shift workload, the current density (worst ratio 0.924) and the four-state
+check.
 
 The capture and shift mode exceptions on rst_n and the strobes rest on the tester rules of the scan
 section without an assertion. The rules on scan_en and the functional inputs are asserted in the
 testbench.
 
-.. |decap_total| replace:: 900 pF (20,561 x 39.1 fF and 4,901 x 19.6 fF, run 033)
-.. |decap_area| replace:: 296,711 um2 (run 033)
-.. |switched_cap| replace:: 499 pF (the 98.9 mW that the sign-off's drop solve draws from the core grid, run 033)
-.. |droop| replace:: 55% (run 033)
-.. |spare_groups| replace:: 40 (run 033)
-.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 033)
-.. |spare_share| replace:: 1.4% of the 41,480 standard cells of the global placement (run 033)
-.. |spare_area| replace:: 8,637 um2 (run 033)
-.. |die| replace:: 1945 x 2520 um (run 033)
-.. |bond_inset| replace:: 105 um (run 033)
-.. |func_power| replace:: 126.5 mW (run 033)
-.. |func_pad_power| replace:: 27.6 mW (run 033)
-.. |func_current| replace:: 82 mA (run 033)
-.. |func_drop| replace:: VSS 0.450% (5.40 mV), VDD 0.468% (5.61 mV) (run 033)
-.. |shift_power| replace:: 104.7 mW (run 033)
-.. |shift_pad_power| replace:: 38.2 mW (run 033)
-.. |shift_current| replace:: 55 mA (run 033)
-.. |shift_drop| replace:: VSS 0.296% (3.55 mV), VDD 0.298% (3.57 mV) (run 033)
-.. |link_setup| replace:: 4.04 ns (run 033)
-.. |link_hold| replace:: 0.17 ns (run 033)
-.. |out_setup| replace:: 4.16 ns (run 033)
-.. |out_hold| replace:: 0.22 ns (run 033)
-.. |spi_setup| replace:: 4.14 ns (run 033)
-.. |spi_hold| replace:: 0.10 ns (run 033)
-.. |miso_setup| replace:: 3.32 ns (run 033)
-.. |miso_hold| replace:: 0.87 ns (run 033)
-.. |rst_setup| replace:: 4.83 ns (run 033)
-.. |chain0| replace:: 1,336 (run 033)
-.. |chain1| replace:: 1,336 (run 033)
-.. |chain2| replace:: 1,336 (run 033)
-.. |chain3| replace:: 1,335 (run 033)
-.. |chain4| replace:: 1,336 (run 033)
-.. |chain5| replace:: 1,336 (run 033)
-.. |longest_chain| replace:: 1,336 (run 033)
-.. |scan_in_setup| replace:: 7.98 ns (run 033)
-.. |scan_in_hold| replace:: 0.70 ns (run 033)
-.. |scan_out_setup| replace:: 3.92 ns (run 033)
-.. |scan_out_hold| replace:: 2.45 ns (run 033)
-.. |scan_en_setup| replace:: 1.78 ns (run 033)
-.. |scan_en_hold| replace:: 0.94 ns (run 033)
-.. |load_time| replace:: 29.15 us (run 033)
-.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 033)
-.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 033)
-.. |func_own_drop| replace:: 99.6 mW in the core and VDD 0.471% (5.65 mV) (run 033)
-.. |drop_place| replace:: near (840, 1596) um (run 033)
+.. |decap_total| replace:: 900 pF (20,507 x 39.1 fF and 5,008 x 19.6 fF, run 038)
+.. |decap_area| replace:: 296,801 um2 (run 038)
+.. |switched_cap| replace:: 510 pF (the 101 mW that the sign-off's drop solve draws from the core grid, run 038)
+.. |droop| replace:: 57% (run 038)
+.. |spare_groups| replace:: 40 (run 038)
+.. |spare_cells| replace:: 600 cells, 120 of them tie cells (run 038)
+.. |spare_share| replace:: 1.5% of the 38,895 standard cells of the global placement (run 038)
+.. |spare_area| replace:: 8,637 um2 (run 038)
+.. |die| replace:: 1945 x 2505 um (run 038)
+.. |bond_inset| replace:: 105 um (run 038)
+.. |func_power| replace:: 128.5 mW (run 038)
+.. |func_pad_power| replace:: 27.6 mW (run 038)
+.. |func_current| replace:: 84 mA (run 038)
+.. |func_drop| replace:: VSS 0.454% (5.44 mV), VDD 0.468% (5.61 mV) (run 038)
+.. |shift_power| replace:: 105.6 mW (run 038)
+.. |shift_pad_power| replace:: 38.7 mW (run 038)
+.. |shift_current| replace:: 56 mA (run 038)
+.. |shift_drop| replace:: VSS 0.277% (3.33 mV), VDD 0.300% (3.60 mV) (run 038)
+.. |link_setup| replace:: 4.11 ns (run 038)
+.. |link_hold| replace:: 0.16 ns (run 038)
+.. |out_setup| replace:: 4.26 ns (run 038)
+.. |out_hold| replace:: 0.22 ns (run 038)
+.. |spi_setup| replace:: 4.15 ns (run 038)
+.. |spi_hold| replace:: 0.09 ns (run 038)
+.. |miso_setup| replace:: 2.75 ns (run 038)
+.. |miso_hold| replace:: 0.87 ns (run 038)
+.. |rst_setup| replace:: 4.55 ns (run 038)
+.. |chain0| replace:: 1,336 (run 038)
+.. |chain1| replace:: 1,336 (run 038)
+.. |chain2| replace:: 1,336 (run 038)
+.. |chain3| replace:: 1,335 (run 038)
+.. |chain4| replace:: 1,336 (run 038)
+.. |chain5| replace:: 1,336 (run 038)
+.. |longest_chain| replace:: 1,336 (run 038)
+.. |scan_in_setup| replace:: 7.77 ns (run 038)
+.. |scan_in_hold| replace:: 0.55 ns (run 038)
+.. |scan_out_setup| replace:: 2.72 ns (run 038)
+.. |scan_out_hold| replace:: 2.61 ns (run 038)
+.. |scan_en_setup| replace:: 3.78 ns (run 038)
+.. |scan_en_hold| replace:: 0.74 ns (run 038)
+.. |load_time| replace:: 29.15 us (run 038)
+.. |out_edge| replace:: 3.75, 2.45 and 1.73 ns (run 038)
+.. |miso_edge| replace:: 3.16, 2.06 and 1.46 ns (run 038)
+.. |func_own_drop| replace:: 101.6 mW in the core and VDD 0.471% (5.65 mV) (run 038)
+.. |drop_place| replace:: near (768, 1346) um (run 038)
