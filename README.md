@@ -105,7 +105,7 @@ and otherwise from run 024, release 1.0 (runs/024-release.rst).
 | skew 0.6 ns per domain and per shift group | run 038, slow corner: core_clk 0.584 ns (func and capture), group trees 0.178 to 0.418 ns. Sign-off port skew: shift_clk0 0.614 ns, shift_clk2 0.570 ns (0.655 allowed), capture 0.065 ns (0.5 allowed) | `make final-checks`, sign-off |
 | hold buffers under 8% of cell area, both modes | run 038: 2.19% routed (1,224 delay cells, 19,987 of 914,621 um2) | `make check-hold-share` |
 | slew, capacitance, fanout | run 038: met in every mode and corner | sign-off |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 038: 42,624 synthesized cells by the sign-off's count (45,886 in release 1.4, 43,853 in release 1.3), cell area 923,260 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 038: 42,624 synthesized cells by the sign-off's count (45,886 in release 1.4, 43,853 in release 1.3), cell area 923,257 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
 | core 1.5 times as tall as wide at 53% | run 038: core 1188.5 x 1784.2 um at the floorplan | `flow/check_targets.py` |
 | 76 pads, sides as planned | run 038: die 1945 x 2505 um (4.872 mm2, goal 4.873 mm2); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, sign-off |
 | link rate of the sustained workload at least 99% | run 038: 100% | sign-off bench |
