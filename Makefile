@@ -266,6 +266,7 @@ final-checks:
 	$(MAKE) scan-flush-final || status=1; \
 	$(MAKE) ir-shift || status=1; \
 	$(MAKE) check-em || status=1; \
+	$(MAKE) check-wide-spacing || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 

@@ -2,8 +2,8 @@ PLACED_DB ?= $(BUILD)/place/rockjumper.odb
 FLOORPLAN_DB ?= $(BUILD)/floorplan/rockjumper.odb
 MODES := func capture shift
 
-.PHONY: ci ci-function ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets
-ci: ci-function ci-flow ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets
+.PHONY: ci ci-function ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets ci-wide-spacing
+ci: ci-function ci-flow ci-constraints ci-early ci-targets ci-scan ci-xcheck ci-resets ci-wide-spacing
 
 ci-function:
 	signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -33,3 +33,7 @@ ci-xcheck:
 
 ci-resets:
 	$(MAKE) check-reset-crossings
+
+# the TopMetal2 wide-line spacing check on its hand-written cases
+ci-wide-spacing:
+	$(MAKE) check-wide-spacing-case

@@ -116,12 +116,36 @@ proc add_via {net x0 y0 x1 y1} {
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
-# shapes of the given supplies on a layer that come within the layer's spacing of a box
-proc blocked {names layer x0 y0 x1 y1} {
+# spacing that two boxes on a layer must keep
+# The flow's technology LEF gives TopMetal2 one spacing, 2 um. The kit's rule TM2.bR (SG13G2 layout rules, 5.25
+# TopMetal2) asks 5 um beside a line wider than 5 um where the two run side by side for more than 50 um, as the
+# pad straps and the core ring do.
+set wide_width [expr {round(5.0 * $dbu)}]
+set wide_space [expr {round(5.0 * $dbu)}]
+set wide_run [expr {round(50.0 * $dbu)}]
+proc spacing_between {layer a b} {
+  global metal_high wide_width wide_space wide_run
   set spacing [$layer getSpacing]
+  if {$layer ne $metal_high} {
+    return $spacing
+  }
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  set run [expr {max(min($a_right, $b_right) - max($a_left, $b_left), min($a_top, $b_top) - max($a_bottom, $b_bottom))}]
+  set widest [expr {max(min($a_right - $a_left, $a_top - $a_bottom), min($b_right - $b_left, $b_top - $b_bottom))}]
+  if {$widest > $wide_width && $run > $wide_run} {
+    return [expr {max($spacing, $wide_space)}]
+  }
+  return $spacing
+}
+
+# shapes of the given supplies on a layer that come within the spacing of a box that the two must keep
+proc blocked {names layer x0 y0 x1 y1} {
+  set new [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
   foreach name $names {
     foreach box [shapes $name $layer] {
       lassign $box left bottom right top
+      set spacing [spacing_between $layer $box $new]
       if {$right + $spacing > min($x0, $x1) && $left - $spacing < max($x0, $x1)
           && $top + $spacing > min($y0, $y1) && $bottom - $spacing < max($y0, $y1)} {
         return 1
@@ -361,7 +385,6 @@ foreach name {VDD VSS} {
       lappend rings [list $left $bottom $right $top]
     }
   }
-  set spacing [$metal_high getSpacing]
   foreach strap [shapes $name $metal_high] {
     lassign $strap left bottom right top type
     if {$type ne "STRIPE" || $right - $left < $top - $bottom || $right < [$core_box xMin] || $left > [$core_box xMax]} {
@@ -394,6 +417,7 @@ foreach name {VDD VSS} {
           if {$box eq $strap} {
             continue
           }
+          set spacing [spacing_between $metal_high $box [list $x0 $bottom $x1 $top]]
           if {$b_right + $spacing > $x0 && $b_left - $spacing < $x1 && $b_top + $spacing > $bottom
               && $b_bottom - $spacing < $top} {
             set clear 0

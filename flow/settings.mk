@@ -40,7 +40,8 @@ SETTINGS_scan = SCAN_EXCLUDE
 
 # power grid
 export PDN_RING_WIDTH = 10
-export PDN_RING_SPACING = 4
+# 5 um, the kit's TopMetal2 spacing beside lines wider than 5 um over a run of more than 50 um (TM2.bR)
+export PDN_RING_SPACING = 5
 # the ring keeps more than 5 um, the TopMetal2 spacing of wide wires, from the keep-out's obstructions, or
 # pdngen cuts the inner ring where it passes the keep-out
 export PDN_RING_OFFSET = 6

@@ -66,3 +66,40 @@ check-reset-crossings:
 	@mkdir -p $(RESET_CHECK_DIR)
 	@python3 flow/check_reset_crossings.py --out $(RESET_CHECK_DIR) $(if $(RESET_CHECK_RTL),--rtl $(RESET_CHECK_RTL)) \
 	  | tee $(RESET_CHECK_DIR)/result.log
+
+# TopMetal2 wide-line spacing (the kit's rule TM2.bR) on the GDS, which the kit's deck does not report
+WIDE_SPACING_GDS ?= $(BUILD)/final/rockjumper.gds
+WIDE_SPACING_DIR ?= $(BUILD)/final/checks
+WIDE_SPACING_CASES ?= tests/cases/wide_spacing
+WIDE_SPACING_CASE_DIR ?= build/cases/wide_spacing
+.PHONY: check-wide-spacing check-wide-spacing-case
+
+check-wide-spacing:
+	@mkdir -p $(WIDE_SPACING_DIR)
+	@klayout -b -r flow/check_wide_spacing.py -rd gds=$(WIDE_SPACING_GDS) -rd top=$(DESIGN) \
+	  -rd report=$(WIDE_SPACING_DIR)/wide_spacing_findings.txt > $(WIDE_SPACING_DIR)/wide_spacing.log 2>&1 || true
+	@cat $(WIDE_SPACING_DIR)/wide_spacing.log
+	@tail -1 $(WIDE_SPACING_DIR)/wide_spacing.log | grep -q "^PASS wide-spacing" || { \
+	  tail -1 $(WIDE_SPACING_DIR)/wide_spacing.log | grep -q "^FAIL wide-spacing" \
+	  || echo "FAIL wide-spacing: the check did not finish"; exit 1; }
+
+# Each case must end as cases.txt expects: a pass, a failure with that many findings, or a failure to read it.
+check-wide-spacing-case:
+	@rm -rf $(WIDE_SPACING_CASE_DIR)
+	@klayout -b -r $(WIDE_SPACING_CASES)/write_cases.py -rd cases=$(WIDE_SPACING_CASES)/cases.txt \
+	  -rd out=$(WIDE_SPACING_CASE_DIR)
+	@test -s $(WIDE_SPACING_CASE_DIR)/expected.txt || { echo "check-wide-spacing-case: no cases written"; exit 1; }
+	@status=0; \
+	while read -r name expected; do \
+	  last=$$({ klayout -b -r flow/check_wide_spacing.py -rd gds=$(WIDE_SPACING_CASE_DIR)/$$name.gds -rd top=top \
+	    < /dev/null 2>&1 || true; } | tail -1); \
+	  case $$expected in \
+	    0) pattern="^PASS wide-spacing";; \
+	    error) pattern="^FAIL wide-spacing: [^0-9]";; \
+	    *) pattern="^FAIL wide-spacing: $$expected TopMetal2 pairs";; \
+	  esac; \
+	  if echo "$$last" | grep -q "$$pattern"; then echo "as expected ($$expected) $$name: $$last"; \
+	  else echo "NOT AS EXPECTED ($$expected) $$name: $$last"; status=1; fi; \
+	done < $(WIDE_SPACING_CASE_DIR)/expected.txt; \
+	test $$status = 0 && echo "check-wide-spacing-case: every outcome as expected"; \
+	exit $$status
