@@ -1088,7 +1088,10 @@ allows about 0.13 ohm from the pads to the farthest cell. Core supply enters thr
 VSS pads on all four sides into a core ring on TopMetal1 and TopMetal2, with vertical TopMetal1 and
 horizontal TopMetal2 straps. A TopMetal2 strap that ends at the last TopMetal1 strap is carried on to
 the east or west ring wherever no other TopMetal2 shape or keep-out is in the way, so that no Metal1 rail carries the
-current between a strap end and the ring. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins
+current between a strap end and the ring. The ring's two supplies are 10 um wide and 5 um apart, and every pad
+strap and carried strap keeps 5 um on TopMetal2 from a shape beside which it runs for more than 50 um, where
+either is wider than 5 um: the rule TM2.bR of the SG13G2 layout rules (5.25, TopMetal2), which the flow's
+technology LEF leaves out and ``make check-wide-spacing`` checks on the GDS. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins
 and join TopMetal1. Signals use Metal1 to Metal5 only.
 
 Both workloads are measured on the routed database at the typical corner (1.2 V, 25 C), with the
