@@ -75,6 +75,9 @@ ci     2026-12-23  8796532, CI placement               place                   -
 038    2026-12-26  0170fe0 (GDS at 302b5c7), scan      sign-off (OPEN [$$]),   +0.026     0          [$$]  0         0    923,257      61.3% [#]
                    port timing from the chains,        routing; release 1.5
                    Metal4 gap fill
+039    2026-12-27  e8bc7f4 (sign-off at 59e526a),      sign-off (OPEN [$$]),   +0.241     0          [$$]  0         0    924,587      61.3% [#]
+                   TopMetal2 wide-line spacing of      routing; release 1.6
+                   ring and pad straps, empty build
 =====  ==========  ==================================  ======================  =========  =========  ====  ========  ===  ===========  ===========
 
 Run 015's WNS and hold are the sign-off's, with extracted parasitics, and its DRC count is the kit
@@ -167,6 +170,7 @@ with hold +0.008 ns (capture, fast); its DRC count is the sign-off's one density
 was run in parts on the final database, and its shift setup read -3.529 ns against a chain list in
 shift.sdc that no longer matched the chains (037-idle-compare.rst). Run 038's WNS is the sign-off's (func and
 capture, slow corner), with hold +0.008 ns (capture and shift, fast) and area the sign-off's cell
-area. Its sign-off is OPEN on top_layer alone and every own check passed (038-release.rst); its
-figures are in signoff.csv.
+area. Its sign-off is OPEN on top_layer alone and every own check passed (038-release.rst). Run 039's WNS is the sign-off's (func and capture, slow corner), with hold
++0.010 ns (capture and shift, fast) and area the sign-off's cell area. Its sign-off is OPEN on
+top_layer alone (039-wide-spacing.rst); its figures are in signoff.csv.
 

@@ -25,18 +25,25 @@ each are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is **not signed off**, and only `top_layer`, a fault of that item, stands between it and
-a pass. Release 1.5 is run 038, built by `make gds THREADS=8` in a clean clone from an empty build
-folder and signed off by `make signoff THREADS=8` at 302b5c7 (runs/038-release.rst). Its sign-off
-ended with
+a pass. Release 1.6 is run 039, built by `make gds THREADS=8` in the working checkout from an empty
+build folder at the content of e8bc7f4 and signed off by `make signoff THREADS=8` at 59e526a, which
+changes only the plan (runs/039-wide-spacing.rst). Its sign-off ended with
 
     SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
 
 Every timing, electrical, power, drop, DRC, LVS, crossing, clock, antenna, function, goal and fault
-item passed: bench (12 runs), coverage (lines and branches 100%), mutants 27 of 30 (17 of 20
+item passed: bench (12 runs), coverage (lines and branches 100%), mutants 27 of 30 (16 of 20
 control), the gate-level runs and the die area goal. The open item is listed in signoff/pending with
-its cause. `make final-checks` passed on the same database: skew, hold share, the floorplan and
-scan targets, the chain flush on the routed netlist, the shift workload's drop, the grid's current
-density and the four-state check.
+its cause. `make final-checks` ran on the same database; its outcome is in runs/039-wide-spacing.rst.
+
+Release 1.6 repairs the power grid's TopMetal2 spacing. The core ring's two TopMetal2 sides were 4 um
+apart over 1,220 um on the north and south, and four pad straps beside the ring's corners 2.0 to
+2.34 um from a neighbour over about 62 um, against the 5 um of the kit's rule TM2.bR (SG13G2 layout
+rules, 5.25 TopMetal2) beside a line wider than 5 um over a run of more than 50 um. The ring's spacing
+is now 5 um and the pad straps and carried straps keep the rule (e8bc7f4). The sign-off's DRC does
+not report this rule, and neither does the kit's deck, which runs it with shielding; `make
+check-wide-spacing` (flow/check_wide_spacing.py, in `make final-checks`) runs the kit's derivation
+without shielding on the GDS and found none in run 039, against six on the grid before the repair.
 
 Release 1.4 repaired four faults of release 1.3, and release 1.5 is their first layout to pass every
 item but `top_layer`:
@@ -94,27 +101,28 @@ faults of the sign-off, and implementation with the standard-cell Liberty that t
 register of its own (4f44c5f), the test-mode reset bypasses as library muxes (d06e671) and the
 registered idle comparison (05a14d0, e161c16).
 
-Figures come from run 038 at 302b5c7 (runs/038-release.rst, runs/signoff.csv) where the row says so,
+Figures come from run 039 at 59e526a (runs/039-wide-spacing.rst, runs/signoff.csv) or run 038 at 302b5c7
+(runs/038-release.rst) where the row says so,
 and otherwise from run 024, release 1.0 (runs/024-release.rst).
 
 | target (specification) | measured | source |
 |---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 038: func +0.026 ns, capture +0.026 ns, shift +0.314 ns (slow); +1.64 / +1.64 / +2.55 ns typical; +2.20 / +2.20 / +2.97 ns fast | sign-off |
-| hold in every mode at the slow and fast corners | run 038: +0.147 ns slow, +0.092 ns typical, +0.008 ns fast (worst of the three modes) | sign-off |
-| recovery and removal | run 038: met in every mode and corner (the sign-off's slack group) | sign-off |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty, every mode | run 039: func +0.241 ns, capture +0.241 ns, shift +0.307 ns (slow); +1.58 / +1.58 / +2.54 ns typical; +2.15 / +2.15 / +2.96 ns fast | sign-off |
+| hold in every mode at the slow and fast corners | run 039: +0.127 ns slow, +0.094 ns typical, +0.010 ns fast (worst of the three modes) | sign-off |
+| recovery and removal | run 039: met in every mode and corner (the sign-off's slack group) | sign-off |
 | skew 0.6 ns per domain and per shift group | run 038, slow corner: core_clk 0.584 ns (func and capture), group trees 0.178 to 0.418 ns. Sign-off port skew: shift_clk0 0.614 ns, shift_clk2 0.570 ns (0.655 allowed), capture 0.065 ns (0.5 allowed) | `make final-checks`, sign-off |
 | hold buffers under 8% of cell area, both modes | run 038: 2.19% routed (1,224 delay cells, 19,987 of 914,621 um2) | `make check-hold-share` |
-| slew, capacitance, fanout | run 038: met in every mode and corner | sign-off |
-| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 038: 42,624 synthesized cells by the sign-off's count (45,886 in release 1.4, 43,853 in release 1.3), cell area 923,257 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
+| slew, capacitance, fanout | run 039: met in every mode and corner | sign-off |
+| about 31,000 cells (NUM_LANES 3 to 6, nearest) | run 039: 42,624 synthesized cells by the sign-off's count (45,886 in release 1.4, 43,853 in release 1.3), cell area 924,587 um2 routed; NUM_LANES = 4 against 39,725 / 35,568 / 35,638 cells for 3 / 5 / 6 lanes at the first synthesis | sign-off; first synthesis |
 | core 1.5 times as tall as wide at 53% | run 038: core 1188.5 x 1784.2 um at the floorplan | `flow/check_targets.py` |
 | 76 pads, sides as planned | run 038: die 1945 x 2505 um (4.872 mm2, goal 4.873 mm2); west 23, east 22, south 15, north 16 | `flow/check_targets.py`, sign-off |
-| link rate of the sustained workload at least 99% | run 038: 100% | sign-off bench |
+| link rate of the sustained workload at least 99% | run 039: 100% | sign-off bench |
 | six chains within 5%, crossings through lockup latches | run 038: 1,335 to 1,336 cells, chain 5 within group 2; flush, capture and unload pass at 0 and 9 ns on the routed netlist | `make scan-flush-final` |
-| static drop 1.6% per rail at each workload's own power | run 038: func workload 128.5 mW, worst 0.468% (5.61 mV, VDD), 0.454% (5.44 mV, VSS); shift 105.6 mW, 50.4% of chain flops toggling per pulse, 0.300% VDD, 0.277% VSS | sign-off, `make ir-shift` |
-| DRC and LVS clean, with seal ring and fill | run 038: both pass, density included | sign-off |
+| static drop 1.6% per rail at each workload's own power | run 039: func workload 128.5 mW, worst 0.468% (5.61 mV, VDD), 0.455% (5.46 mV, VSS); run 038: shift 105.6 mW, 50.4% of chain flops toggling per pulse, 0.300% VDD, 0.277% VSS | sign-off, `make ir-shift` |
+| DRC and LVS clean, with seal ring and fill | run 039: both pass, density included; TopMetal2 wide-line spacing (TM2.bR) 0 findings | sign-off, `make check-wide-spacing` |
 | grid current density at 1.25 times the power (no target of the specification; the kit's limits at 105 C) | run 038: worst ratio 0.924 on VDD Metal1 next to the keep-out (functional workload), 0.594 (shift); passes | `make check-em` |
 | signals on Metal1 to Metal5 | no signal wire or via above Metal5 on the final database; the sign-off counts the 56 port pins on the bond pads | `flow/check_targets.py`, run 021 |
-| mutants 85% (control 70%), coverage 90% | run 038: 27 of 30 (17 of 20 control); lines 100%, branches 100% | sign-off |
+| mutants 85% (control 70%), coverage 90% | run 039: 27 of 30 (16 of 20 control); lines 100%, branches 100% | sign-off |
 
 What is closed:
 - specification, interface, integration notes and review table; bit-exact Python reference model;
@@ -122,7 +130,8 @@ What is closed:
 - RTL of every unit at full size with the repairs of releases 1.2 and 1.4; the self-checking
   testbench (12 runs), the four-state check and the reset-crossing check pass;
 - placement, clock trees, global and detailed routing, the routed repair stage, the final stage's
-  antenna step, GDS with seal ring and fill; every item of the sign-off of run 038 but `top_layer`;
+  antenna step, GDS with seal ring and fill; every item of the sign-off of run 039 but `top_layer`; the
+  TopMetal2 wide-line spacing of the kit's rule TM2.bR on the final GDS;
 - decap cells placed ahead of detailed routing and 40 spare groups kept out of the chains and the
   repair.
 
@@ -133,7 +142,12 @@ What is open:
 - the grid's current density next to the north-east keep-out depends on the placement: ratio 0.924
   in run 038 on VDD Metal1 at (1565.7, 1899.6) um, 1.184 in run 033. The rows between the keep-out
   and the top bank are fed from the ends of straps that the keep-out cuts;
-- six drawn mutants survive the bench in the sign-off of run 038. Five change no port by the
+- seven drawn mutants survive the bench in the sign-off of run 039, on the RTL of release 1.5: 0, 7,
+  20, 91, 96, 100 and 109. Mutant 91 survives for the first time: it sticks '~empty' at 1 in the
+  logic of fragment_commit's emptying (rtl/fragment_commit.sv line 376). Run 038's control
+  draw caught 17 of 20 and its survivors did not include mutant 91; run 039's set mutant 90 aside and
+  caught 16 of 20. Why the two differ on the same RTL, and whether mutant 91 changes a port, has not been examined, and no test has been added
+  for it. Of the other six, five change no port by the
   following reasoning, which the sign-off's proof did not settle: mutant 0 sticks bit 14 of the
   first partial sum of a moment prefix, which is at most 15,300 for 8-bit strips; mutant 7 drops the
   reset of the FIFO's read-ahead slots, each written before the count of stored entries lets it be
@@ -173,7 +187,8 @@ routing; 0170fe0 changed func.sdc, and the stages from global placement on were 
 commit on the same stages up to the grid, whose keys are unchanged. The GDS stage was stopped during
 fill, and `make signoff` at 302b5c7 built it again with the Metal4 gap fill of 159d57d. Later
 commits change no stage key. The views of 1.0, of 1.1 at b258886, of 1.3, of 1.4 and of 1.5 came
-from `make views` on their builds.
+from `make views` on their builds. Release 1.6 was built in the working checkout from an empty build
+folder at the content of e8bc7f4 and signed off at 59e526a; no views were written for it.
 
 | release | commit | sign-off run | last line of the sign-off | what changed |
 |---|---|---|---|---|
@@ -185,8 +200,9 @@ from `make views` on their builds.
 | 1.3 | 23bba80 | run 032, 2026-12-25 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | the group trees matched on the routed extraction (db2863f); every own check passes |
 | 1.4 | e3a0902 | run 033, 2026-12-26 | SIGNOFF OPEN rockjumper (not signed off): 28 passed; open: routing, goals; not applicable: frozen, rebuilt, levels, record | the window verdict at the issue with the reader's wait at a crossing with a store to come and the ahead wait up to the FIFO bound, the event stages ahead of the link counter mask (eabf766, 175a963, e8aff16); die area goal in pending; own current-density check fails |
 | 1.5 | 302b5c7 | run 038, 2026-12-26 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | ABC's area mapper outside fragment_commit (die area goal met), straps carried to the rings, test-mode reset bypasses as library muxes, SRAM outputs buffered in the routed repair, the registered idle comparison, scan port timing from the stitched chains, Metal4 gap fill; every own check passes |
+| 1.6 | 59e526a | run 039, 2026-12-27 | SIGNOFF OPEN rockjumper (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record | the core ring 5 um apart and the pad straps keeping the kit's TopMetal2 wide-line spacing (TM2.bR), with its own check on the GDS |
 
-The chip is not signed off. signoff/pending holds one row, the only item open in release 1.5's sign-off:
+The chip is not signed off. signoff/pending holds one row, the only item open in release 1.6's sign-off:
 
 | row | figure | cause |
 |---|---|---|
@@ -202,8 +218,9 @@ It runs `signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,m
 through detailed placement (`make ci-flow`), the constraint check of every mode on the placed
 database, the early sign-off run on it (`signoff run --early`), the floorplan and scan target check
 (`flow/check_targets.py`), the chain flush simulation (`make scan-flush`) and the four-state check
-(`make xcheck`), and the reset-crossing check of the kept counters (`make check-reset-crossings`). With
-an empty HOME, `.ci/run` passed from a clean clone of 302b5c7 in 503 s.
+(`make xcheck`), the reset-crossing check of the kept counters (`make check-reset-crossings`) and the
+TopMetal2 wide-line spacing check on its hand-written cases (`make check-wide-spacing-case`). With an
+empty HOME, `.ci/run` passed from a clean clone of 59e526a in 1,556 s, run beside a sign-off.
 
 Flow stages: `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `place`, `cts`,
 `global_route`, `detail_route`, `eco` (the routed repair), `final` and `gds`. Each saves a database
@@ -211,14 +228,16 @@ under build/flow/ and reruns only when the content of its inputs changes. `THREA
 count, which is part of every stage's key. It is 8 unless given, as in the release runs. `make
 signoff` builds the GDS, runs the whole sign-off with `--record` and then `make final-checks` (skew,
 hold share and the floorplan and scan targets on the final database, the chain flush on the routed
-netlist, the shift workload's drop, the grid's current density and the four-state check). `make
+netlist, the shift workload's drop, the grid's current density, the TopMetal2 wide-line spacing on the
+GDS and the four-state check). `make
 views` then writes the hand-off views under build/flow/views, and `make picture` the layout picture.
 These targets, and each own check of the final database, read the thread count that the final stage
 was built with and never rebuild a stage; asked for another count, they stop with a message. Own
 checks: `make check-skew` and `make check-hold-share` (on CHECK_DB), `make check-targets-final`,
 `make ir-shift` (the shift workload's drop), `make check-em` (current density, after the sign-off),
-`make check-em-case` (the current-density check on its hand-written cases), `make scan-flush`, `make
-xcheck`. `make timing-kit-liberty` times the final database with the kit's newer standard-cell
+`make check-em-case` (the current-density check on its hand-written cases), `make check-wide-spacing`
+(the kit's rule TM2.bR on the final GDS, which the kit's deck does not report) and `make
+check-wide-spacing-case` (its hand-written cases), `make scan-flush`, `make xcheck`. `make timing-kit-liberty` times the final database with the kit's newer standard-cell
 Liberty as a what-if. `make model` runs the Murphi models (rumur), and `python3 -m unittest discover
 -s model` the reference model's tests.
 
@@ -235,7 +254,7 @@ at run time).
 | rtl/ | SystemVerilog, one module per file; `rockjumper` is the padded top, `rockjumper_core` the core |
 | tb/ | top-level testbench |
 | model/ | Python reference model and its tests; Murphi models and their Makefile |
-| tests/ | directed cases for the model and the current-density check (cases/), chain simulation (scan/), four-state check (xcheck/), shift-workload activity (power/), planted faults of the sign-off's fault group (faults/) |
+| tests/ | directed cases for the model, the current-density check and the wide-line spacing check (cases/), chain simulation (scan/), four-state check (xcheck/), shift-workload activity (power/), planted faults of the sign-off's fault group (faults/) |
 | constraints/ | SDC for the func, capture and shift modes |
 | flow/ | synthesis, floorplan, pads, macros, scan, power grid, placement, clock tree, routing, repair, final and GDS scripts, stage settings, checks |
 | mk/ | make targets of the own checks |
