@@ -78,3 +78,12 @@ on VSS. The mutant draw left seven survivors, 0, 7, 20, 91, 96, 100 and 109 (16 
 caught, mutant 90 set aside); mutant 91, '~empty' stuck at 1 in fragment_commit's emptying logic,
 was not among run 038's survivors and has not been examined. The sign-off ran beside CI's run from
 a clean clone of 59e526a, which passed in 1,556 s.
+
+Own checks
+----------
+
+``make final-checks`` passed every check on the same database: skew in every mode and corner
+(core_clk 0.506 ns at the slow corner in func, 0.567 ns in capture), hold share 2.29% (1,286 delay
+cells), the floorplan and scan targets (0 failed), the chain flush on the routed netlist, the shift
+workload's drop, current density (worst ratio 0.913 on VDD Metal1 at (1565.7, 1899.6) um, functional
+workload), the TopMetal2 wide-line spacing (0 findings) and the four-state check.

@@ -8,9 +8,9 @@ core runs at 137.5 MHz, with four centroid lanes, a two-port SRAM cluster FIFO a
 SRAM banks as the ordered buffer. Thresholds and counters are reached over SPI. The chip is signed
 off flat as the level `rockjumper`, so the flat timing of the sign-off is the chip's timing.
 
-![rockjumper after routing, run 038: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
+![rockjumper after routing, run 039: SRAMs outlined, cells coloured by unit, spare groups black](runs/layout.png)
 
-The picture shows run 038's final database (`make picture`, flow/picture.py): the FIFO at the
+The picture shows run 039's final database (`make picture`, flow/picture.py): the FIFO at the
 northwest, the eight banks along the east, the keep-out at the northeast, and the cells coloured by
 unit (link receiver red, FIFO logic pink, assembler orange, valley scan yellow, splitter green,
 lanes cyan, fragment commit blue, crossbar purple, reader magenta, serializer maroon, SPI brown,
@@ -34,7 +34,9 @@ changes only the plan (runs/039-wide-spacing.rst). Its sign-off ended with
 Every timing, electrical, power, drop, DRC, LVS, crossing, clock, antenna, function, goal and fault
 item passed: bench (12 runs), coverage (lines and branches 100%), mutants 27 of 30 (16 of 20
 control), the gate-level runs and the die area goal. The open item is listed in signoff/pending with
-its cause. `make final-checks` ran on the same database; its outcome is in runs/039-wide-spacing.rst.
+its cause. `make final-checks` passed every check on the same database (core_clk skew 0.506 ns, hold share
+2.29%, current-density ratio 0.913; runs/039-wide-spacing.rst); the table's rows for those checks
+still give run 038's figures.
 
 Release 1.6 repairs the power grid's TopMetal2 spacing. The core ring's two TopMetal2 sides were 4 um
 apart over 1,220 um on the north and south, and four pad straps beside the ring's corners 2.0 to
