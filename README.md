@@ -169,6 +169,9 @@ What is open:
 - the clock tree stage still balances the group trees on placement estimates; the routed repair can
   only take balance buffers out, so a group that came out late with no buffer to spare would stay
   late. core_clk's spread is 0.584 ns in run 038 against 0.6 ns;
+- the kit's deck with its recommended rules marks 933 places at the bond pads under its pad exit-length
+  rules Pad.fR_M2 to Pad.fR_TM2 on the pdn stage's layout (runs/039-wide-spacing.rst); the sign-off's
+  DRC passes, and these markers have not been examined;
 - dynamic drop and signal-net electromigration are not analysed; the kit's current-density limits
   hold for 105 C, not 125 C, and it gives no rating for the supply pads.
 
